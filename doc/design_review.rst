@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults that they
+could show with a failing case. A second review of the plan followed with more
+cases. The table keeps every fault that held, with the fix that the
+specification now carries and the test or run that covers it. Runs named
+``+test=...`` are runs of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - At D = 0 block 3k is due when block 3k+2 completes entry k. The read and
+       the write of entry k fall in one cycle, the read goes first and returns
+       the stale entry k-256. Every block at D = 0 is wrong, and D = 1 and 2 fail
+       with back-to-back blocks. The plan also claimed two blocks of margin at
+       D = 768, where there is none.
+     - high
+     - An entry that is due before it has been written is forwarded from the
+       write staging register. The macro reads first at D = 768 (and at every
+       D that is a multiple of 3), and the write waits one cycle in a second
+       staging register. Entry numbers have 9 bits to tell the cases apart.
+     - ``+test=delays`` at D = 0, 1, 2, 3, 767 and 768 with back-to-back
+       blocks; an assertion in the delay buffer that no write reaches an
+       address whose read is pending.
+   * - 2
+     - At D = 0 a discard rule cannot act on the SOF, since the verdict comes 6
+       to 7 cycles after the header completes and the SOF is already at the
+       rewrite stage. At D = 768 over a hundred minimum frames are in flight
+       and their verdicts had nowhere to wait.
+     - high
+     - The header is captured at the delay buffer's output and a fixed 12-cycle
+       line lies ahead of the rewrite logic, so at most two verdicts per
+       direction are outstanding at any D.
+     - ``+test=jam`` with minimum frames back to back in both directions at
+       D = 0, 1 and 768 and every action; the late-verdict counter stays 0 in
+       traffic within the specification.
+   * - 3
+     - A link drops at D = 768. Blocks leave only when later blocks arrive, so
+       the last 770 never leave, the direction's gate never closes and idle
+       power fails. When the link returns the stale tail goes out first.
+     - high
+     - A link-down flush clears the direction's buffers and state and counts
+       what was dropped. The gate closes when the flush is done, which needs
+       no transmit clock.
+     - ``+test=linkloss`` at D = 0 and 768; ``+test=idle`` starts from traffic.
+   * - 4
+     - With one link down its transmit FIFO underflows on every cycle and the
+       codeword marker stops, so the partner loses codeword alignment. The plan
+       assumed that ``tx_clk`` stops in idle.
+     - medium
+     - The transmit side sends its own fill when its FIFO is empty and keeps
+       the 40-cycle cadence itself. Underflows are counted on the transmit
+       side and cross by handshake. Idle is measured with ``tx_clk`` running.
+     - ``+test=linkloss`` (one link down, the other in traffic) and
+       ``+test=idle``.
+   * - 5
+     - A receive clock stops inside a rate gate and returns in the next. The
+       receive side never saw the gate end and returns a full count as valid,
+       or a stale partial count as the next result.
+     - medium
+     - Every gate carries a 2-bit number that comes back with the count, and a
+       count with the wrong number is dropped. A time-out reports the clock
+       missing.
+     - ``+test=rate``.
+   * - 6
+     - The plan's flop count was below the sum of its own units, and at
+       scan-flop area the core came to 61% utilization, not 53%.
+     - high
+     - Recounted at about 16,600 flops and 43,000 synthesized cells, a core of
+       about 25,500 um2. The outline is set from the first synthesis, and
+       ``JAM_RULES`` brings the placed count nearest 50,000.
+     - The first synthesis count and the placed utilization, recorded in the
+       run records.
+   * - 7
+     - The trigger pins sat over direction B's macro row, at least 44 um from
+       their flops. The reviewer's failing figure counted launch latency that
+       a mean-arrival budget does not count, so the path does not fail as
+       computed, but the placement was poor.
+     - low
+     - The trigger pins sit beside B's macro row with their flops a few um
+       away.
+     - Port timing of ``trig_in`` and ``trig_out`` at the slow and fast
+       corners.
+   * - 8
+     - The latency table left no room for the verdict line.
+     - medium
+     - The transmit FIFO's nominal fill is 3 of 8 entries. The budget at D = 0
+       comes to 50 ns against 60.
+     - ``+test=latency``, which prints the figure that the limits hold to
+       60 ns.
+
+Second review
+-------------
+
+The second review read the plan and the requirements and ran nothing. Each
+case was turned into a directed test before anything was changed. Cases 1 to 4
+changed the architecture, and those changes are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 9
+     - The plan rescrambled in the rewrite stage and had the transmit side
+       send a fixed scrambled IDLE pair when its FIFO was empty. At each switch
+       between the two, the partner's descrambler uses line bits from the other
+       source, so up to 58 payload bits of the first block come out wrong. That
+       block can be an SOF or the abort EOF. A model that compares pins with a
+       copy of the fixed pair would pass.
+     - high
+     - The transmit FIFO stores unscrambled blocks. One continuous scrambler
+       and one codeword counter on ``tx_clk`` follow the selection between FIFO
+       data and the read side's own fill.
+     - The bench descrambles the transmit pins with one continuous
+       descrambler and fails on any invalid block, in every run.
+   * - 10
+     - The plan held the stream when a verdict was missing at its SOF. If the
+       hold also stops the delay buffer, the rest of the header never reaches
+       the capture point and the direction hangs. If it does not, the stopped
+       line has no room for the blocks behind it.
+     - high
+     - The verdict line never stops. A frame whose verdict is missing at its
+       SOF is passed and counted as a late verdict, and verdicts carry a 2-bit
+       frame tag so that a late one is dropped.
+     - ``+test=late``.
+   * - 11
+     - The link activity was taken from the bare receive clock, so a PHY that
+       drops valid with its clock running never caused a flush. At D = 768 old
+       frames then went out when the link returned.
+     - high
+     - The activity flag toggles on accepted valid pairs, so 64 core cycles
+       without a pair also cause the flush.
+     - ``+test=linkloss`` drops valid with the clock running.
+   * - 12
+     - At D = 0 the receive clock stops mid-frame. The transmit FIFO runs dry
+       about 50 ns later and IDLE is sent, and the abort EOF from the flush only
+       follows some 30 ns later, outside any frame. A core reset in mid-frame
+       sent no EOF at all.
+     - medium
+     - Each block in the transmit FIFO carries a flag for an open frame. When
+       an open frame is not continued, the transmit side sends EOFa directly
+       after the last data block and discards the rest of that frame.
+     - The bench checks in every run that each frame on the line ends in an
+       EOF right after its last data word; ``+test=linkloss`` and
+       ``+test=resets`` cut frames.
+   * - 13
+     - The receive clock stops for 1 ms inside a 2.35 ms gate and returns before
+       it ends. The gate number still matches, so a count of about 575,000 is
+       taken as valid, about -425,000 ppm.
+     - medium
+     - The core side watches a toggle of the receive clock and drops a gate in
+       which the clock stopped. A receive reset clears the flag that the
+       receive side saw the gate start, so a gate cut by a reset is dropped too.
+     - ``+test=rate`` stops the clock inside a gate and resets the receive
+       side inside a gate.

@@ -1,0 +1,694 @@
+Khella-FCJ lane specification
+=============================
+
+Khella-FCJ is one in-line jammer lane of a Fibre Channel exerciser. It sits
+between two 64GFC PHYs. Each direction takes the PHY's block stream, delays it
+by a programmed number of blocks, rewrites frames that match a jam rule, and
+hands the stream to the other PHY. The lane is built in ASAP7 as one flat level,
+``fcj_lane``, with a 1.0 GHz core clock, about 50,000 placed cells and twelve
+``fakeram7_256x34`` macros.
+
+The ports, registers and interface timing are in the interface document
+(doc/interface.rst). This document describes what the lane does with the
+stream, then its clocks, resets, floorplan and clock plan, and how it is
+verified.
+
+Data flow
+---------
+
+Direction A runs from port A's PHY on the west edge (``rxa_*``) to port B's PHY
+on the east edge (``txa_*``). Direction B runs back, from ``rxb_*`` on the east
+edge to ``txb_*`` on the west edge. Both directions are identical instances of
+``fcj_dir`` (``u_dir_a`` and ``u_dir_b``).
+
+Each receive clock cycle brings two 66-bit blocks (850 M blocks/s at
+425 MHz). The core clock processes at most one block per cycle (1.0 G
+blocks/s), so about 15% of core cycles carry no block. Those empty cycles are
+where the lane inserts fill when the transmit side needs it.
+
+.. list-table:: Units of one direction, in stream order
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Work
+   * - Receive elastic buffer
+     - ``fcj_rx_eb``
+     - receive, core
+     - 8 entries of 2 blocks, written once per receive cycle, read one block per core cycle
+   * - Descrambler
+     - ``fcj_descrambler``
+     - core
+     - self-synchronous x^58+x^39+1 over the 64 payload bits
+   * - Block decoder
+     - ``fcj_decoder``
+     - core
+     - turns a block into two transmission words, flags code errors, counts frames
+   * - Delay buffer
+     - ``fcj_delay_buf``
+     - core
+     - six 256x34 macros, 0 to 768 blocks of delay
+   * - Rewrite stage
+     - ``fcj_rewrite``
+     - core
+     - header capture, 12-cycle verdict line, jam actions, R_RDY and fill insert and delete, encoding
+   * - Transmit FIFO
+     - ``fcj_tx_fifo``
+     - core, transmit
+     - 8 entries of 2 blocks, scrambler and codeword cadence on the transmit side, own fill when empty
+
+The shared units are the jam-rule matcher ``fcj_jam_match`` (``u_match``), the
+rate monitor ``fcj_rate_mon`` (``u_rate``), the statistics ``fcj_stats``
+(``u_stats``), the register port ``fcj_reg_port`` and register file
+``fcj_regs`` (``u_regs``), the trigger bus ``fcj_trigger`` (``u_trig``) and the
+idle control ``fcj_idle_ctrl`` (``u_idle``). Macros, clock gates,
+synchronizers and reset synchronizers sit behind the wrappers
+``fcj_sram_256x34``, ``fcj_clock_gate``, ``fcj_sync`` and ``fcj_reset_sync``.
+
+Block coding
+------------
+
+The PHY has already removed RS(544,514) FEC and the 256b/257b transcoding, so
+the lane sees plain 66-bit blocks. Bit 0 of a block is the first on the line.
+Bits 1:0 are the sync header and bits 65:2 the 64-bit payload ``p[63:0]``,
+which is scrambled on the line. The sync header is never scrambled.
+
+Inside the lane a block is carried as two transmission words. A word has 34
+bits: ``[31:0]`` data, ``[32]`` the control flag (1 for an ordered set) and
+``[33]`` parity, chosen so that the XOR of all 34 bits is 0. Byte 0 of a word
+(bits 7:0) is the first on the line, and word 0 precedes word 1. An ordered
+set always has ``0xBC`` in byte 0, so on the line only its bytes 1 to 3 are
+carried.
+
+.. list-table:: Block formats
+   :header-rows: 1
+
+   * - Sync header (bit 0, bit 1)
+     - Type ``p[7:0]``
+     - Word 0
+     - Word 1
+   * - 0, 1
+     - none (data block)
+     - data ``p[31:0]``
+     - data ``p[63:32]``
+   * - 1, 0
+     - ``0x1E``
+     - ordered set, bytes 1 to 3 in ``p[31:8]``
+     - ordered set, bytes 1 to 3 in ``p[55:32]``; ``p[63:56]`` is 0
+   * - 1, 0
+     - ``0x78``
+     - ordered set, bytes 1 to 3 in ``p[31:8]``
+     - data ``p[63:32]``
+   * - 1, 0
+     - ``0xFF``
+     - data ``p[39:8]``
+     - ordered set, bytes 1 to 3 in ``p[63:40]``
+
+Any other sync header or type, or a ``0x1E`` block with ``p[63:56]`` not zero,
+is a code error. The decoder replaces such a block by two error words and
+counts it. The lane encodes words back into blocks with the same table, so a
+valid block passes through unchanged unless a rule or the clock compensation
+changes it.
+
+The ordered sets that the lane recognizes are given by bytes 1, 2 and 3
+(byte 0 is always ``0xBC``).
+
+.. list-table:: Ordered sets
+   :header-rows: 1
+
+   * - Class
+     - Bytes 1, 2, 3
+     - Notes
+   * - IDLE
+     - ``95 B5 B5``
+     - fill word
+   * - ARB(ff)
+     - ``94 FF FF``
+     - fill word
+   * - ARB(x), other x
+     - ``94 x x``
+     - passed as an ordinary ordered set
+   * - R_RDY
+     - ``95 4A 4A``
+     -
+   * - SOF
+     - ``B5 x x``
+     - any SOF delimiter (SOFi3 is ``B5 56 56``, SOFn3 ``B5 36 36``)
+   * - EOF
+     - ``95 x x`` or ``8A x x`` with x one of ``75``, ``D5``, ``F5``
+     - EOFt ``95 75 75``, EOFn ``95 D5 D5``, EOFa ``95 F5 F5``, EOFni ``8A D5 D5``
+   * - Error
+     - ``FE FE FE``
+     - made by the decoder for a code error
+   * - Other
+     - anything else
+     - passed unchanged
+
+A fill word is an IDLE or ARB(ff). A fill block is a block whose two words are
+both fill words. A frame runs from its SOF word to its EOF word. The 24-byte
+frame header is the six data words that follow the SOF, header word 0 first.
+The CRC word is the last data word before the EOF.
+
+Receive side and elastic buffer
+-------------------------------
+
+The receive data, valid and codeword marker are registered at the pins on the
+receive clock. A pair with ``rx*_valid`` high is written into the elastic
+buffer on the next receive cycle, together with its codeword marker. A pair
+with valid low is dropped. The buffer has 8 entries of one pair each. Its
+write pointer crosses to the core clock in Gray code through a two-flop
+synchronizer, and its read pointer crosses back the same way. The core side
+reads one block per cycle whenever the buffer holds one, block 0 of a pair
+before block 1.
+
+The core clock is faster than the block rate, so the buffer runs nearly empty.
+Within the specification's clocks it never fills. If it does fill (the core
+side held in reset or its clock gate forced shut), pairs that find it full are
+dropped and not counted.
+
+The write side also toggles a link activity flag for every pair it accepts.
+The idle control synchronizes that flag. A direction's link is up while the
+flag has changed within the last 64 core cycles, and down otherwise. So a link
+goes down when its receive clock stops and also when the PHY stops presenting
+valid pairs with the clock still running.
+
+Descrambler and decoder
+-----------------------
+
+The descrambler works on the 64 payload bits of each valid block, bit 0 first.
+Each output bit is ``d[i] = s[i] ^ s[i-39] ^ s[i-58]``, where ``s`` is the
+scrambled sequence on the line, carried over from block to block. Its 58 bits
+of history are cleared by a reset or a flush, so the first block after a flush
+can come out wrong. That block is fill in any real link start, since the PHY
+sends fill before frames.
+
+The decoder turns each block into two words by the block format table, sets
+parity on both, replaces a code error by two error words and reports it to the
+statistics. It also reports every SOF word (the frame count) and every receive
+codeword marker that arrived with the block's pair (the codeword count).
+
+Delay buffer
+------------
+
+The delay buffer stores valid blocks only, so its delay ``D`` (register DELAY,
+0 to 768) counts blocks, not cycles. Blocks are numbered in arrival order from
+the last flush. Block ``n`` leaves the buffer when block ``n+D+2`` arrives,
+after a fixed pipeline delay. The two extra blocks are those that complete
+block ``n``'s entry.
+
+Three blocks (six words, 204 bits) make one entry. Entry ``k`` holds blocks
+``3k``, ``3k+1`` and ``3k+2`` and is stored at address ``k mod 256`` of all
+six macros of the direction, one word per macro. Entry numbers are kept to 9
+bits. An entry is written once its third block has arrived, and read when its
+first block is due. Each of these happens at most once every three arrivals,
+so one single-port access a cycle serves both. Requests raised by one arrival
+are arbitrated in that same cycle.
+
+Two cases put a read and a write of one address into one cycle and need
+opposite answers:
+
+* The entry due has not been written to the macros yet. This happens at D = 0,
+  and at D = 1 and 2 with back-to-back blocks. The entry is then forwarded from
+  the write staging register to the read capture, and the macros are not read.
+* At D = 768 the entry due (entry ``k``) and the entry being written
+  (``k+256``) share an address with no margin. The read goes first, and the
+  write waits one cycle in a second staging register. The same order holds at
+  every D that is a multiple of 3, where both requests come from one arrival.
+
+The 204-bit read is captured by flops in each macro pair's pin channel and
+reaches the read gearbox a cycle later. The gearbox hands out the entry's three
+blocks as they fall due. Parity of every word is checked there, and each word
+with bad parity is counted and passed on unchanged.
+
+A write to DELAY flushes the direction (see below), and the buffer refills at
+the new delay. A value above 768 is taken as 768.
+
+Verdicts and the matcher
+------------------------
+
+The rewrite stage watches the blocks leaving the delay buffer. Every SOF gets a
+2-bit frame tag, counted per direction. When the six header words have passed,
+the header (192 bits), its tag and its direction go to the matcher over two
+cycles of bus registers. A frame whose EOF comes before its sixth header word
+sends no header and is passed.
+
+The matcher holds ``JAM_RULES`` rules (a parameter from 4 to 16). A rule is a
+value and a mask over the six header words, an action with a count N, an
+enable, a direction mask and a trigger qualifier. A rule hits when it is
+enabled, its direction bit is set, every header bit under a mask bit of 1
+equals the value bit, and, with the qualifier enabled, the selected
+``trig_in`` bit is 1 when the header is compared. The lowest-numbered hit wins.
+The matcher takes one header per cycle from either direction, alternating when
+both wait, compares it over two pipeline cycles and returns the verdict (hit,
+rule number, action, N and the tag) over two cycles of registers. From the
+header's last block to the verdict it takes about 11 cycles.
+
+The blocks pass through a fixed line of 12 core cycles between the delay
+buffer and the rewrite logic, so a frame's verdict is back before its SOF
+leaves the line in all traffic within the specification. The line never
+stops. When an SOF leaves the line and its verdict has not arrived (the receive
+valid dropped inside the header), the frame is passed and counted as a late
+verdict. A verdict that arrives for a frame that has already passed is dropped.
+
+.. list-table:: Actions
+   :header-rows: 1
+
+   * - Code
+     - Action
+     - What the rewrite stage does
+   * - 0
+     - pass
+     - nothing
+   * - 1
+     - discard
+     - every word from the SOF to the EOF becomes IDLE
+   * - 2
+     - invalidate
+     - the EOF becomes EOFni (``8A D5 D5``)
+   * - 3
+     - corrupt CRC
+     - the 32 data bits of the CRC word are inverted
+   * - 4
+     - delete R_RDY
+     - the next N R_RDY words after the frame's EOF become IDLE
+   * - 5
+     - insert R_RDY
+     - the next N received fill blocks after the frame's EOF get an R_RDY in word 0
+   * - 6, 7
+     - none
+     - as pass
+
+A frame with a hit is counted as jammed, and the rule's hit counter for that
+direction is counted, whatever the action. Counts N of 0 do nothing. R_RDY
+deletions and insertions that are still due when the next rule asks for more
+add up, to at most 255. An R_RDY insertion only uses fill blocks that came in
+with the stream (discarded frames included), never fill that the clock
+compensation inserts, so the words that reach the partner do not depend on the
+FIFO level.
+
+Rewrite stage and clock compensation
+------------------------------------
+
+The rewrite stage applies the verdict and the R_RDY actions to each block, then
+the clock compensation, then encodes the two words back into an unscrambled
+66-bit block for the transmit FIFO. Every word keeps its place in its block.
+The only words that move are the R_RDYs it inserts, which always go into word 0
+of a fill block.
+
+The transmit FIFO reports its fill level in blocks, as its write side sees it.
+The insert or delete decision takes one core cycle: the fill level compare and
+the block-type decode are registered a stage earlier, so the decision cycle
+holds only their AND and the select across the block.
+
+* If the level is above 12 and the block is a fill block outside a frame, the
+  block is deleted and counted.
+* If the level is below 8, the cycle has no block, and the stream is outside a
+  frame, a copy of the last fill block sent is inserted and counted. After a
+  reset or a flush that copy is IDLE, IDLE.
+
+The stage also marks each block with two flags for the transmit side: the
+block continues a frame (a frame was open before it), and the block leaves a
+frame open.
+
+Transmit side
+-------------
+
+The transmit FIFO has 8 entries of two blocks. Its write side packs the blocks
+from the rewrite stage into pairs, and counts a block that finds the FIFO full
+as an overflow. The pointers cross in Gray code, each through a two-flop
+synchronizer.
+
+The read side runs on ``tx_clk`` and sends one pair per cycle while
+``tx*_ready`` is high. When ready is low the port holds its pair and the read
+side stands still. Once the FIFO has run empty, reading starts again when it
+holds 2 entries, so that the level settles at about 3 entries.
+
+When there is no pair to read, the read side sends its own fill pair of IDLE
+blocks. It tracks whether the last block it sent left a frame open. If a frame
+is open and the next block to send does not continue it (the FIFO is empty, or
+the next block is marked as not continuing), it first sends a pair of an
+abort block (EOFa, IDLE) and an IDLE block. The blocks that continue an aborted
+frame are then read and discarded, up to the first block that does not. So an
+open frame on the line is always closed by an EOF directly after its last data
+block. Each change from FIFO data to own fill is counted as an underflow.
+
+All blocks, from the FIFO or the read side's own, are scrambled by one
+continuous scrambler on ``tx_clk``, ``s[i] = d[i] ^ s[i-39] ^ s[i-58]``, over
+the payload bits, and registered at the pins. The codeword cadence is kept by
+one counter on the same clock: ``tx*_cw`` is high in one cycle of every 40
+sent, and marks that block 0 of that pair starts an RS(544,514) codeword.
+Neither the scrambler nor the cadence depends on where the pairs come from, so
+every block sent descrambles correctly at the partner.
+
+Link-down flush
+---------------
+
+A direction is flushed when its link goes down, when DELAY is written, and
+when DIR_CTRL.flush is written. The core side of its elastic buffer drops what
+it holds, and the delay buffer's counters, the verdict line and the rewrite
+state are cleared. The blocks dropped from the delay buffer and the line are
+counted as flushed. The transmit FIFO is not cleared: it drains, and its read
+side closes an open frame with EOFa as above, then sends its own fill. Nothing
+that was in flight is sent after the link returns, because the delay buffer
+restarts empty and refills from the new blocks.
+
+A flush takes a few core cycles, and the direction accepts no block from its
+elastic buffer until it is complete.
+
+Rate monitor
+------------
+
+The rate monitor measures each recovered receive clock by the gated-count
+method of the frequency-meter monograph (section 6, Methods, figures 16 and
+17). The core clock times a gate of G core cycles, and the receive side counts
+its own clock cycles over the gate.
+
+.. list-table:: Gates
+   :header-rows: 1
+
+   * - RATE_CTRL.gate
+     - G (core cycles)
+     - Nominal count at 425.0 MHz
+     - ppm per count
+   * - 0
+     - 2,352,941
+     - 1,000,000
+     - 1
+   * - 1
+     - 235,294
+     - 100,000
+     - 10
+   * - 2 and 3
+     - 23,529
+     - 10,000
+     - 100
+
+The offset is the count times the ppm per count, less 1,000,000.
+
+Gates follow each other without a break. Each gate has a 2-bit gate number,
+which the core side sends to the receive side in Gray code through a
+synchronizer. When the receive side sees a new number, it captures its count
+and the previous number, clears its counter and starts counting the new gate.
+It returns the count and number to the core side by a request and acknowledge
+handshake, with a flag that says whether it saw the start of that gate. The
+core side takes a result only if the number is that of the gate that just
+ended, the flag is set, and the receive clock did not stop during the gate.
+The core side watches a toggle of the receive clock for that, and calls the
+clock stopped after 16 core cycles without a change. A receive reset clears
+the flag, so a gate cut by a reset is never reported. If no result arrives
+within 1,024 core cycles after a gate ends, the status reports the clock
+missing until the next valid result.
+
+A write to RATE_CTRL restarts both gates. The result of a gate cut short by
+that write is dropped.
+
+Statistics
+----------
+
+Each direction has the 48-bit counters below, and a 32-bit hit counter per
+rule. Counters wrap. A read of a counter's low word latches its high word,
+which the next read of a high word returns.
+
+.. list-table:: Counters per direction
+   :header-rows: 1
+
+   * - Index
+     - Counter
+     - Counted where
+   * - 0
+     - frames (SOF words received)
+     - decoder
+   * - 1
+     - jammed frames (a rule hit)
+     - rewrite stage
+   * - 2
+     - fill blocks inserted
+     - rewrite stage
+   * - 3
+     - fill blocks deleted
+     - rewrite stage
+   * - 4
+     - R_RDY inserted
+     - rewrite stage
+   * - 5
+     - R_RDY deleted
+     - rewrite stage
+   * - 6
+     - code errors (blocks)
+     - decoder
+   * - 7
+     - parity errors (words)
+     - delay buffer
+   * - 8
+     - buffer overflow (blocks dropped at the transmit FIFO)
+     - transmit FIFO, write side
+   * - 9
+     - buffer underflow (changes from FIFO data to own fill)
+     - transmit FIFO, read side, by handshake
+   * - 10
+     - codewords (receive codeword markers)
+     - decoder
+   * - 11
+     - flushed blocks
+     - delay buffer and rewrite stage
+   * - 12
+     - late verdicts
+     - rewrite stage
+
+Idle control and clock gates
+----------------------------
+
+The core clock feeds four regional gates (``u_dir_a``, ``u_dir_b``,
+``u_match``, ``u_stats``) and one ungated branch for the idle control, the
+register file and port, the trigger bus, the core side of the rate monitor
+and the link activity synchronizers. Each gate's enable comes straight from a
+flop of ``u_idle``.
+
+* A direction's gate is open while its link is up or its flush has not
+  completed. It closes once the link is down and the flush is done.
+* The matcher and statistics gates are open while either direction's gate is
+  open, and for 16 cycles after, so that events in flight are counted.
+* A register access opens the gate of the region it addresses until the access
+  completes.
+* During a core reset every gate is open, so that synchronous resets reach
+  every flop.
+* GATE_CTRL can force any gate open or shut. A forced state overrides all of
+  the above but the reset.
+* In test mode every gate is open.
+
+The transmit read sides run on ``tx_clk`` and are never gated. In idle (both
+links down, core and cfg clocks running) only the trunk, the ungated branch,
+the transmit read sides and leakage draw power.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.000 ns
+     - local PLL
+     - 30 / 10 ps
+   * - ``rxa_clk``, ``rxb_clk``
+     - 2.3527 ns (425.0 MHz + 100 ppm)
+     - recovered by each PHY
+     - 70 / 10 ps
+   * - ``tx_clk``
+     - 2.3529 ns (425.0 MHz)
+     - transmit reference
+     - 70 / 10 ps
+   * - ``cfg_clk``
+     - 20 ns
+     - management controller
+     - 400 / 10 ps
+
+All five are asynchronous to each other. Mode ``func`` has ``test_mode`` and
+``scan_en`` at 0. Mode ``shift`` runs every clock at 10 ns (100 MHz) with both
+at 1, and shifts the sixteen scan chains. Chains never cross a clock domain,
+so shift needs no lockup latches.
+
+Every crossing is one of these: the Gray pointers of the two receive buffers
+and the two transmit FIFOs and the FIFO words that they qualify; the rate
+monitor's gate number, clock toggle and count handshake; the transmit side's
+underflow events by handshake; the register port's request and acknowledge
+with their held data; the link activity flags; and the reset bridges. Each has
+a ``set_max_delay`` bound of at most 1.0 ns with its hold check removed. There
+is no false or multicycle path inside a clock.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port. A reset is asserted
+asynchronously at a reset synchronizer and released through it after two
+edges of its clock. The logic behind it has synchronous resets. A reset of one
+side of a FIFO or handshake is carried to the other side: both sides' reset
+synchronizers take the AND of the two reset ports, so the two sides clear
+together and neither accepts a transfer until both are out of reset. In test
+mode a reset synchronizer passes its port straight through.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - 100 ns
+     - all core logic; carried to the write sides of both receive buffers, the
+       read sides of both transmit FIFOs, the receive sides of the rate
+       monitor and the cfg side of the register port
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - 20 ns
+     - the receive pin registers and buffer write side of that direction and
+       its rate monitor receive side; carried to the core side of that
+       buffer and of that rate monitor. The direction then sees its link go
+       down and flushes.
+   * - ``tx_rst_n``
+     - 20 ns
+     - both transmit read sides, the scrambler and the cadence counter; carried
+       to the write sides of both transmit FIFOs
+   * - ``cfg_rst_n``
+     - 100 ns
+     - the cfg side of the register port; carried to its core side
+
+The minimum times cover four cycles of the slowest clock that each reset must
+clear (cfg_clk for the core reset, which reaches the register port), with room
+for the synchronizers. A receive clock that is stopped while its reset is
+applied is cleared by the two edges of the release when it returns.
+
+No port accepts a transfer while the logic behind it is in reset. Receive
+pairs are dropped while the receive side or the core side of its buffer is in
+reset. The transmit data and marker are 0 during a transmit reset, and the
+transmit side sends its own fill while the core is in reset. ``reg_ack`` stays
+low while either the cfg side or the core side of the register port is in
+reset, and a request that is held across a reset is served after it.
+
+Latency
+-------
+
+At D = 0 and nominal fill a block crosses from the receive pins to the
+transmit pins in at most 60 ns. The budget below comes to about 50 ns.
+
+.. list-table:: Latency at D = 0
+   :header-rows: 1
+
+   * - Stage
+     - ns
+   * - Receive pins to buffer write (1 receive cycle)
+     - 2.4
+   * - Buffer and pointer synchronization (3 core cycles and one entry)
+     - 5.4
+   * - Descrambler and decoder
+     - 3
+   * - Delay buffer at D = 0 (packing wait of up to 2 blocks, forward, gearbox)
+     - 6
+   * - Verdict line
+     - 12
+   * - Rewrite stage
+     - 4
+   * - Transmit FIFO write, synchronization (3 transmit cycles) and 3 entries of fill
+     - 15
+   * - Output register
+     - 2.4
+   * - Total
+     - 50.2
+
+Floorplan
+---------
+
+The die is about 200 x 133 um (1.5:1) at 53% starting utilization, counting the
+synthesized cells at scan-flop area and the macros over the core area. The
+outline is set from the first synthesis.
+
+Direction A fills the lower band from west to east and direction B the upper
+band from east to west, so the floorplan is symmetric under a 180 degree
+rotation. Each direction's six macros stand flush with the core's south (A) or
+north (B) edge in the middle of the band. They form three pairs that face each
+other across a pin channel of about 10 um, since a macro's pins are all on one
+edge. The channels hold the SRAM input flops, the read capture flops and room
+for about five hold buffers per SRAM input. The receive buffer, descrambler,
+decoder and write side of the delay buffer lie upstream of the macro row, and
+the read gearbox, rewrite stage and transmit FIFO downstream. The shared units
+and the clock root fill the middle band, with the matcher at the centre
+because its header and verdict buses run to both directions.
+
+::
+
+   north: trigger (beside B's macro row), register port, cfg_clk
+   +------+------------+----------------------+------------------+------+
+   | txb  | B tx FIFO, | B SRAM x6            | B decoder,       | rxb  |
+   | pins | rewrite    | flush with north     | descrambler      | pins |
+   |      +------------+----------------------+------------------+      |
+   |      | u_regs     u_match   root, u_idle     u_stats         |      |
+   |      +------------+----------------------+------------------+      |
+   | rxa  | A decoder, | A SRAM x6            | A rewrite,       | txa  |
+   | pins | descrambler| flush with south     | tx FIFO          | pins |
+   +------+------------+----------------------+------------------+------+
+   south: core_clk, tx_clk, resets, scan
+
+The west and east edges carry about 270 pins each, on M4 at four times the
+track pitch, in about 55 um of each half edge. The trigger pins sit on the
+north edge beside direction B's macro row, with their flops within a few um.
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over
+the core, a macro grid that joins the macros' M4 supply pins to M5, and top
+straps. IR drop must stay within 3% per rail with 1.2 mW per macro.
+
+Cell budget
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Flops
+   * - Each direction
+     - 13,000
+     - 5,400
+   * - Jam matcher
+     - 300 plus about 900 per rule
+     - about 425 per rule
+   * - Statistics
+     - 4,500
+     - 1,600
+   * - Register port, crossings, read pipeline
+     - 4,000
+     - 500
+   * - Rate monitor, idle control, trigger, resets
+     - 1,400
+     - 300
+
+The flops take about 6,100 um2 at scan-flop area (0.3645 um2 each) and the
+other cells about 2,900 um2, so with 4,500 um2 of macros the core needs about
+25,500 um2 at 53%. ``JAM_RULES`` is set from the first synthesis to the value
+within 4 to 16 that brings the placed count nearest 50,000.
+
+Clock plan
+----------
+
+The core clock enters at the south edge centre and runs as a planned trunk to
+a root at the die centre, where it feeds the four regional gates and the
+ungated branch. Each gate's enable flop is clocked at leaf latency while the
+gate sees the trunk, so the enable gets the period less about 200 ps, with no
+logic on the path. The SRAM clock pins hang on their direction's leaf tree and
+are balanced with the flops. Insertion delay through the gates must stay within
+350 ps and skew within 80 ps at the slow corner, so the trunk is routed on M6
+and M7 with a double-width rule and the branches are balanced by script after
+the tree is built. Each receive tree covers its own corner of the die, and the
+transmit tree has two balanced branches to the south-east and north-west
+corners, with skew within 80 ps. The Gray pointer buses are held to 500 ps of
+skew.
+
+Timing at the slow corner has these tight stages: the SRAM clock to output of
+240 ps (with the 10% derate of a typical-only view) into the capture flop in
+the pin channel, the insert or delete decision, and the matcher's 192-bit
+compare and reduction, split over two cycles.
+
+Standard cells use LVT first and RVT where slack allows. SLVT is used only by
+timing repair, and at most 25% of cells.

@@ -1,0 +1,88 @@
+Verification plan
+=================
+
+The lane is verified at the top level by one self-checking testbench,
+``fcj_lane_tb`` in tb/, written from the specification and the interface
+document. It drives both receive ports with random frames, fill and R_RDY,
+programs jam rules through the register port, and checks the transmit ports
+against a SystemVerilog reference model in model/.
+
+Checking
+--------
+
+The scoreboard descrambles each transmit port with one continuous
+descrambler, so a block that the lane scrambled against the wrong history
+shows up as a code error. It decodes the blocks into words and compares the
+words that are not fill (IDLE and ARB(ff)) with the model's sequence for that
+direction. Fill is left out of the comparison because the clock compensation
+inserts and deletes fill blocks at places that depend on the FIFO level.
+
+In every run the bench also checks that:
+
+* every transmitted block is a valid code, unless the bench sent a code error;
+* ``tx*_cw`` is high in exactly one pair of every 40 taken;
+* every frame on the line ends in an EOF directly after its last data word,
+  and a cut frame ends in EOFa;
+* the late-verdict counter stays at 0 in traffic within the specification.
+
+The statistics that the bench can count exactly (frames, jammed frames, R_RDY
+inserted and deleted, code errors, codewords) are read back and compared.
+
+Runs
+----
+
+Each run is one plusarg of the bench. Each has its own watchdog and ends in
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - sustained traffic at nominal clocks in both directions, ppm offsets and
+       rules on; the activity for the power estimate
+   * - ``+test=capacity``
+     - receive and transmit clocks at 500 MHz; prints
+       ``FIGURE core_blocks_per_kcycle``
+   * - ``+test=latency``
+     - D = 0 at nominal fill; prints ``FIGURE zero_delay_latency_ns``
+   * - ``+test=delays``
+     - D = 0, 1, 2, 3, 767 and 768 with back-to-back blocks
+   * - ``+test=jam``
+     - every action with minimum frames back to back in both directions at
+       D = 0, 1 and 768
+   * - ``+test=linkloss``
+     - link loss and return mid-frame at D = 0 and 768, by a stopped receive
+       clock and by valid dropped with the clock running; one link down while
+       the other carries traffic
+   * - ``+test=late``
+     - receive valid dropped inside a header, so that a verdict is late
+   * - ``+test=rate``
+     - rate monitor at -100, 0 and +100 ppm; a receive clock stopped inside and
+       between gates; a receive reset inside a gate
+   * - ``+test=resets``
+     - each reset alone in mid-traffic at its minimum length, and an access in
+       the first cycle after each reset ends
+   * - ``+test=resets_all``
+     - all resets together at their minimum lengths from a random start state,
+       starting in each cycle of a transfer between clocks
+   * - ``+test=idle``
+     - traffic, then both links down with ``tx_clk``, ``core_clk`` and
+       ``cfg_clk`` running; brackets the idle window for the power estimate
+   * - ``+test=regs``
+     - register map, gated regions, forced gates, counter latching and clear,
+       DELAY written in traffic, rules written in traffic
+
+Assertions in the RTL
+---------------------
+
+The delay buffer carries an assertion that no write reaches an address whose
+read is still pending. It runs in every simulation of the RTL.
+
+Sign-off of function
+--------------------
+
+The sign-off command runs the bench on the RTL, on the synthesized netlist
+and on the final netlist, measures coverage and draws mutants. Its results are
+in the run records.
