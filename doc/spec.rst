@@ -167,7 +167,9 @@ Within the specification's clocks it never fills. If it does fill (the core
 side held in reset or its clock gate forced shut), pairs that find it full are
 dropped and not counted.
 
-The write side also toggles a link activity flag for every pair it accepts.
+The write side also toggles a link activity flag for every valid pair at its
+pin register. Pairs are taken into the buffer only once the core side of the
+buffer is out of reset.
 The idle control synchronizes that flag. A direction's link is up while the
 flag has changed within the last 64 core cycles, and down otherwise. So a link
 goes down when its receive clock stops and also when the PHY stops presenting
@@ -208,9 +210,13 @@ are arbitrated in that same cycle.
 Two cases put a read and a write of one address into one cycle and need
 opposite answers:
 
-* The entry due has not been written to the macros yet. This happens at D = 0,
-  and at D = 1 and 2 with back-to-back blocks. The entry is then forwarded from
-  the write staging register to the read capture, and the macros are not read.
+* The entry due has not been written to the macros yet. A completed entry goes
+  into the macro input flops in the cycle of the arrival that completes it, so
+  this happens only at D = 0, where the arrival that completes entry k also
+  makes block 3k due. The entry is then forwarded from the write data flops to
+  the read capture, and the macros are not read. At D = 1 and 2 with
+  back-to-back blocks the write reaches the macros one cycle ahead of the
+  read, through the same input flops.
 * At D = 768 the entry due (entry ``k``) and the entry being written
   (``k+256``) share an address with no margin. The read goes first, and the
   write waits one cycle in a second staging register. The same order holds at

@@ -1,0 +1,322 @@
+// Jam-rule matcher shared by both directions. A header from either direction
+// waits in its holding register, and one header a cycle is taken into the
+// compare register, alternating between the directions when both wait. The
+// first compare cycle reduces every header word of every rule to one match
+// bit, and the second combines them and picks the lowest rule that hits
+// straight into the verdict registers of the header's direction.
+module fcj_jam_match #(
+  parameter int JAM_RULES = 8
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         bus_req,
+  input  logic         bus_write,
+  input  logic [11:0]  bus_addr,
+  input  logic [31:0]  bus_wdata,
+  output logic [31:0]  bus_rdata,
+
+  input  logic [7:0]   trig_in_q,
+
+  input  logic         hdr_a_valid,
+  input  logic [1:0]   hdr_a_tag,
+  input  logic [191:0] hdr_a_data,
+  input  logic         hdr_b_valid,
+  input  logic [1:0]   hdr_b_tag,
+  input  logic [191:0] hdr_b_data,
+
+  output logic         vrd_a_valid,
+  output logic [1:0]   vrd_a_tag,
+  output logic         vrd_a_hit,
+  output logic [3:0]   vrd_a_rule,
+  output logic [2:0]   vrd_a_action,
+  output logic [3:0]   vrd_a_count,
+  output logic         vrd_b_valid,
+  output logic [1:0]   vrd_b_tag,
+  output logic         vrd_b_hit,
+  output logic [3:0]   vrd_b_rule,
+  output logic [2:0]   vrd_b_action,
+  output logic [3:0]   vrd_b_count,
+
+  output logic         hit_valid,
+  output logic         hit_dir,
+  output logic [3:0]   hit_rule
+);
+
+  // Rule registers
+  logic [JAM_RULES-1:0][5:0][31:0] value_q;
+  logic [JAM_RULES-1:0][5:0][31:0] mask_q;
+  logic [JAM_RULES-1:0][2:0]       action_q;
+  logic [JAM_RULES-1:0][3:0]       count_q;
+  logic [JAM_RULES-1:0]            enable_q;
+  logic [JAM_RULES-1:0]            dir_a_q;
+  logic [JAM_RULES-1:0]            dir_b_q;
+  logic [JAM_RULES-1:0][2:0]       trig_select_q;
+  logic [JAM_RULES-1:0]            trig_enable_q;
+
+  // Register bus
+  logic                            req_q;
+  logic                            write_q;
+  logic [11:0]                     addr_q;
+  logic [31:0]                     wdata_q;
+  logic [31:0]                     load_data;
+  logic [JAM_RULES-1:0]            rule_select;
+  logic [JAM_RULES-1:0][5:0]       value_select;
+  logic [JAM_RULES-1:0][5:0]       mask_select;
+  logic [JAM_RULES-1:0]            action_select;
+  logic [JAM_RULES-1:0][15:0]      action_word;
+  logic                            info_select;
+  logic [31:0]                     read_word;
+
+  // Header take
+  logic                            hold_a_valid_q;
+  logic [1:0]                      hold_a_tag_q;
+  logic [191:0]                    hold_a_data_q;
+  logic                            hold_b_valid_q;
+  logic [1:0]                      hold_b_tag_q;
+  logic [191:0]                    hold_b_data_q;
+  logic                            take_a;
+  logic                            take_b;
+  logic                            prefer_b_q;
+  logic                            sel_valid_q;
+  logic                            sel_dir_q;
+  logic [1:0]                      sel_tag_q;
+  logic [191:0]                    sel_data_q;
+
+  // Compare
+  logic [JAM_RULES-1:0][5:0]       word_match;
+  logic [JAM_RULES-1:0]            rule_ready;
+  logic [JAM_RULES-1:0][5:0]       word_match_q;
+  logic                            cmp_valid_q;
+  logic                            cmp_dir_q;
+  logic [1:0]                      cmp_tag_q;
+
+  // Priority tree, padded to 16 leaves
+  logic [15:0]                     leaf_hit;
+  logic [15:0][10:0]               leaf_verdict;
+  logic [7:0]                      pair_hit;
+  logic [7:0][10:0]                pair_verdict;
+  logic [3:0]                      quad_hit;
+  logic [3:0][10:0]                quad_verdict;
+  logic [1:0]                      octet_hit;
+  logic [1:0][10:0]                octet_verdict;
+  logic                            any_hit;
+  logic [10:0]                     first_verdict;
+  logic [10:0]                     verdict;
+  logic                            load_a;
+  logic                            load_b;
+
+  // Bus input register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= bus_req;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_q <= bus_write;
+    addr_q <= bus_addr;
+    wdata_q <= bus_wdata;
+  end
+
+  // Address decode
+  always_comb begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      rule_select[r] = req_q && (addr_q[11:5] == 7'(r));
+      for (int w = 0; w < 6; w++) begin
+        value_select[r][w] = rule_select[r] && (addr_q[4:0] == 5'(w));
+        mask_select[r][w] = rule_select[r] && (addr_q[4:0] == 5'(w + 8));
+      end
+      action_select[r] = rule_select[r] && (addr_q[4:0] == 5'h10);
+    end
+  end
+
+  assign info_select = req_q && (addr_q == 12'hFFF);
+
+  // A reset loads zeros through the write path, so the rule flops need no
+  // reset gate of their own.
+  assign load_data = core_rst_n ? wdata_q : 32'd0;
+
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      for (int w = 0; w < 6; w++) begin
+        if (!core_rst_n || (write_q && value_select[r][w])) begin
+          value_q[r][w] <= load_data;
+        end
+        if (!core_rst_n || (write_q && mask_select[r][w])) begin
+          mask_q[r][w] <= load_data;
+        end
+      end
+      if (!core_rst_n || (write_q && action_select[r])) begin
+        action_q[r] <= load_data[2:0];
+        count_q[r] <= load_data[7:4];
+        enable_q[r] <= load_data[8];
+        dir_a_q[r] <= load_data[9];
+        dir_b_q[r] <= load_data[10];
+        trig_select_q[r] <= load_data[14:12];
+        trig_enable_q[r] <= load_data[15];
+      end
+    end
+  end
+
+  // Read back
+  always_comb begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      action_word[r] = {trig_enable_q[r], trig_select_q[r], 1'b0, dir_b_q[r], dir_a_q[r], enable_q[r], count_q[r], 1'b0, action_q[r]};
+    end
+  end
+
+  always_comb begin
+    read_word = info_select ? 32'(JAM_RULES) : 32'd0;
+    for (int r = 0; r < JAM_RULES; r++) begin
+      for (int w = 0; w < 6; w++) begin
+        read_word = read_word | (value_q[r][w] & {32{value_select[r][w]}});
+        read_word = read_word | (mask_q[r][w] & {32{mask_select[r][w]}});
+      end
+      read_word = read_word | ({16'd0, action_word[r]} & {32{action_select[r]}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bus_rdata <= 32'd0;
+    end else begin
+      bus_rdata <= write_q ? 32'd0 : read_word;
+    end
+  end
+
+  // Holding registers
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_a_valid_q <= 1'b0;
+      hold_b_valid_q <= 1'b0;
+    end else begin
+      hold_a_valid_q <= hdr_a_valid || (hold_a_valid_q && !take_a);
+      hold_b_valid_q <= hdr_b_valid || (hold_b_valid_q && !take_b);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hdr_a_valid) begin
+      hold_a_tag_q <= hdr_a_tag;
+      hold_a_data_q <= hdr_a_data;
+    end
+    if (hdr_b_valid) begin
+      hold_b_tag_q <= hdr_b_tag;
+      hold_b_data_q <= hdr_b_data;
+    end
+  end
+
+  // Round robin take, with the preference turning over whenever both wait
+  assign take_a = hold_a_valid_q && (!hold_b_valid_q || !prefer_b_q);
+  assign take_b = hold_b_valid_q && !take_a;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      prefer_b_q <= 1'b0;
+      sel_valid_q <= 1'b0;
+    end else begin
+      if (hold_a_valid_q && hold_b_valid_q) begin
+        prefer_b_q <= !prefer_b_q;
+      end
+      sel_valid_q <= take_a || take_b;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    sel_dir_q <= take_b;
+    sel_tag_q <= take_b ? hold_b_tag_q : hold_a_tag_q;
+    sel_data_q <= take_b ? hold_b_data_q : hold_a_data_q;
+  end
+
+  // First compare cycle, one match bit per rule and header word
+  always_comb begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      rule_ready[r] = enable_q[r] && (sel_dir_q ? dir_b_q[r] : dir_a_q[r]) && (!trig_enable_q[r] || trig_in_q[trig_select_q[r]]);
+      for (int w = 0; w < 6; w++) begin
+        word_match[r][w] = &(~mask_q[r][w] | ~(sel_data_q[32*w +: 32] ^ value_q[r][w]));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cmp_valid_q <= 1'b0;
+    end else begin
+      cmp_valid_q <= sel_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cmp_dir_q <= sel_dir_q;
+    cmp_tag_q <= sel_tag_q;
+    for (int r = 0; r < JAM_RULES; r++) begin
+      word_match_q[r] <= {word_match[r][5:1], word_match[r][0] && rule_ready[r]};
+    end
+  end
+
+  // Second compare cycle, lowest rule that hits
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      leaf_hit[r] = 1'b0;
+      leaf_verdict[r] = 11'd0;
+    end
+    for (int r = 0; r < JAM_RULES; r++) begin
+      leaf_hit[r] = &word_match_q[r];
+      leaf_verdict[r] = {4'(r), action_q[r], count_q[r]};
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      pair_hit[n] = leaf_hit[2*n] || leaf_hit[2*n+1];
+      pair_verdict[n] = leaf_hit[2*n] ? leaf_verdict[2*n] : leaf_verdict[2*n+1];
+    end
+    for (int n = 0; n < 4; n++) begin
+      quad_hit[n] = pair_hit[2*n] || pair_hit[2*n+1];
+      quad_verdict[n] = pair_hit[2*n] ? pair_verdict[2*n] : pair_verdict[2*n+1];
+    end
+    for (int n = 0; n < 2; n++) begin
+      octet_hit[n] = quad_hit[2*n] || quad_hit[2*n+1];
+      octet_verdict[n] = quad_hit[2*n] ? quad_verdict[2*n] : quad_verdict[2*n+1];
+    end
+  end
+
+  assign any_hit = octet_hit[0] || octet_hit[1];
+  assign first_verdict = octet_hit[0] ? octet_verdict[0] : octet_verdict[1];
+  assign verdict = first_verdict & {11{any_hit}};
+
+  // Verdict registers, one set per direction
+  assign load_a = cmp_valid_q && !cmp_dir_q;
+  assign load_b = cmp_valid_q && cmp_dir_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      vrd_a_valid <= 1'b0;
+      vrd_b_valid <= 1'b0;
+      hit_valid <= 1'b0;
+    end else begin
+      vrd_a_valid <= load_a;
+      vrd_b_valid <= load_b;
+      hit_valid <= cmp_valid_q && any_hit;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_a) begin
+      vrd_a_tag <= cmp_tag_q;
+      vrd_a_hit <= any_hit;
+      {vrd_a_rule, vrd_a_action, vrd_a_count} <= verdict;
+    end
+    if (load_b) begin
+      vrd_b_tag <= cmp_tag_q;
+      vrd_b_hit <= any_hit;
+      {vrd_b_rule, vrd_b_action, vrd_b_count} <= verdict;
+    end
+    hit_dir <= cmp_dir_q;
+    hit_rule <= first_verdict[10:7];
+  end
+
+endmodule

@@ -1,0 +1,293 @@
+// Transmit FIFO of one direction. The core side packs blocks into pairs and
+// writes them into 8 entries, and the transmit side sends one pair per taken
+// cycle, its own IDLE pairs when it has nothing to read, and an abort pair
+// where an open frame is not continued. Every pair sent goes through one
+// scrambler and one codeword counter, so the partner descrambles every block.
+module fcj_tx_fifo (
+  input  logic         core_clk,
+  input  logic         core_rst_n_port,
+  input  logic         test_mode,
+  input  logic         in_valid,
+  input  logic [65:0]  in_block,
+  input  logic         in_continues,
+  input  logic         in_leaves_open,
+  input  logic         close,
+  output logic         closing,
+  output logic [4:0]   level,
+  output logic         overflow,
+  output logic [3:0]   underflows,
+  input  logic         tx_clk,
+  input  logic         tx_rst_n_port,
+  input  logic         tx_ready,
+  output logic [131:0] tx_data,
+  output logic         tx_cw
+);
+
+  localparam logic [65:0] IDLE_BLOCK = {8'h00, 24'hB5B595, 24'hB5B595, 8'h1E, 2'b01};
+  localparam logic [65:0] ABORT_BLOCK = {8'h00, 24'hB5B595, 24'hF5F595, 8'h1E, 2'b01};
+  localparam logic [67:0] IDLE_ENTRY = {2'b00, IDLE_BLOCK};
+  localparam logic [67:0] ABORT_ENTRY = {2'b01, ABORT_BLOCK};
+
+  function automatic logic [3:0] to_gray(logic [3:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [127:0] scramble(logic [57:0] history, logic [127:0] payload);
+    logic [185:0] bits;
+    bits[57:0] = history;
+    for (int i = 0; i < 128; i++) begin
+      bits[58 + i] = payload[i] ^ bits[19 + i] ^ bits[i];
+    end
+    return bits[185:58];
+  endfunction
+
+  logic          write_rst_n;
+  logic          read_rst_n;
+  logic          tx_rst_n;
+  logic          carried_arst_n;
+
+  logic [134:0]  memory [8];
+
+  logic [67:0]   half_q;
+  logic          half_valid_q;
+  logic          close_pending_q;
+  logic [3:0]    write_ptr_q;
+  logic [3:0]    write_gray_q;
+  logic [3:0]    read_gray_core;
+  logic [3:0]    read_ptr_core_q;
+  logic [3:0]    entries;
+  logic [67:0]   incoming;
+  logic          break_pair;
+  logic          pair_with_input;
+  logic          pair_with_closer;
+  logic          write_entry;
+  logic [134:0]  write_data;
+  logic [67:0]   closer;
+  logic          to_half;
+  logic          room;
+  logic [3:0]    write_ptr_next;
+
+  logic [3:0]    write_gray_tx;
+  logic [3:0]    read_ptr_q;
+  logic [3:0]    read_gray_q;
+  logic [3:0]    fill;
+  logic          running_q;
+  logic          can_read;
+  logic [134:0]  entry;
+  logic          abort;
+  logic          take;
+  logic          discard0;
+  logic          discard1;
+  logic [131:0]  plain_q;
+  logic          frame_open_q;
+  logic          discarding_q;
+  logic          from_fifo_q;
+  logic          underflow_event;
+  logic [57:0]   scrambler_q;
+  logic [127:0]  line_bits;
+  logic [5:0]    cadence_q;
+  logic [3:0]    read_ptr_next;
+
+  logic [3:0]    underflow_pending_q;
+  logic [3:0]    underflow_total;
+  logic [3:0]    underflow_held_q;
+  logic          underflow_req_q;
+  logic          underflow_ack_tx;
+  logic          underflow_req_core;
+  logic          underflow_ack_q;
+
+  // Resets
+  assign carried_arst_n = tx_rst_n_port && core_rst_n_port;
+
+  fcj_reset_sync u_write_reset (
+    .clk       (core_clk),
+    .arst_n    (carried_arst_n),
+    .test_mode (test_mode),
+    .rst_n     (write_rst_n)
+  );
+
+  fcj_reset_sync u_read_reset (
+    .clk       (tx_clk),
+    .arst_n    (carried_arst_n),
+    .test_mode (test_mode),
+    .rst_n     (read_rst_n)
+  );
+
+  fcj_reset_sync u_tx_reset (
+    .clk       (tx_clk),
+    .arst_n    (tx_rst_n_port),
+    .test_mode (test_mode),
+    .rst_n     (tx_rst_n)
+  );
+
+  // Write side pairing. A block that does not continue a frame left open by
+  // the first half of its pair starts the next pair, and an abort block closes
+  // the frame in its place, so the transmit side only meets breaks at pairs.
+  assign entries = write_ptr_q - read_ptr_core_q;
+  assign incoming = {in_leaves_open, in_continues, in_block};
+  assign break_pair = half_valid_q && half_q[67] && !in_continues;
+  assign pair_with_input = in_valid && half_valid_q && !break_pair;
+  assign pair_with_closer = half_valid_q && ((in_valid && break_pair) || (!in_valid && close_pending_q));
+  assign closer = half_q[67] ? ABORT_ENTRY : IDLE_ENTRY;
+  assign write_entry = pair_with_input || pair_with_closer;
+  assign write_data = pair_with_input ? {incoming, half_q[66:0]} : {closer, half_q[66:0]};
+  assign to_half = in_valid && (!half_valid_q || break_pair);
+  assign room = write_entry ? (entries < 4'd7) : (entries < 4'd8);
+  assign write_ptr_next = write_ptr_q + {3'd0, write_entry};
+
+  always_ff @(posedge core_clk) begin
+    if (!write_rst_n) begin
+      half_valid_q <= 1'b0;
+      close_pending_q <= 1'b0;
+      write_ptr_q <= 4'd0;
+      write_gray_q <= 4'd0;
+      read_ptr_core_q <= 4'd0;
+      level <= 5'd0;
+      overflow <= 1'b0;
+    end else begin
+      half_valid_q <= (to_half && room) || (half_valid_q && !write_entry);
+      close_pending_q <= (close_pending_q || close) && half_valid_q && !write_entry;
+      write_ptr_q <= write_ptr_next;
+      write_gray_q <= to_gray(write_ptr_next);
+      read_ptr_core_q <= from_gray(read_gray_core);
+      level <= {entries, half_valid_q};
+      overflow <= to_half && !room;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (to_half) begin
+      half_q <= incoming;
+    end
+    if (write_entry) begin
+      memory[write_ptr_q[2:0]] <= write_data;
+    end
+  end
+
+  assign closing = close_pending_q;
+
+  fcj_sync #(.WIDTH(4)) u_read_ptr_sync (
+    .clk (core_clk),
+    .d   (read_gray_q),
+    .q   (read_gray_core)
+  );
+
+  fcj_sync #(.WIDTH(4)) u_write_ptr_sync (
+    .clk (tx_clk),
+    .d   (write_gray_q),
+    .q   (write_gray_tx)
+  );
+
+  // Read side choice
+  assign fill = from_gray(write_gray_tx) - read_ptr_q;
+  // The pointer synchronizers hold no reset, so reading waits for the reset
+  assign can_read = read_rst_n && (fill != 4'd0) && (running_q || (fill >= 4'd2));
+  assign entry = memory[read_ptr_q[2:0]];
+  assign abort = frame_open_q && (!can_read || !entry[66]);
+  assign take = can_read && !abort;
+  assign discard0 = discarding_q && entry[66];
+  assign discard1 = discard0 && entry[133];
+  assign underflow_event = tx_ready && from_fifo_q && !can_read;
+  assign read_ptr_next = read_ptr_q + {3'd0, tx_ready && take};
+
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      read_ptr_q <= 4'd0;
+      read_gray_q <= 4'd0;
+      running_q <= 1'b0;
+    end else begin
+      read_ptr_q <= read_ptr_next;
+      read_gray_q <= to_gray(read_ptr_next);
+      running_q <= (fill >= 4'd2) || (running_q && (fill != 4'd0));
+    end
+  end
+
+  // Pair to send, unscrambled
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      plain_q <= {IDLE_BLOCK, IDLE_BLOCK};
+      frame_open_q <= 1'b0;
+      discarding_q <= 1'b0;
+      from_fifo_q <= 1'b0;
+    end else if (tx_ready) begin
+      if (abort) begin
+        plain_q <= {IDLE_BLOCK, ABORT_BLOCK};
+      end else if (take) begin
+        plain_q[65:0] <= discard0 ? IDLE_BLOCK : entry[65:0];
+        plain_q[131:66] <= discard1 ? IDLE_BLOCK : entry[132:67];
+      end else begin
+        plain_q <= {IDLE_BLOCK, IDLE_BLOCK};
+      end
+      frame_open_q <= take && !discard1 && entry[134];
+      discarding_q <= abort || (take ? discard1 : discarding_q);
+      from_fifo_q <= take;
+    end
+  end
+
+  // Scrambler over both payloads, block 0 first
+  assign line_bits = scramble(scrambler_q, {plain_q[131:68], plain_q[65:2]});
+
+  // Pin registers and codeword cadence
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      scrambler_q <= 58'd0;
+      cadence_q <= 6'd0;
+      tx_data <= 132'd0;
+      tx_cw <= 1'b0;
+    end else if (tx_ready) begin
+      scrambler_q <= line_bits[127:70];
+      cadence_q <= (cadence_q == 6'd39) ? 6'd0 : cadence_q + 6'd1;
+      tx_data <= {line_bits[127:64], plain_q[67:66], line_bits[63:0], plain_q[1:0]};
+      tx_cw <= (cadence_q == 6'd0);
+    end
+  end
+
+  // Underflow count to the core side
+  assign underflow_total = underflow_pending_q + {3'd0, underflow_event};
+
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      underflow_pending_q <= 4'd0;
+      underflow_held_q <= 4'd0;
+      underflow_req_q <= 1'b0;
+    end else if ((underflow_ack_tx == underflow_req_q) && (underflow_total != 4'd0)) begin
+      underflow_pending_q <= 4'd0;
+      underflow_held_q <= underflow_total;
+      underflow_req_q <= !underflow_req_q;
+    end else begin
+      underflow_pending_q <= underflow_total;
+    end
+  end
+
+  fcj_sync u_underflow_req_sync (
+    .clk (core_clk),
+    .d   (underflow_req_q),
+    .q   (underflow_req_core)
+  );
+
+  fcj_sync u_underflow_ack_sync (
+    .clk (tx_clk),
+    .d   (underflow_ack_q),
+    .q   (underflow_ack_tx)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!write_rst_n) begin
+      underflow_ack_q <= 1'b0;
+      underflows <= 4'd0;
+    end else begin
+      underflow_ack_q <= underflow_req_core;
+      underflows <= (underflow_req_core != underflow_ack_q) ? underflow_held_q : 4'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// Behavioural model of the ASAP7 integrated clock gate
+// The module carries the kit's cell name, so the file name differs.
+/* verilator lint_off DECLFILENAME */
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
