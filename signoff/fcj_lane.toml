@@ -21,6 +21,96 @@ sdc = ["constraints/fcj_lane_shift.sdc"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# Ports: drivers and loads, scan, and the shift-mode budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "rx*_data*"
+modes = ["shift"]
+input_ns = [1.06, 1.06]
+against = "pin"
+
+[[timing.port]]
+name = "rx*_valid"
+modes = ["shift"]
+input_ns = [1.06, 1.06]
+against = "pin"
+
+[[timing.port]]
+name = "rx*_cw"
+modes = ["shift"]
+input_ns = [1.06, 1.06]
+against = "pin"
+
+[[timing.port]]
+name = "tx*_data*"
+modes = ["shift"]
+output_ns = [0.0, 1.06]
+against = "pin"
+
+[[timing.port]]
+name = "tx*_cw"
+modes = ["shift"]
+output_ns = [0.0, 1.06]
+against = "pin"
+
+[[timing.port]]
+name = "tx*_ready"
+modes = ["shift"]
+input_ns = [0.0, 1.06]
+against = "pin"
+
+[[timing.port]]
+name = "trig_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "trig_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "reg_req"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_write"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_addr*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_wdata*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

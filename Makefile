@@ -1,0 +1,134 @@
+# Khella-FCJ lane: synthesis and layout
+
+DESIGN_JSON ?= design.json
+B ?= build/fcj_lane
+
+include flow/settings.mk
+include tools/tools.mk
+
+# Top and sources come from the design description, so there is one list of RTL files.
+design_key = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+export DESIGN_TOP := $(call design_key,top)
+export RTL_FILES := $(call design_key,files)
+endif
+
+SDC_FUNC = constraints/fcj_lane_func.sdc
+SDC_SHIFT = constraints/fcj_lane_shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints/fcj_lane_ports.sdc
+export SDC_FILE = $(SDC_FUNC)
+
+.PHONY: all ci run synth floorplan place ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+all: place
+
+# Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
+# that hash does, so a stage reruns on a real change and not on a newer date.
+define update_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Synthesis
+SYNTH_SETTINGS = SYNTH DESIGN_TOP LIB_SLOW ADDITIONAL_LIBS DONT_USE_CELLS TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_EFFORT
+export SYNTH_OUT = $(B)/synth
+SYNTH_NETLIST = $(SYNTH_OUT)/$(DESIGN_TOP).v
+export SYNTH_SDC = $(SDC_FUNC)
+
+$(B)/stamps/synth.sha: FORCE
+	$(call update_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(DESIGN_JSON),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(B)/stamps/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none" >&2; exit 1; }
+	@mkdir -p $(B)/logs
+	$(SYNTH_RUN) > $(B)/logs/1_synth.log 2>&1 || { tail -20 $(B)/logs/1_synth.log; exit 1; }
+	@grep -h -A12 -i "^cells" $(SYNTH_OUT)/synth_results.txt | head -12 || true
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages, each from the database of the one before
+LAYOUT_SETTINGS = PNR PLATFORM_DIR LIB_SLOW ADDITIONAL_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) TECH_LEF SC_LEF ADDITIONAL_LEFS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+                     SCAN_FLOP_MAP MACRO_NAME MACRO_CHANNEL MACRO_PAIR_GAP MACRO_HALO TAPCELL_DISTANCE TAP_CELL_NAME
+SCAN_SWAP_SETTINGS = $(LAYOUT_SETTINGS) SCAN_FLOP_MAP
+PINS_SETTINGS = $(LAYOUT_SETTINGS) PIN_LAYER_SIDES PIN_LAYER_TOP_BOTTOM PIN_TRACK_STEP MACRO_HALO
+POWER_GRID_SETTINGS = $(LAYOUT_SETTINGS) MACRO_NAME PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_M7_WIDTH PDN_M7_PITCH MACRO_HALO
+GLOBAL_PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY PLACE_SEED
+SCAN_STITCH_SETTINGS = $(LAYOUT_SETTINGS) SCAN_CHAIN_CLOCKS TAP_CELL_NAME
+DETAIL_PLACE_SETTINGS = $(LAYOUT_SETTINGS)
+
+STAGE_FILES = flow/common.tcl
+# $(call layout_stage,NUMBER_NAME,INPUT,SCRIPT,SETTINGS)
+define layout_stage
+$(B)/stamps/$(1).sha: $(2) FORCE
+	$$(call update_hash,$(2) $(3) $(STAGE_FILES) $(SDC_FILES),$$($(4)_SETTINGS))
+
+$(B)/$(1).odb: $(B)/stamps/$(1).sha
+	@mkdir -p $(B)/logs $(B)/reports
+	STAGE_IN=$(2) STAGE_OUT=$(B)/$(1) REPORTS_DIR=$(B)/reports \
+	  $$(call pnr_stage,$(3),$(B)/logs/$(1).log) > /dev/null 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
+	@test -s $$@
+	@echo "$(1): done"
+endef
+
+$(eval $(call layout_stage,2_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl,FLOORPLAN))
+$(eval $(call layout_stage,3_scan_swap,$(B)/2_floorplan.odb,flow/scan_swap.tcl,SCAN_SWAP))
+$(eval $(call layout_stage,4_pins,$(B)/3_scan_swap.odb,flow/pins.tcl,PINS))
+$(eval $(call layout_stage,5_power_grid,$(B)/4_pins.odb,flow/power_grid.tcl,POWER_GRID))
+$(eval $(call layout_stage,6_global_place,$(B)/5_power_grid.odb,flow/global_place.tcl,GLOBAL_PLACE))
+$(eval $(call layout_stage,7_scan_stitch,$(B)/6_global_place.odb,flow/scan_stitch.tcl,SCAN_STITCH))
+$(eval $(call layout_stage,8_detail_place,$(B)/7_scan_stitch.odb,flow/detail_place.tcl,DETAIL_PLACE))
+
+floorplan: $(B)/5_power_grid.odb
+place: $(B)/8_detail_place.odb
+
+# CI: through global placement and scan stitching, then the checks
+ci-flow: $(B)/7_scan_stitch.odb
+	@mkdir -p $(B)/reports $(B)/logs
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  STAGE_IN=$(B)/7_scan_stitch.odb REPORTS_DIR=$(B)/reports SDC_FILE=$$sdc \
+	    $(call pnr_stage,flow/ci_check.tcl,$(B)/logs/ci_check_$$mode.log) > /dev/null 2>&1; status=$$?; \
+	  cat $(B)/reports/ci_check_$$mode.txt 2>/dev/null || tail -5 $(B)/logs/ci_check_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	python3 scripts/check_floorplan.py --def $(B)/7_scan_stitch.def --settings flow/settings.mk --stage global
+
+check-floorplan: $(B)/8_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(B)/8_detail_place.def --settings flow/settings.mk --stage placed
+
+check-floorplan-selftest:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.mk --stage placed; then \
+	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan.py refused the bad floorplan, as it must"; fi
+
+# Equivalence of the last netlist of the CI flow with the RTL
+equiv: $(B)/7_scan_stitch.odb
+	$(call equiv_run,$(B)/equiv,$(B)/7_scan_stitch.v,$(SYNTH_OUT)/synth_stages)
+
+# Sign-off's early checks on a placed layout, by default the detailed placement
+EARLY_DEF ?= $(B)/8_detail_place.def
+early: $(EARLY_DEF:.def=.odb)
+	signoff run signoff/fcj_lane.toml --early $(EARLY_DEF) --out $(B)/signoff_early
+
+# Landing checks: the function part of sign-off, the flow through global placement with its checks,
+# equivalence of that netlist, and the early sign-off checks on the same layout
+ci:
+	signoff run signoff/fcj_lane.toml --only lock,design,bench --out $(B)/signoff_ci
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) equiv
+	$(MAKE) early EARLY_DEF=$(B)/7_scan_stitch.def
+
+# A script of one's own on a stage's database: make run SCRIPT=my.tcl STAGE=6_global_place
+run:
+	STAGE_IN=$(B)/$(STAGE).odb STAGE_OUT=$(B)/run REPORTS_DIR=$(B)/reports $(call pnr_stage,$(SCRIPT),$(B)/logs/run.log)
+
+# Clock tree, routing, ECO, GDS and sign-off start from $(B)/8_detail_place.odb.
+cts route eco gds signoff:
+	@echo "$@: this stage has no script yet" >&2; exit 1
+
+clean:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,67 @@
+{
+  "top": "fcj_lane",
+  "files": [
+    "rtl/fcj_sync.sv",
+    "rtl/fcj_reset_sync.sv",
+    "rtl/fcj_clock_gate.sv",
+    "rtl/fcj_sram_256x34.sv",
+    "rtl/fcj_rx_eb.sv",
+    "rtl/fcj_descrambler.sv",
+    "rtl/fcj_decoder.sv",
+    "rtl/fcj_delay_buf.sv",
+    "rtl/fcj_rewrite.sv",
+    "rtl/fcj_tx_fifo.sv",
+    "rtl/fcj_dir.sv",
+    "rtl/fcj_jam_match.sv",
+    "rtl/fcj_stats.sv",
+    "rtl/fcj_rate_mon.sv",
+    "rtl/fcj_reg_port.sv",
+    "rtl/fcj_regs.sv",
+    "rtl/fcj_trigger.sv",
+    "rtl/fcj_idle_ctrl.sv",
+    "rtl/fcj_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "rxa_clk", "period_ns": 2.3527, "target_ns": 2.3527},
+    {"port": "rxb_clk", "period_ns": 2.3527, "target_ns": 2.3527},
+    {"port": "tx_clk", "period_ns": 2.3529, "target_ns": 2.3529},
+    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rxa_rst_n", "active": "low", "sync": false},
+    {"port": "rxb_rst_n", "active": "low", "sync": false},
+    {"port": "tx_rst_n", "active": "low", "sync": false},
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fcj_lane_tb",
+    "files": ["model/fcj_ref_model.sv", "tb/fcj_tb_pkg.sv", "tb/fcj_lane_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=capacity",
+      "+test=latency",
+      "+test=delays",
+      "+test=jam",
+      "+test=linkloss",
+      "+test=late",
+      "+test=rate",
+      "+test=resets",
+      "+test=resets_all",
+      "+test=idle",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fcj_ref_model.sv",
+  "macros": ["fakeram7_256x34"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/fcj_lane_func.sdc", "constraints/fcj_lane_shift.sdc"]},
+  "goal": {"figure": "bench_core_blocks_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["FPGA frequency-meter monograph, section 6 (Methods), figures 16 and 17: the gated-count method"]}
+}
