@@ -117,6 +117,12 @@ module fcj_delay_buf (
     end
   end
 
+  // An entry still waiting for its read must never be overwritten by the
+  // entry 256 ahead of it, which shares its address.
+  write_after_read: assert property (@(posedge clk) disable iff (restart)
+    !(write_request && !read_now && (read_phase_q == 2'd0) &&
+      (write_entry_q[7:0] == read_entry_q[7:0]) && (write_entry_q[8] != read_entry_q[8])));
+
   // Macro input flops
   always_ff @(posedge clk) begin
     if (restart) begin
