@@ -356,7 +356,7 @@ Direction A is at ``0x1000`` and direction B at ``0x2000``.
      - DIR_STATUS
      - RO
      -
-     - 0 the rewrite stage is inside a frame, 1 flushing, 12:8 transmit FIFO level in blocks as the write side sees it
+     - 0 the rewrite stage is inside a frame, 1 flushing, 13:8 transmit FIFO level in blocks as the write side sees it
 
 Matcher rules
 ~~~~~~~~~~~~~

@@ -56,7 +56,7 @@ where the lane inserts fill when the transmit side needs it.
    * - Transmit FIFO
      - ``fcj_tx_fifo``
      - core, transmit
-     - 8 entries of 2 blocks, scrambler and codeword cadence on the transmit side, own fill when empty
+     - 16 entries of 2 blocks, scrambler and codeword cadence on the transmit side, own fill when empty
 
 The shared units are the jam-rule matcher ``fcj_jam_match`` (``u_match``), the
 rate monitor ``fcj_rate_mon`` (``u_rate``), the statistics ``fcj_stats``
@@ -307,9 +307,9 @@ The insert or delete decision takes one core cycle: the fill level compare and
 the block-type decode are registered a stage earlier, so the decision cycle
 holds only their AND and the select across the block.
 
-* If the level is above 12 and the block is a fill block outside a frame, the
+* If the level is above 16 and the block is a fill block outside a frame, the
   block is deleted and counted.
-* If the level is below 8, the cycle has no block, and the stream is outside a
+* If the level is below 12, the cycle has no block, and the stream is outside a
   frame, a copy of the last fill block sent is inserted and counted. After a
   reset or a flush that copy is IDLE, IDLE.
 
@@ -320,7 +320,7 @@ frame open.
 Transmit side
 -------------
 
-The transmit FIFO has 8 entries of two blocks. Its write side packs the blocks
+The transmit FIFO has 16 entries of two blocks. Its write side packs the blocks
 from the rewrite stage into pairs, and counts a block that finds the FIFO full
 as an overflow. The pointers cross in Gray code, each through a two-flop
 synchronizer.
@@ -328,7 +328,8 @@ synchronizer.
 The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
-holds 2 entries, so that the level settles at about 3 entries.
+holds 2 entries. In normal operation the clock compensation keeps about 5 to 7
+entries in the FIFO.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
 blocks. It tracks whether the last block it sent left a frame open. If a frame
@@ -579,7 +580,7 @@ Latency
 -------
 
 At D = 0 and nominal fill a block crosses from the receive pins to the
-transmit pins in at most 60 ns. The budget below comes to about 50 ns.
+transmit pins in at most 60 ns. The budget below comes to about 55 ns.
 
 .. list-table:: Latency at D = 0
    :header-rows: 1
@@ -598,12 +599,12 @@ transmit pins in at most 60 ns. The budget below comes to about 50 ns.
      - 12
    * - Rewrite stage
      - 4
-   * - Transmit FIFO write, synchronization (3 transmit cycles) and 3 entries of fill
-     - 15
+   * - Transmit FIFO write, synchronization (3 transmit cycles) and 5 entries of fill
+     - 20
    * - Output register
      - 2.4
    * - Total
-     - 50.2
+     - 55.2
 
 Floorplan
 ---------

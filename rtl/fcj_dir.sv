@@ -81,7 +81,7 @@ module fcj_dir (
   logic [65:0]  rewritten_block;
   logic         rewritten_continues;
   logic         rewritten_leaves_open;
-  logic [4:0]   fifo_level;
+  logic [5:0]   fifo_level;
 
   logic [1:0]   frames;
   logic         code_error;
@@ -128,7 +128,7 @@ module fcj_dir (
       if (bus_req_q && !bus_write_q && (bus_addr_q == DELAY)) begin
         bus_rdata <= {22'd0, delay_q};
       end else if (bus_req_q && !bus_write_q && (bus_addr_q == DIR_STATUS)) begin
-        bus_rdata <= {19'd0, fifo_level, 6'd0, flushing, in_frame};
+        bus_rdata <= {18'd0, fifo_level, 6'd0, flushing, in_frame};
       end else begin
         bus_rdata <= 32'd0;
       end

@@ -13,7 +13,7 @@ module fcj_rewrite (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [67:0]  in_words,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [4:0]   fifo_level,
+  input  logic [5:0]   fifo_level,
   output logic         hdr_valid,
   output logic [1:0]   hdr_tag,
   output logic [191:0] hdr_data,
@@ -543,8 +543,8 @@ module fcj_rewrite (
       level_high_q <= 1'b0;
       level_low_q <= 1'b0;
     end else begin
-      level_high_q <= (fifo_level > 5'd12);
-      level_low_q <= (fifo_level < 5'd8);
+      level_high_q <= (fifo_level > 6'd16);
+      level_low_q <= (fifo_level < 6'd12);
     end
   end
 

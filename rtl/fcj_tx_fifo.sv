@@ -1,5 +1,5 @@
 // Transmit FIFO of one direction. The core side packs blocks into pairs and
-// writes them into 8 entries, and the transmit side sends one pair per taken
+// writes them into 16 entries, and the transmit side sends one pair per taken
 // cycle, its own IDLE pairs when it has nothing to read, and an abort pair
 // where an open frame is not continued. Every pair sent goes through one
 // scrambler and one codeword counter, so the partner descrambles every block.
@@ -13,7 +13,7 @@ module fcj_tx_fifo (
   input  logic         in_leaves_open,
   input  logic         close,
   output logic         closing,
-  output logic [4:0]   level,
+  output logic [5:0]   level,
   output logic         overflow,
   output logic [3:0]   underflows,
   input  logic         tx_clk,
@@ -28,14 +28,19 @@ module fcj_tx_fifo (
   localparam logic [67:0] IDLE_ENTRY = {2'b00, IDLE_BLOCK};
   localparam logic [67:0] ABORT_ENTRY = {2'b01, ABORT_BLOCK};
 
-  function automatic logic [3:0] to_gray(logic [3:0] binary);
+  // Depth and pointers
+  localparam int ENTRIES = 16;
+  localparam int ADDR_WIDTH = $clog2(ENTRIES);
+  localparam int PTR_WIDTH = ADDR_WIDTH + 1;
+
+  function automatic logic [PTR_WIDTH-1:0] to_gray(logic [PTR_WIDTH-1:0] binary);
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [3:0] from_gray(logic [3:0] gray);
-    logic [3:0] binary;
-    binary[3] = gray[3];
-    for (int i = 2; i >= 0; i--) begin
+  function automatic logic [PTR_WIDTH-1:0] from_gray(logic [PTR_WIDTH-1:0] gray);
+    logic [PTR_WIDTH-1:0] binary;
+    binary[PTR_WIDTH-1] = gray[PTR_WIDTH-1];
+    for (int i = PTR_WIDTH - 2; i >= 0; i--) begin
       binary[i] = binary[i + 1] ^ gray[i];
     end
     return binary;
@@ -55,16 +60,16 @@ module fcj_tx_fifo (
   logic          tx_rst_n;
   logic          carried_arst_n;
 
-  logic [134:0]  memory [8];
+  logic [134:0]  memory [ENTRIES];
 
   logic [67:0]   half_q;
   logic          half_valid_q;
   logic          close_pending_q;
-  logic [3:0]    write_ptr_q;
-  logic [3:0]    write_gray_q;
-  logic [3:0]    read_gray_core;
-  logic [3:0]    read_ptr_core_q;
-  logic [3:0]    entries;
+  logic [PTR_WIDTH-1:0] write_ptr_q;
+  logic [PTR_WIDTH-1:0] write_gray_q;
+  logic [PTR_WIDTH-1:0] read_gray_core;
+  logic [PTR_WIDTH-1:0] read_ptr_core_q;
+  logic [PTR_WIDTH-1:0] entries;
   logic [67:0]   incoming;
   logic          break_pair;
   logic          pair_with_input;
@@ -74,12 +79,12 @@ module fcj_tx_fifo (
   logic [67:0]   closer;
   logic          to_half;
   logic          room;
-  logic [3:0]    write_ptr_next;
+  logic [PTR_WIDTH-1:0] write_ptr_next;
 
-  logic [3:0]    write_gray_tx;
-  logic [3:0]    read_ptr_q;
-  logic [3:0]    read_gray_q;
-  logic [3:0]    fill;
+  logic [PTR_WIDTH-1:0] write_gray_tx;
+  logic [PTR_WIDTH-1:0] read_ptr_q;
+  logic [PTR_WIDTH-1:0] read_gray_q;
+  logic [PTR_WIDTH-1:0] fill;
   logic          running_q;
   logic          can_read;
   logic [134:0]  entry;
@@ -95,7 +100,7 @@ module fcj_tx_fifo (
   logic [57:0]   scrambler_q;
   logic [127:0]  line_bits;
   logic [5:0]    cadence_q;
-  logic [3:0]    read_ptr_next;
+  logic [PTR_WIDTH-1:0] read_ptr_next;
 
   logic [3:0]    underflow_pending_q;
   logic [3:0]    underflow_total;
@@ -141,17 +146,17 @@ module fcj_tx_fifo (
   assign write_entry = pair_with_input || pair_with_closer;
   assign write_data = pair_with_input ? {incoming, half_q[66:0]} : {closer, half_q[66:0]};
   assign to_half = in_valid && (!half_valid_q || break_pair);
-  assign room = write_entry ? (entries < 4'd7) : (entries < 4'd8);
-  assign write_ptr_next = write_ptr_q + {3'd0, write_entry};
+  assign room = write_entry ? (entries < PTR_WIDTH'(ENTRIES - 1)) : (entries < PTR_WIDTH'(ENTRIES));
+  assign write_ptr_next = write_ptr_q + PTR_WIDTH'(write_entry);
 
   always_ff @(posedge core_clk) begin
     if (!write_rst_n) begin
       half_valid_q <= 1'b0;
       close_pending_q <= 1'b0;
-      write_ptr_q <= 4'd0;
-      write_gray_q <= 4'd0;
-      read_ptr_core_q <= 4'd0;
-      level <= 5'd0;
+      write_ptr_q <= '0;
+      write_gray_q <= '0;
+      read_ptr_core_q <= '0;
+      level <= '0;
       overflow <= 1'b0;
     end else begin
       half_valid_q <= (to_half && room) || (half_valid_q && !write_entry);
@@ -169,19 +174,19 @@ module fcj_tx_fifo (
       half_q <= incoming;
     end
     if (write_entry) begin
-      memory[write_ptr_q[2:0]] <= write_data;
+      memory[write_ptr_q[ADDR_WIDTH-1:0]] <= write_data;
     end
   end
 
   assign closing = close_pending_q;
 
-  fcj_sync #(.WIDTH(4)) u_read_ptr_sync (
+  fcj_sync #(.WIDTH(PTR_WIDTH)) u_read_ptr_sync (
     .clk (core_clk),
     .d   (read_gray_q),
     .q   (read_gray_core)
   );
 
-  fcj_sync #(.WIDTH(4)) u_write_ptr_sync (
+  fcj_sync #(.WIDTH(PTR_WIDTH)) u_write_ptr_sync (
     .clk (tx_clk),
     .d   (write_gray_q),
     .q   (write_gray_tx)
@@ -190,24 +195,24 @@ module fcj_tx_fifo (
   // Read side choice
   assign fill = from_gray(write_gray_tx) - read_ptr_q;
   // The pointer synchronizers hold no reset, so reading waits for the reset
-  assign can_read = read_rst_n && (fill != 4'd0) && (running_q || (fill >= 4'd2));
-  assign entry = memory[read_ptr_q[2:0]];
+  assign can_read = read_rst_n && (fill != '0) && (running_q || (fill >= PTR_WIDTH'(2)));
+  assign entry = memory[read_ptr_q[ADDR_WIDTH-1:0]];
   assign abort = frame_open_q && (!can_read || !entry[66]);
   assign take = can_read && !abort;
   assign discard0 = discarding_q && entry[66];
   assign discard1 = discard0 && entry[133];
   assign underflow_event = tx_ready && from_fifo_q && !can_read;
-  assign read_ptr_next = read_ptr_q + {3'd0, tx_ready && take};
+  assign read_ptr_next = read_ptr_q + PTR_WIDTH'(tx_ready && take);
 
   always_ff @(posedge tx_clk) begin
     if (!read_rst_n) begin
-      read_ptr_q <= 4'd0;
-      read_gray_q <= 4'd0;
+      read_ptr_q <= '0;
+      read_gray_q <= '0;
       running_q <= 1'b0;
     end else begin
       read_ptr_q <= read_ptr_next;
       read_gray_q <= to_gray(read_ptr_next);
-      running_q <= (fill >= 4'd2) || (running_q && (fill != 4'd0));
+      running_q <= (fill >= PTR_WIDTH'(2)) || (running_q && (fill != '0));
     end
   end
 

@@ -24,7 +24,7 @@ module tb_fcj_tx_fifo;
   logic         in_leaves_open = 1'b0;
   logic         close = 1'b0;
   logic         closing;
-  logic [4:0]   level;
+  logic [5:0]   level;
   logic         overflow;
   logic [3:0]   underflows;
   logic         tx_ready = 1'b1;
@@ -121,7 +121,7 @@ module tb_fcj_tx_fifo;
   // Core side writer
   always @(negedge core_clk) begin
     in_valid <= 1'b0;
-    if (writer_on && core_rst_n_port && (ignore_level || level < 5'd13) && $urandom_range(99) < 90) begin
+    if (writer_on && core_rst_n_port && (ignore_level || level < 6'd29) && $urandom_range(99) < 90) begin
       item_t item;
       if (stream.size() == 0) begin
         add_frame();
@@ -278,6 +278,7 @@ module tb_fcj_tx_fifo;
 
   initial begin
     int underflow_before;
+    int overflow_before;
     wait_core(20);
     core_rst_n_port = 1'b1;
     tx_rst_n_port = 1'b1;
@@ -337,6 +338,7 @@ module tb_fcj_tx_fifo;
     wait_core(200);
     stop_in_frame();
     cut_stream();
+    overflow_before = overflow_total;
     singles_only = 1'b1;
     writer_on = 1'b1;
     wait_core(50);
@@ -347,6 +349,10 @@ module tb_fcj_tx_fifo;
     ignore_level = 1'b0;
     wait_core(200);
     singles_only = 1'b0;
+    if (overflow_total == overflow_before) begin
+      $error("overflow phase gave no overflow");
+      errors++;
+    end
     report("overflow");
 
     // Core reset alone inside a frame
