@@ -1,6 +1,6 @@
 // Khella-FCJ in-line jammer lane
 module fcj_lane #(
-  parameter int JAM_RULES = 8
+  parameter int JAM_RULES = 4
 ) (
   input  logic         rxa_clk,
   input  logic         rxa_rst_n,
