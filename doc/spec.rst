@@ -237,7 +237,8 @@ The rewrite stage watches the blocks leaving the delay buffer. Every SOF gets a
 2-bit frame tag, counted per direction. When the six header words have passed,
 the header (192 bits), its tag and its direction go to the matcher over two
 cycles of bus registers. A frame whose EOF comes before its sixth header word
-sends no header and is passed.
+sends no header and is passed, and so does a frame with an ordered set among
+its six header words.
 
 The matcher holds ``JAM_RULES`` rules (a parameter from 4 to 16). A rule is a
 value and a mask over the six header words, an action with a count N, an
@@ -286,7 +287,10 @@ verdict. A verdict that arrives for a frame that has already passed is dropped.
      - as pass
 
 A frame with a hit is counted as jammed, and the rule's hit counter for that
-direction is counted, whatever the action. Counts N of 0 do nothing. R_RDY
+direction is counted, whatever the action (codes 6 and 7 included). The hit
+counters count verdicts as the matcher gives them. The CRC word is the word
+directly before the EOF; if that word is an ordered set, nothing is
+inverted. Counts N of 0 do nothing. R_RDY
 deletions and insertions that are still due when the next rule asks for more
 add up, to at most 255. An R_RDY insertion only uses fill blocks that came in
 with the stream (discarded frames included), never fill that the clock
@@ -313,6 +317,11 @@ holds only their AND and the select across the block.
   frame, a copy of the last fill block sent is inserted and counted. After a
   reset or a flush that copy is IDLE, IDLE.
 
+A block counts as fill after the discard and the R_RDY deletions, so a block
+whose R_RDY was deleted can take an insertion. The frame state that the
+compensation and the transmit flags follow is that of the stream as sent, so
+a discarded frame counts as outside a frame.
+
 The stage also marks each block with two flags for the transmit side: the
 block continues a frame (a frame was open before it), and the block leaves a
 frame open.
@@ -336,9 +345,21 @@ blocks. It tracks whether the last block it sent left a frame open. If a frame
 is open and the next block to send does not continue it (the FIFO is empty, or
 the next block is marked as not continuing), it first sends a pair of an
 abort block (EOFa, IDLE) and an IDLE block. The blocks that continue an aborted
-frame are then read and discarded, up to the first block that does not. So an
-open frame on the line is always closed by an EOF directly after its last data
-block. Each change from FIFO data to own fill is counted as an underflow.
+frame are then read and sent as IDLE blocks in their slots, up to the first
+block that does not continue it. So an open frame on the line is always closed
+by an EOF directly after its last data block. Each change from FIFO data to
+own fill is counted as an underflow.
+
+The write side applies the same rule inside a pair. A block that does not
+continue a frame left open by the first half of its pair starts the next pair,
+and the current pair is completed with an (EOFa, IDLE) block. After a flush, a
+pending half pair is completed with an IDLE block, or with an (EOFa, IDLE)
+block if it leaves a frame open.
+
+The transmit reset alone clears the pin registers, the scrambler, the cadence
+counter and the abort state. The FIFO pointers and the underflow handshake
+are cleared by the transmit and core resets together. The first pair after a
+transmit reset carries the codeword marker.
 
 All blocks, from the FIFO or the read side's own, are scrambled by one
 continuous scrambler on ``tx_clk``, ``s[i] = d[i] ^ s[i-39] ^ s[i-58]``, over
@@ -360,7 +381,12 @@ side closes an open frame with EOFa as above, then sends its own fill. Nothing
 that was in flight is sent after the link returns, because the delay buffer
 restarts empty and refills from the new blocks.
 
-A flush takes a few core cycles, and the direction accepts no block from its
+A flush takes 6 core cycles. The elastic buffer drops its content and is not
+read, the blocks already read drain into the delay buffer, and a clear in the
+last cycle resets the descrambler, delay buffer, line and rewrite state. Every
+block read from the elastic buffer is either passed on or counted as flushed.
+The frame tags keep counting across a flush, and every verdict still
+outstanding is dropped. A flush takes a few core cycles, and the direction accepts no block from its
 elastic buffer until it is complete.
 
 Rate monitor
@@ -403,7 +429,9 @@ core side takes a result only if the number is that of the gate that just
 ended, the flag is set, and the receive clock did not stop during the gate.
 The core side watches a toggle of the receive clock for that, and calls the
 clock stopped after 16 core cycles without a change. A receive reset clears
-the flag, so a gate cut by a reset is never reported. If no result arrives
+the flag, so a gate cut by a reset is never reported. The first gate after a reset expects no result. The receive counter stops at
+its largest value (0xFFFFF). A receive reset leaves the held results, which
+only a core reset clears. If no accepted result arrives
 within 1,024 core cycles after a gate ends, the status reports the clock
 missing until the next valid result.
 
@@ -415,7 +443,8 @@ Statistics
 
 Each direction has the 48-bit counters below, and a 32-bit hit counter per
 rule. Counters wrap. A read of a counter's low word latches its high word,
-which the next read of a high word returns.
+which the next read of a high word returns (0 before any low-word read). Hit
+counters are 32 bits and are read directly.
 
 .. list-table:: Counters per direction
    :header-rows: 1
@@ -480,8 +509,8 @@ flop of ``u_idle``.
   completes.
 * During a core reset every gate is open, so that synchronous resets reach
   every flop.
-* GATE_CTRL can force any gate open or shut. A forced state overrides all of
-  the above but the reset.
+* GATE_CTRL can force any gate open or shut. A forced state overrides the
+  automatic rules, but not a reset or a register access.
 * In test mode every gate is open.
 
 The transmit read sides run on ``tx_clk`` and are never gated. In idle (both
