@@ -23,22 +23,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rxa_clk", "period_ns": 2.3527, "target_ns": 2.3527},
-    {"port": "rxb_clk", "period_ns": 2.3527, "target_ns": 2.3527},
-    {"port": "tx_clk", "period_ns": 2.3529, "target_ns": 2.3529},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rxa_clk",
+      "period_ns": 2.3527,
+      "target_ns": 2.3527
+    },
+    {
+      "port": "rxb_clk",
+      "period_ns": 2.3527,
+      "target_ns": 2.3527
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 2.3529,
+      "target_ns": 2.3529
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rxa_rst_n", "active": "low", "sync": false},
-    {"port": "rxb_rst_n", "active": "low", "sync": false},
-    {"port": "tx_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rxa_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcj_lane_tb",
-    "files": ["model/fcj_ref_model.sv", "tb/fcj_tb_pkg.sv", "tb/fcj_lane_tb.sv"],
+    "files": [
+      "model/fcj_ref_model.sv",
+      "tb/fcj_tb_pkg.sv",
+      "tb/fcj_lane_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -55,13 +99,30 @@
       "+test=resets_all",
       "+test=idle",
       "+test=regs"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/fcj_ref_model.sv",
-  "macros": ["fakeram7_256x34"],
+  "macros": [
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/fcj_lane_func.sdc", "constraints/fcj_lane_shift.sdc"]},
-  "goal": {"figure": "bench_core_blocks_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FPGA frequency-meter monograph, section 6 (Methods), figures 16 and 17: the gated-count method"]}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/fcj_lane_func.sdc",
+      "constraints/fcj_lane_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_core_blocks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA frequency-meter monograph, section 6 (Methods), figures 16 and 17: the gated-count method"
+    ]
+  }
 }
