@@ -356,6 +356,15 @@ and the current pair is completed with an (EOFa, IDLE) block. After a flush, a
 pending half pair is completed with an IDLE block, or with an (EOFa, IDLE)
 block if it leaves a frame open.
 
+Inside a frame the blocks from the rewrite stage are never more than one empty
+cycle apart, unless the receive valid drops or the link is lost. A pending half
+pair that leaves a frame open and sees a second empty cycle in a row, while the
+FIFO holds fewer than 8 entries, is completed with an (EOFa, IDLE) block at
+once. Otherwise the read side would run empty and abort the frame first, and
+the block in the half pair would be sent as IDLE after the EOFa. The blocks that
+continue that frame are written as IDLE blocks, up to the first block that
+does not continue it.
+
 The transmit reset alone clears the pin registers, the scrambler, the cadence
 counter and the abort state. The FIFO pointers and the underflow handshake
 are cleared by the transmit and core resets together. The first pair after a
@@ -380,6 +389,12 @@ counted as flushed. The transmit FIFO is not cleared: it drains, and its read
 side closes an open frame with EOFa as above, then sends its own fill. Nothing
 that was in flight is sent after the link returns, because the delay buffer
 restarts empty and refills from the new blocks.
+
+After a flush caused by the link going down, the core side of the elastic
+buffer also drops the first pair that arrives, without counting it. With a
+stopped receive clock this is the pair taken at the pins on the last edge
+before the stop, and with valid dropped it is the first new pair, which is
+fill at any real link start.
 
 A flush takes 6 core cycles. The elastic buffer drops its content and is not
 read, the blocks already read drain into the delay buffer, and a clear in the

@@ -61,6 +61,7 @@ module fcj_dir (
   logic [9:0]   delay_q;
 
   logic         link_up_q;
+  logic         link_lost;
   logic         flush_request;
   logic [2:0]   flush_count_q;
   logic         pipe_clear;
@@ -137,7 +138,8 @@ module fcj_dir (
 
   // Flush sequence. The count covers the blocks read from the elastic buffer
   // just before the drop, which reach the delay buffer before the clear.
-  assign flush_request = (link_up_q && !link_up) || write_flush || write_delay;
+  assign link_lost = link_up_q && !link_up;
+  assign flush_request = link_lost || write_flush || write_delay;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -173,6 +175,7 @@ module fcj_dir (
     .rx_activity_toggle (rx_activity_toggle),
     .core_clk           (core_clk),
     .drop               (flushing),
+    .skip               (link_lost),
     .out_valid          (eb_valid),
     .out_block          (eb_block),
     .out_cw             (eb_cw)

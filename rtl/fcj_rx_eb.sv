@@ -1,7 +1,8 @@
 // Receive elastic buffer of one direction. Valid pairs are registered at the
 // pins and written into 8 entries on the receive clock, and the core side
 // reads one block per cycle, block 0 of a pair first. The pointers cross in
-// Gray code, and a drop request empties the buffer from the core side.
+// Gray code, and a drop request empties the buffer from the core side. A skip
+// request drops the next pair that arrives after the drop.
 module fcj_rx_eb (
   input  logic         rx_clk,
   input  logic         rx_rst_n_port,
@@ -13,6 +14,7 @@ module fcj_rx_eb (
   output logic         rx_activity_toggle,
   input  logic         core_clk,
   input  logic         drop,
+  input  logic         skip,
   output logic         out_valid,
   output logic [65:0]  out_block,
   output logic         out_cw
@@ -52,6 +54,9 @@ module fcj_rx_eb (
   logic [3:0]   write_ptr_core;
   logic [4:0]   read_ptr_q;
   logic [3:0]   read_gray_q;
+  logic         skip_q;
+  logic         waiting;
+  logic         skipping;
   logic         available;
   logic [132:0] entry;
   logic [4:0]   read_ptr_next;
@@ -127,18 +132,34 @@ module fcj_rx_eb (
     .q   (read_gray_rx)
   );
 
-  // Core side, one block per cycle
+  // Core side, one block per cycle. A stopped receive clock leaves its last
+  // pair in the pin register, and that pair is written on the first edge
+  // after the clock returns. So after a link-down drop the first pair to
+  // arrive is skipped whole, and the drop always leaves the pointer on a pair.
   assign write_ptr_core = from_gray(write_gray_core);
-  assign available = core_side_rst_n && !drop && (write_ptr_core != read_ptr_q[4:1]);
+  assign waiting = core_side_rst_n && !drop && (write_ptr_core != read_ptr_q[4:1]);
+  assign skipping = waiting && skip_q;
+  assign available = waiting && !skip_q;
   assign entry = memory[read_ptr_q[3:1]];
-  assign read_ptr_next = drop ? {write_ptr_core, 1'b0} : read_ptr_q + {4'd0, available};
+
+  always_comb begin
+    if (drop) begin
+      read_ptr_next = {write_ptr_core, 1'b0};
+    end else if (skipping) begin
+      read_ptr_next = read_ptr_q + 5'd2;
+    end else begin
+      read_ptr_next = read_ptr_q + {4'd0, available};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_side_rst_n) begin
       read_ptr_q <= 5'd0;
       read_gray_q <= 4'd0;
+      skip_q <= 1'b0;
       out_valid <= 1'b0;
     end else begin
+      skip_q <= skip || (skip_q && !skipping);
       read_ptr_q <= read_ptr_next;
       read_gray_q <= to_gray(read_ptr_next[4:1]);
       out_valid <= available;

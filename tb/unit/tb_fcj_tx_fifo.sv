@@ -67,6 +67,9 @@ module tb_fcj_tx_fifo;
   bit stop_request = 1'b0;
   bit ignore_level = 1'b0;
   bit singles_only = 1'b0;
+  bit writer_skipped = 1'b0;
+  bit writer_open = 1'b0;
+  int stop_number = -1;
 
   int overflow_total = 0;
   int underflow_core_total = 0;
@@ -118,10 +121,14 @@ module tb_fcj_tx_fifo;
     end
   endtask
 
-  // Core side writer
+  // Core side writer. Inside a frame the rewrite stage never leaves two empty
+  // cycles in a row, so neither does the writer.
   always @(negedge core_clk) begin
+    bit write_now;
     in_valid <= 1'b0;
-    if (writer_on && core_rst_n_port && (ignore_level || level < 6'd29) && $urandom_range(99) < 90) begin
+    write_now = writer_on && core_rst_n_port && (ignore_level || level < 6'd29) && ((writer_open && writer_skipped) || $urandom_range(99) < 90);
+    writer_skipped = !write_now;
+    if (write_now) begin
       item_t item;
       if (stream.size() == 0) begin
         add_frame();
@@ -134,9 +141,11 @@ module tb_fcj_tx_fifo;
       if (item.number >= 0) begin
         written[item.number] = item;
       end
+      writer_open = item.leaves_open;
       if (stop_request && item.leaves_open) begin
         writer_on = 1'b0;
         stop_request = 1'b0;
+        stop_number = item.number;
       end
     end
   end
@@ -300,6 +309,10 @@ module tb_fcj_tx_fifo;
       wait_core(60);
       if (underflow_tx_total == underflow_before) begin
         $error("starvation gave no underflow");
+        errors++;
+      end
+      if (last_number < stop_number) begin
+        $error("block %0d before the starvation never sent", stop_number);
         errors++;
       end
       writer_on = 1'b1;
