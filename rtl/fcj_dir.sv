@@ -62,6 +62,7 @@ module fcj_dir (
 
   logic         link_up_q;
   logic         link_lost;
+  logic         eb_in_reset;
   logic         flush_request;
   logic [2:0]   flush_count_q;
   logic         pipe_clear;
@@ -139,7 +140,7 @@ module fcj_dir (
   // Flush sequence. The count covers the blocks read from the elastic buffer
   // just before the drop, which reach the delay buffer before the clear.
   assign link_lost = link_up_q && !link_up;
-  assign flush_request = link_lost || write_flush || write_delay;
+  assign flush_request = link_lost || eb_in_reset || write_flush || write_delay;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -178,7 +179,8 @@ module fcj_dir (
     .skip               (link_lost),
     .out_valid          (eb_valid),
     .out_block          (eb_block),
-    .out_cw             (eb_cw)
+    .out_cw             (eb_cw),
+    .in_reset           (eb_in_reset)
   );
 
   fcj_descrambler u_descrambler (

@@ -17,7 +17,8 @@ module fcj_rx_eb (
   input  logic         skip,
   output logic         out_valid,
   output logic [65:0]  out_block,
-  output logic         out_cw
+  output logic         out_cw,
+  output logic         in_reset
 );
 
   function automatic logic [3:0] to_gray(logic [3:0] binary);
@@ -136,6 +137,9 @@ module fcj_rx_eb (
   // pair in the pin register, and that pair is written on the first edge
   // after the clock returns. So after a link-down drop the first pair to
   // arrive is skipped whole, and the drop always leaves the pointer on a pair.
+  // A receive reset alone is carried here, and the direction flushes on it.
+  assign in_reset = !core_side_rst_n;
+
   assign write_ptr_core = from_gray(write_gray_core);
   assign waiting = core_side_rst_n && !drop && (write_ptr_core != read_ptr_q[4:1]);
   assign skipping = waiting && skip_q;
