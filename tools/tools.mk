@@ -17,3 +17,6 @@ equiv_run = tools/equiv.sh $(1) $(2) $(3)
 
 # Simulation: $(call sim_run,FILE_LIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# Options of the router's own tree builder: a skew bound, which it otherwise spends on timing
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
