@@ -17,8 +17,9 @@ SDC_FUNC = constraints/fcj_lane_func.sdc
 SDC_SHIFT = constraints/fcj_lane_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints/fcj_lane_ports.sdc
 export SDC_FILE = $(SDC_FUNC)
+export SHIFT_SDC_FILE = $(SDC_SHIFT)
 
-.PHONY: all ci run synth floorplan place ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+.PHONY: all ci run synth floorplan place cts route eco gds handoff signoff ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
@@ -58,10 +59,10 @@ SCAN_STITCH_SETTINGS = $(LAYOUT_SETTINGS) SCAN_CHAIN_CLOCKS TAP_CELL_NAME
 DETAIL_PLACE_SETTINGS = $(LAYOUT_SETTINGS)
 
 STAGE_FILES = flow/common.tcl
-# $(call layout_stage,NUMBER_NAME,INPUT,SCRIPT,SETTINGS)
+# $(call layout_stage,NUMBER_NAME,INPUT,SCRIPT,SETTINGS[,MORE_FILES])
 define layout_stage
 $(B)/stamps/$(1).sha: $(2) FORCE
-	$$(call update_hash,$(2) $(3) $(STAGE_FILES) $(SDC_FILES),$$($(4)_SETTINGS))
+	$$(call update_hash,$(2) $(3) $(STAGE_FILES) $(5) $(SDC_FILES),$$($(4)_SETTINGS))
 
 $(B)/$(1).odb: $(B)/stamps/$(1).sha
 	@mkdir -p $(B)/logs $(B)/reports
@@ -79,8 +80,23 @@ $(eval $(call layout_stage,6_global_place,$(B)/5_power_grid.odb,flow/global_plac
 $(eval $(call layout_stage,7_scan_stitch,$(B)/6_global_place.odb,flow/scan_stitch.tcl,SCAN_STITCH))
 $(eval $(call layout_stage,8_detail_place,$(B)/7_scan_stitch.odb,flow/detail_place.tcl,DETAIL_PLACE))
 
+# Clock tree, routing and ECO, timed at the slow and fast corners
+BACKEND_FILES = flow/corners.tcl
+BACKEND_SETTINGS = $(LAYOUT_SETTINGS) LIB_FAST CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CTS_GATE_MASTER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+CTS_SETTINGS = $(BACKEND_SETTINGS) MACRO_NAME PORT_BUFFER_CELL CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_BUFFERS CTS_MAX_SKEW \
+               CTS_CLUSTER_SIZE CTS_DELAY_CELL CTS_BALANCE_TOLERANCE CTS_TOOL_ARGS
+ROUTE_SETTINGS = $(BACKEND_SETTINGS) ROUTE_THREADS ROUTE_LAYER_ADJUSTMENTS FILL_CELLS RCX_RULES
+ECO_SETTINGS = $(ROUTE_SETTINGS)
+
+$(eval $(call layout_stage,9_cts,$(B)/8_detail_place.odb,flow/cts.tcl,CTS,$(BACKEND_FILES)))
+$(eval $(call layout_stage,10_route,$(B)/9_cts.odb,flow/route.tcl,ROUTE,$(BACKEND_FILES)))
+$(eval $(call layout_stage,11_eco,$(B)/10_route.odb,flow/eco.tcl,ECO,$(BACKEND_FILES)))
+
 floorplan: $(B)/5_power_grid.odb
 place: $(B)/8_detail_place.odb
+cts: $(B)/9_cts.odb
+route: $(B)/10_route.odb
+eco: $(B)/11_eco.odb
 
 # CI: through global placement and scan stitching, then the checks
 ci-flow: $(B)/7_scan_stitch.odb
@@ -124,9 +140,68 @@ ci:
 run:
 	STAGE_IN=$(B)/$(STAGE).odb STAGE_OUT=$(B)/run REPORTS_DIR=$(B)/reports $(call pnr_stage,$(SCRIPT),$(B)/logs/run.log)
 
-# Clock tree, routing, ECO, GDS and sign-off start from $(B)/8_detail_place.odb.
-cts route eco gds signoff:
-	@echo "$@: this stage has no script yet" >&2; exit 1
+# GDS of the routed block, with the cells' layout merged in, and a picture of it
+FINAL = $(B)/11_eco
+PYTHON_EXE ?= python3
+GDS = $(B)/$(DESIGN_TOP).gds
+GDS_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH
+
+$(B)/stamps/12_gds.sha: $(FINAL).odb FORCE
+	$(call update_hash,$(FINAL).def flow/gds.py,$(GDS_SETTINGS))
+
+$(GDS): $(B)/stamps/12_gds.sha
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL).def --top $(DESIGN_TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --allow-empty $(GDS_ALLOW_EMPTY) \
+	  --out $@ > $(B)/logs/12_gds.log 2>&1 || { tail -20 $(B)/logs/12_gds.log; exit 1; }
+	@tail -1 $(B)/logs/12_gds.log
+
+$(B)/reports/layout.png: $(B)/stamps/12_gds.sha flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL).def PICTURE_FILE=$@ \
+	  $(PICTURE_TOOL) -no_init -no_splash -exit -log $(B)/logs/12_picture.log flow/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(B)/logs/12_picture.log; exit 1; }
+	@test -s $@
+
+gds: $(GDS) $(B)/reports/layout.png
+
+# Hand-off: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints. The views read
+# a copy of the constraints without the port drivers.
+HANDOFF = $(B)/handoff
+VIEW_SDC = $(HANDOFF)/views/fcj_lane_func.sdc
+view_libs_ss = $(LIB_SLOW)
+view_libs_tt = $(LIB_TYPICAL)
+view_libs_ff = $(LIB_FAST)
+
+$(VIEW_SDC): $(SDC_FILES) $(FINAL).odb
+	@mkdir -p $(HANDOFF)/views $(HANDOFF)/sdc
+	cp $(SDC_FILES) $(HANDOFF)/sdc/
+	sed '/^ *set_driving_cell/d' constraints/fcj_lane_ports.sdc > $(HANDOFF)/views/fcj_lane_ports.sdc
+	sed 's|constraints/fcj_lane_ports.sdc|$(HANDOFF)/views/fcj_lane_ports.sdc|' $(SDC_FUNC) > $@
+
+define view_corner
+$(HANDOFF)/$(DESIGN_TOP)_$(1).lib: $(VIEW_SDC) $(FINAL).odb flow/views.tcl
+	@echo "views at corner $(1)"
+	@STAGE_IN=$(FINAL).odb VIEW_CORNER=$(1) VIEW_LIBS="$$(view_libs_$(1))" VIEW_SDC=$(VIEW_SDC) HANDOFF_DIR=$(HANDOFF) \
+	  VIEW_PHYSICAL_CELLS="$(TAP_CELL_NAME) $(FILL_CELLS)" \
+	  $$(call pnr_stage,flow/views.tcl,$(B)/logs/13_views_$(1).log) > /dev/null 2>&1 || { tail -20 $(B)/logs/13_views_$(1).log; exit 1; }
+	@test -s $$@
+endef
+$(foreach corner,ss tt ff,$(eval $(call view_corner,$(corner))))
+
+handoff: $(GDS) $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib)
+	cp $(GDS) $(HANDOFF)/
+	@cd $(HANDOFF) && ls -1 *.gds *.lef *.lib *.v *.spef *_views.sdc sdc/*.sdc
+
+# Sign-off of the routed block, then the project's own checks on the final layout
+PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power
+# The own checks run whatever the verdict, and the target fails if any part failed.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/fcj_lane.toml -j $(SIGNOFF_CORES) --out $(B)/signoff || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.mk --stage placed || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk B=$(B) FINAL=$(FINAL) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(B)

@@ -20,6 +20,8 @@ export LIB_SLOW_LVT = $(call lib_set,LVT,SS) $(SEQ_LIB_SLOW)
 export LIB_SLOW_RVT = $(call lib_set,RVT,SS)
 export LIB_SLOW_SLVT = $(call lib_set,SLVT,SS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 export LIB_SLOW = $(LIB_SLOW_LVT) $(LIB_SLOW_RVT)
+export LIB_FAST = $(call lib_set,LVT,FF) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $(call lib_set,RVT,FF)
+export LIB_TYPICAL = $(call lib_set,LVT,TT) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $(call lib_set,RVT,TT)
 export ADDITIONAL_LIBS = $(LIB_DIR)/$(MACRO_NAME).lib
 
 # Cells kept out of every stage: weak fingers, scan and clock-gate cells (kept for the scan swap and
@@ -68,3 +70,43 @@ export PLACE_SEED = 42
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk \
                            core_clk core_clk core_clk core_clk rxa_clk rxb_clk tx_clk cfg_clk
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# Clock tree
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CTS_GATE_MASTER = ICGx*_ASAP7_75t_*
+export CTS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CTS_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_CLUSTER_SIZE = 24
+export CTS_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export CTS_BALANCE_TOLERANCE = 6
+
+# Timing repair from the tree on, in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export ROUTE_THREADS = 8
+export ROUTE_LAYER_ADJUSTMENTS = M1 0.25 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Fill of both flavours, since a filler has to match the implant of its neighbours
+fill_set = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
+           DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
+export FILL_CELLS = $(call fill_set,L) $(call fill_set,R)
+# The technology LEF has no antenna rules and the library no diode, so antenna repair has nothing to use.
+export DIODE_CELL =
+
+# GDS and picture
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The platform ships no layout of its fakeram macros, so they stay abstract cells in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_*
+export PICTURE_TOOL = openroad
+export PICTURE_WIDTH = 2000
+
+# Hand-off and sign-off
+export VIEW_MAIN_CORNER = ss
+export SIGNOFF_CORES = 4
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L

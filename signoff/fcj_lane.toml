@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/fcj_lane/synth/fcj_lane.v"
-def = "build/fcj_lane/final/fcj_lane.def"
-gds = "build/fcj_lane/final/fcj_lane.gds"
+def = "build/fcj_lane/11_eco.def"
+gds = "build/fcj_lane/fcj_lane.gds"
 
 # Modes
 [[mode]]
@@ -34,42 +34,6 @@ input_ns = [0.0, 0.2]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.2]
-
-[[timing.port]]
-name = "rx*_data*"
-modes = ["shift"]
-input_ns = [1.06, 1.06]
-against = "pin"
-
-[[timing.port]]
-name = "rx*_valid"
-modes = ["shift"]
-input_ns = [1.06, 1.06]
-against = "pin"
-
-[[timing.port]]
-name = "rx*_cw"
-modes = ["shift"]
-input_ns = [1.06, 1.06]
-against = "pin"
-
-[[timing.port]]
-name = "tx*_data*"
-modes = ["shift"]
-output_ns = [0.0, 1.06]
-against = "pin"
-
-[[timing.port]]
-name = "tx*_cw"
-modes = ["shift"]
-output_ns = [0.0, 1.06]
-against = "pin"
-
-[[timing.port]]
-name = "tx*_ready"
-modes = ["shift"]
-input_ns = [0.0, 1.06]
-against = "pin"
 
 [[timing.port]]
 name = "trig_in*"
@@ -118,6 +82,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# Power
+# Power: the workload window by default; the idle estimate runs the idle window by -D
+[vars]
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [power]
-workload = "test=workload"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -1,0 +1,180 @@
+# Session set-up of the stages from the clock tree on, timed at the slow and fast corners
+
+define_corners slow fast
+foreach lib [concat $::env(LIB_SLOW) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIB_FAST) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+}
+
+read_db $::env(STAGE_IN)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# The port budgets follow the tree once it stands: stages after the tree set the flag before this file.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# Both modes are timed and repaired together: shift keeps reset and test paths that mission mode
+# cuts by case analysis.
+proc read_constraints {} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    foreach mode {shift func} {
+        set_mode $mode
+        if {$::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+}
+read_constraints
+define_scene shift_slow -mode shift -liberty [concat $::env(LIB_SLOW) $::env(ADDITIONAL_LIBS)]
+define_scene shift_fast -mode shift -liberty [concat $::env(LIB_FAST) $::env(ADDITIONAL_LIBS)]
+set_mode func
+set scenes {slow fast shift_slow shift_fast}
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc set_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(CLOCK_TRUNK_LAYERS)
+}
+set_layers
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc save_stage {} {
+    write_db $::env(STAGE_OUT).odb
+    write_def $::env(STAGE_OUT).def
+}
+
+# Worst setup and hold slack and total negative slack of each clock and bound group at each scene, in ps
+proc slack_table {file title} {
+    set channel [open $file a]
+    puts $channel "$title"
+    puts $channel [format "%-12s %-10s %10s %12s %10s %12s" group scene setup_wns setup_tns hold_wns hold_tns]
+    foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {asynchronous {path delay}}] {
+        foreach scene $::scenes {
+            set row {}
+            foreach kind {max min} {
+                set paths [find_timing_paths -path_group $group -path_delay $kind -corner $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+                set total 0.0
+                foreach path $paths {
+                    set total [expr {$total + [get_property $path slack]}]
+                }
+                set worst [lindex [find_timing_paths -path_group $group -path_delay $kind -corner $scene] 0]
+                if {$worst eq ""} {
+                    lappend row - -
+                } else {
+                    lappend row [format %.1f [get_property $worst slack]] [format %.1f $total]
+                }
+            }
+            puts $channel [format "%-12s %-10s %10s %12s %10s %12s" [string map {" " _} $group] $scene {*}$row]
+        }
+    }
+    puts $channel ""
+    close $channel
+}
+
+# Extracted parasitics, read back for each corner so that both are annotated
+proc extracted_timing {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach scene $::scenes {
+        read_spef -corner $scene $spef
+    }
+}
+
+# Sinks of a tree: follow buffers down from a net to the pins that they clock
+proc tree_sinks {net_name} {
+    set sinks {}
+    set nets [list [$::block findNet $net_name]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc branch_sinks {branch} {
+    return [lmap iterm [tree_sinks [lindex [dict get $::branches $branch] 1]] {iterm_name $iterm}]
+}
+
+# Latency of each branch's sinks at each corner, from the clock's pin: least, mean, most and skew
+proc latency_table {file title} {
+    set channel [open $file a]
+    puts $channel $title
+    puts $channel [format "%-8s %-14s %6s %-6s %8s %8s %8s %8s %8s" clock branch sinks corner earliest late_min late_mean late_max skew]
+    foreach {clock names} {core_clk {free dir_a dir_b match stats} tx_clk {tx_south_east tx_north_west}} {
+        set whole {}
+        foreach branch $names {
+            set pins [branch_sinks $branch]
+            foreach corner {slow fast} {
+                set earliest 1e9
+                set lates {}
+                foreach pin $pins {
+                    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+                    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                        set earliest [expr {min($earliest, $early)}]
+                        lappend lates $late
+                    }
+                }
+                set late_min [tcl::mathfunc::min {*}$lates]
+                set late_max [tcl::mathfunc::max {*}$lates]
+                set late_mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+                puts $channel [format "%-8s %-14s %6d %-6s %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $branch [llength $pins] $corner \
+                    $earliest $late_min $late_mean $late_max [expr {$late_max - $late_min}]]
+                dict lappend whole $corner $late_min $late_max
+            }
+        }
+        dict for {corner values} $whole {
+            set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+            puts $channel [format "%-8s %-14s %6s %-6s %44s %8.1f" $clock all "" $corner "" $spread]
+        }
+    }
+    puts $channel ""
+    close $channel
+}
+
+# Branches of the planned trees, found again by the names that the clock tree stage gave them
+proc find_branches {} {
+    set ::branches {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match $::env(CTS_GATE_MASTER) $master]} {
+            set branch [string range [lindex [split $name .] 1] 5 end]
+            dict set ::branches $branch [list $name [[[$inst findITerm GCLK] getNet] getName]]
+            continue
+        }
+        foreach {branch stem} {free core_clk_free tx_south_east tx_clk_se tx_north_west tx_clk_nw} {
+            if {[regexp "^${stem}\[0-9\]*\$" $name]} {
+                dict set ::branches $branch [list $name [[[$inst findITerm Y] getNet] getName]]
+            }
+        }
+    }
+}

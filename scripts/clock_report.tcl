@@ -1,0 +1,281 @@
+# Clock insertion delay and skew of a layout at the slow corner, against the clock plan's limits
+source flow/common.tcl
+
+set insertion_limit 350.0
+set skew_limit 80.0
+set gray_limit 500.0
+set report_path $::env(CLOCK_REPORT)
+file mkdir [file dirname $report_path]
+set report [open $report_path w]
+set failures {}
+
+proc say {text} {
+    puts $::report $text
+    puts $text
+}
+
+proc judge {name value limit} {
+    if {$value > $limit} {
+        lappend ::failures [format "%s %.1f ps over %.0f ps" $name $value $limit]
+        return "FAIL"
+    }
+    return "ok"
+}
+
+# Clock network from a net: sinks, buffers and inverters, clock gates, and other loads
+proc clock_network {start} {
+    set sinks {}
+    set buffers 0
+    set gates {}
+    set others {}
+    set pending [list $start]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set lib [get_lib_cells -of_objects $cell]
+            if {[get_property $lib is_buffer] || [get_property $lib is_inverter]} {
+                incr buffers
+                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {[get_property $lib is_clock_gate]} {
+                lappend gates $cell
+            } elseif {[get_property $pin is_register_clock] || ([get_property $pin is_clock] && ([get_property $lib is_macro] || [get_property $lib is_memory]))} {
+                lappend sinks $pin
+            } else {
+                lappend others $pin
+            }
+        }
+    }
+    return [dict create sinks $sinks buffers $buffers gates $gates others $others]
+}
+
+proc port_net {name} {
+    return [get_nets -of_objects [get_ports $name]]
+}
+
+proc gate_output {gate} {
+    return [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+}
+
+# Tree check before any figure: the placed layout has ideal clocks and no buffers on them.
+set core [clock_network [port_net core_clk]]
+set tree_buffers [dict get $core buffers]
+set gate_names {}
+foreach gate [dict get $core gates] {
+    set name [get_full_name $gate]
+    if {[string match "u_idle.u_cg_*" $name]} {
+        lappend gate_names $name
+        dict set gate_nets $name [clock_network [gate_output $gate]]
+        incr tree_buffers [dict get [dict get $gate_nets $name] buffers]
+    }
+}
+say "Clock report of $::env(STAGE_IN)"
+say "corner: slow (the session's Liberty), late arrivals, insertion from the clock port"
+if {[llength $gate_names] != 4} {
+    say "FAIL: core_clk reaches [llength $gate_names] regional gates, not 4 (u_idle.u_cg_*)"
+    close $report
+    exit 1
+}
+if {$tree_buffers == 0} {
+    set loads [llength [dict get $core sinks]]
+    foreach name $gate_names {
+        incr loads [llength [dict get [dict get $gate_nets $name] sinks]]
+    }
+    say "FAIL: no clock tree is built: core_clk reaches $loads sinks through its 4 gates and no buffer or inverter"
+    close $report
+    exit 1
+}
+
+# Parasitics: a SPEF if given, else extraction of the routed wires, else the placement estimate
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        incr wired
+    }
+}
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    say "parasitics: $::env(CLOCK_SPEF)"
+} elseif {$wired} {
+    # Timing sees an extraction only once it is read back as SPEF.
+    set spef [file rootname $report_path].spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    say "parasitics: extracted from the routed wires into $spef"
+} else {
+    estimate_parasitics -placement
+    say "parasitics: estimated from placement, since no clock net is routed"
+}
+set_propagated_clock [all_clocks]
+
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# Insertion, max and min, and skew of a set of sinks, from the arrival at the clock port
+proc spread {sinks origin} {
+    set latest -1e30
+    set earliest 1e30
+    set latest_pin ""
+    set earliest_pin ""
+    foreach pin $sinks {
+        set value [expr {[arrival $pin] - $origin}]
+        if {$value > $latest} {
+            set latest $value
+            set latest_pin [get_full_name $pin]
+        }
+        if {$value < $earliest} {
+            set earliest $value
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    return [list $latest $earliest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
+}
+
+# Core clock through each regional gate
+say ""
+say [format "%-22s %7s %9s %9s %9s  %s" "core_clk branch" "sinks" "max ps" "min ps" "skew ps" "verdict"]
+set core_origin [get_property [get_ports core_clk] arrival_max_rise]
+set all_gated {}
+foreach name $gate_names {
+    set sinks [dict get [dict get $gate_nets $name] sinks]
+    if {![llength $sinks]} {
+        say "FAIL: gate $name has no sinks"
+        lappend failures "gate $name has no sinks"
+        continue
+    }
+    lassign [spread $sinks $core_origin] latest earliest skew latest_pin earliest_pin
+    set verdict [judge "$name insertion" $latest $insertion_limit]
+    if {[judge "$name skew" $skew $skew_limit] eq "FAIL"} {
+        set verdict FAIL
+    }
+    set macros 0
+    foreach pin $sinks {
+        set lib [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {[get_property $lib is_macro] || [get_property $lib is_memory]} {
+            incr macros
+        }
+    }
+    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" [string range $name 7 end] [llength $sinks] $latest $earliest $skew $verdict]
+    say "    $macros macro clock pins; latest $latest_pin, earliest $earliest_pin"
+    # Each direction's six delay-buffer macros hang on that direction's gated tree.
+    if {[string match "*_dir_*" $name] && $macros != 6} {
+        lappend failures "gate $name reaches $macros macro clock pins, not 6"
+    }
+    set all_gated [concat $all_gated $sinks]
+}
+lassign [spread $all_gated $core_origin] core_latest core_earliest core_skew latest_pin earliest_pin
+set verdict [judge "core_clk overall skew" $core_skew $skew_limit]
+if {[judge "core_clk overall insertion" $core_latest $insertion_limit] eq "FAIL"} {
+    set verdict FAIL
+}
+say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "all gated" [llength $all_gated] $core_latest $core_earliest $core_skew $verdict]
+set ungated [dict get $core sinks]
+if {[llength $ungated]} {
+    lassign [spread $ungated $core_origin] latest earliest skew
+    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "ungated branch" [llength $ungated] $latest $earliest $skew "not judged"]
+}
+set other_loads [llength [dict get $core others]]
+foreach name $gate_names {
+    incr other_loads [llength [dict get [dict get $gate_nets $name] others]]
+}
+if {$other_loads} {
+    say "note: $other_loads core clock loads are neither clock pins nor gates"
+}
+
+# Receive and transmit trees
+say ""
+say [format "%-22s %7s %9s %9s %9s  %s" "tree" "sinks" "max ps" "min ps" "skew ps" "verdict"]
+set worst_io_skew 0.0
+foreach clock {rxa_clk rxb_clk tx_clk} {
+    set network [clock_network [port_net $clock]]
+    set sinks [dict get $network sinks]
+    if {![llength $sinks]} {
+        say "FAIL: $clock reaches no sinks"
+        lappend failures "$clock has no sinks"
+        continue
+    }
+    lassign [spread $sinks [get_property [get_ports $clock] arrival_max_rise]] latest earliest skew latest_pin earliest_pin
+    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" $clock [llength $sinks] $latest $earliest $skew [judge "$clock skew" $skew $skew_limit]]
+    if {$skew > $worst_io_skew} {
+        set worst_io_skew $skew
+    }
+}
+
+# Gray pointer buses: multi-bit synchronizers in the receive buffers and transmit FIFOs whose first
+# stage takes its data from a register named as a Gray pointer
+proc data_source {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set lib [get_lib_cells -of_objects $cell]
+        if {![get_property $lib is_buffer] && ![get_property $lib is_inverter]} {
+            return [get_full_name $cell]
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return ""
+}
+
+set buses {}
+foreach cell [get_cells -quiet [list *u_rx_eb.*.stage_q1* *u_tx_fifo.*.stage_q1*]] {
+    if {[regexp {^(.*)\.stage_q1\[(\d+)\]} [get_full_name $cell] -> prefix bit]} {
+        dict lappend buses $prefix $cell
+    }
+}
+say ""
+say [format "%-40s %5s %9s %9s %9s  %s" "Gray pointer bus" "bits" "latest" "earliest" "skew ps" "verdict"]
+set gray_count 0
+set worst_gray 0.0
+dict for {prefix cells} $buses {
+    set latest -1e30
+    set earliest 1e30
+    set gray 1
+    foreach cell $cells {
+        set data [get_pins -of_objects $cell -filter "direction == input && name == D"]
+        set clock [get_pins -of_objects $cell -filter "direction == input && name == CLK"]
+        if {[llength $data] != 1 || [llength $clock] != 1} {
+            set gray 0
+            break
+        }
+        if {![string match "*gray*" [data_source $data]]} {
+            set gray 0
+            break
+        }
+        set capture [get_property $clock arrival_max_rise]
+        set late [expr {max([get_property $data arrival_max_rise], [get_property $data arrival_max_fall]) - $capture}]
+        set early [expr {min([get_property $data arrival_max_rise], [get_property $data arrival_max_fall]) - $capture}]
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+    }
+    if {!$gray} {
+        say [format "%-40s %5d   not fed by a Gray register, left out" $prefix [llength $cells]]
+        continue
+    }
+    incr gray_count
+    set skew [expr {$latest - $earliest}]
+    say [format "%-40s %5d %9.1f %9.1f %9.1f  %s" $prefix [llength $cells] $latest $earliest $skew [judge "$prefix Gray skew" $skew $gray_limit]]
+    set worst_gray [expr {max($worst_gray, $skew)}]
+}
+if {$gray_count != 8} {
+    lappend failures "found $gray_count Gray pointer buses, not 8 (two per receive buffer and transmit FIFO)"
+}
+
+say ""
+say [format "FIGURE clock core_insertion_ps=%.1f core_skew_ps=%.1f io_skew_ps=%.1f gray_skew_ps=%.1f gray_buses=%d" \
+    $core_latest $core_skew $worst_io_skew $worst_gray $gray_count]
+if {[llength $failures]} {
+    foreach failure $failures {
+        say "FAIL: $failure"
+    }
+    close $report
+    exit 1
+}
+say "clock report: every limit met"
+close $report
