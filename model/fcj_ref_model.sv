@@ -239,6 +239,7 @@ package fcj_ref_pkg;
     bit abortable;
     bit truncatable;
     bit is_crc;
+    int pos;
     bit blk_cont;
     real t_rx;
     longint blk;
@@ -477,7 +478,8 @@ package fcj_ref_pkg;
       else cnt[i]++;
     endfunction
 
-    function void emit(word_t w, word_t alt, bit has_alt, bit is_crc, model_block_t b, int fid, bit abortable);
+    function void emit(word_t w, word_t alt, bit has_alt, bit is_crc, model_block_t b, int fid, bit abortable,
+                       int pos = 0);
       exp_item_t it;
       it.w = w;
       it.alt = alt;
@@ -485,6 +487,7 @@ package fcj_ref_pkg;
       it.abortable = abortable;
       it.truncatable = soft_mode;
       it.is_crc = is_crc;
+      it.pos = pos;
       it.blk_cont = cur_cont;
       it.t_rx = b.t_rx;
       it.blk = b.idx;
@@ -579,7 +582,7 @@ package fcj_ref_pkg;
       end else
         for (int k = 0; k < 2; k++)
           if (!is_fill(w[k]))
-            emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k]);
+            emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k], k);
       last_blk = b;
     endfunction
 

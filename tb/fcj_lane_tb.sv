@@ -266,6 +266,12 @@ module fcj_lane_tb;
 
   task automatic reg_access(bit wr, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
     port_lock.get(1);
+    // An access opens the direction's gate, so a direction with its link down sends
+    // the fill it inserts meanwhile and may then run empty once more
+    if (addr[15:12] == 4'h1 || addr[15:12] == 4'h2) begin
+      int d = addr[15:12] - 1;
+      if (dirs[d] != null && (rx_hold[d] || !rx_run[d])) dirs[d].uf_hi++;
+    end
     port_write = wr;
     port_addr = addr;
     port_wdata = wdata;
@@ -467,7 +473,11 @@ module fcj_lane_tb;
     if (print_only) return;
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       case (i)
-        CNT_FILL_INS, CNT_FILL_DEL, CNT_UNDERFLOW: continue;
+        CNT_FILL_INS, CNT_FILL_DEL: continue;
+        CNT_UNDERFLOW: begin
+          lo = dirs[d].uf_lo;
+          hi = dirs[d].uf_unknown ? 64'h7FFF_FFFF : dirs[d].uf_hi;
+        end
         CNT_PARITY, CNT_OVERFLOW: begin
           lo = 0;
           hi = 0;
@@ -524,6 +534,7 @@ module fcj_lane_tb;
       end else if (rx_w > 0) begin
         dirs[d].event_soft(release_at + 600.0);
       end
+      if (core_w > 0 || rx_w > 0 || tx_w > 0) dirs[d].uf_unknown = 1;
       if (core_w > 0 || rx_w > 0) dirs[d].cw_window = 1;
       if (tx_w > 0) begin
         dirs[d].skip_mode = 1;
@@ -712,6 +723,8 @@ module fcj_lane_tb;
     rx_period = '{2.0, 2.0};
     tx_period = 2.0;
     initial_reset(0);
+    // outside the specification's clocks the FIFO level is not held
+    for (int d = 0; d < 2; d++) dirs[d].uf_unknown = 1;
     read_jam_rules();
     write_rule(0, make_rule(0, 32'h0000_0003, 32'h0000_000F, ACT_CORRUPT, 0, 1, 1));
     write_rule(1, make_rule(1, 32'h0000_0030, 32'h0000_00F0, ACT_INVALIDATE, 0, 1, 1));
@@ -816,8 +829,11 @@ module fcj_lane_tb;
       dirs[1].dly_on = 0;
       // The buffer holds D + 2 blocks when the link goes down
       begin
-        longint fl_before[2], fl_after[2];
-        for (int d = 0; d < 2; d++) read_counter(d, CNT_FLUSHED, fl_before[d]);
+        longint fl_before[2], fl_after[2], uf_before[2], uf_after[2];
+        for (int d = 0; d < 2; d++) begin
+          read_counter(d, CNT_FLUSHED, fl_before[d]);
+          read_counter(d, CNT_UNDERFLOW, uf_before[d]);
+        end
         fork
           drop_valid(0);
           drop_valid(1);
@@ -828,6 +844,11 @@ module fcj_lane_tb;
           if (fl_after[d] - fl_before[d] != values[i] + 2)
             tb_fail($sformatf("D=%0d direction %s: link loss flushed %0d blocks, expected %0d", values[i],
                               dirs[d].name, fl_after[d] - fl_before[d], values[i] + 2));
+          // the FIFO drains after the gate has closed, so the count may come at the next opening
+          read_counter(d, CNT_UNDERFLOW, uf_after[d]);
+          if (uf_after[d] - uf_before[d] > 1)
+            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected at most 1",
+                              values[i], dirs[d].name, uf_after[d] - uf_before[d]));
         end
       end
       spread_min[i] = 1 << 30;
@@ -961,6 +982,72 @@ module fcj_lane_tb;
       tb_note($sformatf("direction %s: jammed %0d, R_RDY inserted %0d, deleted %0d", dirs[d].name,
                         dirs[d].model.cnt[CNT_JAMMED], dirs[d].model.cnt[CNT_RRDY_INS],
                         dirs[d].model.cnt[CNT_RRDY_DEL]));
+
+    // Corrupted CRC words in both places: word 1 with the EOF in the next block, and word 0
+    for (int d = 0; d < 2; d++) begin
+      tb_note($sformatf("direction %s: CRC words inverted in word 0: %0d, in word 1: %0d", dirs[d].name,
+                        dirs[d].crc_inv_at[0], dirs[d].crc_inv_at[1]));
+      if (dirs[d].crc_inv_at[0] == 0 || dirs[d].crc_inv_at[1] == 0)
+        tb_fail($sformatf("direction %s: corrupt CRC not seen with the CRC word in both places", dirs[d].name));
+    end
+
+    jam_flush_in_traffic();
+  endtask
+
+  // A flush in dense traffic drops frames whose verdicts are still on their way. Their
+  // tags come round again four frames later, on short frames that send no header, and
+  // those must pass unjammed and not be counted late.
+  task automatic jam_flush_in_traffic();
+    longint cw_mark[2];
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].min_frames = 0;
+      dirs[d].pay_min = 0;
+      dirs[d].pay_max = 0;
+      dirs[d].p_short = 400;
+      // Short frames are kept three full frames apart. With 2-bit tags the line holds
+      // four frames, and a denser run of short frames takes the verdict of the next one.
+      dirs[d].short_space = 3;
+      dirs[d].since_short = 3;
+      dirs[d].quiet = 1;
+    end
+    fork
+      flush_dir(0);
+      flush_dir(1);
+    join
+    for (int d = 0; d < 2; d++) start_traffic(d);
+    #((dirs[0].delay + 600) * 1.2);
+
+    // Input to fill while the buffers still send frames, then flush both at an unknown place
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].quiet = 1;
+      dirs[d].cw_window = 1;
+      dirs[d].old_deadline = $realtime + 2000.0;
+      dirs[d].mark_all_truncatable();
+      dirs[d].model.soft_mode = 1;
+    end
+    reg_wr(R_DIR_BASE[0], 1);
+    reg_wr(R_DIR_BASE[1], 1);
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].model.soft_mode = 0;
+      dirs[d].event_soft($realtime + 600.0);
+    end
+    #400;
+
+    // Counters from a clean start; markers sent while the clear is on its way may count
+    for (int d = 0; d < 2; d++) cw_mark[d] = dirs[d].cw_sent + dirs[d].cw_unc;
+    reg_wr(R_STATS_CTRL, 1);
+    for (int d = 0; d < 2; d++) begin
+      longint during = dirs[d].cw_sent + dirs[d].cw_unc - cw_mark[d];
+      dirs[d].clear_counts();
+      dirs[d].cw_unc = during;
+      dirs[d].quiet = 0;
+    end
+    #100;
+    for (int d = 0; d < 2; d++) dirs[d].cw_window = 0;
+    #((dirs[0].delay + 1500) * 1.2);
+    settle();
+    check_stats(0);
+    check_stats(1);
   endtask
 
   // Link loss and return
@@ -983,6 +1070,7 @@ module fcj_lane_tb;
     if (by_clock) stop_rx_clock(d);
     else begin
       rx_hold[d] = 1;
+      dirs[d].event_link_down();
       dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
       dirs[d].event_flush(0, 0, $realtime + 600.0);
     end
@@ -1057,6 +1145,7 @@ module fcj_lane_tb;
       dirs[d].late_every = 3;
       dirs[d].late_gap_min = 1;
       dirs[d].late_gap_max = 20;
+      dirs[d].uf_unknown = 1;
       start_traffic(d);
     end
     #20000;
@@ -1101,6 +1190,13 @@ module fcj_lane_tb;
     end
   endtask
 
+  task automatic missing_expect(int d, bit expected, string what);
+    bit [31:0] st;
+    reg_rd(R_RATE_STATUS[d], st);
+    if (st[1] != expected)
+      tb_fail($sformatf("rate %s (%s): clock missing reads %0d, expected %0d", dirs[d].name, what, st[1], expected));
+  endtask
+
   task automatic test_rate();
     real t0, g, old_period;
     bit [31:0] st;
@@ -1131,17 +1227,25 @@ module fcj_lane_tb;
     wait_until(t0 + 1.5 * g);
     rate_expect(0, rx_period[0], 1, "after gate 1");
     rate_expect(1, rx_period[1], 1, "after gate 1");
+    missing_expect(0, 0, "after gate 1");
+    missing_expect(1, 0, "after gate 1");
     wait_until(t0 + 2.2 * g);
     reg_rd(R_RATE_STATUS[1], st);
     if (!st[1]) tb_fail("rate B: clock missing not reported while its clock is stopped across a gate end");
     wait_until(t0 + 2.5 * g);
     rate_expect(0, rx_period[0], 1, "gate 2 cut by a stopped clock");
+    // A's clock runs again at the end of gate 2, so only the time-out reports it
+    missing_expect(0, 1, "gate 2 cut by a stopped clock");
+    missing_expect(1, 1, "clock stopped across the end of gate 2");
     wait_until(t0 + 3.5 * g);
     rate_expect(0, rx_period[0], 2, "after gate 3");
     rate_expect(1, rx_period[1], 1, "gates 2 and 3 cut");
+    missing_expect(0, 0, "after gate 3");
+    missing_expect(1, 1, "gates 2 and 3 cut");
     wait_until(t0 + 4.5 * g);
     rate_expect(0, rx_period[0], 3, "after gate 4");
     rate_expect(1, rx_period[1], 2, "after gate 4");
+    missing_expect(0, 0, "after gate 4");
     reg_rd(R_RATE_STATUS[1], st);
     if (st[1]) tb_fail("rate B: clock missing still reported after a valid result");
 
@@ -1161,11 +1265,14 @@ module fcj_lane_tb;
     wait_until(t0 + 1.5 * g);
     rate_expect(0, rx_period[0], 4, "gate 1 at 0 ppm");
     rate_expect(1, rx_period[1], 3, "gate 1 at -100 ppm");
+    missing_expect(1, 0, "gate 1 at -100 ppm");
     wait_until(t0 + 2.5 * g);
     rate_expect(0, rx_period[0], 4, "gate 2 cut by a receive reset");
     wait_until(t0 + 3.5 * g);
     rate_expect(0, rx_period[0], 5, "after gate 3 at 0 ppm");
     rate_expect(1, rx_period[1], 5, "after gate 3 at -100 ppm");
+    missing_expect(0, 0, "after gate 3 at 0 ppm");
+    missing_expect(1, 0, "after gate 3 at -100 ppm");
   endtask
 
   // One reset at a time in mid-traffic
@@ -1377,6 +1484,7 @@ module fcj_lane_tb;
     @(posedge rx_clk[d]);
     #0.05;
     rx_run[d] = 0;
+    dirs[d].event_link_down();
     dirs[d].event_flush(0, 0, $realtime + 600.0);
     dirs[d].fl_lo -= 2;
     dirs[d].fl_hi -= 2;
@@ -1388,6 +1496,7 @@ module fcj_lane_tb;
     @(negedge rx_clk[d]);
     #0.05;
     rx_hold[d] = 1;
+    dirs[d].event_link_down();
     dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
     dirs[d].event_flush(0, 0, $realtime + 600.0);
     dirs[d].abort_stream();
@@ -1455,6 +1564,8 @@ module fcj_lane_tb;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
+    // forced gates fill and drain the FIFOs until the counters are cleared
+    for (int d = 0; d < 2; d++) dirs[d].uf_unknown = 1;
 
     // Reset values, links down so every region is gated
     reg_expect(R_ID, ID_VALUE);
@@ -1592,6 +1703,8 @@ module fcj_lane_tb;
     join
     wait_gates_shut();
     clear_stats();
+    // the underflow of the link loss just before may be counted after the clear
+    for (int d = 0; d < 2; d++) dirs[d].uf_hi++;
     for (int d = 0; d < 2; d++)
       for (int i = 0; i < NUM_COUNTERS; i++) begin
         read_counter(d, i, c);

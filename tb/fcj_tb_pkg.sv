@@ -110,6 +110,8 @@ package fcj_tb_pkg;
     int late_every = 1;
     int late_made = 0;
     bit no_eofa = 0;
+    int short_space = 0;
+    int since_short = 1 << 20;
     gen_word_t wq[$];
     bit tail_odd = 0;
     longint frames_made = 0;
@@ -149,6 +151,7 @@ package fcj_tb_pkg;
     longint alt_used = 0;
     longint crc_plain = 0;
     longint crc_inverted = 0;
+    longint crc_inv_at[2] = '{0, 0};
     int mismatches = 0;
 
     bit lat_on = 0;
@@ -174,6 +177,11 @@ package fcj_tb_pkg;
     longint fl_lo = 0;
     longint fl_hi = 0;
     bit fl_unknown = 0;
+
+    // underflows expected by the bench
+    longint uf_lo = 0;
+    longint uf_hi = 0;
+    bit uf_unknown = 0;
 
     function new(bit d);
       dir = d;
@@ -269,11 +277,13 @@ package fcj_tb_pkg;
       end
       frames_made++;
       push_word(pick_sof(), 0, unc);
-      if (!unc && !min_frames && chance(p_short)) begin
+      if (!unc && !min_frames && since_short >= short_space && chance(p_short)) begin
+        since_short = 0;
         repeat (urange(0, 5)) push_word({1'b0, 32'($urandom)});
         push_word(pick_eof());
         return;
       end
+      since_short++;
       h = make_header();
       for (int i = 0; i < 6; i++) push_word({1'b0, h[i]}, 0, 0, (unc && i == gap_word) ? gap : 0);
       pay = min_frames ? 0 : urange(pay_min, pay_max);
@@ -465,8 +475,11 @@ package fcj_tb_pkg;
       words_matched++;
       if (it.has_alt && w == it.alt && w != it.w) alt_used++;
       if (it.is_crc) begin
-        if (w == it.w) crc_inverted++;
-        else crc_plain++;
+        if (w == it.w) begin
+          crc_inverted++;
+          crc_inv_at[it.pos]++;
+        end else
+          crc_plain++;
       end
       if (lat_on) begin
         lat = t_launch - it.t_rx;
@@ -677,8 +690,11 @@ package fcj_tb_pkg;
       fl_hi += dropped + line_tol + fl_extra;
     endfunction
 
+    // A flush in traffic may leave a frame open at a pair boundary, which the read
+    // side then closes with its own abort pair
     function void event_soft(real deadline);
       model.flush_soft();
+      uf_hi++;
       junk_allow += 2;
       model.unc[CNT_CODE_ERR]++;
       old_deadline = deadline;
@@ -696,6 +712,16 @@ package fcj_tb_pkg;
       fl_lo = 0;
       fl_hi = 0;
       fl_unknown = 0;
+      uf_lo = 0;
+      uf_hi = 0;
+      uf_unknown = 0;
+    endfunction
+
+    // The link goes down in traffic: the gate closes, the FIFO drains and the read side
+    // changes once to its own fill
+    function void event_link_down();
+      uf_lo++;
+      uf_hi++;
     endfunction
   endclass
 
