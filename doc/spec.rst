@@ -238,7 +238,11 @@ The rewrite stage watches the blocks leaving the delay buffer. Every SOF gets a
 the header (192 bits), its tag and its direction go to the matcher over two
 cycles of bus registers. A frame whose EOF comes before its sixth header word
 sends no header and is passed, and so does a frame with an ordered set among
-its six header words.
+its six header words. Such frames are shorter than the smallest Fibre Channel
+frame (SOF, a 24-byte header, CRC and EOF), and they still take a tag. A run of
+them closer together than about 25 words can reuse the tag of a following
+full frame before its verdict is back, and that frame is then passed and
+counted as a late verdict.
 
 The matcher holds ``JAM_RULES`` rules (a parameter from 4 to 16). A rule is a
 value and a mask over the six header words, an action with a count N, an
