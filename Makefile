@@ -130,7 +130,7 @@ early: $(EARLY_DEF:.def=.odb)
 # Landing checks: the function part of sign-off, the flow through global placement with its checks,
 # equivalence of that netlist, and the early sign-off checks on the same layout
 ci:
-	signoff run signoff/fcj_lane.toml --only lock,design,bench --out $(B)/signoff_ci
+	signoff run signoff/fcj_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out $(B)/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) equiv

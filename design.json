@@ -111,8 +111,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/fcj_lane_func.sdc",
-      "constraints/fcj_lane_shift.sdc"
+      "constraints/fcj_lane_func.sdc"
     ]
   },
   "goal": {

@@ -12,4 +12,5 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 set register_port_delay 10000.0
+set pin_referenced 1
 source constraints/fcj_lane_ports.sdc

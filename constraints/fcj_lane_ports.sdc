@@ -4,28 +4,42 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# Receive and transmit ports are timed against the clock at our pin in mission mode, where the PHY
+# launches and captures on that clock. In shift mode they only need a bound, against the mean arrival.
+source /opt/signoff/sdc.tcl
+if {$pin_referenced} {
+    set rxa_reference [list -clock rxa_clk]
+    set rxb_reference [list -clock rxb_clk]
+    set tx_reference [list -clock tx_clk]
+    set receive_min 1060
+} else {
+    set rxa_reference [at_mean_arrival rxa_clk]
+    set rxb_reference [at_mean_arrival rxb_clk]
+    set tx_reference [at_mean_arrival tx_clk]
+    set receive_min 0
+}
+
 # Receive A (west, lower half): launched by the PHY 1060 ps after the edge of rxa_clk at our pin
-set_input_delay -clock rxa_clk -min 1060 [get_ports {rxa_data[*] rxa_valid rxa_cw}]
-set_input_delay -clock rxa_clk -max 1060 [get_ports {rxa_data[*] rxa_valid rxa_cw}]
+set_input_delay {*}$rxa_reference -min $receive_min [get_ports {rxa_data[*] rxa_valid rxa_cw}]
+set_input_delay {*}$rxa_reference -max 1060 [get_ports {rxa_data[*] rxa_valid rxa_cw}]
 
 # Receive B (east, upper half)
-set_input_delay -clock rxb_clk -min 1060 [get_ports {rxb_data[*] rxb_valid rxb_cw}]
-set_input_delay -clock rxb_clk -max 1060 [get_ports {rxb_data[*] rxb_valid rxb_cw}]
+set_input_delay {*}$rxb_reference -min $receive_min [get_ports {rxb_data[*] rxb_valid rxb_cw}]
+set_input_delay {*}$rxb_reference -max 1060 [get_ports {rxb_data[*] rxb_valid rxb_cw}]
 
 # Transmit A (east, lower half) against tx_clk at our pin
-set_output_delay -clock tx_clk -min 0 [get_ports {txa_data[*] txa_cw}]
-set_output_delay -clock tx_clk -max 1060 [get_ports {txa_data[*] txa_cw}]
-set_input_delay -clock tx_clk -min 0 [get_ports txa_ready]
-set_input_delay -clock tx_clk -max 1060 [get_ports txa_ready]
+set_output_delay {*}$tx_reference -min 0 [get_ports {txa_data[*] txa_cw}]
+set_output_delay {*}$tx_reference -max 1060 [get_ports {txa_data[*] txa_cw}]
+set_input_delay {*}$tx_reference -min 0 [get_ports txa_ready]
+set_input_delay {*}$tx_reference -max 1060 [get_ports txa_ready]
 
 # Transmit B (west, upper half)
-set_output_delay -clock tx_clk -min 0 [get_ports {txb_data[*] txb_cw}]
-set_output_delay -clock tx_clk -max 1060 [get_ports {txb_data[*] txb_cw}]
-set_input_delay -clock tx_clk -min 0 [get_ports txb_ready]
-set_input_delay -clock tx_clk -max 1060 [get_ports txb_ready]
+set_output_delay {*}$tx_reference -min 0 [get_ports {txb_data[*] txb_cw}]
+set_output_delay {*}$tx_reference -max 1060 [get_ports {txb_data[*] txb_cw}]
+set_input_delay {*}$tx_reference -min 0 [get_ports txb_ready]
+set_input_delay {*}$tx_reference -max 1060 [get_ports txb_ready]
 
 # Trigger bus (north) against the mean arrival of core_clk at the port registers
-source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival core_clk]
 set_input_delay {*}$core_mean -min 0 [get_ports {trig_in[*]}]
 set_input_delay {*}$core_mean -max 550 [get_ports {trig_in[*]}]
@@ -54,9 +68,9 @@ set_false_path -hold -from $reset_ports
 # Scan (south): chains 0 to 11 shift on core_clk, then one chain each on rxa_clk, rxb_clk, tx_clk and cfg_clk
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk rxa_clk rxb_clk tx_clk cfg_clk}
 for {set chain 0} {$chain < 16} {incr chain} {
-    set clock [lindex $chain_clocks $chain]
-    set_input_delay -clock $clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock $clock -max 200 [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock $clock -max 200 [get_ports "scan_out\[$chain\]"]
+    set scan_reference [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_input_delay {*}$scan_reference -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$scan_reference -max 200 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$scan_reference -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_reference -max 200 [get_ports "scan_out\[$chain\]"]
 }

@@ -13,4 +13,5 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Half of the shifted cfg_clk period, since the 10 ns budget is a mission-mode figure.
 set register_port_delay 5000.0
+set pin_referenced 0
 source constraints/fcj_lane_ports.sdc

@@ -75,6 +75,144 @@ name = "reg_ack"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+[[timing.port]]
+name = "rx*_data*"
+modes = ["shift"]
+input_ns = [0.0, 1.06]
+
+[[timing.port]]
+name = "rx*_valid"
+modes = ["shift"]
+input_ns = [0.0, 1.06]
+
+[[timing.port]]
+name = "rx*_cw"
+modes = ["shift"]
+input_ns = [0.0, 1.06]
+
+[[timing.port]]
+name = "tx*_data*"
+modes = ["shift"]
+output_ns = [0.0, 1.06]
+
+[[timing.port]]
+name = "tx*_cw"
+modes = ["shift"]
+output_ns = [0.0, 1.06]
+
+[[timing.port]]
+name = "tx*_ready"
+modes = ["shift"]
+input_ns = [0.0, 1.06]
+
+# Crossings: every one from the specification's list, with its scheme
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dir_a.u_rx_eb.read_gray_q", "u_dir_a.u_rx_eb.rx_activity_toggle", "u_dir_a.u_rx_eb.write_gray_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.underflow_ack_q", "u_dir_a.u_tx_fifo.underflow_req_q", "u_dir_a.u_tx_fifo.write_gray_q", "u_dir_b.u_rx_eb.read_gray_q", "u_dir_b.u_rx_eb.rx_activity_toggle", "u_dir_b.u_rx_eb.write_gray_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.underflow_ack_q", "u_dir_b.u_tx_fifo.underflow_req_q", "u_dir_b.u_tx_fifo.write_gray_q", "u_rate.g_port[*].ack_q", "u_rate.g_port[*].gate_gray_q", "u_rate.g_port[*].result_toggle_q", "u_rate.g_port[*].rx_toggle_q", "u_reg_port.request_q", "u_regs.port_ack"]
+reason = "Gray pointers of the receive buffers and transmit FIFOs, link activity toggles, the rate monitor's gate number, clock toggle and result handshake, the underflow handshake and the register port's request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reg_port.u_rst_cfg.stage_q1", "u_reg_port.u_rst_cfg.stage_q2", "u_reg_port.u_rst_core.stage_q1", "u_reg_port.u_rst_core.stage_q2"]
+reason = "the register port's reset ports, ANDed and released through a reset synchronizer on each side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rxb_rst_n"]
+to = ["u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1"]
+reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1"]
+reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rxa_rst_n"]
+to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1"]
+reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "tx_rst_n", "u_dir_a.u_rx_eb.u_core_reset.stage_q2", "u_dir_b.u_rx_eb.u_core_reset.stage_q2"]
+reason = "reset ports asserted asynchronously and released through each domain's reset synchronizer; a reset of one side of a crossing is carried to the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write"]
+to = ["u_regs.bus_write"]
+reason = "the register request's held write flag, address and data, sampled once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_wdata"]
+to = ["u_regs.bus_wdata"]
+reason = "the register request's held write flag, address and data, sampled once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_addr"]
+to = ["u_regs.bus_addr", "u_regs.gated_q", "u_regs.global_q", "u_regs.region_access"]
+reason = "the register request's held write flag, address and data, sampled once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held read data, sampled by the register port once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rate.g_port[*].held_gray_q", "u_rate.g_port[*].held_start_q"]
+to = ["u_rate.count_q", "u_rate.g_port[*].expect_q", "u_rate.g_port[*].scale_select_q", "u_rate.g_port[*].step_q", "u_rate.missing_q"]
+reason = "the rate monitor's held count, gate number and start flag, sampled once the synchronized result toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rate.g_port[*].held_count_q"]
+to = ["u_rate.count_q"]
+reason = "the rate monitor's held count, gate number and start flag, sampled once the synchronized result toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_b.u_tx_fifo.underflow_held_q"]
+to = ["u_dir_b.u_tx_fifo.underflows"]
+reason = "the held underflow count, sampled once the synchronized underflow request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_b.u_tx_fifo.memory"]
+to = ["u_dir_b.u_tx_fifo.discarding_q", "u_dir_b.u_tx_fifo.frame_open_q", "u_dir_b.u_tx_fifo.from_fifo_q", "u_dir_b.u_tx_fifo.plain_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.read_ptr_q"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_b.u_rx_eb.memory"]
+to = ["u_dir_b.u_rx_eb.out_block", "u_dir_b.u_rx_eb.out_cw"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_a.u_tx_fifo.underflow_held_q"]
+to = ["u_dir_a.u_tx_fifo.underflows"]
+reason = "the held underflow count, sampled once the synchronized underflow request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_a.u_tx_fifo.memory"]
+to = ["u_dir_a.u_tx_fifo.discarding_q", "u_dir_a.u_tx_fifo.frame_open_q", "u_dir_a.u_tx_fifo.from_fifo_q", "u_dir_a.u_tx_fifo.plain_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.read_ptr_q"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_a.u_rx_eb.memory"]
+to = ["u_dir_a.u_rx_eb.out_block", "u_dir_a.u_rx_eb.out_cw"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
