@@ -239,6 +239,7 @@ package fcj_ref_pkg;
     bit abortable;
     bit truncatable;
     bit is_crc;
+    bit crc_gap;
     int pos;
     bit blk_cont;
     real t_rx;
@@ -255,6 +256,7 @@ package fcj_ref_pkg;
     bit has_header;
     bit closed;
     bit uncertain;
+    bit crc_gap;
     bit [2:0] action;
     bit [3:0] count;
     longint crc_blk;
@@ -297,6 +299,7 @@ package fcj_ref_pkg;
     longint last_data_blk = 0;
     int last_data_pos = 0;
     bit mark_uncertain = 0;
+    bit mark_crc_gap = 0;
 
     // delay buffer
     model_block_t arrived[$];
@@ -405,6 +408,7 @@ package fcj_ref_pkg;
             f.crc_blk = -1;
             f.crc_pos = -1;
             f.uncertain = mark_uncertain;
+            f.crc_gap = mark_crc_gap;
             open_fid = next_fid++;
             frames[open_fid] = f;
             b.fid[k] = open_fid;
@@ -479,7 +483,7 @@ package fcj_ref_pkg;
     endfunction
 
     function void emit(word_t w, word_t alt, bit has_alt, bit is_crc, model_block_t b, int fid, bit abortable,
-                       int pos = 0);
+                       int pos = 0, bit crc_gap = 0);
       exp_item_t it;
       it.w = w;
       it.alt = alt;
@@ -487,6 +491,7 @@ package fcj_ref_pkg;
       it.abortable = abortable;
       it.truncatable = soft_mode;
       it.is_crc = is_crc;
+      it.crc_gap = crc_gap;
       it.pos = pos;
       it.blk_cont = cur_cont;
       it.t_rx = b.t_rx;
@@ -503,11 +508,13 @@ package fcj_ref_pkg;
       bit has_alt[2];
       bit is_crc[2];
       bit abortable[2];
+      bit crc_gap[2];
       w = b.w;
       alt = b.w;
       has_alt = '{0, 0};
       is_crc = '{0, 0};
       abortable = '{0, 0};
+      crc_gap = '{0, 0};
       cur_cont = p2_vis;
       if (pend_del > 0 && pend_ins > 0) ambiguous++;
       for (int k = 0; k < 2; k++) begin
@@ -530,6 +537,7 @@ package fcj_ref_pkg;
             end
           end
           abortable[k] = f.uncertain;
+          crc_gap[k] = f.crc_gap;
           if (live && f.action == ACT_DISCARD)
             w[k] = OS_IDLE;
           else if (live && f.action == ACT_INVALIDATE && kd == K_EOF)
@@ -582,7 +590,7 @@ package fcj_ref_pkg;
       end else
         for (int k = 0; k < 2; k++)
           if (!is_fill(w[k]))
-            emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k], k);
+            emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k], k, crc_gap[k]);
       last_blk = b;
     endfunction
 

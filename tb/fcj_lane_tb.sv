@@ -1126,7 +1126,7 @@ module fcj_lane_tb;
     check_stats(1);
   endtask
 
-  // Late verdicts: valid dropped inside headers
+  // Late verdicts: valid dropped inside headers, and between CRC and EOF
 
   task automatic test_late();
     longint late_c[2], jam_c[2];
@@ -1145,6 +1145,7 @@ module fcj_lane_tb;
       dirs[d].late_every = 3;
       dirs[d].late_gap_min = 1;
       dirs[d].late_gap_max = 20;
+      dirs[d].crc_gap_frames = 60;
       dirs[d].uf_unknown = 1;
       start_traffic(d);
     end
@@ -1157,6 +1158,13 @@ module fcj_lane_tb;
       tb_note($sformatf("direction %s: %0d frames with a gap in the header, late %0d, jammed %0d, %0d seen unjammed",
                         dirs[d].name, dirs[d].late_made, late_c[d], jam_c[d], dirs[d].crc_plain));
       tb_note($sformatf("direction %s: %0d frames aborted on the line", dirs[d].name, dirs[d].aborts_allowed));
+      tb_note($sformatf("direction %s: %0d frames with a gap before the EOF, %0d CRC words inverted, %0d %s, %0d %s",
+                        dirs[d].name, dirs[d].crc_gap_made, dirs[d].crc_gap_inverted, dirs[d].crc_gap_lost,
+                        "aborted ahead of the CRC", dirs[d].crc_gap_aborts, "closed by EOFa"));
+      if (dirs[d].crc_gap_inverted + dirs[d].crc_gap_lost != dirs[d].crc_gap_made ||
+          dirs[d].crc_gap_inverted < dirs[d].crc_gap_made / 2)
+        tb_fail($sformatf("direction %s: %0d CRC words inverted and %0d aborted in %0d frames with a gap at the EOF",
+                          dirs[d].name, dirs[d].crc_gap_inverted, dirs[d].crc_gap_lost, dirs[d].crc_gap_made));
       if (late_c[d] == 0) tb_fail($sformatf("direction %s: no late verdict counted", dirs[d].name));
       if (jam_c[d] + late_c[d] != m.cnt[CNT_JAMMED] + m.uncertain_hits)
         tb_fail($sformatf("direction %s: jammed %0d + late %0d, expected %0d frames that hit", dirs[d].name,

@@ -33,6 +33,7 @@ package fcj_tb_pkg;
     bit cerr;
     block_t raw;
     bit uncertain;
+    bit crc_gap;
     int gap_after;
   } gen_word_t;
 
@@ -42,6 +43,7 @@ package fcj_tb_pkg;
     bit cerr;
     block_t raw;
     bit uncertain;
+    bit crc_gap;
     int gap_after;
   } gen_block_t;
 
@@ -109,6 +111,8 @@ package fcj_tb_pkg;
     int late_gap_max = 1;
     int late_every = 1;
     int late_made = 0;
+    int crc_gap_frames = 0;
+    int crc_gap_made = 0;
     bit no_eofa = 0;
     int short_space = 0;
     int since_short = 1 << 20;
@@ -152,6 +156,10 @@ package fcj_tb_pkg;
     longint crc_plain = 0;
     longint crc_inverted = 0;
     longint crc_inv_at[2] = '{0, 0};
+    longint crc_gap_inverted = 0;
+    longint crc_gap_aborts = 0;
+    longint crc_gap_lost = 0;
+    bit last_crc_gap = 0;
     int mismatches = 0;
 
     bit lat_on = 0;
@@ -266,18 +274,28 @@ package fcj_tb_pkg;
     function void push_frame();
       bit [5:0][31:0] h;
       int pay;
+      bit second;
       bit unc;
+      bit gapped;
       int gap_word;
       int gap;
       unc = late_frames > late_made && (frames_made % late_every) == 0;
+      gapped = 0;
+      if (!unc && crc_gap_made < crc_gap_frames) gapped = chance(300);
+      // fill ahead lets the clock compensation bring the FIFO up before the gap
+      if (gapped) push_fill(80);
       if (unc) begin
+        // A header gap right behind an EOF in word 0 would hold that EOF back until
+        // the CRC block has left the verdict line, so two fill words keep them apart
+        push_fill(2);
         gap_word = urange(1, 4);
         gap = urange(late_gap_min, late_gap_max);
         late_made++;
       end
       frames_made++;
       push_word(pick_sof(), 0, unc);
-      if (!unc && !min_frames && since_short >= short_space && chance(p_short)) begin
+      wq[$].crc_gap = gapped;
+      if (!unc && !gapped && !min_frames && since_short >= short_space && chance(p_short)) begin
         since_short = 0;
         repeat (urange(0, 5)) push_word({1'b0, 32'($urandom)});
         push_word(pick_eof());
@@ -288,8 +306,28 @@ package fcj_tb_pkg;
       for (int i = 0; i < 6; i++) push_word({1'b0, h[i]}, 0, 0, (unc && i == gap_word) ? gap : 0);
       pay = min_frames ? 0 : urange(pay_min, pay_max);
       repeat (pay) push_word({1'b0, 32'($urandom)});
+      if (gapped) begin
+        // The CRC word goes last in block 1 of a pair and the EOF first in the next
+        // pair. At D = 0 the buffer lets the CRC block go as that next pair arrives,
+        // so valid dropped after it opens a gap of blocks between the CRC and the EOF.
+        while (!(next_word_place(second) % 2 == 1 && second)) push_word({1'b0, 32'($urandom)});
+        push_word({1'b0, 32'($urandom)});
+        push_word(pick_eof());
+        push_fill(2);
+        push_word(OS_IDLE, 1, 0, chance(700) ? 3 : urange(1, 4));
+        crc_gap_made++;
+        return;
+      end
       push_word({1'b0, 32'($urandom)});
       push_word(unc ? OS_EOFN : pick_eof());
+    endfunction
+
+    // Block index and word place of the next word pushed
+    function longint next_word_place(output bit second);
+      longint words = 0;
+      foreach (wq[i]) words += wq[i].cerr ? 2 : 1;
+      second = words[0];
+      return blk_idx + words / 2;
     endfunction
 
     function void push_gap();
@@ -357,6 +395,7 @@ package fcj_tb_pkg;
       b.fill[0] = g0.fill;
       b.fill[1] = g1.fill;
       b.uncertain = g0.uncertain || g1.uncertain;
+      b.crc_gap = g0.crc_gap || g1.crc_gap;
       b.gap_after = (g0.gap_after > g1.gap_after) ? g0.gap_after : g1.gap_after;
       return b;
     endfunction
@@ -420,8 +459,10 @@ package fcj_tb_pkg;
         line = rx_scr.scramble_block(blk);
         note_junk(line);
         model.mark_uncertain = gb.uncertain;
+        model.mark_crc_gap = gb.crc_gap;
         model.push_block(gb.w[0], gb.w[1], gb.cerr, t_sample, blk_idx);
         model.mark_uncertain = 0;
+        model.mark_crc_gap = 0;
         if (gb.gap_after > gap_pending) gap_pending = gb.gap_after;
         if (!gb.cerr && is_fill(gb.w[0]) && is_fill(gb.w[1])) quiet_blocks++;
         else quiet_blocks = 0;
@@ -478,6 +519,7 @@ package fcj_tb_pkg;
         if (w == it.w) begin
           crc_inverted++;
           crc_inv_at[it.pos]++;
+          if (it.crc_gap) crc_gap_inverted++;
         end else
           crc_plain++;
       end
@@ -516,6 +558,12 @@ package fcj_tb_pkg;
       if (skip_mode) return skip_match(w, t_launch, rx_newest);
       forever begin
         if (model.out_q.size() == 0) begin
+          // valid dropped between the CRC and the EOF may close the frame at the FIFO
+          if (w == OS_EOFA && was_open && last_crc_gap) begin
+            abort_drop = 1;
+            crc_gap_aborts++;
+            return 0;
+          end
           if (w == OS_EOFA && was_open && (last_abortable || $realtime < tol_until)) begin
             abort_drop = 1;
             aborts_allowed++;
@@ -531,6 +579,7 @@ package fcj_tb_pkg;
           void'(model.out_q.pop_front());
           account(it, w, t_launch, rx_newest);
           last_abortable = it.abortable;
+          last_crc_gap = it.crc_gap && it.is_crc;
           if (skip_mode && word_kind(w) == K_SOF) skip_mode = 0;
           return 0;
         end
@@ -542,6 +591,14 @@ package fcj_tb_pkg;
           end
           purge_old(1);
           continue;
+        end
+        // the read side may also run empty in the gap and abort ahead of the CRC block
+        if (it.crc_gap && (it.is_crc || word_kind(it.w) == K_EOF) && w == OS_EOFA && was_open) begin
+          if (it.is_crc) crc_gap_lost++;
+          else crc_gap_aborts++;
+          abort_drop = 1;
+          drop_aborted();
+          return 0;
         end
         if (it.abortable && w == OS_EOFA && was_open) begin
           abort_drop = 1;
