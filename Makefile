@@ -196,8 +196,8 @@ PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power
 # The own checks run whatever the verdict, and the target fails if any part failed.
 signoff: handoff
 	@status=0; \
-	signoff run signoff/fcj_lane.toml -j $(SIGNOFF_CORES) --out $(B)/signoff || status=1; \
-	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.mk --stage placed || status=1; \
+	signoff run signoff/fcj_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(B)/signoff || status=1; \
+	python3 scripts/check_floorplan.py --def $(B)/8_detail_place.def --settings flow/settings.mk --stage placed || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk B=$(B) FINAL=$(FINAL) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
 	done; \

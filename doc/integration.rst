@@ -35,7 +35,9 @@ Resets
 Each reset may be applied and released at any time, alone or with the others,
 as long as it stays low for its minimum time from the specification's reset
 table. ``tx_clk``, ``core_clk`` and ``cfg_clk`` must run during their resets.
-A receive clock may be stopped during its reset.
+A receive clock may be stopped during its reset. If ``tx_clk`` is stopped across
+a core reset, the underflow count of the cut handshake can arrive after the
+reset, so the underflow counters read one event high.
 
 Test
 ----

@@ -294,7 +294,10 @@ A frame with a hit is counted as jammed, and the rule's hit counter for that
 direction is counted, whatever the action (codes 6 and 7 included). The hit
 counters count verdicts as the matcher gives them. The CRC word is the word
 directly before the EOF; if that word is an ordered set, nothing is
-inverted. Counts N of 0 do nothing. R_RDY
+inverted. The CRC word is found by looking along the 12-cycle line, so when
+receive valid drops for five or more pairs between the CRC block and the EOF
+block, the CRC block has left the line before the EOF arrives and is sent
+uninverted. Counts N of 0 do nothing. R_RDY
 deletions and insertions that are still due when the next rule asks for more
 add up, to at most 255. An R_RDY insertion only uses fill blocks that came in
 with the stream (discarded frames included), never fill that the clock

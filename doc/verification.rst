@@ -86,3 +86,38 @@ Sign-off of function
 The sign-off command runs the bench on the RTL, on the synthesized netlist
 and on the final netlist, measures coverage and draws mutants. Its results are
 in the run records.
+
+Known weaknesses
+----------------
+
+These were found by the testbench, by the mutant draws or by reading the
+design, and are open.
+
+* The corrupt-CRC action looks for the CRC word along the 12-cycle line, so a
+  receive gap of five or more pairs between the CRC block and the EOF block
+  leaves the CRC uninverted. The specification states this limit, and the
+  ``late`` run keeps its gaps inside it.
+* Dense runs of frames shorter than a header can cost a following frame its
+  verdict through tag reuse (specification, Verdicts and the matcher). The
+  ``jam`` run keeps such frames apart.
+* With ``tx_clk`` stopped across a core reset, the underflow count of a cut
+  handshake can arrive after the reset. The integration notes require
+  ``tx_clk`` to run during resets, and no run stops it.
+* After a flush the transmit FIFO's read side counts underflows while the
+  FIFO refills from inserted fill, and an underflow from a link loss can land
+  only when the direction's gate next opens. The bench checks the underflow
+  counter within bounds, not exactly.
+* ``linkloss`` failed once with another random stream of the bench (an
+  unexpected ordered set on port B after a link return), when an unrelated
+  change shifted the stream. The cause was not found.
+* The 48-bit counters never pass 32 bits in a run, so the high-word latch is
+  only tested with a high word of 0.
+* The two longer rate-monitor gates are only read back, not run, since they
+  take 0.24 and 2.4 million core cycles.
+* ``test_mode`` and scan are not exercised by the bench; the scan shift
+  simulation on the netlist covers the chains.
+* Mutant survivors in the last draw: a reset synchronizer's test-mode
+  select, the matcher gate's enable stuck open (power only), the transmit
+  FIFO's underflow hold register reload and one verdict-table reset value
+  (neither changes an output under the specification), and a rate-monitor
+  counter's reset value, which the first receive clock edge overwrites.

@@ -1,0 +1,22 @@
+name,figure,value
+fcj_lane,bench_core_blocks_per_kcycle,1000
+fcj_lane,bench_cycles,60000
+fcj_lane,bench_idle_end_ns,13043
+fcj_lane,bench_idle_start_ns,8243
+fcj_lane,bench_workload_end_ns,62743
+fcj_lane,bench_workload_frames,1973
+fcj_lane,bench_workload_start_ns,4743
+fcj_lane,bench_zero_delay_latency_ns,48.76
+fcj_lane,cell_area_um2,11484
+fcj_lane,core_area_um2,28219.3
+fcj_lane,die_area_um2,29719.3
+fcj_lane,excepted_endpoints,13906
+fcj_lane,exceptions,22
+fcj_lane,hold_slack_ns,0.002005
+fcj_lane,max_delays_ns,1
+fcj_lane,period_ns,1
+fcj_lane,power_mw,86.0895
+fcj_lane,setup_slack_ns,0.087502
+fcj_lane,synth_cells,58470
+fcj_lane,timed_endpoints,74258
+fcj_lane,wire_length_um,551598
