@@ -194,7 +194,7 @@ handoff: $(GDS) $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib
 # Sign-off of the routed block, then the project's own checks on the final layout
 PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power
 # The own checks run whatever the verdict, and the target fails if any part failed.
-signoff: handoff
+signoff: handoff gds
 	@status=0; \
 	signoff run signoff/fcj_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(B)/signoff || status=1; \
 	python3 scripts/check_floorplan.py --def $(B)/8_detail_place.def --settings flow/settings.mk --stage placed || status=1; \

@@ -99,6 +99,6 @@ Integration
 -----------
 
 The trigger bus and register port are timed against the mean clock arrival at
-their port registers (256 ps for ``core_clk`` and 109 ps for ``cfg_clk`` at the
+their port registers (256 ps for ``core_clk`` and 111 ps for ``cfg_clk`` at the
 slow corner). The chip must balance the far ends of those interfaces to that
 arrival.

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the
+worst over both modes and all corners, in ps, from extracted parasitics
+where the run was routed and from placement estimates before that.
+runs/signoff.csv holds the sign-off command's figures of the last recorded
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Placed cells
+     - Cell area (um2)
+   * - r1 (8 rules)
+     - detailed placement
+     - +62
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - about 71,300
+     - not recorded
+   * - r2 (4 rules, 16-entry FIFO)
+     - detailed placement
+     - +0.2
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 62,994
+     - 15,675 (design area)
+   * - r3 (first sign-off)
+     - GDS, full sign-off
+     - +77
+     - 0
+     - +2.6
+     - 0
+     - 0 beyond stock
+     - 67,210
+     - 11,477
+   * - r4 (sign-off)
+     - GDS, full sign-off
+     - +87.5
+     - 0
+     - +2.0
+     - 0
+     - 0 beyond stock
+     - 67,227
+     - 11,484
+
+Records:
+
+* r1_first_synthesis.rst: the first synthesis and placement, which set
+  ``JAM_RULES``.
+* r2_fifo_and_rules.rst: the deeper transmit FIFO and 4 rules.
+* r3_first_signoff/record.rst: the first routed layout and full sign-off.
+* r4_signoff/record.rst: the sign-off of this hand-off.
