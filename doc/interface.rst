@@ -2,7 +2,8 @@ Khella-FCJ lane interface
 =========================
 
 This document gives what is seen at the ports and registers of ``fcj_lane``.
-The stream processing behind them is in the specification (doc/spec.rst).
+The stream processing behind them is in the specification (Khella-FCJ lane
+specification).
 
 Ports
 -----

@@ -9,7 +9,7 @@ hands the stream to the other PHY. The lane is built in ASAP7 as one flat level,
 ``fakeram7_256x34`` macros.
 
 The ports, registers and interface timing are in the interface document
-(doc/interface.rst). This document describes what the lane does with the
+(Khella-FCJ lane interface). This document describes what the lane does with the
 stream, then its clocks, resets, floorplan and clock plan, and how it is
 verified.
 
@@ -657,6 +657,8 @@ transmit pins in at most 60 ns. The budget below comes to about 55 ns.
    * - Total
      - 55.2
 
+The latency run of the testbench measures 48.8 ns (run r4).
+
 Floorplan
 ---------
 
@@ -725,7 +727,10 @@ Cell budget
 The flops take about 6,100 um2 at scan-flop area (0.3645 um2 each) and the
 other cells about 2,900 um2, so with 4,500 um2 of macros the core needs about
 25,500 um2 at 53%. ``JAM_RULES`` is set from the first synthesis to the value
-within 4 to 16 that brings the placed count nearest 50,000.
+within 4 to 16 that brings the placed count nearest 50,000. The first
+synthesis (run r1) gave 67,187 cells at 8 rules, about 1,800 a rule in the
+matcher and about 20,000 in each direction, so ``JAM_RULES`` is 4, and the
+lane places at 67,227 cells (run r4).
 
 Clock plan
 ----------

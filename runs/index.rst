@@ -56,10 +56,6 @@ run.
      - 67,227
      - 11,484
 
-Records:
-
-* r1_first_synthesis.rst: the first synthesis and placement, which set
-  ``JAM_RULES``.
-* r2_fifo_and_rules.rst: the deeper transmit FIFO and 4 rules.
-* r3_first_signoff/record.rst: the first routed layout and full sign-off.
-* r4_signoff/record.rst: the sign-off of this hand-off.
+Records, one a run: r1, the first synthesis and placement, which set
+``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
+layout and full sign-off; r4, the sign-off of this hand-off.
