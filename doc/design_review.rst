@@ -170,3 +170,79 @@ changed the architecture, and those changes are in the specification.
        receive side saw the gate start, so a gate cut by a reset is dropped too.
      - ``+test=rate`` stops the clock inside a gate and resets the receive
        side inside a gate.
+
+Review of the later changes
+---------------------------
+
+Four changes made after the two reviews (the 16-entry transmit FIFO with its
+thresholds, the pair dropped after a link-down flush, the flush on a receive
+reset, and the transmit FIFO's early close of a half pair) were given to a
+reviewer who had no part in them, with the requirements, the specification
+and the interface document alone. The reviewer worked the cases on a cycle
+model of the FIFO written from the specification, with pointer-crossing lags
+that the specification does not fix. The faults below are open unless the
+fix column says otherwise; none of them has a test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 14
+     - Receive clock at -100 ppm with back-to-back longest frames: the level
+       settles at the insert threshold, and with pointer lags of 3 core, 3
+       transmit and 2 core cycles the read side sees 0 to 1 entry and runs
+       empty inside frames (13 aborts in 400 us in the reviewer's model).
+     - high
+     - Open. The testbench's workload run has direction B at -100 ppm for
+       58 us and shows no abort inside a frame, so the real lags are smaller
+       than the model's, but the margin is not known. The reviewer's fix is
+       to insert below 15 and delete above 19 blocks (latency about 52 ns).
+     - none yet; a long -100 ppm run is needed
+   * - 15
+     - ``tx*_ready`` low for 8 cycles inside one longest frame overflows the
+       FIFO, since no fill can be deleted inside a frame, and the deletion can
+       remove every fill block between frames.
+     - medium
+     - Open. The interface does not state the ready-low rate that the lane
+       supports; it should, together with a fill minimum kept in each gap.
+     - none yet
+   * - 16
+     - A minimum receive reset in mid-traffic does not take the link down, so
+       by the plan's wording nothing is flushed and a frame goes out with a
+       hole in it.
+     - high
+     - Fixed before the review: the direction flushes on the carried reset of
+       its buffer's core side. The reviewer read the older wording of the
+       reset table, which now says so.
+     - ``+test=resets``
+   * - 17
+     - The link is down and the direction's gate shut when a receive (or
+       transmit) reset arrives. The carried reset of the gated side needs core
+       clock edges, which no gate rule gives, so the pointers of the two sides
+       disagree when the link returns and stale pairs are read.
+     - high
+     - Open. The gate must open while a carried reset of its region is
+       asserted and for two cycles after.
+     - none yet; no run resets a side while its region is shut
+   * - 18
+     - Receive valid low for one pair inside a frame with the write-side level
+       at 14: the early close writes EOFa after two empty cycles although the
+       read side still holds about 11 blocks, so the frame is aborted for
+       nothing.
+     - medium
+     - Open. The early close should wait for a level at which the read side
+       would really run empty (below about 10 blocks), checked each empty
+       cycle. Within the specification receive valid stays high inside frames.
+     - none yet
+   * - 19
+     - A receive reset long enough to take the link down arms the drop of the
+       first pair, although the reset cleared the pin register, so a real pair
+       is dropped and not counted.
+     - low
+     - Open. The drop should be armed only when the receive clock has stopped.
+     - none yet

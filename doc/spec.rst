@@ -605,8 +605,9 @@ mode a reset synchronizer passes its port straight through.
      - 20 ns
      - the receive pin registers and buffer write side of that direction and
        its rate monitor receive side; carried to the core side of that
-       buffer and of that rate monitor. The direction then sees its link go
-       down and flushes.
+       buffer and of that rate monitor. The direction flushes as soon as the
+       core side of its buffer is in reset, without waiting for the link to
+       go down.
    * - ``tx_rst_n``
      - 20 ns
      - both transmit read sides, the scrambler and the cadence counter; carried
