@@ -93,6 +93,11 @@ Known weaknesses
 These were found by the testbench, by the mutant draws or by reading the
 design, and are open.
 
+* A receive reset applied while that receive clock is stopped lets the core
+  side of the elastic buffer leave its carried reset before the receive side
+  can clear, so it reads the stale pairs, and they go out after the link
+  returns. A directed case that resets a side while its region is shut found
+  it; that case is not in this testbench yet.
 * The corrupt-CRC action looks for the CRC word along the 12-cycle line, so a
   receive gap of five or more pairs between the CRC block and the EOF block
   leaves the CRC uninverted. The specification states this limit, and the
