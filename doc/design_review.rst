@@ -181,7 +181,7 @@ reviewer who had no part in them, with the requirements, the specification
 and the interface document alone. The reviewer worked the cases on a cycle
 model of the FIFO written from the specification, with pointer-crossing lags
 that the specification does not fix. The faults below are open unless the
-fix column says otherwise; none of them has a test yet.
+fix column says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +198,12 @@ fix column says otherwise; none of them has a test yet.
        transmit and 2 core cycles the read side sees 0 to 1 entry and runs
        empty inside frames (13 aborts in 400 us in the reviewer's model).
      - high
-     - Open. The testbench's workload run has direction B at -100 ppm for
-       58 us and shows no abort inside a frame, so the real lags are smaller
-       than the model's, but the margin is not known. The reviewer's fix is
-       to insert below 15 and delete above 19 blocks (latency about 52 ns).
-     - none yet; a long -100 ppm run is needed
+     - Fixed as the reviewer proposed: fill is inserted below 15 blocks and
+       deleted above 19, which keeps at least 2 entries on the read side at
+       every lag the reviewer tried. The latency at D = 0 rises to 53.5 ns
+       (run r5).
+     - ``+test=workload`` (direction B at -100 ppm) and ``+test=latency``;
+       no run is as long as the reviewer's 400 us
    * - 15
      - ``tx*_ready`` low for 8 cycles inside one longest frame overflows the
        FIFO, since no fill can be deleted inside a frame, and the deletion can
@@ -226,9 +227,11 @@ fix column says otherwise; none of them has a test yet.
        clock edges, which no gate rule gives, so the pointers of the two sides
        disagree when the link returns and stale pairs are read.
      - high
-     - Open. The gate must open while a carried reset of its region is
-       asserted and for two cycles after.
-     - none yet; no run resets a side while its region is shut
+     - Fixed: a direction's gate is open while the core side of its receive
+       buffer or the write side of its transmit FIFO is in a carried reset,
+       so the reset reaches them in idle.
+     - ``+test=resets`` resets each receive side, and the transmit side,
+       while the regions are shut
    * - 18
      - Receive valid low for one pair inside a frame with the write-side level
        at 14: the early close writes EOFa after two empty cycles although the
@@ -246,3 +249,13 @@ fix column says otherwise; none of them has a test yet.
      - low
      - Open. The drop should be armed only when the receive clock has stopped.
      - none yet
+   * - 20
+     - Found by the directed case added for finding 17: a receive reset while
+       that receive clock is stopped. The core side of the buffer left its
+       carried reset after 20 ns, while the receive side could only clear
+       when the clock returned, so the core side read the pairs left from
+       before and they went out after the link returned.
+     - high
+     - Fixed: the core side of the buffer stays in reset until the receive
+       side's release, synchronized, shows that side out of reset.
+     - ``+test=resets`` (reset behind a shut gate, clock stopped)

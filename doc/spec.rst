@@ -318,9 +318,9 @@ The insert or delete decision takes one core cycle: the fill level compare and
 the block-type decode are registered a stage earlier, so the decision cycle
 holds only their AND and the select across the block.
 
-* If the level is above 16 and the block is a fill block outside a frame, the
+* If the level is above 19 and the block is a fill block outside a frame, the
   block is deleted and counted.
-* If the level is below 12, the cycle has no block, and the stream is outside a
+* If the level is below 15, the cycle has no block, and the stream is outside a
   frame, a copy of the last fill block sent is inserted and counted. After a
   reset or a flush that copy is IDLE, IDLE.
 
@@ -344,7 +344,7 @@ synchronizer.
 The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
-holds 2 entries. In normal operation the clock compensation keeps about 5 to 7
+holds 2 entries. In normal operation the clock compensation keeps about 6 to 8
 entries in the FIFO.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
@@ -529,6 +529,9 @@ flop of ``u_idle``.
   open, and for 16 cycles after, so that events in flight are counted.
 * A register access opens the gate of the region it addresses until the access
   completes.
+* While the core side of a direction's receive buffer or the write side of
+  its transmit FIFO is in a carried reset (a receive or transmit reset alone),
+  that direction's gate is open, so that the reset reaches it even in idle.
 * During a core reset every gate is open, so that synchronous resets reach
   every flop.
 * GATE_CTRL can force any gate open or shut. A forced state overrides the
@@ -607,7 +610,9 @@ mode a reset synchronizer passes its port straight through.
        its rate monitor receive side; carried to the core side of that
        buffer and of that rate monitor. The direction flushes as soon as the
        core side of its buffer is in reset, without waiting for the link to
-       go down.
+       go down. The core side of the buffer stays in reset until the
+       receive side is out of its own, so a receive clock stopped during the
+       reset leaves no stale pair to be read.
    * - ``tx_rst_n``
      - 20 ns
      - both transmit read sides, the scrambler and the cadence counter; carried
@@ -632,7 +637,7 @@ Latency
 -------
 
 At D = 0 and nominal fill a block crosses from the receive pins to the
-transmit pins in at most 60 ns. The budget below comes to about 55 ns.
+transmit pins in at most 60 ns. The budget below comes to about 58 ns.
 
 .. list-table:: Latency at D = 0
    :header-rows: 1
@@ -651,14 +656,14 @@ transmit pins in at most 60 ns. The budget below comes to about 55 ns.
      - 12
    * - Rewrite stage
      - 4
-   * - Transmit FIFO write, synchronization (3 transmit cycles) and 5 entries of fill
-     - 20
+   * - Transmit FIFO write, synchronization (3 transmit cycles) and 6 to 7 entries of fill
+     - 23
    * - Output register
      - 2.4
    * - Total
-     - 55.2
+     - 58.2
 
-The latency run of the testbench measures 48.8 ns (run r4).
+The latency run of the testbench measures 53.5 ns (run r5).
 
 Floorplan
 ---------

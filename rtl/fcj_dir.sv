@@ -43,7 +43,8 @@ module fcj_dir (
   input  logic [2:0]       vrd_action,
   input  logic [3:0]       vrd_count,
   output logic [12:0][9:0] stat_inc,
-  output logic             in_frame
+  output logic             in_frame,
+  output logic             side_in_reset
 );
 
   localparam logic [11:0] DIR_CTRL = 12'h000;
@@ -63,6 +64,7 @@ module fcj_dir (
   logic         link_up_q;
   logic         link_lost;
   logic         eb_in_reset;
+  logic         fifo_in_reset;
   logic         flush_request;
   logic [2:0]   flush_count_q;
   logic         pipe_clear;
@@ -269,8 +271,12 @@ module fcj_dir (
     .tx_rst_n_port   (tx_rst_n_port),
     .tx_ready        (tx_ready),
     .tx_data         (tx_data),
-    .tx_cw           (tx_cw)
+    .tx_cw           (tx_cw),
+    .write_in_reset  (fifo_in_reset)
   );
+
+  // Carried resets of this region's crossings, which need its clock
+  assign side_in_reset = eb_in_reset || fifo_in_reset;
 
   // Statistics increments
   always_ff @(posedge core_clk) begin

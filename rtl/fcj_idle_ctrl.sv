@@ -12,6 +12,8 @@ module fcj_idle_ctrl (
   input  logic       rx_activity_b,
   input  logic       idle_ready_a,
   input  logic       idle_ready_b,
+  input  logic       side_reset_a,
+  input  logic       side_reset_b,
   output logic [1:0] link_up,
 
   input  logic [7:0] gate_ctrl,
@@ -101,7 +103,7 @@ module fcj_idle_ctrl (
       enable_q <= 4'b1111;
       enable_last_q <= 4'b1111;
     end else begin
-      enable_q <= region_access | force_open | (~force_shut & automatic_open);
+      enable_q <= {2'b00, side_reset_b, side_reset_a} | region_access | force_open | (~force_shut & automatic_open);
       enable_last_q <= enable_q;
     end
   end

@@ -69,6 +69,8 @@ module fcj_lane #(
   logic              rx_activity_b;
   logic              idle_ready_a;
   logic              idle_ready_b;
+  logic              side_reset_a;
+  logic              side_reset_b;
   logic [1:0]        flushing;
 
   // Register bus
@@ -183,7 +185,8 @@ module fcj_lane #(
     .vrd_count          (vrd_a_count),
     .stat_inc           (stat_inc_a),
     /* verilator lint_off PINCONNECTEMPTY */
-    .in_frame           ()
+    .in_frame           (),
+    .side_in_reset      (side_reset_a)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -223,7 +226,8 @@ module fcj_lane #(
     .vrd_count          (vrd_b_count),
     .stat_inc           (stat_inc_b),
     /* verilator lint_off PINCONNECTEMPTY */
-    .in_frame           ()
+    .in_frame           (),
+    .side_in_reset      (side_reset_b)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -367,6 +371,8 @@ module fcj_lane #(
     .rx_activity_b (rx_activity_b),
     .idle_ready_a  (idle_ready_a),
     .idle_ready_b  (idle_ready_b),
+    .side_reset_a  (side_reset_a),
+    .side_reset_b  (side_reset_b),
     .link_up       (link_up),
     .gate_ctrl     (gate_ctrl),
     .region_access (region_access),

@@ -543,8 +543,8 @@ module fcj_rewrite (
       level_high_q <= 1'b0;
       level_low_q <= 1'b0;
     end else begin
-      level_high_q <= (fifo_level > 6'd16);
-      level_low_q <= (fifo_level < 6'd12);
+      level_high_q <= (fifo_level > 6'd19);
+      level_low_q <= (fifo_level < 6'd15);
     end
   end
 

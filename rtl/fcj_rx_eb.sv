@@ -37,6 +37,8 @@ module fcj_rx_eb (
   logic         carried_arst_n;
   logic         rx_side_rst_n;
   logic         core_side_rst_n;
+  logic         rx_ready;
+  logic         core_run_n;
   logic         core_ready;
 
   logic [132:0] memory [8];
@@ -85,6 +87,17 @@ module fcj_rx_eb (
     .d   (core_side_rst_n),
     .q   (core_ready)
   );
+
+  // A receive reset with its clock stopped clears the receive side only when
+  // the clock returns, so the core side stays in reset until that side is out
+  // of it, and never reads the pairs left from before.
+  fcj_sync u_rx_ready_sync (
+    .clk (core_clk),
+    .d   (rx_side_rst_n),
+    .q   (rx_ready)
+  );
+
+  assign core_run_n = core_side_rst_n && rx_ready;
 
   // Pin registers
   always_ff @(posedge rx_clk) begin
@@ -141,7 +154,7 @@ module fcj_rx_eb (
   assign in_reset = !core_side_rst_n;
 
   assign write_ptr_core = from_gray(write_gray_core);
-  assign waiting = core_side_rst_n && !drop && (write_ptr_core != read_ptr_q[4:1]);
+  assign waiting = core_run_n && !drop && (write_ptr_core != read_ptr_q[4:1]);
   assign skipping = waiting && skip_q;
   assign available = waiting && !skip_q;
   assign entry = memory[read_ptr_q[3:1]];
@@ -157,7 +170,7 @@ module fcj_rx_eb (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_side_rst_n) begin
+    if (!core_run_n) begin
       read_ptr_q <= 5'd0;
       read_gray_q <= 4'd0;
       skip_q <= 1'b0;

@@ -20,7 +20,8 @@ module fcj_tx_fifo (
   input  logic         tx_rst_n_port,
   input  logic         tx_ready,
   output logic [131:0] tx_data,
-  output logic         tx_cw
+  output logic         tx_cw,
+  output logic         write_in_reset
 );
 
   localparam logic [65:0] IDLE_BLOCK = {8'h00, 24'hB5B595, 24'hB5B595, 8'h1E, 2'b01};
@@ -156,6 +157,9 @@ module fcj_tx_fifo (
   assign to_half = in_valid && (!half_valid_q || break_pair);
   assign room = write_entry ? (entries < PTR_WIDTH'(ENTRIES - 1)) : (entries < PTR_WIDTH'(ENTRIES));
   assign write_ptr_next = write_ptr_q + PTR_WIDTH'(write_entry);
+
+  // A transmit reset alone is carried here, so the region's gate must open for it.
+  assign write_in_reset = !write_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!write_rst_n) begin

@@ -121,20 +121,20 @@ reason = "the register port's reset ports, ANDed and released through a reset sy
 [[crossing]]
 scheme = "reset"
 from = ["rxb_rst_n"]
-to = ["u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1"]
-reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+to = ["u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_rx_ready_sync.stage_q1"]
+reason = "the release of each side of the receive buffer, carried to the other side as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1"]
-reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_a.u_rx_eb.u_rx_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_rx_ready_sync.stage_q1"]
+reason = "the release of each side of the receive buffer, carried to the other side as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rxa_rst_n"]
-to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1"]
-reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_a.u_rx_eb.u_rx_ready_sync.stage_q1"]
+reason = "the release of each side of the receive buffer, carried to the other side as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

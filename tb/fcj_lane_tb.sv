@@ -1064,8 +1064,8 @@ module fcj_lane_tb;
     tb_fail($sformatf("direction %s: no point to cut the link", dirs[d].name));
   endtask
 
-  task automatic link_loss(int d, bit by_clock, real down_ns);
-    longint aborts0 = dirs[d].aborts_tx;
+  // Link lost mid-frame, by its clock or by valid, and left down
+  task automatic take_link_down(int d, bit by_clock);
     wait_cut_point(d, by_clock);
     if (by_clock) stop_rx_clock(d);
     else begin
@@ -1077,6 +1077,11 @@ module fcj_lane_tb;
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
     dirs[d].cw_window = 1;
+  endtask
+
+  task automatic link_loss(int d, bit by_clock, real down_ns);
+    longint aborts0 = dirs[d].aborts_tx;
+    take_link_down(d, by_clock);
     #(down_ns);
     if (dirs[d].aborts_tx == aborts0)
       tb_fail($sformatf("direction %s: no EOFa after the link was lost mid-frame", dirs[d].name));
@@ -1342,8 +1347,73 @@ module fcj_lane_tb;
     #4000;
   endtask
 
+  // Poll STATUS until every bit of the mask reads 0
+  task automatic wait_status_clear(bit [7:0] mask, string what);
+    bit [31:0] v;
+    int n = 0;
+    do begin
+      #100;
+      reg_rd(R_STATUS, v);
+      n++;
+    end while ((v[7:0] & mask) != 0 && n < 60);
+    if ((v[7:0] & mask) != 0) tb_fail($sformatf("STATUS %08h: %s", v, what));
+  endtask
+
+  // Receive reset of direction d after its gate has shut, then the transmit reset
+  // with both gates shut, and both links back with new traffic
+  task automatic reset_behind_gate(int d, bit by_clock);
+    int other = 1 - d;
+    bit [7:0] own_bits = (8'h01 | 8'h04 | 8'h40) << d;
+    bit down_by_clock[2];
+    down_by_clock[d] = by_clock;
+    down_by_clock[other] = !by_clock;
+    tb_note($sformatf("rx%s reset behind a shut gate, link down by %s", dirs[d].name, by_clock ? "clock" : "valid"));
+
+    take_link_down(d, by_clock);
+    wait_status_clear(own_bits, $sformatf("direction %s link, gate or flush still on with its link down",
+                                          dirs[d].name));
+    apply_resets(0.0, (d == 0) ? RX_RST_MIN : 0.0, (d == 1) ? RX_RST_MIN : 0.0, 0.0, 0.0);
+    wait_status_clear(own_bits, $sformatf("direction %s gate does not shut again after its receive reset",
+                                          dirs[d].name));
+
+    // Second link down, everything sent, then the transmit reset
+    take_link_down(other, !by_clock);
+    wait_drained(5000.0);
+    wait_gates_shut();
+    // The FIFOs drain after the gates have shut, and the transmit reset clears the
+    // underflow handshake, so the underflow of either link loss may never be counted
+    for (int k = 0; k < 2; k++) begin
+      dirs[k].uf_lo--;
+      dirs[k].junk_allow = 0;
+    end
+    apply_resets(0.0, 0.0, 0.0, TX_RST_MIN, 0.0);
+    // Both FIFOs had drained before the reset, so the scoreboard stays strict across
+    // it and any old word or frame state that comes out fails
+    for (int k = 0; k < 2; k++) begin
+      dirs[k].skip_mode = 0;
+      dirs[k].tol_sof = 0;
+      dirs[k].tol_until = 0.0;
+    end
+    wait_gates_shut();
+    #500;
+
+    // Both links come back with fill, so only the first block after the flush may be wrong
+    for (int k = 0; k < 2; k++) begin
+      dirs[k].junk_allow = 2;
+      dirs[k].cw_window = 1;
+      if (down_by_clock[k]) rx_run[k] = 1;
+      else rx_hold[k] = 0;
+    end
+    #300;
+    for (int k = 0; k < 2; k++) begin
+      dirs[k].quiet = 0;
+      dirs[k].cw_window = 0;
+    end
+    #((dirs[0].delay + 1500) * 1.2);
+  endtask
+
   task automatic test_resets();
-    run_limit_ns = 90000.0;
+    run_limit_ns = 150000.0;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
@@ -1354,6 +1424,10 @@ module fcj_lane_tb;
     for (int d = 0; d < 2; d++) start_traffic(d);
     #3000;
     for (int which = 0; which < 5; which++) one_reset(which);
+    for (int d = 0; d < 2; d++) begin
+      reset_behind_gate(d, 1);
+      reset_behind_gate(d, 0);
+    end
     settle();
     check_stats(0);
     check_stats(1);
