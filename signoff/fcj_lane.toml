@@ -142,6 +142,11 @@ from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "tx_rst_n", "u_dir_a.u_rx_eb.u_c
 reason = "reset ports asserted asynchronously and released through each domain's reset synchronizer; a reset of one side of a crossing is carried to the other"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_dir_a.u_rx_eb.u_rx_reset.stage_q2", "u_dir_b.u_rx_eb.u_rx_reset.stage_q2"]
+reason = "the receive side's release of its buffer, carried to the core side as a level through a two-flop synchronizer, which holds the core side in reset until the receive side is out of its own"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.port_write"]
 to = ["u_regs.bus_write"]
