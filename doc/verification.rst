@@ -93,11 +93,6 @@ Known weaknesses
 These were found by the testbench, by the mutant draws or by reading the
 design, and are open.
 
-* A receive reset applied while that receive clock is stopped lets the core
-  side of the elastic buffer leave its carried reset before the receive side
-  can clear, so it reads the stale pairs, and they go out after the link
-  returns. A directed case that resets a side while its region is shut found
-  it; that case is not in this testbench yet.
 * The corrupt-CRC action looks for the CRC word along the 12-cycle line, so a
   receive gap of five or more pairs between the CRC block and the EOF block
   leaves the CRC uninverted. The specification states this limit, and the
@@ -111,7 +106,9 @@ design, and are open.
 * After a flush the transmit FIFO's read side counts underflows while the
   FIFO refills from inserted fill, and an underflow from a link loss can land
   only when the direction's gate next opens. The bench checks the underflow
-  counter within bounds, not exactly.
+  counter within bounds, not exactly. Around a transmit reset with the links
+  down its lower bound is one lower per direction, since the reset clears the
+  underflow handshake.
 * ``linkloss`` failed once with another random stream of the bench (an
   unexpected ordered set on port B after a link return), when an unrelated
   change shifted the stream. The cause was not found.
@@ -119,6 +116,8 @@ design, and are open.
   only tested with a high word of 0.
 * The two longer rate-monitor gates are only read back, not run, since they
   take 0.24 and 2.4 million core cycles.
+* The review findings still open (15, 18 and 19 in the design review) have
+  no test.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift
   simulation on the netlist covers the chains.
 * Mutant survivors in the last draw: a reset synchronizer's test-mode

@@ -55,7 +55,17 @@ run.
      - 0 beyond stock
      - 67,227
      - 11,484
+   * - r5 (sign-off after the review)
+     - GDS, full sign-off
+     - +82.5
+     - 0
+     - +4.6
+     - 0
+     - 0 beyond stock
+     - 67,460
+     - 11,516
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
-layout and full sign-off; r4, the sign-off of this hand-off.
+layout and full sign-off; r4, the first clean sign-off; r5, the sign-off of this hand-off, after the
+review of the later changes.

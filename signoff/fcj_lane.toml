@@ -121,25 +121,30 @@ reason = "the register port's reset ports, ANDed and released through a reset sy
 [[crossing]]
 scheme = "reset"
 from = ["rxb_rst_n"]
-to = ["u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1"]
-reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+to = ["u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_rx_ready_sync.stage_q1"]
+reason = "the release of each side of the receive buffer, carried to the other side as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1"]
-reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_a.u_rx_eb.u_rx_ready_sync.stage_q1", "u_dir_b.u_rx_eb.u_rx_ready_sync.stage_q1"]
+reason = "the release of each side of the receive buffer, carried to the other side as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rxa_rst_n"]
-to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1"]
-reason = "the core side's release of the receive buffer, carried to the receive side as a level through a two-flop synchronizer"
+to = ["u_dir_a.u_rx_eb.u_core_ready_sync.stage_q1", "u_dir_a.u_rx_eb.u_rx_ready_sync.stage_q1"]
+reason = "the release of each side of the receive buffer, carried to the other side as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "tx_rst_n", "u_dir_a.u_rx_eb.u_core_reset.stage_q2", "u_dir_b.u_rx_eb.u_core_reset.stage_q2"]
 reason = "reset ports asserted asynchronously and released through each domain's reset synchronizer; a reset of one side of a crossing is carried to the other"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_dir_a.u_rx_eb.u_rx_reset.stage_q2", "u_dir_b.u_rx_eb.u_rx_reset.stage_q2"]
+reason = "the receive side's release of its buffer, carried to the core side as a level through a two-flop synchronizer, which holds the core side in reset until the receive side is out of its own"
 
 [[crossing]]
 scheme = "qualified"
