@@ -208,3 +208,8 @@ min = 999
 [[goal]]
 figure = "bench_zero_delay_latency_ns"
 max = 60
+
+# Outline frozen at RTL freeze: 210.06 x 141.48 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29720
