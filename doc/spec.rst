@@ -5,8 +5,9 @@ Khella-FCJ is one in-line jammer lane of a Fibre Channel exerciser. It sits
 between two 64GFC PHYs. Each direction takes the PHY's block stream, delays it
 by a programmed number of blocks, rewrites frames that match a jam rule, and
 hands the stream to the other PHY. The lane is built in ASAP7 as one flat level,
-``fcj_lane``, with a 1.0 GHz core clock, about 50,000 placed cells and twelve
-``fakeram7_256x34`` macros.
+``fcj_lane``, with a 1.0 GHz core clock, about 64,000 placed cells and twelve
+``fakeram7_256x34`` macros. The requirements estimated about 50,000 cells, and
+the section on the cell budget gives the count that replaced that estimate.
 
 The ports, registers and interface timing are in the interface document
 (Khella-FCJ lane interface). This document describes what the lane does with the
@@ -733,10 +734,37 @@ Cell budget
 The flops take about 6,100 um2 at scan-flop area (0.3645 um2 each) and the
 other cells about 2,900 um2, so with 4,500 um2 of macros the core needs about
 25,500 um2 at 53%. ``JAM_RULES`` is set from the first synthesis to the value
-within 4 to 16 that brings the placed count nearest 50,000. The first
-synthesis (run r1) gave 67,187 cells at 8 rules, about 1,800 a rule in the
-matcher and about 20,000 in each direction, so ``JAM_RULES`` is 4, and the
-lane places at 67,460 cells (run r5).
+within 4 to 16 that brings the placed count nearest the requirements' estimate
+of about 50,000.
+
+The first synthesis (run r1, 8 rules) counted more than the table above. The
+planned size is taken from its placed unit breakdown, with the matcher scaled
+to 4 rules:
+
+.. list-table:: Planned size from the first synthesis, after placement
+   :header-rows: 1
+
+   * - Item
+     - Run r1, 8 rules
+     - Planned, 4 rules
+   * - Each direction
+     - 19,902 and 20,093
+     - 40,000 for both
+   * - Jam matcher (about 800 plus 1,800 per rule)
+     - 15,198
+     - 8,000
+   * - Statistics, register port, rate monitor, idle control, trigger, resets
+     - 16,100
+     - 16,100
+   * - Lane
+     - about 71,300
+     - about 64,000
+
+So ``JAM_RULES`` is 4, the lowest value in the range, and the planned size is
+about 64,000 placed cells, against the requirements' estimate of about 50,000.
+Each direction is about 20,000 cells against the table's 13,000, and the
+matcher costs twice the table's figure per rule. The clock tree, timing repair and the ECO add a few
+percent on top (67,460 cells at run r5).
 
 Clock plan
 ----------
