@@ -1,9 +1,9 @@
-// Unit test of fcj_rate_mon: receive clocks at -100, 0 and +100 ppm, a clock
-// stopped inside a gate, a clock that stays stopped, a receive reset and a restart
+// Unit test of fcj_rate_mon: every gate at -100, 0 and +100 ppm with exact counts, a
+// clock stopped inside a gate, a clock that stays stopped, a receive reset and a restart
 `timescale 1ps / 1fs
 module tb_fcj_rate_mon;
 
-  localparam real NOMINAL_PERIOD = 1.0e6 / 425.0;
+  localparam longint CORE_PERIOD_FS = 1000000;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -23,17 +23,23 @@ module tb_fcj_rate_mon;
     .*
   );
 
-  // Clocks; each receive clock has its own offset and can be stopped
+  // Clocks; each receive clock has its own offset and can be stopped. A half period is
+  // rounded to whole femtoseconds, so the expected counts use the period really driven
+  // (nominal is then 2,352,942 fs, 0.35 ppm slow).
   real ppm_a = 0.0;
   real ppm_b = 0.0;
   bit  run_a = 1'b1;
   bit  run_b = 1'b1;
 
+  function automatic longint half_period_fs(input real ppm);
+    return longint'(1.0e9 / (850.0 * (1.0 + ppm * 1.0e-6)));
+  endfunction
+
   always #500 core_clk = !core_clk;
 
   initial begin
     forever begin
-      #(NOMINAL_PERIOD / (2.0 * (1.0 + ppm_a * 1.0e-6)));
+      #(real'(half_period_fs(ppm_a)) / 1000.0);
       rxa_clk = run_a ? !rxa_clk : 1'b0;
     end
   end
@@ -41,9 +47,15 @@ module tb_fcj_rate_mon;
   initial begin
     #(313.0);
     forever begin
-      #(NOMINAL_PERIOD / (2.0 * (1.0 + ppm_b * 1.0e-6)));
+      #(real'(half_period_fs(ppm_b)) / 1000.0);
       rxb_clk = run_b ? !rxb_clk : 1'b0;
     end
+  end
+
+  // Watchdog
+  initial begin
+    #(80.0e9);
+    $fatal(1, "FAIL: watchdog, rate_mon unit test still running at %0t ps", $time);
   end
 
   int passed = 0;
@@ -88,15 +100,29 @@ module tb_fcj_rate_mon;
     valid = answer[0];
   endtask
 
-  // Wait for the next valid result of a port, then check it against the clock offset
-  task automatic expect_result(input int port, input real ppm, input int total_before, input int cycles_at_most);
+  // A gate lasts G core cycles, and the receive side counts its own edges from one
+  // gate-number change to the next. Both changes pass the same synchronizer, so the
+  // count is the number of receive edges in a window of exactly G ns, which is G ns over
+  // the receive period rounded down or up according to where the window starts against
+  // the receive clock. Gates follow each other without a break, so over n gates the
+  // counts add up to n G ns over the period, again rounded down or up.
+  task automatic edge_range(input int gate, input int gates, input real ppm, output longint low, output longint high);
+    longint window;
+    longint period;
+    window = longint'(gate_cycles(gate)) * gates * CORE_PERIOD_FS;
+    period = 2 * half_period_fs(ppm);
+    low = window / period;
+    high = (window % period == 0) ? low : low + 1;
+  endtask
+
+  // Wait for the next result of a port; the offset must be the count scaled, less 1,000,000
+  task automatic next_result(input int port, input int total_before, input int cycles_at_most, output longint count, output longint offset);
     int total;
     bit missing;
     bit valid;
     int waited;
     logic [31:0] ppm_word;
     logic [31:0] count_word;
-    real exact;
     waited = 0;
     status(port, total, missing, valid);
     while (total == total_before && waited < cycles_at_most) begin
@@ -108,10 +134,108 @@ module tb_fcj_rate_mon;
     check(valid && !missing, $sformatf("port %0d: valid and not missing", port));
     bus_access(1'b0, 12'(17 + 3 * port), 32'd0, ppm_word);
     bus_access(1'b0, 12'(19 + 3 * port), 32'd0, count_word);
-    exact = real'(gate_cycles(select)) * 0.425 * (1.0 + ppm * 1.0e-6);
-    check(($signed(ppm_word) == int'(count_word) * scale(select) - 1000000), $sformatf("port %0d: ppm %0d from count %0d", port, $signed(ppm_word), count_word));
-    check((real'(count_word) - exact < 1.5) && (exact - real'(count_word) < 1.5), $sformatf("port %0d: count %0d, expected %f", port, count_word, exact));
-    $display("port %0d at %0.1f ppm, gate %0d: count %0d, reading %0d ppm", port, ppm, select, count_word, $signed(ppm_word));
+    count = longint'(count_word);
+    offset = longint'($signed(ppm_word));
+    check(offset == count * scale(select) - 1000000, $sformatf("port %0d: ppm %0d from count %0d", port, offset, count));
+  endtask
+
+  // The next result of a gate during which the offset went from one value to another
+  task automatic expect_between(input int port, input real ppm_from, input real ppm_to, input int total_before, input int cycles_at_most);
+    longint count;
+    longint offset;
+    longint low_from;
+    longint high_from;
+    longint low_to;
+    longint high_to;
+    next_result(port, total_before, cycles_at_most, count, offset);
+    edge_range(select, 1, ppm_from, low_from, high_from);
+    edge_range(select, 1, ppm_to, low_to, high_to);
+    if (low_to < low_from) low_from = low_to;
+    if (high_to > high_from) high_from = high_to;
+    check(count >= low_from && count <= high_from, $sformatf("port %0d from %0.1f to %0.1f ppm, gate %0d: count %0d, expected %0d to %0d", port, ppm_from, ppm_to, select, count, low_from, high_from));
+    if (ppm_from == ppm_to) begin
+      $display("port %0d at %0.1f ppm, gate %0d: count %0d (expected %0d to %0d), reading %0d ppm", port, ppm_to, select, count, low_from, high_from, offset);
+    end else begin
+      $display("port %0d from %0.1f to %0.1f ppm, gate %0d: count %0d (expected %0d to %0d), reading %0d ppm", port, ppm_from, ppm_to, select, count, low_from, high_from, offset);
+    end
+  endtask
+
+  // The next result of a gate at one offset
+  task automatic expect_result(input int port, input real ppm, input int total_before, input int cycles_at_most);
+    expect_between(port, ppm, ppm, total_before, cycles_at_most);
+  endtask
+
+  // The receive period over ten cycles against the one the bench means to drive
+  task automatic check_period(input int port, input real ppm);
+    realtime first;
+    realtime last;
+    if (port == 0) begin
+      repeat (2) @(posedge rxa_clk);
+      first = $realtime;
+      repeat (10) @(posedge rxa_clk);
+    end else begin
+      repeat (2) @(posedge rxb_clk);
+      first = $realtime;
+      repeat (10) @(posedge rxb_clk);
+    end
+    last = $realtime;
+    check((last - first) * 1000.0 - 20.0 * real'(half_period_fs(ppm)) < 0.5 && 20.0 * real'(half_period_fs(ppm)) - (last - first) * 1000.0 < 0.5, $sformatf("port %0d: ten periods of %0.3f ps at %0.1f ppm", port, last - first, ppm));
+  endtask
+
+  // Both ports at steady offsets: a restart, then gates back to back, each count and the
+  // running sum of counts checked against the receive edges of their windows
+  task automatic measure(input int gate, input real offset_a, input real offset_b, input int gates);
+    real    offset_of [2];
+    int     total [2];
+    longint sum [2];
+    longint count;
+    longint offset;
+    longint low;
+    longint high;
+    longint sum_low;
+    longint sum_high;
+    longint count_low [2];
+    longint count_high [2];
+    longint offset_low [2];
+    longint offset_high [2];
+    bit     missing;
+    bit     valid;
+    offset_of[0] = offset_a;
+    offset_of[1] = offset_b;
+    ppm_a = offset_a;
+    ppm_b = offset_b;
+    check_period(0, offset_a);
+    check_period(1, offset_b);
+    set_gate(gate);
+    for (int p = 0; p < 2; p++) begin
+      status(p, total[p], missing, valid);
+      sum[p] = 0;
+      count_low[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      count_high[p] = 0;
+      offset_low[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      offset_high[p] = -64'sd1000000;
+    end
+    for (int g = 1; g <= gates; g++) begin
+      for (int p = 0; p < 2; p++) begin
+        next_result(p, total[p], gate_cycles(gate) + 3000, count, offset);
+        total[p] = (total[p] + 1) & 255;
+        edge_range(gate, 1, offset_of[p], low, high);
+        check(count >= low && count <= high, $sformatf("port %0d at %0.1f ppm, gate %0d, result %0d: count %0d, expected %0d to %0d", p, offset_of[p], gate, g, count, low, high));
+        sum[p] += count;
+        edge_range(gate, g, offset_of[p], sum_low, sum_high);
+        check(sum[p] >= sum_low && sum[p] <= sum_high, $sformatf("port %0d at %0.1f ppm, gate %0d: %0d counts add up to %0d, expected %0d to %0d", p, offset_of[p], gate, g, sum[p], sum_low, sum_high));
+        if (count < count_low[p]) count_low[p] = count;
+        if (count > count_high[p]) count_high[p] = count;
+        if (offset < offset_low[p]) offset_low[p] = offset;
+        if (offset > offset_high[p]) offset_high[p] = offset;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      edge_range(gate, 1, offset_of[p], low, high);
+      edge_range(gate, gates, offset_of[p], sum_low, sum_high);
+      $display("port %0d at %0.1f ppm, gate %0d: %0d results, counts %0d to %0d (expected %0d to %0d), sum %0d (expected %0d to %0d), readings %0d to %0d ppm, at %0.3f ms",
+               p, offset_of[p], gate, gates, count_low[p], count_high[p], low, high, sum[p], sum_low, sum_high, offset_low[p], offset_high[p], $realtime * 1.0e-9);
+    end
   endtask
 
   task automatic set_gate(input int value);
@@ -146,21 +270,14 @@ module tb_fcj_rate_mon;
     bus_access(1'b0, 12'h017, 32'd0, answer);
     check(answer == 32'd0, "unmapped global address reads 0");
 
-    // Short gates, A at -100 ppm and B at +100 ppm
-    ppm_a = -100.0;
-    ppm_b = 100.0;
-    set_gate(2);
-    for (int g = 0; g < 3; g++) begin
-      status(0, total_a, missing, valid);
-      status(1, total_b, missing, valid);
-      expect_result(0, ppm_a, total_a, 30000);
-      expect_result(1, ppm_b, total_b, 3000);
-    end
+    // Short gates, gate 3 as gate 2, then A at -100 ppm and B at +100 ppm
+    measure(3, 100.0, -100.0, 3);
+    measure(2, -100.0, 100.0, 5);
 
     // A at 0 ppm; the gate running during the change is measured in between
     ppm_a = 0.0;
     status(0, total_a, missing, valid);
-    expect_result(0, -50.0, total_a, 30000);
+    expect_between(0, -100.0, 0.0, total_a, 30000);
     status(0, total_a, missing, valid);
     expect_result(0, ppm_a, total_a, 30000);
 
@@ -237,14 +354,15 @@ module tb_fcj_rate_mon;
     expect_result(0, ppm_a, total_a, 3000);
     expect_result(1, ppm_b, total_b, 3000);
 
-    // Longest gate, once
-    if ($test$plusargs("long")) begin
-      set_gate(0);
-      status(0, total_a, missing, valid);
-      status(1, total_b, missing, valid);
-      expect_result(0, ppm_a, total_a, 2400000);
-      expect_result(1, ppm_b, total_b, 3000);
-    end
+    // The long gates with each port at both offsets and at nominal. The first setting of
+    // each runs five gates back to back: a gate one core cycle long or short moves the
+    // sum of five counts by 2.1, past its rounding.
+    measure(1, 100.0, -100.0, 5);
+    measure(1, -100.0, 100.0, 2);
+    measure(1, 0.0, 0.0, 2);
+    measure(0, 100.0, -100.0, 5);
+    measure(0, -100.0, 100.0, 1);
+    measure(0, 0.0, 0.0, 1);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "rate_mon unit test failed");
