@@ -1,4 +1,5 @@
-// Unit test of fcj_stats: read while counting, high-word latch, clear, carry into the high part
+// Unit test of fcj_stats: read while counting, high-word latch, clear, and the high part
+// counted through 2^32 and 2^33, and from preloaded values through every carry pattern
 `timescale 1ps / 1fs
 module tb_fcj_stats;
 
@@ -47,7 +48,7 @@ module tb_fcj_stats;
     end
   end
 
-  // Event stimulus: random, or a fixed fast count per counter for the carry test
+  // Event stimulus: random (mode 0), a fixed fast count per counter (1) or none (2)
   always @(negedge core_clk) begin
     if (mode == 0) begin
       for (int i = 0; i < 13; i++) begin
@@ -59,11 +60,17 @@ module tb_fcj_stats;
       hit_rule = 4'($urandom % JAM_RULES);
     end else begin
       for (int i = 0; i < 13; i++) begin
-        stat_inc_a[i] = 10'(1023 - i);
-        stat_inc_b[i] = 10'(1010 - i);
+        stat_inc_a[i] = (mode == 1) ? 10'(1023 - i) : 10'd0;
+        stat_inc_b[i] = (mode == 1) ? 10'(1010 - i) : 10'd0;
       end
       hit_valid = 1'b0;
     end
+  end
+
+  // Watchdog
+  initial begin
+    #(40.0e9);
+    $fatal(1, "FAIL: watchdog, stats unit test still running at %0t ps", $time);
   end
 
   int passed = 0;
@@ -132,9 +139,110 @@ module tb_fcj_stats;
     end
   endtask
 
+  // Signed distance of a counter value past a multiple of 2^32, across the 48-bit wrap
+  function automatic longint past(input logic [47:0] value, input longint boundary);
+    logic [47:0] distance;
+    distance = value - 48'(boundary);
+    return longint'($signed(distance));
+  endfunction
+
+  function automatic longint step_of(input int d, input int i);
+    return ((d == 0) ? 64'sd1023 : 64'sd1010) - longint'(i);
+  endfunction
+
+  // Each counter of a direction counts at its own rate towards the next multiple of 2^32
+  // and is read in the cycle before, of or after the one in which its carry is pending
+  int carries = 0;
+
+  task automatic carry_reads(input int d, input int pass);
+    for (int i = 0; i < 13; i++) begin
+      longint step;
+      int phase;
+      longint k;
+      longint boundary;
+      logic [15:0] high_after;
+      step = step_of(d, i);
+      phase = (13 * d + i + pass) % 3;
+      k = 64'sd1 - longint'(phase);
+      boundary = ((longint'(model[d][i]) >> 32) + 1) << 32;
+      high_after = 16'(boundary >> 32);
+      while (past(model[d][i], boundary) + (k + 1) * step < 0) begin
+        @(negedge core_clk);
+      end
+      if (past(model[d][i], boundary) + k * step >= 0) begin
+        check(1'b0, $sformatf("counter %0d/%0d passed %h before its read", d, i, boundary));
+      end else begin
+        read_low(d, i);
+        read_high(d, i);
+        check(held_high == ((k <= 0) ? high_after : high_after - 16'd1), $sformatf("counter %0d/%0d read on the intended side of %h", d, i, boundary));
+        carries++;
+      end
+    end
+  endtask
+
+  // Of two low-word reads the later one sets the high word. Reads of high words, of hit
+  // counters and of an unmapped offset, and a write of STATS_CTRL without its clear bit,
+  // leave it.
+  task automatic relatch_sweep();
+    logic [31:0] answer;
+    for (int first = 0; first < 26; first++) begin
+      int other;
+      for (int second = 0; second < 26; second++) begin
+        if (second != first) begin
+          read_low(first / 13, first % 13);
+          read_low(second / 13, second % 13);
+          read_high(first / 13, first % 13);
+        end
+      end
+      other = (first + 5) % 26;
+      read_low(first / 13, first % 13);
+      read_high(other / 13, other % 13);
+      read_high(first / 13, first % 13);
+      read_hits(first % 2, first % JAM_RULES);
+      bus_access(1'b0, 12'h01A, 32'd0, -1, 0, answer);
+      bus_access(1'b1, 12'h0FF, 32'hFFFFFFFE, -1, 0, answer);
+      read_high(first / 13, first % 13);
+    end
+  endtask
+
+  // The RTL has no preload path, so the bench forces the counter flops for a moment, with
+  // no events arriving and no carry pending, and starts its model from the same values
+  logic [47:0] preset [2][13];
+
+  task automatic preload();
+    logic [1:0][12:0][31:0] low_value;
+    logic [1:0][12:0][15:0] high_value;
+    mode = 2;
+    repeat (3) @(negedge core_clk);
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < 13; i++) begin
+        low_value[d][i] = preset[d][i][31:0];
+        high_value[d][i] = preset[d][i][47:32];
+        model[d][i] = preset[d][i];
+      end
+    end
+    force dut.low_q = low_value;
+    force dut.high_q = high_value;
+    force dut.carry_q = '0;
+    #1;
+    release dut.low_q;
+    release dut.high_q;
+    release dut.carry_q;
+  endtask
+
+  // Counter n (13 d + i) a whole number of its steps plus a part of one below a carry,
+  // so the counters reach their carries about 12 cycles apart in read order
+  task automatic preset_below_carry(input logic [15:0] high [26]);
+    for (int n = 0; n < 26; n++) begin
+      longint step;
+      step = step_of(n / 13, n % 13);
+      preset[n / 13][n % 13] = {high[n], 32'd0} + 48'h1_0000_0000 - 48'((30 + 12 * n) * step) + 48'((97 * n) % step);
+    end
+  endtask
+
   initial begin
     logic [31:0] answer;
-    int wraps;
+    logic [15:0] high [26];
     int pass;
 
     pass = 0;
@@ -167,29 +275,55 @@ module tb_fcj_stats;
     bus_access(1'b0, 12'h01A, 32'd0, -1, 0, answer);
     check(answer == 32'd0, "unmapped offset reads 0");
 
-    // Carry into the high part: every counter counts fast from zero at its
-    // own rate, and each is read in the cycle before, of or after the one in
-    // which its carry is pending
+    // Carry into the high part: every counter counts fast from zero at its own
+    // rate through 2^32, then direction A through 2^33. With A's high words at 2 and
+    // B's at 1, the counters stop for the re-latch reads, and B goes on through 2^33.
     bus_access(1'b1, 12'h0FF, 32'd1, -1, 0, answer);
     mode = 1;
-    wraps = 0;
-    for (int d = 0; d < 2; d++) begin
-      for (int i = 0; i < 13; i++) begin
-        longint step;
-        longint k;
-        step = (d == 0) ? 1023 - i : 1010 - i;
-        k = -(((13 * d + i + pass) % 3) - 1);
-        while (!((longint'(model[d][i]) + (k + 1) * step >= 64'h1_0000_0000) && (longint'(model[d][i]) + k * step < 64'h1_0000_0000))) begin
-          @(negedge core_clk);
-        end
-        read_low(d, i);
-        read_high(d, i);
-        check(held_high == ((k <= 0) ? 16'd1 : 16'd0), "model wrap timing");
-        wraps++;
-      end
-    end
-    check(wraps == 26, $sformatf("carry read on %0d of 26 counters", wraps));
+    carry_reads(0, pass);
+    carry_reads(1, pass);
     mode = 0;
+    read_everything();
+    mode = 1;
+    carry_reads(0, pass + 1);
+    mode = 2;
+    relatch_sweep();
+    mode = 1;
+    carry_reads(1, pass + 1);
+    mode = 0;
+    read_everything();
+    $display("counted from 0 through 2^33 at %0.3f ms: %0d carries read, %0d passed, %0d failed", $realtime * 1.0e-9, carries, passed, failed);
+
+    // Every counter with its own high word, for re-latch reads that tell each one apart
+    for (int n = 0; n < 26; n++) begin
+      high[n] = 16'(16'h1234 + n * 16'h09E7);
+      preset[n / 13][n % 13] = {high[n], 32'(n * 32'h0F0F1357)};
+    end
+    preload();
+    relatch_sweep();
+
+    // Every counter through the 48-bit wrap, then through carries that ripple 1 to 15 bits
+    for (int n = 0; n < 26; n++) high[n] = 16'hFFFF;
+    preset_below_carry(high);
+    preload();
+    mode = 1;
+    carry_reads(0, pass + 2);
+    carry_reads(1, pass + 2);
+    mode = 0;
+    read_everything();
+    $display("every counter through the 48-bit wrap at %0.3f ms: %0d carries read, %0d passed, %0d failed", $realtime * 1.0e-9, carries, passed, failed);
+    for (int n = 0; n < 26; n++) high[n] = 16'hFFFF >> (1 + n % 15);
+    preset_below_carry(high);
+    preload();
+    mode = 1;
+    carry_reads(0, pass);
+    carry_reads(1, pass);
+    mode = 0;
+    read_everything();
+    check(carries == 26 * 4, $sformatf("carry read on %0d of %0d counters", carries, 26 * 4));
+
+    // Clear with the high parts set
+    bus_access(1'b1, 12'h0FF, 32'd1, -1, 0, answer);
     read_everything();
 
     $display("%0d passed, %0d failed", passed, failed);
