@@ -54,8 +54,9 @@ module tb_fcj_rate_mon;
 
   // Watchdog
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     #(80.0e9);
-    $fatal(1, "FAIL: watchdog, rate_mon unit test still running at %0t ps", $time);
+    $fatal(1, "FAIL: watchdog, rate_mon unit test still running at %0t", $time);
   end
 
   int passed = 0;
@@ -66,7 +67,7 @@ module tb_fcj_rate_mon;
       passed++;
     end else begin
       failed++;
-      if (failed < 20) $display("FAIL at %0t ps: %s", $time, what);
+      if (failed < 20) $display("FAIL at %0t: %s", $time, what);
     end
   endtask
 

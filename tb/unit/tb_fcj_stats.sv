@@ -69,8 +69,9 @@ module tb_fcj_stats;
 
   // Watchdog
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     #(40.0e9);
-    $fatal(1, "FAIL: watchdog, stats unit test still running at %0t ps", $time);
+    $fatal(1, "FAIL: watchdog, stats unit test still running at %0t", $time);
   end
 
   int passed = 0;
