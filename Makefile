@@ -191,15 +191,18 @@ handoff: $(GDS) $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib
 	cp $(GDS) $(HANDOFF)/
 	@cd $(HANDOFF) && ls -1 *.gds *.lef *.lib *.v *.spef *_views.sdc sdc/*.sdc
 
+# Unit benches of the RTL
+include scripts/unit.mk
+
 # Sign-off of the routed block, then the project's own checks on the final layout
-PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power
+PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power unit
 # The own checks run whatever the verdict, and the target fails if any part failed.
 signoff: handoff gds
 	@status=0; \
 	signoff run signoff/fcj_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(B)/signoff || status=1; \
 	python3 scripts/check_floorplan.py --def $(B)/8_detail_place.def --settings flow/settings.mk --stage placed || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory -f scripts/checks.mk B=$(B) FINAL=$(FINAL) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/unit.mk B=$(B) FINAL=$(FINAL) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
 	done; \
 	exit $$status
 
