@@ -191,7 +191,7 @@ handoff: $(GDS) $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib
 	cp $(GDS) $(HANDOFF)/
 	@cd $(HANDOFF) && ls -1 *.gds *.lef *.lib *.v *.spef *_views.sdc sdc/*.sdc
 
-# Unit benches of the RTL
+# Unit benches of the RTL (make unit, make unit-selftest)
 include scripts/unit.mk
 
 # Sign-off of the routed block, then the project's own checks on the final layout

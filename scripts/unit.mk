@@ -25,7 +25,7 @@ else \
   run=$$(( ($$(date +%s%N) - built) / 100000000 )); \
   if [ $$code -eq 124 ]; then result="timed out"; \
   elif [ $$code -ne 0 ]; then result="failed (exit $$code)"; \
-  elif grep -qE '^(FAIL|%Error|%Fatal)' $(1)/sim.log; then result=failed; \
+  elif grep -qE '^FAIL|%Error|%Fatal' $(1)/sim.log; then result=failed; \
   elif ! grep -qE '^(PASS|[1-9][0-9]* passed, 0 failed)$$' $(1)/sim.log; then result="no pass line"; fi; \
 fi; \
 build=$$(( (built - start) / 100000000 )); \
@@ -33,7 +33,7 @@ printf '%-24s %-18s build %3d.%d s  run %3d.%d s\n' $(2) "$$result" $$((build / 
 test "$$result" = pass
 endef
 
-.PHONY: unit
+.PHONY: unit unit-selftest
 
 unit:
 	@test -n "$(strip $(UNIT_RTL))" || { echo "unit: no RTL files in design.json" >&2; exit 1; }
@@ -43,3 +43,21 @@ unit:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed, logs in $(UNIT_DIR)" >&2; exit 1; fi; \
 	echo "unit: all $(words $(UNIT_BENCHES)) benches passed"
+
+# Each case is a bench run on a patched copy of the RTL and must fail on the named check.
+# $(call unit_broken,CASE,BENCH,PATCH,MESSAGE)
+UNIT_BAD = $(UNIT_DIR)/selftest
+define unit_broken
+	@rm -rf $(UNIT_BAD)/$(1)/rtl && mkdir -p $(UNIT_BAD)/$(1)/rtl
+	@cp $(UNIT_RTL) $(UNIT_BAD)/$(1)/rtl/
+	@patch -s -p1 -d $(UNIT_BAD)/$(1) < $(3)
+	@if ( $(call unit_bench,$(UNIT_BAD)/$(1),$(2),$(addprefix $(UNIT_BAD)/$(1)/,$(UNIT_RTL)) $(UNIT_MODELS) tb/unit/$(2).sv) ); then \
+	  echo "unit-selftest: $(2) passed the RTL with $(notdir $(3))" >&2; exit 1; fi
+	@grep -q '$(4)' $(UNIT_BAD)/$(1)/sim.log || \
+	  { echo "unit-selftest: $(2) failed, but not on '$(4)'" >&2; exit 1; }
+endef
+
+unit-selftest:
+	$(call unit_broken,rate_gate_long,tb_fcj_rate_mon,tests/cases/rate_mon_gate0_long.patch,gate 0: 5 counts add up to)
+	$(call unit_broken,stats_latch_any_read,tb_fcj_stats,tests/cases/stats_latch_any_read.patch,^FAIL.*high word)
+	@echo "unit-selftest: both benches refused their broken RTL, as they must"
