@@ -74,6 +74,38 @@ Each run is one plusarg of the bench. Each has its own watchdog and ends in
      - register map, gated regions, forced gates, counter latching and clear,
        DELAY written in traffic, rules written in traffic
 
+Unit benches
+------------
+
+Several modules also have a unit bench of their own in tb/unit, named after
+the module with a ``tb_`` prefix. ``make unit`` builds each bench there with
+Verilator against the RTL and the macro and clock-gate models, runs it in its
+own folder under build/unit, and prints one line per bench with its result
+and its build and run times. A bench passes when it exits without error within
+240 s, prints no ``FAIL``, ``%Error`` or ``%Fatal``, and prints its pass line
+(``PASS`` or ``N passed, 0 failed``). Each of the rate-monitor and
+statistics benches has a watchdog of its own. All six benches take about 2
+minutes from clean, most of it building, and the sign-off target runs
+``make unit`` with the project's other checks.
+
+The rate-monitor bench drives each receive clock with a half period of whole
+femtoseconds, so it knows the period that it drives and checks it. A gate of
+G core cycles then holds a known number of receive edges, G ns over the
+receive period. The receive side counts its edges from one gate-number change
+to the next, and both changes pass the same synchronizer. The count is
+therefore that number rounded down or up, depending on where the gate starts
+against the receive clock, and the reading must be the count times the ppm per
+count less 1,000,000. At +100 ppm gate 0 must count 1,000,099 or 1,000,100.
+Gates follow without a break, so the counts of n gates in a row must add up to
+n times that number, again rounded down or up. The bench runs five gates in a
+row for gates 0 and 1, so a gate one core cycle too long or short moves the sum
+by 2.1 counts and fails.
+
+``make unit-selftest`` runs the rate-monitor and statistics benches on copies
+of the RTL with one deliberate bug each, a gate 0 one core cycle too long and
+a high-word holding register loaded by every read. It passes only if each
+bench fails on that check. The benches as they stood before both passed.
+
 Assertions in the RTL
 ---------------------
 
@@ -112,10 +144,26 @@ design, and are open.
 * ``linkloss`` failed once with another random stream of the bench (an
   unexpected ordered set on port B after a link return), when an unrelated
   change shifted the stream. The cause was not found.
-* The 48-bit counters never pass 32 bits in a run, so the high-word latch is
-  only tested with a high word of 0.
-* The two longer rate-monitor gates are only read back, not run, since they
-  take 0.24 and 2.4 million core cycles.
+* No run of the lane bench takes a 48-bit counter past 32 bits, so at the top
+  level the high word is only read as 0. The statistics unit bench covers the
+  latch. It counts every counter from zero through 2^32 and 2^33 with reads
+  around each carry, and checks that a later low-word read of another counter
+  re-latches. The RTL has no preload path, so high words above 2 and the
+  48-bit wrap are reached only by forcing the counter flops in that bench to
+  values just below a carry, and only the counting from there on is real.
+  A clear by STATS_CTRL leaves the holding register as it was, which the
+  specification does not define, and no bench checks it.
+* The lane bench runs only the shortest rate-monitor gate. The two longer
+  gates (0.24 and 2.4 million core cycles) run in the rate-monitor unit
+  bench, at -100, 0 and +100 ppm on each port, with every count checked
+  exactly as described under Unit benches. A stopped clock and a receive
+  reset are run there in the short gates only, and offsets other than these
+  three are not run.
+* The register port and transmit FIFO unit benches leave inputs that were
+  added to the RTL later unconnected (``side_reset_a`` and ``side_reset_b``
+  of the idle control, ``write_in_reset`` of the FIFO). They pass with these
+  inputs at 0 and fail when they start at 1 or at random, so the unit benches
+  run with every flop and undriven input starting at 0.
 * The review findings still open (15, 18 and 19 in the design review) have
   no test.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift
