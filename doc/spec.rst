@@ -257,10 +257,14 @@ header's last block to the verdict it takes about 11 cycles.
 
 The blocks pass through a fixed line of 12 core cycles between the delay
 buffer and the rewrite logic, so a frame's verdict is back before its SOF
-leaves the line in all traffic within the specification. The line never
-stops. When an SOF leaves the line and its verdict has not arrived (the receive
-valid dropped inside the header), the frame is passed and counted as a late
-verdict. A verdict that arrives for a frame that has already passed is dropped.
+leaves the line in all traffic within the specification. The line moves on in
+every cycle. The one exception is the block that waits at its end for the
+corrupt-CRC action (below), and it waits only while no other block is in the
+line, so every SOF and every block of a frame without that action passes in
+exactly 12 cycles. When an SOF leaves the line and its verdict has not arrived
+(the receive valid dropped inside the header), the frame is passed and counted
+as a late verdict. A verdict that arrives for a frame that has already passed
+is dropped.
 
 .. list-table:: Actions
    :header-rows: 1
@@ -292,15 +296,27 @@ verdict. A verdict that arrives for a frame that has already passed is dropped.
 
 A frame with a hit is counted as jammed, and the rule's hit counter for that
 direction is counted, whatever the action (codes 6 and 7 included). The hit
-counters count verdicts as the matcher gives them. The CRC word is the word
-directly before the EOF; if that word is an ordered set, nothing is
-inverted. The CRC word is found by looking along the 12-cycle line, so when
-receive valid drops for five or more pairs between the CRC block and the EOF
-block, the CRC block has left the line before the EOF arrives and is sent
-uninverted. Counts N of 0 do nothing. R_RDY
-deletions and insertions that are still due when the next rule asks for more
-add up, to at most 255. An R_RDY insertion only uses fill blocks that came in
-with the stream (discarded frames included), never fill that the clock
+counters count verdicts as the matcher gives them. Counts N of 0 do nothing.
+
+The CRC word is the word directly before the EOF. If that word is an ordered
+set, nothing is inverted. The rewrite stage finds the CRC word by the blocks
+that follow it, not by cycles. A CRC word in word 0 is shown by an EOF in word
+1 of the same block, and a CRC word in word 1 by an EOF in word 0 of the next
+block. So when a block of a frame with the corrupt-CRC action carries a data
+word of that frame in word 1 and reaches the end of the line with no block
+behind it, it waits there until the next block enters the line, and leaves in
+that cycle. Only that block's time changes. The words keep their order, and
+every later block keeps its time. A receive gap of any length between the CRC
+block and the EOF block is covered this way. While the block waits the frame is
+open and the transmit FIFO gets no block, as in any receive gap inside a frame.
+When the direction starts a flush, for example because the gap took the link
+down (64 core cycles without a pair), the waiting block leaves at once with
+word 1 as it came, since no EOF can follow it, and it reaches the transmit FIFO
+ahead of the clear. The transmit side then closes the frame with EOFa.
+
+R_RDY deletions and insertions that are still due when the next rule asks
+for more add up, to at most 255. An R_RDY insertion only uses fill blocks that
+came in with the stream (discarded frames included), never fill that the clock
 compensation inserts, so the words that reach the partner do not depend on the
 FIFO level.
 
@@ -392,7 +408,9 @@ A direction is flushed when its link goes down, when DELAY is written, and
 when DIR_CTRL.flush is written. The core side of its elastic buffer drops what
 it holds, and the delay buffer's counters, the verdict line and the rewrite
 state are cleared. The blocks dropped from the delay buffer and the line are
-counted as flushed. The transmit FIFO is not cleared: it drains, and its read
+counted as flushed. A block waiting at the end of the line for the corrupt-CRC
+action is not dropped but sent as the flush starts (see Verdicts and the
+matcher). The transmit FIFO is not cleared: it drains, and its read
 side closes an open frame with EOFa as above, then sends its own fill. Nothing
 that was in flight is sent after the link returns, because the delay buffer
 restarts empty and refills from the new blocks.
