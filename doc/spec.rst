@@ -309,10 +309,10 @@ that cycle. Only that block's time changes. The words keep their order, and
 every later block keeps its time. A receive gap of any length between the CRC
 block and the EOF block is covered this way. While the block waits the frame is
 open and the transmit FIFO gets no block, as in any receive gap inside a frame.
-When the direction starts a flush, for example because the gap took the link
-down (64 core cycles without a pair), the waiting block leaves at once with
-word 1 as it came, since no EOF can follow it, and it reaches the transmit FIFO
-ahead of the clear. The transmit side then closes the frame with EOFa.
+A flush drops the waiting block with the rest of the line and counts it as
+flushed. So when the gap takes the link down (64 core cycles without a pair),
+the transmit side closes the frame with EOFa directly after the block before
+the waiting one, as it has run empty long before the flush.
 
 R_RDY deletions and insertions that are still due when the next rule asks
 for more add up, to at most 255. An R_RDY insertion only uses fill blocks that
@@ -408,9 +408,7 @@ A direction is flushed when its link goes down, when DELAY is written, and
 when DIR_CTRL.flush is written. The core side of its elastic buffer drops what
 it holds, and the delay buffer's counters, the verdict line and the rewrite
 state are cleared. The blocks dropped from the delay buffer and the line are
-counted as flushed. A block waiting at the end of the line for the corrupt-CRC
-action is not dropped but sent as the flush starts (see Verdicts and the
-matcher). The transmit FIFO is not cleared: it drains, and its read
+counted as flushed. The transmit FIFO is not cleared: it drains, and its read
 side closes an open frame with EOFa as above, then sends its own fill. Nothing
 that was in flight is sent after the link returns, because the delay buffer
 restarts empty and refills from the new blocks.
