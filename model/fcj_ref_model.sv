@@ -458,10 +458,21 @@ package fcj_ref_pkg;
       process();
     endfunction
 
+    // A block of a corrupt-CRC frame with a data word of the frame in word 1
+    // leaves the line only once the next block has left the buffer
+    function bit crc_waits(model_block_t b);
+      frame_t f;
+      if (b.fid[1] < 0 || b.fid[0] != b.fid[1]) return 0;
+      if (word_kind(b.w[1]) != K_DATA || word_kind(b.w[0]) == K_SOF) return 0;
+      f = frames[b.fid[1]];
+      return !f.uncertain && f.decided && f.rule >= 0 && f.action == ACT_CORRUPT;
+    endfunction
+
     // A block can be rewritten once what decides its frames' verdicts has left the
     // buffer and, where the CRC word is to be corrupted, once a later word shows
     // which word that is
     function bit ready_block(model_block_t b);
+      if (b.idx >= released_to && crc_waits(b)) return 0;
       for (int k = 0; k < 2; k++)
         if (b.fid[k] >= 0) begin
           frame_t f = frames[b.fid[k]];
@@ -628,6 +639,7 @@ package fcj_ref_pkg;
       end
       force_mode = 1;
       while (arrived.size() > 0 && arrived[0].idx <= released_to) begin
+        if (arrived[0].idx == released_to && crc_waits(arrived[0])) break;
         soft_mode = line_tol > 0 && arrived[0].idx > cut_edge;
         rewrite(arrived.pop_front());
       end
