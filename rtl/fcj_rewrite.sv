@@ -1,9 +1,11 @@
 // Rewrite stage of one direction. Frame headers are captured at the delay
 // buffer output and sent to the matcher, while the blocks pass a fixed line of
-// 12 cycles that never stops. At the end of the line each frame takes its
-// verdict from a table kept by tag, the actions and the R_RDY counts are
-// applied over two cycles, then the clock compensation inserts or deletes
-// fill in one decision cycle, and the words are encoded back into blocks.
+// 12 cycles, which holds back only the last block of a corrupt-CRC frame until
+// the next block shows where the CRC word is. At the end of the line each
+// frame takes its verdict from a table kept by tag, the actions and the R_RDY
+// counts are applied over two cycles, then the clock compensation inserts or
+// deletes fill in one decision cycle, and the words are encoded back into
+// blocks.
 module fcj_rewrite (
   input  logic         clk,
   input  logic         rst_n,
@@ -134,6 +136,7 @@ module fcj_rewrite (
   logic [1:0]   line_tag_q [LINE:1];
   logic [LINE:1] last_block_q;
   logic         crc_mark;
+  logic         crc_wait;
 
   // Verdict stage
   logic         exit_valid;
@@ -304,13 +307,22 @@ module fcj_rewrite (
   // Verdict line
   assign crc_mark = valid && eof0;
 
+  // A data word in word 1 is the CRC word only if the next block opens with
+  // the EOF. In a corrupt-CRC frame the last block in the line waits at its
+  // end until the next block enters, however long the receive gap, and a
+  // flush drops it with the line.
+  assign crc_wait = last_block_q[LINE] && !valid && frame_q && (frame_action_q == CORRUPT_CRC)
+                    && !line_words_q[LINE][65] && !line_sof_q[LINE][0] && !line_eof_q[LINE][0];
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       line_valid_q <= '0;
       last_block_q <= '0;
     end else begin
-      line_valid_q <= {line_valid_q[LINE-1:1], valid};
-      last_block_q <= valid ? {{(LINE-1){1'b0}}, 1'b1} : {last_block_q[LINE-1:1], 1'b0};
+      line_valid_q[LINE-1:1] <= {line_valid_q[LINE-2:1], valid};
+      line_valid_q[LINE] <= line_valid_q[LINE-1] || crc_wait;
+      last_block_q[LINE-1:1] <= valid ? {{(LINE-2){1'b0}}, 1'b1} : {last_block_q[LINE-2:1], 1'b0};
+      last_block_q[LINE] <= crc_wait || (!valid && last_block_q[LINE-1]);
     end
   end
 
@@ -324,7 +336,7 @@ module fcj_rewrite (
     line_fill_q[1] <= {is_fill(word1[32:8]), is_fill(word0[32:8])};
     line_crc_q[1] <= {1'b0, !word0[32] && eof1};
     line_tag_q[1] <= next_tag_q;
-    for (int i = 2; i <= LINE; i++) begin
+    for (int i = 2; i < LINE; i++) begin
       line_words_q[i] <= line_words_q[i - 1];
       line_sof_q[i] <= line_sof_q[i - 1];
       line_eof_q[i] <= line_eof_q[i - 1];
@@ -334,11 +346,21 @@ module fcj_rewrite (
       line_crc_q[i][1] <= line_crc_q[i - 1][1] || (crc_mark && last_block_q[i - 1] && !line_words_q[i - 1][65]);
       line_tag_q[i] <= line_tag_q[i - 1];
     end
+    if (!crc_wait) begin
+      line_words_q[LINE] <= line_words_q[LINE - 1];
+      line_sof_q[LINE] <= line_sof_q[LINE - 1];
+      line_eof_q[LINE] <= line_eof_q[LINE - 1];
+      line_rrdy_q[LINE] <= line_rrdy_q[LINE - 1];
+      line_fill_q[LINE] <= line_fill_q[LINE - 1];
+      line_crc_q[LINE][0] <= line_crc_q[LINE - 1][0];
+      line_crc_q[LINE][1] <= line_crc_q[LINE - 1][1] || (crc_mark && last_block_q[LINE - 1] && !line_words_q[LINE - 1][65]);
+      line_tag_q[LINE] <= line_tag_q[LINE - 1];
+    end
   end
 
   // Verdict lookup at the end of the line, with a bypass for a verdict that
   // arrives in the same cycle
-  assign exit_valid = line_valid_q[LINE] && !clear;
+  assign exit_valid = line_valid_q[LINE] && !clear && !crc_wait;
   assign exit_tag0 = line_tag_q[LINE];
   assign exit_tag1 = line_tag_q[LINE] + {1'b0, line_sof_q[LINE][0]};
   assign exit_crc1 = line_crc_q[LINE][1] || (crc_mark && last_block_q[LINE] && !line_words_q[LINE][65]);

@@ -27,6 +27,7 @@ module tb_fcj_rewrite;
     int    frame;
     role_e role;
     int    gap;
+    int    flush_after;
   } item_t;
 
   typedef struct {
@@ -40,6 +41,8 @@ module tb_fcj_rewrite;
     logic [65:0] wanted;
     bit          may_wait;
     int          gap;
+    int          flush_after;
+    bit          dropped;
     int          in_cycle;
     int          next_cycle;
   } block_t;
@@ -226,6 +229,8 @@ module tb_fcj_rewrite;
   int     late_seen [2];
   int     jammed_expected [2];
   int     late_expected [2];
+  int     flushed_seen [2];
+  int     flushed_expected [2];
 
   function automatic void push(int d, word_t w, int frame, role_e role, int gap = 0);
     item_t it;
@@ -233,6 +238,7 @@ module tb_fcj_rewrite;
     it.frame = frame;
     it.role = role;
     it.gap = gap;
+    it.flush_after = 0;
     if (gap != 0 && (items[d].size() % 2) != 0) $fatal(1, "a gap must start a block");
     items[d].push_back(it);
   endfunction
@@ -286,6 +292,18 @@ module tb_fcj_rewrite;
     push(d, EOFN, f, R_EOF);
   endfunction
 
+  // A frame cut by a flush that starts some cycles after its last block, which
+  // carries a data word in word 1
+  function automatic void cut_frame(int d, int rule, int payload, int flush_after);
+    int f;
+    f = new_frame(d, rule, 1'b1, 1'b0);
+    push(d, SOF, f, R_SOF);
+    push(d, {1'b0, 24'($urandom), 8'(rule)}, f, R_DATA);
+    for (int i = 1; i < 6 + payload; i++) push(d, {1'b0, 32'($urandom)}, f, R_DATA);
+    if ((items[d].size() % 2) != 0) push(d, {1'b0, 32'($urandom)}, f, R_DATA);
+    items[d][items[d].size() - 1].flush_after = flush_after;
+  endfunction
+
   function automatic int action_of(int d, int f);
     if (f < 0 || !frames[d][f].header || frames[d][f].late) return PASS;
     return frames[d][f].rule;
@@ -315,17 +333,39 @@ module tb_fcj_rewrite;
         second.frame = -1;
         second.role = R_FILL;
         second.gap = 0;
+        second.flush_after = 0;
       end
       b.words = {second.w, first.w};
       b.wanted = {expect_word(d, second), expect_word(d, first)};
       b.may_wait = (action_of(d, second.frame) == CORRUPT) && (second.role == R_DATA || second.role == R_CRC) &&
                    (first.frame == second.frame) && (first.role == R_DATA);
       b.gap = first.gap;
+      b.flush_after = second.flush_after;
+      b.dropped = 1'b0;
       b.in_cycle = -1;
       b.next_cycle = -1;
       blocks[d].push_back(b);
     end
   endfunction
+
+  // Clear of the direction some cycles after its last block, which is dropped
+  // if it waits at the end of the line
+  task automatic flush(int d, int after);
+    block_t b;
+    @(negedge clk);
+    in_valid[d] = 1'b0;
+    repeat (after - 1) @(negedge clk);
+    clear[d] = 1'b1;
+    b = blocks[d][last_driven[d]];
+    if (b.may_wait && after > LINE) begin
+      blocks[d][last_driven[d]].dropped = 1'b1;
+      flushed_expected[d]++;
+    end
+    last_driven[d] = -1;
+    @(negedge clk);
+    clear[d] = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
 
   // Drivers, one block or empty cycle per cycle and direction
   task automatic drive(int d);
@@ -341,6 +381,9 @@ module tb_fcj_rewrite;
       if (last_driven[d] >= 0) blocks[d][last_driven[d]].next_cycle = cycle;
       last_driven[d] = driven[d];
       driven[d]++;
+      if (blocks[d][last_driven[d]].flush_after != 0) begin
+        flush(d, blocks[d][last_driven[d]].flush_after);
+      end
     end
     @(negedge clk);
     in_valid[d] = 1'b0;
@@ -354,7 +397,9 @@ module tb_fcj_rewrite;
         late_seen[d] += int'(late_verdicts[d]);
         check(!fill_inserted[d] && !fill_deleted[d] && !rrdy_inserted[d] && rrdy_deleted[d] == 2'd0,
               "no compensation or R_RDY action at level 17");
+        flushed_seen[d] += int'(flushed[d]);
         if (out_valid[d]) begin
+          while (received[d] < driven[d] && blocks[d][received[d]].dropped) received[d]++;
           if (received[d] >= driven[d]) begin
             check(1'b0, $sformatf("%s: a block came out that was not sent", d ? "B" : "A"));
           end else begin
@@ -420,6 +465,8 @@ module tb_fcj_rewrite;
             jammed_seen[d], jammed_expected[d]));
       check(late_seen[d] == late_expected[d], $sformatf("%s %s: late %0d, expected %0d", name, d ? "B" : "A",
             late_seen[d], late_expected[d]));
+      check(flushed_seen[d] == flushed_expected[d], $sformatf("%s %s: flushed %0d, expected %0d", name, d ? "B" : "A",
+            flushed_seen[d], flushed_expected[d]));
     end
     $display("%s: %0d and %0d blocks in %0d cycles, %0d and %0d waited for the next block", name, driven[0], driven[1],
              cycle - start_cycle, waited[0], waited[1]);
@@ -450,6 +497,22 @@ module tb_fcj_rewrite;
     run("corrupt CRC across receive gaps");
   endtask
 
+  // A flush while the last block of a corrupt-CRC frame waits drops that
+  // block and counts it; a frame without the action has sent its last block
+  task automatic corrupt_crc_flush();
+    for (int d = 0; d < 2; d++) begin
+      for (int after = LINE + 3; after <= LINE + 60; after += 19) begin
+        cut_frame(d, CORRUPT, after % 4, after + 5 * d);
+        fill(d, 4);
+        full_frame(d, CORRUPT, 3, 20);
+        fill(d, 4);
+        cut_frame(d, INVALIDATE, 2, after);
+        fill(d, 2);
+      end
+    end
+    run("flush while a corrupt-CRC block waits");
+  endtask
+
   initial begin
     in_words[0] = '0;
     in_words[1] = '0;
@@ -461,6 +524,8 @@ module tb_fcj_rewrite;
       late_seen[d] = 0;
       jammed_expected[d] = 0;
       late_expected[d] = 0;
+      flushed_seen[d] = 0;
+      flushed_expected[d] = 0;
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -468,6 +533,7 @@ module tb_fcj_rewrite;
     write_rules();
 
     corrupt_crc_gaps();
+    corrupt_crc_flush();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "rewrite unit test failed");
