@@ -233,16 +233,16 @@ the new delay. A value above 768 is taken as 768.
 Verdicts and the matcher
 ------------------------
 
-The rewrite stage watches the blocks leaving the delay buffer. Every SOF gets a
-2-bit frame tag, counted per direction. When the six header words have passed,
-the header (192 bits), its tag and its direction go to the matcher over two
-cycles of bus registers. A frame whose EOF comes before its sixth header word
-sends no header and is passed, and so does a frame with an ordered set among
-its six header words. Such frames are shorter than the smallest Fibre Channel
-frame (SOF, a 24-byte header, CRC and EOF), and they still take a tag. A run of
-them closer together than about 25 words can reuse the tag of a following
-full frame before its verdict is back, and that frame is then passed and
-counted as a late verdict.
+The rewrite stage watches the blocks leaving the delay buffer. Every block
+that holds an SOF takes a 4-bit frame tag, counted from 0 to 11 and round
+again, per direction. When the six header words have passed, the header (192
+bits), its tag and its direction go to the matcher over two cycles of bus
+registers. A frame whose EOF comes before its sixth header word sends no
+header and is passed, and so does a frame with an ordered set among its six
+header words. Such frames are shorter than the smallest Fibre Channel frame
+(SOF, a 24-byte header, CRC and EOF), and they still take a tag. A block with
+an SOF in each word gives its tag to the SOF in word 1, because the frame
+opened in word 0 has no words and is passed.
 
 The matcher holds ``JAM_RULES`` rules (a parameter from 4 to 16). A rule is a
 value and a mask over the six header words, an action with a count N, an
@@ -252,8 +252,13 @@ equals the value bit, and, with the qualifier enabled, the selected
 ``trig_in`` bit is 1 when the header is compared. The lowest-numbered hit wins.
 The matcher takes one header per cycle from either direction, alternating when
 both wait, compares it over two pipeline cycles and returns the verdict (hit,
-rule number, action, N and the tag) over two cycles of registers. From the
-header's last block to the verdict it takes about 11 cycles.
+rule number, action, N and the tag) over two cycles of registers. The verdict
+can be used at the end of the line 6 cycles after the header's last block left
+the delay buffer (the rewrite stage's header register, the matcher's holding
+register, its two compare cycles, its verdict register and the rewrite stage's
+input register), or 7 when the other direction's header is taken first. It
+never takes longer, since each direction sends at most one header every 3
+cycles.
 
 The blocks pass through a fixed line of 12 core cycles between the delay
 buffer and the rewrite logic, so a frame's verdict is back before its SOF
@@ -264,7 +269,34 @@ line, so every SOF and every block of a frame without that action passes in
 exactly 12 cycles. When an SOF leaves the line and its verdict has not arrived
 (the receive valid dropped inside the header), the frame is passed and counted
 as a late verdict. A verdict that arrives for a frame that has already passed
-is dropped.
+is dropped. An SOF reaches the end of the line 12 cycles after it left the
+delay buffer, and with back-to-back blocks the header's last block leaves 3
+cycles after the SOF's block, so a verdict has 2 cycles to spare.
+
+The rewrite stage keeps a table of 12 entries by tag, with each frame's state
+(waiting, verdict ready, no header, expired) and its verdict. An entry is in
+use from the cycle its SOF leaves the delay buffer until that SOF is looked up
+at the end of the line 12 cycles later, and for a frame that sends a header
+also until its verdict has arrived. The table is sized from the most frames
+that can be in use at once in one direction:
+
+* The line takes at most one block a cycle and every block takes at most one
+  tag, so at most 12 SOFs leave the buffer in the 12 cycles from an SOF to its
+  lookup. The 13th SOF takes the first one's tag in the cycle of that lookup,
+  which still reads the old entry. The densest stream that gets there is
+  one-block frames back to back (an SOF in word 0 and an EOF in word 1 of a
+  ``0x1E`` block). Two-block frames back to back (an SOF block, then an EOF
+  block) give 6.
+* A frame's header is in the header register and the matcher for at most 7
+  cycles after its last block left the buffer, as above. The SOFs of the
+  frames that follow leave the buffer no earlier than that block, so at most 7
+  more SOFs take a tag while a verdict is on its way, fewer than 12. This also
+  holds for a late verdict and across a flush, where the tags keep counting:
+  the SOF that takes the same tag again leaves the buffer at least 11 cycles
+  after the header's last block, later than the verdict.
+
+So at most 12 frames per direction are in flight, and a tag never comes round
+to a frame whose entry is still needed, whatever the mix of frames.
 
 .. list-table:: Actions
    :header-rows: 1
