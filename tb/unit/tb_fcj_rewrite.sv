@@ -192,7 +192,7 @@ module tb_fcj_rewrite;
       passed++;
     end else begin
       failed++;
-      if (failed < 20) $display("FAIL at cycle %0d: %s", cycle, what);
+      if (failed < 60) $display("FAIL at cycle %0d: %s", cycle, what);
     end
   endtask
 
@@ -290,6 +290,20 @@ module tb_fcj_rewrite;
     push(d, SOF, f, R_SOF);
     for (int i = 0; i < data_words; i++) push(d, {1'b0, 32'($urandom)}, f, (i == data_words - 1) ? R_CRC : R_DATA);
     push(d, EOFN, f, R_EOF);
+  endfunction
+
+  // A block with an SOF in each word, the second opening a full frame
+  function automatic void double_sof_frame(int d, int rule, int payload);
+    align(d, 0);
+    push(d, SOF, new_frame(d, PASS, 1'b0, 1'b0), R_SOF);
+    full_frame(d, rule, payload);
+  endfunction
+
+  // A run of blocks with an SOF in each word, the last frame closed by an EOF
+  function automatic void sof_run(int d, int blocks);
+    align(d, 0);
+    for (int i = 0; i < 2 * blocks; i++) push(d, SOF, new_frame(d, PASS, 1'b0, 1'b0), R_SOF);
+    push(d, EOFN, frames[d].size() - 1, R_EOF);
   endfunction
 
   // A frame cut by a flush that starts some cycles after its last block, which
@@ -513,6 +527,33 @@ module tb_fcj_rewrite;
     run("flush while a corrupt-CRC block waits");
   endtask
 
+  // Dense runs of frames shorter than a header after full frames, a late
+  // verdict followed by one-block frames, and blocks with two SOFs. No tag may
+  // come round to a frame whose verdict is still to be used, or on its way.
+  // Both directions carry the same pattern, so one header waits in the matcher.
+  task automatic tag_reuse();
+    for (int d = 0; d < 2; d++) begin
+      for (int rule = DISCARD; rule <= HIT_ONLY; rule++) begin
+        full_frame(d, rule, 0);
+        repeat (8) short_frame(d, 2);
+        fill(d, 4);
+        full_frame(d, rule, 1);
+        repeat (14) short_frame(d, 0);
+        fill(d, 4);
+        full_frame(d, rule, 0, -1, 20, 1'b1);
+        repeat (14) short_frame(d, 0);
+        fill(d, 4);
+        double_sof_frame(d, rule, 2);
+        repeat (6) short_frame(d, 0);
+        fill(d, 2);
+        full_frame(d, rule, 0);
+        sof_run(d, 12);
+        fill(d, 4);
+      end
+    end
+    run("frame tags in dense runs of short frames");
+  endtask
+
   initial begin
     in_words[0] = '0;
     in_words[1] = '0;
@@ -534,6 +575,7 @@ module tb_fcj_rewrite;
 
     corrupt_crc_gaps();
     corrupt_crc_flush();
+    tag_reuse();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "rewrite unit test failed");
