@@ -31,10 +31,10 @@ module fcj_dir (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]      bus_rdata,
   output logic             hdr_valid,
-  output logic [1:0]       hdr_tag,
+  output logic [3:0]       hdr_tag,
   output logic [191:0]     hdr_data,
   input  logic             vrd_valid,
-  input  logic [1:0]       vrd_tag,
+  input  logic [3:0]       vrd_tag,
   input  logic             vrd_hit,
   // The rule number goes from the matcher to the statistics directly
   /* verilator lint_off UNUSEDSIGNAL */

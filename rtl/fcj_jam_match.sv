@@ -19,20 +19,20 @@ module fcj_jam_match #(
   input  logic [7:0]   trig_in_q,
 
   input  logic         hdr_a_valid,
-  input  logic [1:0]   hdr_a_tag,
+  input  logic [3:0]   hdr_a_tag,
   input  logic [191:0] hdr_a_data,
   input  logic         hdr_b_valid,
-  input  logic [1:0]   hdr_b_tag,
+  input  logic [3:0]   hdr_b_tag,
   input  logic [191:0] hdr_b_data,
 
   output logic         vrd_a_valid,
-  output logic [1:0]   vrd_a_tag,
+  output logic [3:0]   vrd_a_tag,
   output logic         vrd_a_hit,
   output logic [3:0]   vrd_a_rule,
   output logic [2:0]   vrd_a_action,
   output logic [3:0]   vrd_a_count,
   output logic         vrd_b_valid,
-  output logic [1:0]   vrd_b_tag,
+  output logic [3:0]   vrd_b_tag,
   output logic         vrd_b_hit,
   output logic [3:0]   vrd_b_rule,
   output logic [2:0]   vrd_b_action,
@@ -70,17 +70,17 @@ module fcj_jam_match #(
 
   // Header take
   logic                            hold_a_valid_q;
-  logic [1:0]                      hold_a_tag_q;
+  logic [3:0]                      hold_a_tag_q;
   logic [191:0]                    hold_a_data_q;
   logic                            hold_b_valid_q;
-  logic [1:0]                      hold_b_tag_q;
+  logic [3:0]                      hold_b_tag_q;
   logic [191:0]                    hold_b_data_q;
   logic                            take_a;
   logic                            take_b;
   logic                            prefer_b_q;
   logic                            sel_valid_q;
   logic                            sel_dir_q;
-  logic [1:0]                      sel_tag_q;
+  logic [3:0]                      sel_tag_q;
   logic [191:0]                    sel_data_q;
 
   // Compare
@@ -89,7 +89,7 @@ module fcj_jam_match #(
   logic [JAM_RULES-1:0][5:0]       word_match_q;
   logic                            cmp_valid_q;
   logic                            cmp_dir_q;
-  logic [1:0]                      cmp_tag_q;
+  logic [3:0]                      cmp_tag_q;
 
   // Priority tree, padded to 16 leaves
   logic [15:0]                     leaf_hit;

@@ -97,19 +97,19 @@ module fcj_lane #(
 
   // Matcher buses
   logic              hdr_a_valid;
-  logic [1:0]        hdr_a_tag;
+  logic [3:0]        hdr_a_tag;
   logic [191:0]      hdr_a_data;
   logic              hdr_b_valid;
-  logic [1:0]        hdr_b_tag;
+  logic [3:0]        hdr_b_tag;
   logic [191:0]      hdr_b_data;
   logic              vrd_a_valid;
-  logic [1:0]        vrd_a_tag;
+  logic [3:0]        vrd_a_tag;
   logic              vrd_a_hit;
   logic [3:0]        vrd_a_rule;
   logic [2:0]        vrd_a_action;
   logic [3:0]        vrd_a_count;
   logic              vrd_b_valid;
-  logic [1:0]        vrd_b_tag;
+  logic [3:0]        vrd_b_tag;
   logic              vrd_b_hit;
   logic [3:0]        vrd_b_rule;
   logic [2:0]        vrd_b_action;

@@ -17,10 +17,10 @@ module fcj_rewrite (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [5:0]   fifo_level,
   output logic         hdr_valid,
-  output logic [1:0]   hdr_tag,
+  output logic [3:0]   hdr_tag,
   output logic [191:0] hdr_data,
   input  logic         vrd_valid,
-  input  logic [1:0]   vrd_tag,
+  input  logic [3:0]   vrd_tag,
   input  logic         vrd_hit,
   input  logic [2:0]   vrd_action,
   input  logic [3:0]   vrd_count,
@@ -39,6 +39,7 @@ module fcj_rewrite (
 );
 
   localparam int LINE = 12;
+  localparam int TAGS = 12;
 
   localparam logic [32:0] IDLE_WORD = {1'b1, 32'hB5B595BC};
   localparam logic [32:0] EOFNI_WORD = {1'b1, 32'hD5D58ABC};
@@ -77,6 +78,10 @@ module fcj_rewrite (
     return word[32] && ((word[31:8] == 24'hB5B595) || (word[31:8] == 24'hFFFF94));
   endfunction
 
+  function automatic logic [3:0] tag_after(logic [3:0] tag);
+    return (tag == 4'(TAGS - 1)) ? 4'd0 : tag + 4'd1;
+  endfunction
+
   function automatic logic [7:0] add_saturated(logic [7:0] base, logic [4:0] add, logic [1:0] take);
     logic [9:0] sum;
     sum = {2'd0, base} + {5'd0, add} - {8'd0, take};
@@ -95,8 +100,8 @@ module fcj_rewrite (
   // Header capture
   logic         capturing_q;
   logic [2:0]   captured_q;
-  logic [1:0]   capture_tag_q;
-  logic [1:0]   next_tag_q;
+  logic [3:0]   capture_tag_q;
+  logic [3:0]   next_tag_q;
   logic [1:0]   since_header_q;
   logic         start0;
   logic         stop0;
@@ -104,23 +109,22 @@ module fcj_rewrite (
   logic         done0;
   logic         capturing_a;
   logic [2:0]   captured_a;
-  logic [1:0]   capture_tag_a;
-  logic [1:0]   next_tag_a;
+  logic [3:0]   capture_tag_a;
   logic         start1;
   logic         stop1;
   logic         take1;
   logic         done1;
   logic         header_done;
-  logic [1:0]   header_tag;
+  logic [3:0]   header_tag;
   logic         header_sent;
 
   // Verdict table
-  logic [1:0]   status_q [4];
-  logic         hit_q [4];
-  logic [2:0]   action_q [4];
-  logic [3:0]   count_q [4];
+  logic [1:0]   status_q [TAGS];
+  logic         hit_q [TAGS];
+  logic [2:0]   action_q [TAGS];
+  logic [3:0]   count_q [TAGS];
   logic         vrd_valid_q;
-  logic [1:0]   vrd_tag_q;
+  logic [3:0]   vrd_tag_q;
   logic         vrd_hit_q;
   logic [2:0]   vrd_action_q;
   logic [3:0]   vrd_count_q;
@@ -133,26 +137,26 @@ module fcj_rewrite (
   logic [1:0]   line_rrdy_q [LINE:1];
   logic [1:0]   line_fill_q [LINE:1];
   logic [1:0]   line_crc_q [LINE:1];
-  logic [1:0]   line_tag_q [LINE:1];
   logic [LINE:1] last_block_q;
   logic         crc_mark;
   logic         crc_wait;
 
   // Verdict stage
   logic         exit_valid;
-  logic [1:0]   exit_tag0;
-  logic [1:0]   exit_tag1;
+  logic         exit_sof;
+  logic [TAGS-1:0] exit_tag_q;
+  logic [1:0]   exit_status;
+  logic         exit_verdict;
+  logic         table_hit;
+  logic [2:0]   table_action;
+  logic [3:0]   table_count;
   logic         exit_crc1;
-  logic         have0;
-  logic         have1;
-  logic         late0;
-  logic         late1;
-  logic         hit0;
-  logic         hit1;
-  logic [2:0]   found_action0;
-  logic [2:0]   found_action1;
-  logic [3:0]   found_count0;
-  logic [3:0]   found_count1;
+  logic         have;
+  logic         late;
+  logic         hit;
+  logic [2:0]   found_action;
+  logic [3:0]   found_count;
+  logic [2:0]   verdict_action;
   logic         frame_q;
   logic [2:0]   frame_action_q;
   logic [3:0]   frame_count_q;
@@ -217,8 +221,10 @@ module fcj_rewrite (
 
   logic [3:0]   line_count;
 
-  // Classification at the delay buffer output
-  assign valid = in_valid && !clear;
+  // Classification at the delay buffer output. A clear resets every state
+  // that a block feeds, except the tag count, so only the count and the line's
+  // exit take the clear into account, which keeps it off the capture paths.
+  assign valid = in_valid;
   assign word0 = in_words[32:0];
   assign word1 = in_words[66:34];
   assign sof0 = is_sof(word0[32], word0[15:8]);
@@ -227,7 +233,9 @@ module fcj_rewrite (
   assign eof1 = is_eof(word1[32:8]);
 
   // Header capture, word 0 then word 1. Any ordered set inside the header
-  // ends the capture, and that frame sends no header.
+  // ends the capture, and that frame sends no header. A block takes one tag
+  // at most, for its last SOF, since an SOF in word 0 with another in word 1
+  // opens an empty frame, which is passed.
   assign start0 = valid && sof0;
   assign stop0 = valid && capturing_q && word0[32];
   assign take0 = valid && capturing_q && !word0[32];
@@ -235,7 +243,6 @@ module fcj_rewrite (
   assign capturing_a = start0 || (capturing_q && !stop0 && !done0);
   assign captured_a = start0 ? 3'd0 : captured_q + {2'd0, take0};
   assign capture_tag_a = start0 ? next_tag_q : capture_tag_q;
-  assign next_tag_a = next_tag_q + {1'b0, start0};
 
   assign start1 = valid && sof1;
   assign stop1 = valid && capturing_a && word1[32];
@@ -267,11 +274,13 @@ module fcj_rewrite (
   // frames can not meet a new frame of the same tag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_tag_q <= 2'd0;
-      capture_tag_q <= 2'd0;
+      next_tag_q <= 4'd0;
+      capture_tag_q <= 4'd0;
     end else begin
-      next_tag_q <= next_tag_a + {1'b0, start1};
-      capture_tag_q <= start1 ? next_tag_a : capture_tag_a;
+      if ((start0 || start1) && !clear) begin
+        next_tag_q <= tag_after(next_tag_q);
+      end
+      capture_tag_q <= start1 ? next_tag_q : capture_tag_a;
     end
   end
 
@@ -335,7 +344,6 @@ module fcj_rewrite (
     line_rrdy_q[1] <= {is_rrdy(word1[32:8]), is_rrdy(word0[32:8])};
     line_fill_q[1] <= {is_fill(word1[32:8]), is_fill(word0[32:8])};
     line_crc_q[1] <= {1'b0, !word0[32] && eof1};
-    line_tag_q[1] <= next_tag_q;
     for (int i = 2; i < LINE; i++) begin
       line_words_q[i] <= line_words_q[i - 1];
       line_sof_q[i] <= line_sof_q[i - 1];
@@ -344,7 +352,6 @@ module fcj_rewrite (
       line_fill_q[i] <= line_fill_q[i - 1];
       line_crc_q[i][0] <= line_crc_q[i - 1][0];
       line_crc_q[i][1] <= line_crc_q[i - 1][1] || (crc_mark && last_block_q[i - 1] && !line_words_q[i - 1][65]);
-      line_tag_q[i] <= line_tag_q[i - 1];
     end
     if (!crc_wait) begin
       line_words_q[LINE] <= line_words_q[LINE - 1];
@@ -354,48 +361,67 @@ module fcj_rewrite (
       line_fill_q[LINE] <= line_fill_q[LINE - 1];
       line_crc_q[LINE][0] <= line_crc_q[LINE - 1][0];
       line_crc_q[LINE][1] <= line_crc_q[LINE - 1][1] || (crc_mark && last_block_q[LINE - 1] && !line_words_q[LINE - 1][65]);
-      line_tag_q[LINE] <= line_tag_q[LINE - 1];
     end
   end
 
   // Verdict lookup at the end of the line, with a bypass for a verdict that
-  // arrives in the same cycle
+  // arrives in the same cycle. SOFs leave the line in the order they took
+  // their tags, so the tag is counted again here rather than carried, and a
+  // clear, which empties the line, sets the count to the next tag to be taken.
+  // The count is one-hot, which keeps the lookup to an AND-OR of the table.
   assign exit_valid = line_valid_q[LINE] && !clear && !crc_wait;
-  assign exit_tag0 = line_tag_q[LINE];
-  assign exit_tag1 = line_tag_q[LINE] + {1'b0, line_sof_q[LINE][0]};
+  assign exit_sof = line_sof_q[LINE][0] || line_sof_q[LINE][1];
   assign exit_crc1 = line_crc_q[LINE][1] || (crc_mark && last_block_q[LINE] && !line_words_q[LINE][65]);
 
-  always_comb begin
-    have0 = (status_q[exit_tag0] == READY) || (vrd_valid_q && (vrd_tag_q == exit_tag0) && (status_q[exit_tag0] == WAITING));
-    have1 = (status_q[exit_tag1] == READY) || (vrd_valid_q && (vrd_tag_q == exit_tag1) && (status_q[exit_tag1] == WAITING));
-    late0 = !have0 && (status_q[exit_tag0] == WAITING);
-    late1 = !have1 && (status_q[exit_tag1] == WAITING);
-    if (status_q[exit_tag0] == READY) begin
-      hit0 = hit_q[exit_tag0];
-      found_action0 = action_q[exit_tag0];
-      found_count0 = count_q[exit_tag0];
-    end else begin
-      hit0 = vrd_hit_q;
-      found_action0 = vrd_action_q;
-      found_count0 = vrd_count_q;
-    end
-    if (status_q[exit_tag1] == READY) begin
-      hit1 = hit_q[exit_tag1];
-      found_action1 = action_q[exit_tag1];
-      found_count1 = count_q[exit_tag1];
-    end else begin
-      hit1 = vrd_hit_q;
-      found_action1 = vrd_action_q;
-      found_count1 = vrd_count_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exit_tag_q <= TAGS'(1);
+    end else if (clear) begin
+      for (int i = 0; i < TAGS; i++) begin
+        exit_tag_q[i] <= (next_tag_q == i[3:0]);
+      end
+    end else if (exit_valid && exit_sof) begin
+      exit_tag_q <= {exit_tag_q[TAGS-2:0], exit_tag_q[TAGS-1]};
     end
   end
+
+  always_comb begin
+    exit_status = 2'd0;
+    exit_verdict = 1'b0;
+    table_hit = 1'b0;
+    table_action = 3'd0;
+    table_count = 4'd0;
+    for (int i = 0; i < TAGS; i++) begin
+      exit_status = exit_status | (status_q[i] & {2{exit_tag_q[i]}});
+      exit_verdict = exit_verdict || (exit_tag_q[i] && (vrd_tag_q == i[3:0]));
+      table_hit = table_hit || (exit_tag_q[i] && hit_q[i]);
+      table_action = table_action | (action_q[i] & {3{exit_tag_q[i]}});
+      table_count = table_count | (count_q[i] & {4{exit_tag_q[i]}});
+    end
+  end
+
+  always_comb begin
+    have = (exit_status == READY) || (vrd_valid_q && exit_verdict && (exit_status == WAITING));
+    late = !have && (exit_status == WAITING);
+    if (exit_status == READY) begin
+      hit = table_hit;
+      found_action = table_action;
+      found_count = table_count;
+    end else begin
+      hit = vrd_hit_q;
+      found_action = vrd_action_q;
+      found_count = vrd_count_q;
+    end
+  end
+
+  assign verdict_action = (have && hit) ? found_action : 3'd0;
 
   // Frame actions, word 0 then word 1
   always_comb begin
     if (line_sof_q[LINE][0]) begin
       inside0 = 1'b1;
-      action0 = (have0 && hit0) ? found_action0 : 3'd0;
-      count0 = found_count0;
+      action0 = line_sof_q[LINE][1] ? 3'd0 : verdict_action;
+      count0 = found_count;
     end else begin
       inside0 = frame_q;
       action0 = frame_action_q;
@@ -404,8 +430,8 @@ module fcj_rewrite (
     after0 = inside0 && !line_eof_q[LINE][0];
     if (line_sof_q[LINE][1]) begin
       inside1 = 1'b1;
-      action1 = (have1 && hit1) ? found_action1 : 3'd0;
-      count1 = found_count1;
+      action1 = verdict_action;
+      count1 = found_count;
     end else begin
       inside1 = after0;
       action1 = action0;
@@ -416,6 +442,9 @@ module fcj_rewrite (
 
   assign discard0 = inside0 && (action0 == DISCARD);
   assign discard1 = inside1 && (action1 == DISCARD);
+
+  // A block ends at most one frame, so at most one count is set, and an OR
+  // takes the place of an adder on this path
   assign insert_count0 = (inside0 && line_eof_q[LINE][0] && (action0 == INSERT_RRDY)) ? {1'b0, count0} : 5'd0;
   assign insert_count1 = (inside1 && line_eof_q[LINE][1] && (action1 == INSERT_RRDY)) ? {1'b0, count1} : 5'd0;
 
@@ -434,8 +463,8 @@ module fcj_rewrite (
         frame_count_q <= count1;
       end
       act_valid_q <= exit_valid;
-      jammed <= {1'b0, exit_valid && line_sof_q[LINE][0] && have0 && hit0} + {1'b0, exit_valid && line_sof_q[LINE][1] && have1 && hit1};
-      late_verdicts <= {1'b0, exit_valid && line_sof_q[LINE][0] && late0} + {1'b0, exit_valid && line_sof_q[LINE][1] && late1};
+      jammed <= {1'b0, exit_valid && exit_sof && have && hit};
+      late_verdicts <= {1'b0, exit_valid && exit_sof && late};
     end
   end
 
@@ -452,38 +481,42 @@ module fcj_rewrite (
     act_eof_q <= line_eof_q[LINE] & ~{discard1, discard0};
     act_delete0_q <= (inside0 && line_eof_q[LINE][0] && (action0 == DELETE_RRDY)) ? count0 : 4'd0;
     act_delete1_q <= (inside1 && line_eof_q[LINE][1] && (action1 == DELETE_RRDY)) ? count1 : 4'd0;
-    act_insert_q <= insert_count0 + insert_count1;
+    act_insert_q <= insert_count0 | insert_count1;
   end
 
   // Verdict table. A flush expires every tag, so verdicts still on their way
-  // are dropped.
+  // are dropped. An SOF in word 1 is applied last, since the empty frame of
+  // an SOF in word 0 before it stops on that same tag.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < TAGS; i++) begin
       if (!rst_n || clear) begin
         status_q[i] <= EXPIRED;
       end else begin
-        if (exit_valid && ((line_sof_q[LINE][0] && late0 && (exit_tag0 == i[1:0])) || (line_sof_q[LINE][1] && late1 && (exit_tag1 == i[1:0])))) begin
+        if (exit_valid && exit_sof && late && exit_tag_q[i]) begin
           status_q[i] <= EXPIRED;
         end
-        if (vrd_valid_q && (vrd_tag_q == i[1:0]) && (status_q[i] != EXPIRED)) begin
+        if (vrd_valid_q && (vrd_tag_q == i[3:0]) && (status_q[i] != EXPIRED)) begin
           status_q[i] <= READY;
         end
-        if ((start0 && (next_tag_q == i[1:0])) || (start1 && (next_tag_a == i[1:0]))) begin
+        if (start0 && (next_tag_q == i[3:0])) begin
           status_q[i] <= WAITING;
         end
-        if ((stop0 && (capture_tag_q == i[1:0])) || (stop1 && (capture_tag_a == i[1:0]))) begin
+        if ((stop0 && (capture_tag_q == i[3:0])) || (stop1 && (capture_tag_a == i[3:0]))) begin
           status_q[i] <= NO_HEADER;
         end
-        if (header_done && !header_sent && (header_tag == i[1:0])) begin
+        if (header_done && !header_sent && (header_tag == i[3:0])) begin
           status_q[i] <= NO_HEADER;
+        end
+        if (start1 && (next_tag_q == i[3:0])) begin
+          status_q[i] <= WAITING;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (vrd_valid_q && (vrd_tag_q == i[1:0])) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (vrd_valid_q && (vrd_tag_q == i[3:0])) begin
         hit_q[i] <= vrd_hit_q;
         action_q[i] <= vrd_action_q;
         count_q[i] <= vrd_count_q;

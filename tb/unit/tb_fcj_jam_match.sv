@@ -15,19 +15,19 @@ module tb_fcj_jam_match #(
   logic [31:0]  bus_rdata;
   logic [7:0]   trig_in_q = 8'd0;
   logic         hdr_a_valid = 1'b0;
-  logic [1:0]   hdr_a_tag = 2'd0;
+  logic [3:0]   hdr_a_tag = 4'd0;
   logic [191:0] hdr_a_data = '0;
   logic         hdr_b_valid = 1'b0;
-  logic [1:0]   hdr_b_tag = 2'd0;
+  logic [3:0]   hdr_b_tag = 4'd0;
   logic [191:0] hdr_b_data = '0;
   logic         vrd_a_valid;
-  logic [1:0]   vrd_a_tag;
+  logic [3:0]   vrd_a_tag;
   logic         vrd_a_hit;
   logic [3:0]   vrd_a_rule;
   logic [2:0]   vrd_a_action;
   logic [3:0]   vrd_a_count;
   logic         vrd_b_valid;
-  logic [1:0]   vrd_b_tag;
+  logic [3:0]   vrd_b_tag;
   logic         vrd_b_hit;
   logic [3:0]   vrd_b_rule;
   logic [2:0]   vrd_b_action;
@@ -125,8 +125,8 @@ module tb_fcj_jam_match #(
   endfunction
 
   // Verdict scoreboard per direction
-  logic [13:0] pending_a [$];
-  logic [13:0] pending_b [$];
+  logic [15:0] pending_a [$];
+  logic [15:0] pending_b [$];
   int verdicts = 0;
   int hits = 0;
   int first_b = 0;
@@ -134,7 +134,7 @@ module tb_fcj_jam_match #(
 
   always @(negedge core_clk) begin
     if (vrd_a_valid) begin
-      logic [13:0] e;
+      logic [15:0] e;
       if (pending_a.size() == 0) begin
         check(1'b0, "unexpected verdict A");
       end else begin
@@ -144,7 +144,7 @@ module tb_fcj_jam_match #(
       verdicts++;
     end
     if (vrd_b_valid) begin
-      logic [13:0] e;
+      logic [15:0] e;
       if (pending_b.size() == 0) begin
         check(1'b0, "unexpected verdict B");
       end else begin
@@ -223,9 +223,9 @@ module tb_fcj_jam_match #(
     trig_in_q = 8'h40;
     @(negedge core_clk);
     hdr_a_valid = 1'b1;
-    hdr_a_tag = 2'd2;
+    hdr_a_tag = 4'd2;
     hdr_a_data = {32'h12345611, 128'd0, 32'hAABBCCDD};
-    pending_a.push_back({2'd2, expected(hdr_a_data, 1'b0, trig_in_q)});
+    pending_a.push_back({4'd2, expected(hdr_a_data, 1'b0, trig_in_q)});
     check(expected(hdr_a_data, 1'b0, trig_in_q) == {1'b1, 4'd1, 3'd1, 4'd3}, "model: rule 1 wins over 3 and 5");
     first_cycle = cycle;
     @(negedge core_clk);
@@ -257,13 +257,13 @@ module tb_fcj_jam_match #(
       @(negedge core_clk);
       if (send_a) begin
         hdr_a_valid = 1'b1;
-        hdr_a_tag = 2'($urandom);
+        hdr_a_tag = 4'($urandom);
         hdr_a_data = random_header(($urandom % 5 == 0) ? -1 : int'($urandom % JAM_RULES));
         pending_a.push_back({hdr_a_tag, expected(hdr_a_data, 1'b0, trig_in_q)});
       end
       if (send_b && gap == 0) begin
         hdr_b_valid = 1'b1;
-        hdr_b_tag = 2'($urandom);
+        hdr_b_tag = 4'($urandom);
         hdr_b_data = random_header(($urandom % 5 == 0) ? -1 : int'($urandom % JAM_RULES));
         pending_b.push_back({hdr_b_tag, expected(hdr_b_data, 1'b1, trig_in_q)});
       end
@@ -273,7 +273,7 @@ module tb_fcj_jam_match #(
       if (send_b && gap != 0) begin
         repeat (gap - 1) @(negedge core_clk);
         hdr_b_valid = 1'b1;
-        hdr_b_tag = 2'($urandom);
+        hdr_b_tag = 4'($urandom);
         hdr_b_data = random_header(($urandom % 5 == 0) ? -1 : int'($urandom % JAM_RULES));
         pending_b.push_back({hdr_b_tag, expected(hdr_b_data, 1'b1, trig_in_q)});
         @(negedge core_clk);
@@ -289,12 +289,12 @@ module tb_fcj_jam_match #(
       @(negedge core_clk);
       hdr_a_valid = 1'b1;
       hdr_b_valid = 1'b1;
-      hdr_a_tag = 2'd0;
-      hdr_b_tag = 2'd1;
+      hdr_a_tag = 4'd0;
+      hdr_b_tag = 4'd1;
       hdr_a_data = random_header(-1);
       hdr_b_data = random_header(-1);
-      pending_a.push_back({2'd0, expected(hdr_a_data, 1'b0, trig_in_q)});
-      pending_b.push_back({2'd1, expected(hdr_b_data, 1'b1, trig_in_q)});
+      pending_a.push_back({4'd0, expected(hdr_a_data, 1'b0, trig_in_q)});
+      pending_b.push_back({4'd1, expected(hdr_b_data, 1'b1, trig_in_q)});
       @(negedge core_clk);
       hdr_a_valid = 1'b0;
       hdr_b_valid = 1'b0;

@@ -315,7 +315,11 @@ module tb_fcj_rewrite;
     push(d, {1'b0, 24'($urandom), 8'(rule)}, f, R_DATA);
     for (int i = 1; i < 6 + payload; i++) push(d, {1'b0, 32'($urandom)}, f, R_DATA);
     if ((items[d].size() % 2) != 0) push(d, {1'b0, 32'($urandom)}, f, R_DATA);
-    items[d][items[d].size() - 1].flush_after = flush_after;
+    flush_here(d, flush_after);
+  endfunction
+
+  function automatic void flush_here(int d, int after);
+    items[d][items[d].size() - 1].flush_after = after;
   endfunction
 
   function automatic int action_of(int d, int f);
@@ -362,17 +366,19 @@ module tb_fcj_rewrite;
     end
   endfunction
 
-  // Clear of the direction some cycles after its last block, which is dropped
-  // if it waits at the end of the line
+  // Clear of the direction some cycles after its last block. It drops the
+  // blocks still in the line and the two stages behind it, and a block that
+  // waits at the end of the line.
   task automatic flush(int d, int after);
-    block_t b;
     @(negedge clk);
     in_valid[d] = 1'b0;
     repeat (after - 1) @(negedge clk);
     clear[d] = 1'b1;
-    b = blocks[d][last_driven[d]];
-    if (b.may_wait && after > LINE) begin
-      blocks[d][last_driven[d]].dropped = 1'b1;
+    for (int j = last_driven[d]; j >= 0; j--) begin
+      bit waiting;
+      waiting = (j == last_driven[d]) && blocks[d][j].may_wait && (cycle - blocks[d][j].in_cycle > LINE);
+      if (cycle - blocks[d][j].in_cycle > LATENCY - 2 && !waiting) break;
+      blocks[d][j].dropped = 1'b1;
       flushed_expected[d]++;
     end
     last_driven[d] = -1;
@@ -528,8 +534,9 @@ module tb_fcj_rewrite;
   endtask
 
   // Dense runs of frames shorter than a header after full frames, a late
-  // verdict followed by one-block frames, and blocks with two SOFs. No tag may
-  // come round to a frame whose verdict is still to be used, or on its way.
+  // verdict followed by one-block frames, blocks with two SOFs, and a clear
+  // with SOFs in the line. No tag may come round to a frame whose verdict is
+  // still to be used, or on its way.
   // Both directions carry the same pattern, so one header waits in the matcher.
   task automatic tag_reuse();
     for (int d = 0; d < 2; d++) begin
@@ -548,6 +555,13 @@ module tb_fcj_rewrite;
         fill(d, 2);
         full_frame(d, rule, 0);
         sof_run(d, 12);
+        fill(d, 4);
+        full_frame(d, rule, 0);
+        repeat (20) short_frame(d, 0);
+        flush_here(d, rule);
+        full_frame(d, rule, 0);
+        repeat (6) short_frame(d, 2);
+        full_frame(d, (rule == HIT_ONLY) ? DISCARD : rule + 1, 1);
         fill(d, 4);
       end
     end
