@@ -259,3 +259,50 @@ fix column says otherwise.
      - Fixed: the core side of the buffer stays in reset until the receive
        side's release, synchronized, shows that side out of reset.
      - ``+test=resets`` (reset behind a shut gate, clock stopped)
+
+Limits taken up as faults
+-------------------------
+
+Two limits that the specification stated, and that the verification plan
+listed as weaknesses, were taken up as faults. Each was turned into a
+directed case in the rewrite stage's unit testbench, which failed on the RTL
+before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - Corrupt CRC with the CRC word in word 1 and receive valid dropped for
+       five or more pairs (12 or more empty core cycles) before the EOF
+       block. The CRC block had left the 12-cycle line before the EOF showed
+       which word was the CRC, so it was sent uninverted and the jam action
+       silently did not act.
+     - high
+     - Fixed: the CRC word is found by blocks, not cycles. A block of a
+       corrupt-CRC frame with a data word in word 1 waits at the end of the
+       line, while no block is behind it, until the next block enters. A
+       flush drops it with the line. Every SOF and every other block keeps
+       the 12-cycle line.
+     - The rewrite stage's unit testbench, with gaps of 0 to 70 empty cycles
+       in both directions and flushes while a block waits;
+       ``+test=linkloss`` cuts corrupt-CRC frames
+   * - 22
+     - Frames shorter than a header, back to back after a full frame
+       (two-block frames, or one-block frames with the SOF and EOF in one
+       block), took the full frame's 2-bit tag before its SOF left the line.
+       The frame was passed and counted late, and a late verdict could land
+       on a short frame that had taken its tag.
+     - medium
+     - Fixed: 4-bit tags counted from 0 to 11 and a 12-entry verdict table,
+       from the 12 frames a direction can have in flight (specification,
+       Verdicts and the matcher). A block takes one tag at most.
+     - The rewrite stage's unit testbench: full frames of every action
+       followed by two-block and one-block frames, a late frame followed by
+       one-block frames, blocks with two SOFs and a clear with SOFs in the
+       line, in both directions at once

@@ -93,13 +93,12 @@ Known weaknesses
 These were found by the testbench, by the mutant draws or by reading the
 design, and are open.
 
-* The corrupt-CRC action looks for the CRC word along the 12-cycle line, so a
-  receive gap of five or more pairs between the CRC block and the EOF block
-  leaves the CRC uninverted. The specification states this limit, and the
-  ``late`` run keeps its gaps inside it.
-* Dense runs of frames shorter than a header can cost a following frame its
-  verdict through tag reuse (specification, Verdicts and the matcher). The
-  ``jam`` run keeps such frames apart.
+* A corrupt-CRC block waits at the end of the verdict line only after 12 or
+  more empty cycles, and the ``late`` run's gaps between the CRC block and the
+  EOF block (1 to 4 pairs) stay below that. So the top-level testbench reaches
+  the wait through link losses inside corrupt-CRC frames, where the flush
+  drops the waiting block, but never sees an EOF release it. The rewrite
+  stage's unit testbench covers gaps of 0 to 70 empty cycles.
 * With ``tx_clk`` stopped across a core reset, the underflow count of a cut
   handshake can arrive after the reset. The integration notes require
   ``tx_clk`` to run during resets, and no run stops it.
