@@ -208,6 +208,20 @@ taken and the next pair appears after that edge. When ready is low, the pair
 is held. ``tx*_cw`` is high for one pair in every 40 taken. Both ports send
 pairs while ``tx_clk`` runs, in idle too.
 
+The PHY may hold ready low for at most 5 edges of ``tx_clk`` in any 1,000
+consecutive edges, in one run or spread out (a share of 0.5%). This holds at
+any clock offsets within the specification, for a received stream whose
+frames carry at most 2,112 payload bytes and whose every gap between frames
+holds at least two fill blocks that no jam rule gives an R_RDY. An insert rule
+with count N takes the first N fill blocks after the frame's EOF, so such a
+gap needs N + 2 fill blocks. Within this pattern the transmit FIFO neither
+overflows nor runs empty inside a frame. Every block received is sent, apart
+from the fill blocks that the clock compensation deletes, no frame is aborted
+by the lane, the overflow and underflow counters stay unchanged, and each fill
+block inserted or deleted is counted. Six low edges in a row inside a frame can
+overflow the FIFO when the receive clock is 200 ppm fast against ``tx_clk``.
+The specification derives the pattern (Transmit side, FIFO sizing).
+
 Trigger bus
 ~~~~~~~~~~~
 

@@ -344,8 +344,8 @@ synchronizer.
 The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
-holds 2 entries. In normal operation the clock compensation keeps about 6 to 8
-entries in the FIFO.
+holds 2 entries. In normal operation the clock compensation keeps the write
+side's level between about 13 and 21 blocks.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
 blocks. It tracks whether the last block it sent left a frame open. If a frame
@@ -385,6 +385,105 @@ sent, and marks that block 0 of that pair starts an RS(544,514) codeword.
 Neither the scrambler nor the cadence depends on where the pairs come from, so
 every block sent descrambles correctly at the partner.
 
+The read side counts an underflow at a taken edge when the pair before came
+from the FIFO and the FIFO has no entry to read. In traffic within the
+specification and the ready pattern of the interface document this never
+happens. The counts around link loss and resets are these:
+
+* A link that goes down after it has been up for at least 100 ns counts
+  exactly one underflow. Nothing is written into the FIFO while the link is
+  down (see Link-down flush), so the FIFO drains once. The direction's gate
+  does not shut before the FIFO is empty and that count has reached the
+  statistics, so the count can be read once the gate has shut.
+* A flush with the link up (a receive reset that does not take the link
+  down, a DELAY write, DIR_CTRL.flush) counts none, because the clock
+  compensation keeps the FIFO filled.
+* A transmit reset with the links down and the gates shut counts none. No
+  count is waiting in the handshake, and the FIFO stays empty after the reset.
+* A transmit reset in traffic counts none. It clears the read side's record
+  of the last pair, and reading starts again only when the FIFO has refilled.
+* A count still in the handshake when a transmit or core reset arrives is
+  lost. It can only come from an underflow in the last 20 ns before the
+  reset, such as a link lost while the FIFO is still draining.
+
+While ``tx_clk`` is stopped the FIFO cannot drain, so the underflow of a link
+loss is counted only when the clock runs again, and the direction's gate stays
+open until then.
+
+FIFO sizing
+~~~~~~~~~~~
+
+The FIFO must hold the pairs that the PHY does not take while a frame passes,
+because fill is deleted only between frames. The figures here are blocks of
+the write side's level, which the clock compensation compares.
+
+Each side moves 850 M blocks/s nominal, two blocks per cycle of a 425 MHz
+clock. Each clock may be 100 ppm off, so the receive side can run 200 ppm fast
+or slow against ``tx_clk``, one block in 5.9 us. The longest frame is 537 words
+(SOF, six header words, 528 payload words, CRC and EOF) in 269 blocks. An
+insert rule with N = 15 turns the next 15 fill blocks into R_RDY blocks, which
+are not fill and cannot be deleted. Over these 284 blocks (334 ns) the clock
+offset moves the level by less than 0.06 blocks. So the offsets matter only
+through the level that the compensation holds at each end.
+
+The read pointer reaches the write side's level three core cycles after a read
+(two synchronizer flops and the pointer register). The read side takes at most
+2 entries in that time, so the level overstates the FIFO by up to 4 blocks,
+besides the half pair. The write pointer reaches the read side at most three
+``tx_clk`` cycles after a write (two synchronizer flops and the sampling
+phase). The write side completes at most 3 entries in that time, so the read
+side may see 6 blocks fewer than the FIFO holds.
+
+Upper end. With the receive clock 200 ppm fast, fill is deleted while the level
+is above 19, and the level peaks at 21, one block past the threshold and one in
+the decision's pipeline. The write side drops a block when its level shows 32.
+Every ``tx_clk`` edge with ready low leaves two blocks unread, and they stay
+until fill between frames is deleted. Five low edges raise the peak to 31, and
+six overflow the FIFO.
+
+Lower end. With the receive clock 200 ppm slow, fill is inserted while the level
+is below 15, and the level dips to 13. A run of deletions after ready was low
+overshoots to the same 13. Less the half pair and the read lag, the FIFO then
+holds at least 8 blocks, and with the write lag the read side still sees one
+entry when it takes a pair inside a frame. Ready low only raises the level.
+
+Recovery. The two blocks of each low edge are removed at deletable fill blocks,
+which are fill blocks outside frames that no rule gives an R_RDY, while the
+level is above 19. With frames no longer than the longest and at least two
+deletable fill blocks in each gap, any 995 edges hold at least six whole gaps
+and 12 deletable blocks. These remove the 10 blocks of five low edges and the
+offset's 0.4 blocks, so the next five low edges start again from a peak of 21.
+This gives the ready pattern of the interface document, at most 5 low edges in
+any 1,000.
+
+.. list-table:: Transmit FIFO margins, receive clock 200 ppm off against ``tx_clk``
+   :header-rows: 1
+
+   * - Item
+     - Blocks
+   * - Write side's limit (16 entries)
+     - 32
+   * - Peak level in traffic, receive fast
+     - 21
+   * - Five low edges of ``tx*_ready``
+     - 10
+   * - Headroom at the upper end
+     - 1
+   * - Lowest level in traffic, receive slow
+     - 13
+   * - Half pair and read lag
+     - 5
+   * - Write lag
+     - 6
+   * - Headroom at the lower end, as the read side sees it
+     - 2
+
+The FIFO and its thresholds are kept. A sixth low edge would need more
+entries, and the Gray pointers need a power of two, so the next size is 32
+entries, over 4,300 more flops for the lane, which the frozen outline does not
+hold. Lower thresholds would add to the upper end only what they take from the
+lower end's 2 blocks.
+
 Link-down flush
 ---------------
 
@@ -396,6 +495,14 @@ counted as flushed. The transmit FIFO is not cleared: it drains, and its read
 side closes an open frame with EOFa as above, then sends its own fill. Nothing
 that was in flight is sent after the link returns, because the delay buffer
 restarts empty and refills from the new blocks.
+
+While the link is down, no block from the rewrite stage is written into the
+transmit FIFO, and fill inserted meanwhile is not counted. By the time the link
+is down every real block has reached the FIFO or been flushed, so only
+inserted fill is held back. The FIFO therefore drains once after a link loss,
+and a gate opened later by a register access or a reset does not refill it.
+The direction's gate shuts once the flush is done, the FIFO is empty and its
+underflow count has reached the statistics.
 
 After a flush caused by the link going down, the core side of the elastic
 buffer also drops the first pair that arrives, without counting it. With a
@@ -502,7 +609,7 @@ counters are 32 bits and are read directly.
      - buffer overflow (blocks dropped at the transmit FIFO)
      - transmit FIFO, write side
    * - 9
-     - buffer underflow (changes from FIFO data to own fill)
+     - buffer underflow (the FIFO found empty after a pair from it)
      - transmit FIFO, read side, by handshake
    * - 10
      - codewords (receive codeword markers)
@@ -524,7 +631,8 @@ and the link activity synchronizers. Each gate's enable comes straight from a
 flop of ``u_idle``.
 
 * A direction's gate is open while its link is up or its flush has not
-  completed. It closes once the link is down and the flush is done.
+  completed. It closes once the link is down, the flush is done and the
+  transmit FIFO has drained with its underflow counted.
 * The matcher and statistics gates are open while either direction's gate is
   open, and for 16 cycles after, so that events in flight are counted.
 * A register access opens the gate of the region it addresses until the access
