@@ -365,12 +365,24 @@ block if it leaves a frame open.
 
 Inside a frame the blocks from the rewrite stage are never more than one empty
 cycle apart, unless the receive valid drops or the link is lost. A pending half
-pair that leaves a frame open and sees a second empty cycle in a row, while the
-FIFO holds fewer than 8 entries, is completed with an (EOFa, IDLE) block at
-once. Otherwise the read side would run empty and abort the frame first, and
-the block in the half pair would be sent as IDLE after the EOFa. The blocks that
-continue that frame are written as IDLE blocks, up to the first block that
-does not continue it.
+pair that leaves a frame open and has seen one empty cycle waits for its next
+block only as long as the read side cannot run empty meanwhile. In each further
+empty cycle the write side checks its count of entries, and once the count is
+below 6 (a level of 11 blocks or less with the half), the half is completed
+with an (EOFa, IDLE) block at once. Otherwise the read side would run empty and
+abort the frame first, and the block in the half pair would be sent as IDLE
+after the EOFa. The blocks that continue that frame are written as IDLE blocks,
+up to the first block that does not continue it.
+
+The count of 6 comes from the crossing lags. The closing pair reaches the read
+side at most three ``tx_clk`` cycles (7.1 ns) after it is written, and the
+count that the write side checks is up to three core cycles old. Within those
+10.1 ns the read side takes a pair at 5 edges at most, so 5 entries carry it to
+the closing pair. A receive gap of one pair (two or three empty core cycles)
+with 6 or more entries in the FIFO therefore passes without a close, and the
+frame goes on. The lags leave out the extra cycle that a metastable
+synchronizer flop can add. With it the closing pair can come one edge late,
+and the read side then closes the frame itself as above.
 
 The transmit reset alone clears the pin registers, the scrambler, the cadence
 counter and the abort state. The FIFO pointers and the underflow handshake
@@ -504,11 +516,17 @@ and a gate opened later by a register access or a reset does not refill it.
 The direction's gate shuts once the flush is done, the FIFO is empty and its
 underflow count has reached the statistics.
 
-After a flush caused by the link going down, the core side of the elastic
-buffer also drops the first pair that arrives, without counting it. With a
-stopped receive clock this is the pair taken at the pins on the last edge
-before the stop, and with valid dropped it is the first new pair, which is
-fill at any real link start.
+A stopped receive clock leaves the pair that it took on its last edge in the
+pin register, and that pair is written into the elastic buffer on the first
+edge after the clock returns. So when the link goes down while the pin
+register holds a valid pair, the core side of the buffer drops the first pair
+that arrives after the flush, without counting it. The core side takes the pin
+register's valid flag through a synchronizer for this. The flag is steady when
+the link goes down, since at every edge of a running clock without valid pairs
+it is 0, so it is 1 only when the clock has stopped. With valid dropped and the
+clock running, or after a receive reset, the pin register holds no valid pair
+and nothing is dropped. A receive reset after the drop was armed clears it,
+because the reset also clears the pin register before its pair can be written.
 
 A flush takes 6 core cycles. The elastic buffer drops its content and is not
 read, the blocks already read drain into the delay buffer, and a clear in the
@@ -683,7 +701,8 @@ at 1, and shifts the sixteen scan chains. Chains never cross a clock domain,
 so shift needs no lockup latches.
 
 Every crossing is one of these: the Gray pointers of the two receive buffers
-and the two transmit FIFOs and the FIFO words that they qualify; the rate
+and the two transmit FIFOs and the FIFO words that they qualify; the receive
+pin registers' valid flags; the transmit read sides' drained flags; the rate
 monitor's gate number, clock toggle and count handshake; the transmit side's
 underflow events by handshake; the register port's request and acknowledge
 with their held data; the link activity flags; and the reset bridges. Each has
