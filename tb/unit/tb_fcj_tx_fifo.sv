@@ -121,9 +121,71 @@ module tb_fcj_tx_fifo;
     end
   endtask
 
+  // Directed writer, used before the random writer starts. An item with
+  // number -2 is an empty cycle, and with the queue empty fill blocks keep the
+  // level at the target, as the clock compensation does.
+  bit direct_on = 1'b0;
+  int direct_target = 0;
+  item_t direct_q [$];
+
+  task automatic drive(item_t item);
+    in_valid <= 1'b1;
+    in_block <= item.block;
+    in_continues <= item.continues;
+    in_leaves_open <= item.leaves_open;
+    if (item.number >= 0) begin
+      written[item.number] = item;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (direct_on) begin
+      in_valid <= 1'b0;
+      if (direct_q.size() != 0) begin
+        item_t item;
+        item = direct_q.pop_front();
+        if (item.number != -2) begin
+          drive(item);
+        end
+      end else if (level < 6'(direct_target)) begin
+        item_t item;
+        item.number = -1;
+        item.frame = -1;
+        item.continues = 1'b0;
+        item.leaves_open = 1'b0;
+        item.block = ARB_BLOCK;
+        drive(item);
+      end
+    end
+  end
+
+  // One frame for the directed writer, paced like the rewrite stage, with
+  // empty cycles after block gap_after
+  task automatic direct_frame(int length, int gap_after, int gap_cycles, output int last);
+    item_t item;
+    item_t empty;
+    empty.number = -2;
+    for (int i = 0; i < length; i++) begin
+      item.number = next_number;
+      item.frame = next_frame;
+      item.continues = (i != 0);
+      item.leaves_open = (i != length - 1);
+      item.block = {8'hD0, 8'h00, next_frame[15:0], next_number[31:0], 2'b10};
+      direct_q.push_back(item);
+      last = next_number;
+      next_number++;
+      if (i == gap_after) begin
+        repeat (gap_cycles) direct_q.push_back(empty);
+      end else if (i % 7 == 6) begin
+        direct_q.push_back(empty);
+      end
+    end
+    next_frame++;
+  endtask
+
   // Core side writer. Inside a frame the rewrite stage never leaves two empty
   // cycles in a row, so neither does the writer.
-  always @(negedge core_clk) begin
+  always @(negedge core_clk) if (!direct_on) begin
     bit write_now;
     in_valid <= 1'b0;
     write_now = writer_on && core_rst_n_port && (ignore_level || level < 6'd29) && ((writer_open && writer_skipped) || $urandom_range(99) < 90);
@@ -292,6 +354,29 @@ module tb_fcj_tx_fifo;
     core_rst_n_port = 1'b1;
     tx_rst_n_port = 1'b1;
     wait_core(10);
+
+    // A one-pair receive gap inside a frame at the levels of normal traffic
+    // must not close the frame early
+    direct_on = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      int aborts_before;
+      int last;
+      int gap_level;
+      direct_target = 14 + (i % 4) * 2;
+      wait_core(150);
+      aborts_before = aborts_seen;
+      direct_frame(25, 9 + (i % 5), 2 + (i % 2), last);
+      wait (direct_q.size() <= 25 - 10 - (i % 5));
+      gap_level = int'(level);
+      wait (direct_q.size() == 0);
+      wait_core(100);
+      if (aborts_seen != aborts_before || last_number < last) begin
+        $error("one-pair gap with the level at %0d aborted frame %0d (%0d empty cycles)", gap_level, next_frame - 1, 2 + (i % 2));
+        errors++;
+      end
+    end
+    direct_on = 1'b0;
+    report("one-pair gaps");
 
     writer_on = 1'b1;
     wait_core(3000);
