@@ -66,7 +66,8 @@ module fcj_tx_fifo (
   logic [67:0]   half_q;
   logic          half_valid_q;
   logic          close_pending_q;
-  logic          stalled_q;
+  logic          waited_q;
+  logic          few_q;
   logic          aborted_q;
   logic [PTR_WIDTH-1:0] write_ptr_q;
   logic [PTR_WIDTH-1:0] write_gray_q;
@@ -145,12 +146,13 @@ module fcj_tx_fifo (
   assign break_pair = half_valid_q && half_q[67] && !incoming[66];
 
   // Inside a frame the blocks come at most one cycle apart. A half that leaves
-  // a frame open and waits a second empty cycle with fewer than 8 entries
-  // ahead is closed with an abort block at once, because the read side would
-  // run empty and abort the frame before the half reached it. The rest of
-  // that frame is then written as IDLE blocks.
+  // a frame open and has waited an empty cycle is closed with an abort block
+  // in the first further empty cycle with fewer than 6 entries ahead. The read
+  // side takes at most 5 entries before the closing pair crosses to it, so it
+  // never runs empty first. The rest of that frame is then written as IDLE
+  // blocks.
   assign pair_with_input = in_valid && half_valid_q && !break_pair;
-  assign pair_with_closer = half_valid_q && ((in_valid && break_pair) || (!in_valid && (close_pending_q || stalled_q)));
+  assign pair_with_closer = half_valid_q && ((in_valid && break_pair) || (!in_valid && (close_pending_q || (waited_q && few_q))));
   assign closer = half_q[67] ? ABORT_ENTRY : IDLE_ENTRY;
   assign write_entry = pair_with_input || pair_with_closer;
   assign write_data = pair_with_input ? {incoming, half_q[66:0]} : {closer, half_q[66:0]};
@@ -165,7 +167,8 @@ module fcj_tx_fifo (
     if (!write_rst_n) begin
       half_valid_q <= 1'b0;
       close_pending_q <= 1'b0;
-      stalled_q <= 1'b0;
+      waited_q <= 1'b0;
+      few_q <= 1'b0;
       aborted_q <= 1'b0;
       write_ptr_q <= '0;
       write_gray_q <= '0;
@@ -175,7 +178,8 @@ module fcj_tx_fifo (
     end else begin
       half_valid_q <= (to_half && room) || (half_valid_q && !write_entry);
       close_pending_q <= (close_pending_q || close) && half_valid_q && !write_entry;
-      stalled_q <= half_valid_q && half_q[67] && !in_valid && !write_entry && (entries < PTR_WIDTH'(8));
+      waited_q <= half_valid_q && half_q[67] && !in_valid && !write_entry;
+      few_q <= (write_ptr_q - from_gray(read_gray_core)) < PTR_WIDTH'(6);
       aborted_q <= (pair_with_closer && half_q[67] && !in_valid) || (aborted_q && (!in_valid || in_continues));
       write_ptr_q <= write_ptr_next;
       write_gray_q <= to_gray(write_ptr_next);
