@@ -2,7 +2,8 @@
 // pins and written into 8 entries on the receive clock, and the core side
 // reads one block per cycle, block 0 of a pair first. The pointers cross in
 // Gray code, and a drop request empties the buffer from the core side. A skip
-// request drops the next pair that arrives after the drop.
+// request drops the next pair that arrives after the drop, if the pin register
+// holds a valid pair that a stopped clock left there.
 module fcj_rx_eb (
   input  logic         rx_clk,
   input  logic         rx_rst_n_port,
@@ -57,6 +58,7 @@ module fcj_rx_eb (
   logic [3:0]   write_ptr_core;
   logic [4:0]   read_ptr_q;
   logic [3:0]   read_gray_q;
+  logic         pin_valid_core;
   logic         skip_q;
   logic         waiting;
   logic         skipping;
@@ -149,9 +151,17 @@ module fcj_rx_eb (
   // Core side, one block per cycle. A stopped receive clock leaves its last
   // pair in the pin register, and that pair is written on the first edge
   // after the clock returns. So after a link-down drop the first pair to
-  // arrive is skipped whole, and the drop always leaves the pointer on a pair.
+  // arrive is skipped whole if the pin register holds a valid pair, and the
+  // drop always leaves the pointer on a pair. The flag is steady by the time
+  // the link is down, since a running clock without valid pairs keeps it 0.
   // A receive reset alone is carried here, and the direction flushes on it.
   assign in_reset = !core_side_rst_n;
+
+  fcj_sync u_pin_valid_sync (
+    .clk (core_clk),
+    .d   (pin_valid_q),
+    .q   (pin_valid_core)
+  );
 
   assign write_ptr_core = from_gray(write_gray_core);
   assign waiting = core_run_n && !drop && (write_ptr_core != read_ptr_q[4:1]);
@@ -176,7 +186,7 @@ module fcj_rx_eb (
       skip_q <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      skip_q <= skip || (skip_q && !skipping);
+      skip_q <= (skip && pin_valid_core) || (skip_q && !skipping);
       read_ptr_q <= read_ptr_next;
       read_gray_q <= to_gray(read_ptr_next[4:1]);
       out_valid <= available;
