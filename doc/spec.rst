@@ -344,7 +344,8 @@ synchronizer.
 The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
-holds 2 entries. In normal operation the clock compensation keeps the write
+holds 2 entries, or when a single entry has waited 3 cycles, which happens
+only once the write side has stopped. In normal operation the clock compensation keeps the write
 side's level between about 13 and 21 blocks.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
@@ -382,7 +383,9 @@ the closing pair. A receive gap of one pair (two or three empty core cycles)
 with 6 or more entries in the FIFO therefore passes without a close, and the
 frame goes on. The lags leave out the extra cycle that a metastable
 synchronizer flop can add. With it the closing pair can come one edge late,
-and the read side then closes the frame itself as above.
+and the read side then closes the frame itself as above. The same happens
+when a stall begins with fewer than 5 entries ahead, which is below the level
+that the clock compensation keeps.
 
 The transmit reset alone clears the pin registers, the scrambler, the cadence
 counter and the abort state. The FIFO pointers and the underflow handshake
@@ -404,9 +407,13 @@ happens. The counts around link loss and resets are these:
 
 * A link that goes down after it has been up for at least 100 ns counts
   exactly one underflow. Nothing is written into the FIFO while the link is
-  down (see Link-down flush), so the FIFO drains once. The direction's gate
-  does not shut before the FIFO is empty and that count has reached the
-  statistics, so the count can be read once the gate has shut.
+  down except the completion of a pending half pair, which follows at once
+  (see Link-down flush), so the FIFO drains once. The direction's gate does
+  not shut before the FIFO is empty and that count has reached the
+  statistics, so the count can be read once the gate has shut. A frame
+  stalled with fewer than 5 entries ahead before the link went down can add
+  a second underflow, since its closing pair may reach the read side after
+  the FIFO has run empty.
 * A flush with the link up (a receive reset that does not take the link
   down, a DELAY write, DIR_CTRL.flush) counts none, because the clock
   compensation keeps the FIFO filled.
@@ -511,7 +518,10 @@ restarts empty and refills from the new blocks.
 While the link is down, no block from the rewrite stage is written into the
 transmit FIFO, and fill inserted meanwhile is not counted. By the time the link
 is down every real block has reached the FIFO or been flushed, so only
-inserted fill is held back. The FIFO therefore drains once after a link loss,
+inserted fill is held back. A half pair still pending in the FIFO's write side
+is completed at once, with an IDLE block, or with an (EOFa, IDLE) block if it
+leaves a frame open, so that it reaches the read side before the FIFO has
+drained. The FIFO therefore drains once after a link loss,
 and a gate opened later by a register access or a reset does not refill it.
 The direction's gate shuts once the flush is done, the FIFO is empty and its
 underflow count has reached the statistics.
