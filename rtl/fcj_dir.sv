@@ -70,6 +70,9 @@ module fcj_dir (
   logic         pipe_clear;
   logic [1:0]   close_delay_q;
   logic         fifo_closing;
+  logic         fifo_drained;
+  logic         fifo_valid;
+  logic         fifo_close;
 
   logic         eb_valid;
   logic [65:0]  eb_block;
@@ -162,7 +165,7 @@ module fcj_dir (
       flushing <= flush_request || (flush_count_q > 3'd1);
       pipe_clear <= (flush_count_q == 3'd2) && !flush_request;
       close_delay_q <= {close_delay_q[0], pipe_clear};
-      idle_ready <= !link_up && !link_up_q && !flush_request && !flushing && (close_delay_q == 2'd0) && !fifo_closing;
+      idle_ready <= !link_up && !link_up_q && !flush_request && !flushing && (close_delay_q == 2'd0) && !fifo_closing && fifo_drained;
     end
   end
 
@@ -252,21 +255,30 @@ module fcj_dir (
     .flushed         (line_flushed)
   );
 
+  // With the link down only inserted fill leaves the rewrite stage. It is
+  // neither written nor counted, so the FIFO drains once and stays empty. The
+  // block trails its insert count by one cycle, and so does link_up_q.
+  assign fifo_valid = rewritten_valid && link_up_q;
+
   // The FIFO closes a half pair only once the last block from before the
-  // clear has left the rewrite stage
+  // clear has left the rewrite stage, and at once while the link is down,
+  // since nothing more can complete it and the read side is draining
+  assign fifo_close = close_delay_q[1] || !link_up_q;
+
   fcj_tx_fifo u_tx_fifo (
     .core_clk        (core_clk),
     .core_rst_n_port (core_rst_n_port),
     .test_mode       (test_mode),
-    .in_valid        (rewritten_valid),
+    .in_valid        (fifo_valid),
     .in_block        (rewritten_block),
     .in_continues    (rewritten_continues),
     .in_leaves_open  (rewritten_leaves_open),
-    .close           (close_delay_q[1]),
+    .close           (fifo_close),
     .closing         (fifo_closing),
     .level           (fifo_level),
     .overflow        (overflow),
     .underflows      (underflows),
+    .drained         (fifo_drained),
     .tx_clk          (tx_clk),
     .tx_rst_n_port   (tx_rst_n_port),
     .tx_ready        (tx_ready),
@@ -289,7 +301,7 @@ module fcj_dir (
 
   assign stat_inc[0] = {8'd0, frames};
   assign stat_inc[1] = {8'd0, jammed};
-  assign stat_inc[2] = {9'd0, fill_inserted};
+  assign stat_inc[2] = {9'd0, fill_inserted && link_up};
   assign stat_inc[3] = {9'd0, fill_deleted};
   assign stat_inc[4] = {9'd0, rrdy_inserted};
   assign stat_inc[5] = {8'd0, rrdy_deleted};

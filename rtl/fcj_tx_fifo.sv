@@ -16,6 +16,7 @@ module fcj_tx_fifo (
   output logic [5:0]   level,
   output logic         overflow,
   output logic [3:0]   underflows,
+  output logic         drained,
   input  logic         tx_clk,
   input  logic         tx_rst_n_port,
   input  logic         tx_ready,
@@ -90,6 +91,7 @@ module fcj_tx_fifo (
   logic [PTR_WIDTH-1:0] read_gray_q;
   logic [PTR_WIDTH-1:0] fill;
   logic          running_q;
+  logic [1:0]    lone_q;
   logic          can_read;
   logic [134:0]  entry;
   logic          abort;
@@ -113,6 +115,8 @@ module fcj_tx_fifo (
   logic          underflow_ack_tx;
   logic          underflow_req_core;
   logic          underflow_ack_q;
+  logic          drained_tx_q;
+  logic          drained_core;
 
   // Resets
   assign carried_arst_n = tx_rst_n_port && core_rst_n_port;
@@ -212,10 +216,11 @@ module fcj_tx_fifo (
     .q   (write_gray_tx)
   );
 
-  // Read side choice
+  // Read side choice. A single entry that has waited 3 cycles is read too,
+  // because the write side has stopped and the FIFO must drain.
   assign fill = from_gray(write_gray_tx) - read_ptr_q;
   // The pointer synchronizers hold no reset, so reading waits for the reset
-  assign can_read = read_rst_n && (fill != '0) && (running_q || (fill >= PTR_WIDTH'(2)));
+  assign can_read = read_rst_n && (fill != '0) && (running_q || (fill >= PTR_WIDTH'(2)) || (lone_q == 2'd3));
   assign entry = memory[read_ptr_q[ADDR_WIDTH-1:0]];
   assign abort = frame_open_q && (!can_read || !entry[66]);
   assign take = can_read && !abort;
@@ -229,10 +234,16 @@ module fcj_tx_fifo (
       read_ptr_q <= '0;
       read_gray_q <= '0;
       running_q <= 1'b0;
+      lone_q <= 2'd0;
     end else begin
       read_ptr_q <= read_ptr_next;
       read_gray_q <= to_gray(read_ptr_next);
       running_q <= (fill >= PTR_WIDTH'(2)) || (running_q && (fill != '0));
+      if (running_q || (fill == '0)) begin
+        lone_q <= 2'd0;
+      end else if (lone_q != 2'd3) begin
+        lone_q <= lone_q + 2'd1;
+      end
     end
   end
 
@@ -312,6 +323,32 @@ module fcj_tx_fifo (
     end else begin
       underflow_ack_q <= underflow_req_core;
       underflows <= (underflow_req_core != underflow_ack_q) ? underflow_held_q : 4'd0;
+    end
+  end
+
+  // Drained: the read side has nothing to read, sent its last FIFO pair and
+  // had its underflow counted. The flag falls at the first edge that sees an
+  // entry, no later than the read pointer moves, so the write side never
+  // takes an old flag for an empty FIFO.
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      drained_tx_q <= 1'b0;
+    end else begin
+      drained_tx_q <= (fill == '0) && !from_fifo_q && (underflow_total == 4'd0) && (underflow_ack_tx == underflow_req_q);
+    end
+  end
+
+  fcj_sync u_drained_sync (
+    .clk (core_clk),
+    .d   (drained_tx_q),
+    .q   (drained_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!write_rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= (entries == '0) && !half_valid_q && drained_core && (underflow_req_core == underflow_ack_q);
     end
   end
 
