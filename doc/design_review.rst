@@ -209,9 +209,14 @@ fix column says otherwise.
        FIFO, since no fill can be deleted inside a frame, and the deletion can
        remove every fill block between frames.
      - medium
-     - Open. The interface does not state the ready-low rate that the lane
-       supports; it should, together with a fill minimum kept in each gap.
-     - none yet
+     - Fixed in the documents: the interface states the supported pattern, at
+       most 5 low edges of ``tx_clk`` in any 1,000, for streams with at least
+       two deletable fill blocks in each gap between frames. The
+       specification derives it (Transmit side, FIFO sizing) with 1 block of
+       headroom at the upper end. The FIFO and its thresholds are kept. The
+       deletion still keeps no fill minimum in a gap.
+     - none yet; a run of the top-level testbench with the pattern inside a
+       longest frame at both clock offsets is to be added
    * - 16
      - A minimum receive reset in mid-traffic does not take the link down, so
        by the plan's wording nothing is flushed and a frame goes out with a
@@ -238,17 +243,21 @@ fix column says otherwise.
        read side still holds about 11 blocks, so the frame is aborted for
        nothing.
      - medium
-     - Open. The early close should wait for a level at which the read side
-       would really run empty (below about 10 blocks), checked each empty
-       cycle. Within the specification receive valid stays high inside frames.
-     - none yet
+     - Fixed: the early close is checked in each empty cycle and waits until
+       fewer than 6 entries are ahead, the bound that the crossing lags give
+       (at most 5 reads before the closing pair reaches the read side).
+       Within the specification receive valid stays high inside frames.
+     - unit test ``tb_fcj_tx_fifo`` (one-pair gaps at levels of 12 to 20
+       blocks, and the starvation cases)
    * - 19
      - A receive reset long enough to take the link down arms the drop of the
        first pair, although the reset cleared the pin register, so a real pair
        is dropped and not counted.
      - low
-     - Open. The drop should be armed only when the receive clock has stopped.
-     - none yet
+     - Fixed: the drop is armed only when the receive pin register holds a
+       valid pair, which only a stopped receive clock leaves there. A receive
+       reset or valid dropped with the clock running arms nothing.
+     - unit test ``tb_fcj_rx_eb`` (five cases around a link loss)
    * - 20
      - Found by the directed case added for finding 17: a receive reset while
        that receive clock is stopped. The core side of the buffer left its

@@ -345,8 +345,8 @@ The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
 holds 2 entries, or when a single entry has waited 3 cycles, which happens
-only once the write side has stopped. In normal operation the clock compensation keeps the write
-side's level between about 13 and 21 blocks.
+only once the write side has stopped. In normal operation the clock
+compensation keeps the write side's level between about 13 and 21 blocks.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
 blocks. It tracks whether the last block it sent left a frame open. If a frame
@@ -355,8 +355,7 @@ the next block is marked as not continuing), it first sends a pair of an
 abort block (EOFa, IDLE) and an IDLE block. The blocks that continue an aborted
 frame are then read and sent as IDLE blocks in their slots, up to the first
 block that does not continue it. So an open frame on the line is always closed
-by an EOF directly after its last data block. Each change from FIFO data to
-own fill is counted as an underflow.
+by an EOF directly after its last data block.
 
 The write side applies the same rule inside a pair. A block that does not
 continue a frame left open by the first half of its pair starts the next pair,
