@@ -471,8 +471,12 @@ module tb_fcj_tx_fifo;
     end
     report("core resets");
 
-    // Drain and judge
+    // Drain and judge. The close sends a last half pair, as the flush does.
     writer_on = 1'b0;
+    wait_core(4);
+    close = 1'b1;
+    wait_core(1);
+    close = 1'b0;
     wait_core(200);
     foreach (written[n]) begin
       if (n > last_number) begin
