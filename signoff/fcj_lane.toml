@@ -109,8 +109,8 @@ input_ns = [0.0, 1.06]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dir_a.u_rx_eb.read_gray_q", "u_dir_a.u_rx_eb.rx_activity_toggle", "u_dir_a.u_rx_eb.write_gray_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.underflow_ack_q", "u_dir_a.u_tx_fifo.underflow_req_q", "u_dir_a.u_tx_fifo.write_gray_q", "u_dir_b.u_rx_eb.read_gray_q", "u_dir_b.u_rx_eb.rx_activity_toggle", "u_dir_b.u_rx_eb.write_gray_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.underflow_ack_q", "u_dir_b.u_tx_fifo.underflow_req_q", "u_dir_b.u_tx_fifo.write_gray_q", "u_rate.g_port[*].ack_q", "u_rate.g_port[*].gate_gray_q", "u_rate.g_port[*].result_toggle_q", "u_rate.g_port[*].rx_toggle_q", "u_reg_port.request_q", "u_regs.port_ack"]
-reason = "Gray pointers of the receive buffers and transmit FIFOs, link activity toggles, the rate monitor's gate number, clock toggle and result handshake, the underflow handshake and the register port's request and acknowledge, each through a two-flop synchronizer"
+from = ["u_dir_a.u_rx_eb.pin_valid_q", "u_dir_a.u_rx_eb.read_gray_q", "u_dir_a.u_rx_eb.rx_activity_toggle", "u_dir_a.u_rx_eb.write_gray_q", "u_dir_a.u_tx_fifo.drained_tx_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.underflow_ack_q", "u_dir_a.u_tx_fifo.underflow_req_q", "u_dir_a.u_tx_fifo.write_gray_q", "u_dir_b.u_rx_eb.pin_valid_q", "u_dir_b.u_rx_eb.read_gray_q", "u_dir_b.u_rx_eb.rx_activity_toggle", "u_dir_b.u_rx_eb.write_gray_q", "u_dir_b.u_tx_fifo.drained_tx_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.underflow_ack_q", "u_dir_b.u_tx_fifo.underflow_req_q", "u_dir_b.u_tx_fifo.write_gray_q", "u_rate.g_port[*].ack_q", "u_rate.g_port[*].gate_gray_q", "u_rate.g_port[*].result_toggle_q", "u_rate.g_port[*].rx_toggle_q", "u_reg_port.request_q", "u_regs.port_ack"]
+reason = "Gray pointers of the receive buffers and transmit FIFOs, link activity toggles, the receive pin register's valid flag, the transmit FIFO's drained flag, the rate monitor's gate number, clock toggle and result handshake, the underflow handshake and the register port's request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
