@@ -19,7 +19,7 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints
 export SDC_FILE = $(SDC_FUNC)
 export SHIFT_SDC_FILE = $(SDC_SHIFT)
 
-.PHONY: all ci run synth floorplan place cts route eco gds handoff signoff ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views signoff ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
@@ -163,33 +163,84 @@ $(B)/reports/layout.png: $(B)/stamps/12_gds.sha flow/picture.tcl
 
 gds: $(GDS) $(B)/reports/layout.png
 
-# Hand-off: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints. The views read
-# a copy of the constraints without the port drivers.
+# Hand-off views of the final layout, in $(HANDOFF). Liberty and SPEF come from a session for each
+# corner, and the Liberty reads a copy of the mission constraints without the port drivers.
 HANDOFF = $(B)/handoff
-VIEW_SDC = $(HANDOFF)/views/fcj_lane_func.sdc
+VIEWS_WORK = $(B)/views
+VIEW_SDC = $(VIEWS_WORK)/$(DESIGN_TOP)_func.sdc
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_SETTINGS = DESIGN_TOP LIB_SLOW LIB_TYPICAL LIB_FAST ADDITIONAL_LIBS SET_RC_TCL RCX_RULES TAP_CELL_NAME FILL_CELLS
 view_libs_ss = $(LIB_SLOW)
 view_libs_tt = $(LIB_TYPICAL)
 view_libs_ff = $(LIB_FAST)
+view_sdc_func = $(SDC_FUNC)
+view_sdc_shift = $(SDC_SHIFT)
+HANDOFF_VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_pg.v \
+                $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc)
 
-$(VIEW_SDC): $(SDC_FILES) $(FINAL).odb
-	@mkdir -p $(HANDOFF)/views $(HANDOFF)/sdc
-	cp $(SDC_FILES) $(HANDOFF)/sdc/
-	sed '/^ *set_driving_cell/d' constraints/fcj_lane_ports.sdc > $(HANDOFF)/views/fcj_lane_ports.sdc
-	sed 's|constraints/fcj_lane_ports.sdc|$(HANDOFF)/views/fcj_lane_ports.sdc|' $(SDC_FUNC) > $@
+# The first line of a text view names its generator, in place of the router's own line.
+# $(call view_header,FILE,COMMENT_OPEN,COMMENT_CLOSE)
+view_header = sed -i -e '1i $(2) Generated file, written by make handoff from the final layout. Do not edit.$(3)' \
+                     -e '1{/generated-by/d}' $(1)
+
+# $(call view_session,SCRIPT,LOG,VARIABLES)
+view_session = STAGE_IN=$(FINAL).odb $(3) $(call pnr_stage,$(1),$(B)/logs/$(2).log) > /dev/null 2>&1 \
+               || { tail -20 $(B)/logs/$(2).log; exit 1; }
+
+$(B)/stamps/13_views.sha: $(FINAL).odb FORCE
+	$(call update_hash,$(FINAL).def $(SDC_FILES) flow/views.tcl flow/views_block.tcl flow/views_sdc.tcl,$(VIEW_SETTINGS))
+
+$(VIEW_SDC): $(B)/stamps/13_views.sha
+	@mkdir -p $(VIEWS_WORK) $(B)/logs
+	sed '/^ *set_driving_cell/d' constraints/fcj_lane_ports.sdc > $(VIEWS_WORK)/fcj_lane_ports.sdc
+	sed 's|constraints/fcj_lane_ports.sdc|$(VIEWS_WORK)/fcj_lane_ports.sdc|' $(SDC_FUNC) > $@
+	@grep -q '^source $(VIEWS_WORK)/fcj_lane_ports.sdc' $@ && ! grep -q set_driving_cell $@ constraints/fcj_lane_clocks.sdc \
+	  || { echo "views: the mission constraints no longer take their port drivers from fcj_lane_ports.sdc alone" >&2; rm -f $@; exit 1; }
 
 define view_corner
-$(HANDOFF)/$(DESIGN_TOP)_$(1).lib: $(VIEW_SDC) $(FINAL).odb flow/views.tcl
+$(HANDOFF)/$(DESIGN_TOP)_$(1).lib $(HANDOFF)/$(DESIGN_TOP)_$(1).spef &: $(VIEW_SDC)
+	@mkdir -p $(HANDOFF)
 	@echo "views at corner $(1)"
-	@STAGE_IN=$(FINAL).odb VIEW_CORNER=$(1) VIEW_LIBS="$$(view_libs_$(1))" VIEW_SDC=$(VIEW_SDC) HANDOFF_DIR=$(HANDOFF) \
-	  VIEW_PHYSICAL_CELLS="$(TAP_CELL_NAME) $(FILL_CELLS)" \
-	  $$(call pnr_stage,flow/views.tcl,$(B)/logs/13_views_$(1).log) > /dev/null 2>&1 || { tail -20 $(B)/logs/13_views_$(1).log; exit 1; }
-	@test -s $$@
+	@$$(call view_session,flow/views.tcl,13_views_$(1),VIEW_CORNER=$(1) VIEW_LIBS="$$(view_libs_$(1))" VIEW_SDC=$(VIEW_SDC) \
+	  VIEW_LIB=$(HANDOFF)/$(DESIGN_TOP)_$(1).lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(1).spef)
+	@$$(call view_header,$(HANDOFF)/$(DESIGN_TOP)_$(1).lib,/*, */)
 endef
-$(foreach corner,ss tt ff,$(eval $(call view_corner,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
-handoff: $(GDS) $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib)
-	cp $(GDS) $(HANDOFF)/
-	@cd $(HANDOFF) && ls -1 *.gds *.lef *.lib *.v *.spef *_views.sdc sdc/*.sdc
+define view_mode
+$(HANDOFF)/$(DESIGN_TOP)_$(1).sdc: $(B)/stamps/13_views.sha $(HANDOFF)/$(DESIGN_TOP)_ss.spef
+	@echo "constraints of mode $(1)"
+	@$$(call view_session,flow/views_sdc.tcl,13_views_$(1),VIEW_MODE_SDC=$$(view_sdc_$(1)) \
+	  VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_ss.spef VIEW_SDC_OUT=$$@)
+	@$$(call view_header,$$@,#,)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+
+$(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_pg.v &: $(B)/stamps/13_views.sha
+	@mkdir -p $(HANDOFF)
+	@echo "abstract and netlists"
+	@$(call view_session,flow/views_block.tcl,13_views_block,VIEW_PHYSICAL_CELLS="$(TAP_CELL_NAME) $(FILL_CELLS)" \
+	  VIEW_LEF=$(HANDOFF)/$(DESIGN_TOP).lef VIEW_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v VIEW_PG_NETLIST=$(HANDOFF)/$(DESIGN_TOP)_pg.v)
+	@$(call view_header,$(HANDOFF)/$(DESIGN_TOP).lef,#,)
+	@$(call view_header,$(HANDOFF)/$(DESIGN_TOP).v,//,)
+	@$(call view_header,$(HANDOFF)/$(DESIGN_TOP)_pg.v,//,)
+
+$(HANDOFF)/$(DESIGN_TOP).gds: $(GDS)
+	@mkdir -p $(HANDOFF)
+	cp $(GDS) $@
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	@cd $(HANDOFF) && ls -1 $(HANDOFF_VIEWS)
+
+# The abstract and the Liberty are committed in views/, and sign-off compares them with the ones just
+# built ([[rebuilt]]). After a change of the layout: make update-views, and commit the copies.
+COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
+
+update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 # Sign-off of the routed block, then the project's own checks on the final layout
 PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power

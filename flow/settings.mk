@@ -107,6 +107,5 @@ export PICTURE_TOOL = openroad
 export PICTURE_WIDTH = 2000
 
 # Hand-off and sign-off
-export VIEW_MAIN_CORNER = ss
 export SIGNOFF_CORES = 4
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
