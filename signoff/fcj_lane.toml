@@ -235,3 +235,20 @@ power_to = "workload_end_ns"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Hand-off views: the committed abstract and Liberty equal the ones that make handoff just wrote
+[[rebuilt]]
+committed = "views/fcj_lane.lef"
+built = "build/fcj_lane/handoff/fcj_lane.lef"
+
+[[rebuilt]]
+committed = "views/fcj_lane_ss.lib"
+built = "build/fcj_lane/handoff/fcj_lane_ss.lib"
+
+[[rebuilt]]
+committed = "views/fcj_lane_tt.lib"
+built = "build/fcj_lane/handoff/fcj_lane_tt.lib"
+
+[[rebuilt]]
+committed = "views/fcj_lane_ff.lib"
+built = "build/fcj_lane/handoff/fcj_lane_ff.lib"
