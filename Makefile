@@ -19,7 +19,7 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints
 export SDC_FILE = $(SDC_FUNC)
 export SHIFT_SDC_FILE = $(SDC_SHIFT)
 
-.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views signoff ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views view-check view-check-selftest signoff ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
@@ -233,6 +233,30 @@ $(HANDOFF)/$(DESIGN_TOP).gds: $(GDS)
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@cd $(HANDOFF) && ls -1 $(HANDOFF_VIEWS)
+
+# The SS Liberty beside the routed timing of every port, both from the views' constraints
+VIEW_CHECK = $(VIEWS_WORK)/liberty_against_routed_ss.rst
+
+$(VIEW_CHECK): $(HANDOFF)/$(DESIGN_TOP)_ss.lib $(HANDOFF)/$(DESIGN_TOP)_ss.spef flow/views_check.tcl flow/views_table.py
+	@echo "routed timing of the ports at corner ss"
+	@$(call view_session,flow/views_check.tcl,13_views_check,VIEW_LIBS="$(LIB_SLOW)" VIEW_SDC=$(VIEW_SDC) \
+	  VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_ss.spef CHECK_OUT=$(VIEWS_WORK)/routed_ss.tsv)
+	python3 flow/views_table.py --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib --routed $(VIEWS_WORK)/routed_ss.tsv \
+	  --ports-sdc $(VIEWS_WORK)/fcj_lane_ports.sdc --clocks-sdc constraints/fcj_lane_clocks.sdc > $@
+	@cat $@
+
+view-check: $(VIEW_CHECK)
+
+# The TT Liberty against the SS routing must fail.
+view-check-selftest: $(VIEW_CHECK)
+	@if python3 flow/views_table.py --liberty $(HANDOFF)/$(DESIGN_TOP)_tt.lib --routed $(VIEWS_WORK)/routed_ss.tsv \
+	    --ports-sdc $(VIEWS_WORK)/fcj_lane_ports.sdc --clocks-sdc constraints/fcj_lane_clocks.sdc \
+	    > $(VIEWS_WORK)/selftest.rst 2> $(VIEWS_WORK)/selftest.log; then \
+	  echo "view-check-selftest: passed the TT Liberty against the SS routing" >&2; exit 1; fi
+	@tail -1 $(VIEWS_WORK)/selftest.log
+	@grep -q 'figures of the Liberty are more than' $(VIEWS_WORK)/selftest.log || \
+	  { echo "view-check-selftest: failed, but not on the figures" >&2; exit 1; }
+	@echo "view-check-selftest: refused the Liberty of another corner, as it must"
 
 # The abstract and the Liberty are committed in views/, and sign-off compares them with the ones just
 # built ([[rebuilt]]). After a change of the layout: make update-views, and commit the copies.
