@@ -234,21 +234,24 @@ $(HANDOFF)/$(DESIGN_TOP).gds: $(GDS)
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	@cd $(HANDOFF) && ls -1 $(HANDOFF_VIEWS)
 
-# The SS Liberty beside the routed timing of every port, both from the views' constraints
-VIEW_CHECK = $(VIEWS_WORK)/liberty_against_routed_ss.rst
+# Each corner's Liberty beside the routed timing of every port, both from the views' constraints
+define view_check
+$(VIEWS_WORK)/liberty_against_routed_$(1).rst: $(HANDOFF)/$(DESIGN_TOP)_$(1).lib $(HANDOFF)/$(DESIGN_TOP)_$(1).spef \
+                                               flow/views_check.tcl flow/views_table.py
+	@echo "routed timing of the ports at corner $(1)"
+	@$$(call view_session,flow/views_check.tcl,13_views_check_$(1),VIEW_LIBS="$$(view_libs_$(1))" VIEW_SDC=$(VIEW_SDC) \
+	  VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(1).spef CHECK_OUT=$(VIEWS_WORK)/routed_$(1).tsv)
+	python3 flow/views_table.py --liberty $(HANDOFF)/$(DESIGN_TOP)_$(1).lib --routed $(VIEWS_WORK)/routed_$(1).tsv \
+	  --ports-sdc $(VIEWS_WORK)/fcj_lane_ports.sdc --clocks-sdc constraints/fcj_lane_clocks.sdc \
+	  --corner $(shell echo $(1) | tr a-z A-Z) > $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(corner))))
 
-$(VIEW_CHECK): $(HANDOFF)/$(DESIGN_TOP)_ss.lib $(HANDOFF)/$(DESIGN_TOP)_ss.spef flow/views_check.tcl flow/views_table.py
-	@echo "routed timing of the ports at corner ss"
-	@$(call view_session,flow/views_check.tcl,13_views_check,VIEW_LIBS="$(LIB_SLOW)" VIEW_SDC=$(VIEW_SDC) \
-	  VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_ss.spef CHECK_OUT=$(VIEWS_WORK)/routed_ss.tsv)
-	python3 flow/views_table.py --liberty $(HANDOFF)/$(DESIGN_TOP)_ss.lib --routed $(VIEWS_WORK)/routed_ss.tsv \
-	  --ports-sdc $(VIEWS_WORK)/fcj_lane_ports.sdc --clocks-sdc constraints/fcj_lane_clocks.sdc > $@
-	@cat $@
-
-view-check: $(VIEW_CHECK)
+view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/liberty_against_routed_$(corner).rst)
+	@cat $(VIEWS_WORK)/liberty_against_routed_ss.rst
 
 # The TT Liberty against the SS routing must fail.
-view-check-selftest: $(VIEW_CHECK)
+view-check-selftest: $(VIEWS_WORK)/liberty_against_routed_ss.rst
 	@if python3 flow/views_table.py --liberty $(HANDOFF)/$(DESIGN_TOP)_tt.lib --routed $(VIEWS_WORK)/routed_ss.tsv \
 	    --ports-sdc $(VIEWS_WORK)/fcj_lane_ports.sdc --clocks-sdc constraints/fcj_lane_clocks.sdc \
 	    > $(VIEWS_WORK)/selftest.rst 2> $(VIEWS_WORK)/selftest.log; then \

@@ -52,16 +52,26 @@ foreach port [all_outputs] {
     }
 }
 
-# Clock pins: earliest and latest arrival at the registers that each clock reaches
+# Clock pins: earliest and latest arrival at the flops and macros that each clock reaches, and the
+# mean of early and late over the flops, from which the trigger bus and register port budgets count
 foreach clock [all_clocks] {
     set earliest 1e30
     set latest -1e30
-    foreach pin [all_registers -rise_clock [get_name $clock] -clock_pins] {
-        set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set total 0.0
+    set flops 0
+    foreach pin [all_registers -rise_clock [get_name $clock] -edge_triggered -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+        if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_macro]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr flops
+        }
     }
     set port [get_full_name [lindex [get_property $clock sources] 0]]
     puts $out [join [list $port [get_name $clock] latency_min [format %.2f $earliest] -] "\t"]
     puts $out [join [list $port [get_name $clock] latency_max [format %.2f $latest] -] "\t"]
+    puts $out [join [list $port [get_name $clock] latency_mean [format %.2f [expr {$total / $flops}]] -] "\t"]
 }
 close $out

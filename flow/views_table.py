@@ -268,8 +268,11 @@ def main():
                  "Residual, widest in the group"], rows)
 
     clocks = sorted({port for port, clock, figure in routed if figure.startswith("latency")})
-    rows = [["``%s``" % clock, row[0].split(" (")[0]] + row[2:]
-            for clock in clocks for row in compare([clock], ("latency_min", "latency_max"))]
+    rows = []
+    for clock in clocks:
+        rows += [["``%s``" % clock, row[0].split(" (")[0]] + row[2:] for row in compare([clock], ("latency_min", "latency_max"))]
+        mean = [value for (port, name, figure), value in routed.items() if port == clock and figure == "latency_mean"]
+        rows += [["``%s``" % clock, "mean of early and late", "", "", "%.1f" % value, ""] for value in mean]
     print_table("Clock tree paths at %s (ps)" % args.corner,
                 ["Clock", "Figure", "Liberty", "Liberty with margins", "Routed", "Residual"], rows)
 
