@@ -101,15 +101,18 @@ scan-sim-selftest: $(CELL_MODELS)
 scan-sim-run:
 	$(call scan_run,$(SCAN_RUN_DIR),$(SCAN_RUN_NETLIST))
 
-# Clock report on a database of the router; it needs a built tree, so the placed layout must fail.
+# Clock report on a database of the router, at the slow corner and then the fast one, each in a
+# session of its own; it needs a built tree, so the placed layout must fail.
 CLOCK_DB ?= $(FINAL).odb
 CLOCK_SPEF ?=
 CLOCK_SDC ?= constraints/fcj_lane_func.sdc
+CLOCK_CORNER ?= slow
 
 .PHONY: clock-report clock-report-selftest clock-report-run
 
 clock-report:
-	@$(CHECKS_MAKE) clock-report-run CLOCK_RUN_DIR=$(CHECKS)/clock CLOCK_RUN_DB=$(CLOCK_DB)
+	@$(CHECKS_MAKE) clock-report-run CLOCK_RUN_DIR=$(CHECKS)/clock CLOCK_RUN_DB=$(CLOCK_DB) CLOCK_CORNER=slow
+	@$(CHECKS_MAKE) clock-report-run CLOCK_RUN_DIR=$(CHECKS)/clock_fast CLOCK_RUN_DB=$(CLOCK_DB) CLOCK_CORNER=fast
 
 clock-report-selftest:
 	@if $(CHECKS_MAKE) clock-report-run \
@@ -122,12 +125,12 @@ clock-report-selftest:
 clock-report-run:
 	@test -s $(CLOCK_RUN_DB) || { echo "clock-report: no database $(CLOCK_RUN_DB)" >&2; exit 1; }
 	@mkdir -p $(CLOCK_RUN_DIR) && rm -f $(CLOCK_RUN_DIR)/clock_report.txt
-	@status=0; STAGE_IN=$(CLOCK_RUN_DB) SDC_FILE=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	@status=0; STAGE_IN=$(CLOCK_RUN_DB) SDC_FILE=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) \
 	  CLOCK_REPORT=$(CLOCK_RUN_DIR)/clock_report.txt \
 	  $(call check_pnr,scripts/clock_report.tcl,$(CLOCK_RUN_DIR)/clock_report.log) > /dev/null 2>&1 || status=$$?; \
 	  if [ -s $(CLOCK_RUN_DIR)/clock_report.txt ]; then cat $(CLOCK_RUN_DIR)/clock_report.txt; \
 	  else tail -5 $(CLOCK_RUN_DIR)/clock_report.log; fi; \
-	  if [ $$status -ne 0 ] || ! grep -q '^clock report: every limit met' $(CLOCK_RUN_DIR)/clock_report.txt 2>/dev/null; then \
+	  if [ $$status -ne 0 ] || ! grep -Eq '^clock report: (every limit met|trees as planned)' $(CLOCK_RUN_DIR)/clock_report.txt 2>/dev/null; then \
 	    echo "clock-report: failed (exit $$status), see $(CLOCK_RUN_DIR)" >&2; exit 1; fi
 
 # Cell mix of the final layout (CELL_MIX_DEF) and starting utilization of the floorplan

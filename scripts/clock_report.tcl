@@ -1,5 +1,23 @@
-# Clock insertion delay and skew of a layout at the slow corner, against the clock plan's limits
-source flow/common.tcl
+# Clock insertion delay and skew of a layout at one corner, against the clock plan's limits
+
+# One corner a session, slow unless CLOCK_CORNER is fast. The plan's limits hold at the slow corner,
+# so the fast corner is reported and not judged.
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+    set corner $::env(CLOCK_CORNER)
+}
+set libraries [dict create slow $::env(LIB_SLOW) fast $::env(LIB_FAST)]
+if {![dict exists $libraries $corner]} {
+    puts "clock report: no corner $corner, only slow and fast"
+    exit 1
+}
+foreach lib [concat [dict get $libraries $corner] $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
 
 set insertion_limit 350.0
 set skew_limit 80.0
@@ -15,6 +33,9 @@ proc say {text} {
 }
 
 proc judge {name value limit} {
+    if {$::corner ne "slow"} {
+        return "-"
+    }
     if {$value > $limit} {
         lappend ::failures [format "%s %.1f ps over %.0f ps" $name $value $limit]
         return "FAIL"
@@ -71,7 +92,10 @@ foreach gate [dict get $core gates] {
     }
 }
 say "Clock report of $::env(STAGE_IN)"
-say "corner: slow (the session's Liberty), late arrivals, insertion from the clock port"
+say "corner: $corner, late arrivals, insertion from the clock port through the constraints' port driver"
+if {$corner ne "slow"} {
+    say "limits: judged at the slow corner only"
+}
 if {[llength $gate_names] != 4} {
     say "FAIL: core_clk reaches [llength $gate_names] regional gates, not 4 (u_idle.u_cg_*)"
     close $report
@@ -185,11 +209,11 @@ if {$other_loads} {
     say "note: $other_loads core clock loads are neither clock pins nor gates"
 }
 
-# Receive and transmit trees
+# Receive, transmit and management trees; the plan bounds the skew of the first three
 say ""
 say [format "%-22s %7s %9s %9s %9s  %s" "tree" "sinks" "max ps" "min ps" "skew ps" "verdict"]
 set worst_io_skew 0.0
-foreach clock {rxa_clk rxb_clk tx_clk} {
+foreach clock {rxa_clk rxb_clk tx_clk cfg_clk} {
     set network [clock_network [port_net $clock]]
     set sinks [dict get $network sinks]
     if {![llength $sinks]} {
@@ -198,10 +222,13 @@ foreach clock {rxa_clk rxb_clk tx_clk} {
         continue
     }
     lassign [spread $sinks [get_property [get_ports $clock] arrival_max_rise]] latest earliest skew latest_pin earliest_pin
-    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" $clock [llength $sinks] $latest $earliest $skew [judge "$clock skew" $skew $skew_limit]]
-    if {$skew > $worst_io_skew} {
-        set worst_io_skew $skew
+    if {$clock eq "cfg_clk"} {
+        set verdict "not judged"
+    } else {
+        set verdict [judge "$clock skew" $skew $skew_limit]
+        set worst_io_skew [expr {max($worst_io_skew, $skew)}]
     }
+    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" $clock [llength $sinks] $latest $earliest $skew $verdict]
 }
 
 # Gray pointer buses: multi-bit synchronizers in the receive buffers and transmit FIFOs whose first
@@ -268,7 +295,8 @@ if {$gray_count != 8} {
 }
 
 say ""
-say [format "FIGURE clock core_insertion_ps=%.1f core_skew_ps=%.1f io_skew_ps=%.1f gray_skew_ps=%.1f gray_buses=%d" \
+set figure [expr {$corner eq "slow" ? "clock" : "clock_$corner"}]
+say [format "FIGURE %s core_insertion_ps=%.1f core_skew_ps=%.1f io_skew_ps=%.1f gray_skew_ps=%.1f gray_buses=%d" $figure \
     $core_latest $core_skew $worst_io_skew $worst_gray $gray_count]
 if {[llength $failures]} {
     foreach failure $failures {
@@ -277,5 +305,9 @@ if {[llength $failures]} {
     close $report
     exit 1
 }
-say "clock report: every limit met"
+if {$corner eq "slow"} {
+    say "clock report: every limit met"
+} else {
+    say "clock report: trees as planned, figures not judged at this corner"
+}
 close $report
