@@ -133,6 +133,14 @@ clock-report-run:
 	  if [ $$status -ne 0 ] || ! grep -Eq '^clock report: (every limit met|trees as planned)' $(CLOCK_RUN_DIR)/clock_report.txt 2>/dev/null; then \
 	    echo "clock-report: failed (exit $$status), see $(CLOCK_RUN_DIR)" >&2; exit 1; fi
 
+# Tables of the clocking note from the last clock reports; CLOCK_DOC_SOURCE names the run or database.
+CLOCK_DOC_SOURCE ?= the database $(CLOCK_DB)
+
+.PHONY: clock-doc
+clock-doc:
+	python3 scripts/clock_table.py --slow $(CHECKS)/clock/clock_report.txt --fast $(CHECKS)/clock_fast/clock_report.txt \
+	  --source "$(CLOCK_DOC_SOURCE)" --doc doc/clocking.rst
+
 # Cell mix of the final layout (CELL_MIX_DEF) and starting utilization of the floorplan
 CELL_MIX_DEF ?= $(FINAL).def
 CELL_MIX_FLOORPLAN ?= $(B)/2_floorplan.def
