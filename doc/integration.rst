@@ -1,11 +1,71 @@
 Integration notes
 =================
 
-The lane is delivered as a hard block, ``fcj_lane``, with its GDS, LEF, a
-Liberty timing model for each corner, the gate-level netlist, SPEF and the
-constraints of both modes. The Makefile builds all of them from this
-repository (``make handoff``). Four lanes sit side by side on the exerciser
-ASIC, one per in-line port pair.
+The lane is delivered as a hard block, ``fcj_lane``, of 210.06 x 141.48 um in
+ASAP7. Four lanes sit side by side on the exerciser ASIC, one for each in-line
+port pair. This note gives what the chip needs to place, feed, clock and time
+the block, and which views it gets.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout, the database after
+the routing ECO that sign-off reads, into build/fcj_lane/handoff/. Each
+corner's Liberty and SPEF come from a timing session of their own, so that the
+fast model carries the fast clock-to-output. The corners are those of the
+ASAP7 libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V
+and 0 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners
+     - Use
+   * - Layout
+     - ``fcj_lane.gds``
+     - one
+     - the routed block with the standard cells' layout merged in, where the
+       twelve ``fakeram7_256x34`` macros stay empty cells, since the platform
+       ships no layout of them
+   * - Abstract
+     - ``fcj_lane.lef``
+     - one
+     - placement and routing at the top
+   * - Timing model
+     - ``fcj_lane_ss.lib``, ``fcj_lane_tt.lib``, ``fcj_lane_ff.lib``
+     - SS, TT, FF
+     - the routed block in mission mode as one cell
+   * - Netlist
+     - ``fcj_lane.v``
+     - one
+     - timing and simulation, without supplies and physical cells
+   * - Netlist for LVS
+     - ``fcj_lane_pg.v``
+     - one
+     - with ``VDD`` and ``VSS`` on every cell, taps, fill and decaps included
+   * - Parasitics
+     - ``fcj_lane_ss.spef``, ``fcj_lane_tt.spef``, ``fcj_lane_ff.spef``
+     - SS, TT, FF
+     - flat timing of the chip with the netlist
+   * - Constraints
+     - ``fcj_lane_func.sdc``, ``fcj_lane_shift.sdc``
+     - one
+     - the block's own constraints of both modes, written out as sign-off
+       reads them
+
+The abstract and the three Liberty files are also committed in views/. Their
+first line says that ``make handoff`` wrote them, and sign-off checks that
+each equals the one just built. After a change of the layout, ``make
+update-views`` copies the new ones there to be committed. GDS, netlists, SPEF
+and constraints are built and never committed.
+
+ASAP7 has one set of extraction rules, so the three SPEF files carry the same
+parasitics and the corners differ in their libraries alone. The constraints
+name the register that the trigger bus and register port budgets count from.
+That register is chosen on the routed tree at SS, whereas sign-off chooses it
+at each corner from the source constraints.
 
 Placement at the top
 --------------------
@@ -14,30 +74,455 @@ Port A's PHY must abut the west edge and port B's the east edge. The receive
 and transmit buses are registered at our pins, and their budgets (1,060 ps
 from the clock at our pin) assume that the PHY's wires run straight to those
 edges. The trigger bus and the register port leave on the north edge. The core
-clock, transmit clock, resets and scan ports enter on the south edge, with the
-core clock at its centre, where our trunk starts.
+clock, transmit clock, their resets and the scan ports enter on the south edge,
+with the core clock at its centre, where our trunk starts.
+
+The abstract blocks M1 to M7 over the whole die, so the chip routes over the
+block on M8 and M9 only. Its signal pins are 0.024 um wide and reach 0.084 um
+into the die, four tracks apart (0.192 um). Positions below count from the
+die's south-west corner, in order along the edge, on the LEF of the r5
+database rebuilt.
+
+.. list-table:: Pin map
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - From (um)
+     - To (um)
+   * - West
+     - M4
+     - ``rxa_clk``, ``rxa_rst_n``, ``rxa_valid``, ``rxa_cw``, ``rxa_data[0:131]``
+     - y 16.3
+     - y 42.2
+   * - West
+     - M4
+     - ``txb_ready``, ``txb_cw``, ``txb_data[0:131]``
+     - y 99.4
+     - y 125.0
+   * - East
+     - M4
+     - ``txa_ready``, ``txa_cw``, ``txa_data[0:131]``
+     - y 16.5
+     - y 42.0
+   * - East
+     - M4
+     - ``rxb_clk``, ``rxb_rst_n``, ``rxb_valid``, ``rxb_cw``, ``rxb_data[0:131]``
+     - y 99.2
+     - y 125.2
+   * - North
+     - M5
+     - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr[0:15]``, ``reg_wdata[0:31]``, ``reg_rdata[0:31]``
+     - x 38.0
+     - x 54.1
+   * - North
+     - M5
+     - ``trig_in[0:7]``, ``trig_out[0:7]``
+     - x 155.9
+     - x 158.8
+   * - South
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - x 47.8
+     - x 54.1
+   * - South
+     - M5
+     - ``core_rst_n``, ``core_clk``, ``tx_clk``, ``tx_rst_n``
+     - x 104.8
+     - x 105.4
+   * - Top
+     - M7
+     - ``VDD`` (10 straps), ``VSS`` (10 straps)
+     - x 3.9
+     - x 200.4
 
 Clocks
 ------
 
-The chip must deliver ``core_clk`` to our south pin. Our own trunk takes it to
-the die centre and through the regional gates. The trigger bus and register
-port are timed against the mean clock arrival at our port registers, so the
-chip must balance the far capture block and the management controller's
-register port to that arrival. ``rxa_clk`` and ``rxb_clk`` come from the PHYs
-with their data, and ``tx_clk`` from the transmit reference. All five clocks
-are asynchronous to each other and every crossing inside the block is
-synchronized.
+All five clocks are asynchronous to each other, and every crossing inside the
+block is synchronized. The block was signed off at the periods and with the
+uncertainties below. The period is the shortest that the chip may deliver,
+and the uncertainty is what the clock's jitter may take of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period timed
+     - Source
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - south, centre
+     - 1.000 ns
+     - the chip's PLL
+     - 30 and 10 ps
+   * - ``rxa_clk``, ``rxb_clk``
+     - west and east, with their data
+     - 2.3527 ns (425.0 MHz + 100 ppm)
+     - recovered by each PHY
+     - 70 and 10 ps
+   * - ``tx_clk``
+     - south, centre
+     - 2.3529 ns (425.0 MHz)
+     - transmit reference
+     - 70 and 10 ps
+   * - ``cfg_clk``
+     - north
+     - 20 ns
+     - management controller
+     - 400 and 10 ps
+
+The Liberty gives each clock pin its latency to the registers
+(``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
+the block's 5% derates they come to the figures below, from the clock pin, on
+the r5 database rebuilt. The mean is that of early and late arrival over the
+clock's flops, from which the trigger bus and register port budgets count.
+
+.. list-table:: Clock latency from the pin (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS earliest
+     - SS latest
+     - SS mean
+     - FF earliest
+     - FF latest
+     - FF mean
+   * - ``core_clk``
+     - 182.8
+     - 261.1
+     - 220.7
+     - 113.6
+     - 156.8
+     - 134.0
+   * - ``rxa_clk``
+     - 109.9
+     - 154.0
+     - 133.0
+     - 70.7
+     - 93.7
+     - 82.8
+   * - ``rxb_clk``
+     - 73.3
+     - 112.5
+     - 93.8
+     - 46.0
+     - 67.8
+     - 58.0
+   * - ``tx_clk``
+     - 144.7
+     - 182.3
+     - 163.1
+     - 89.6
+     - 118.7
+     - 103.6
+   * - ``cfg_clk``
+     - 68.7
+     - 83.2
+     - 76.1
+     - 43.7
+     - 52.7
+     - 48.2
+
+The clocking note gives the trees and their skew. Its insertion figures are
+larger, because sign-off's constraints drive each clock pin through a
+``BUFx2_ASAP7_75t_L`` model, which the views leave out.
 
 Resets
 ------
 
-Each reset may be applied and released at any time, alone or with the others,
-as long as it stays low for its minimum time from the specification's reset
-table. ``tx_clk``, ``core_clk`` and ``cfg_clk`` must run during their resets.
-A receive clock may be stopped during its reset. If ``tx_clk`` is stopped across
-a core reset, the underflow count of the cut handshake can arrive after the
-reset, so the underflow counters read one event high.
+Each clock domain has its own active-low reset. A reset is asserted
+asynchronously and released inside the block through a reset synchronizer
+after two edges of its clock. A reset of one side of a FIFO or handshake is
+carried to the other side. Each reset may be applied and released at any time,
+alone or with the others, as long as it stays low for its minimum time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - 100 ns
+     - all core logic; carried to the write sides of both receive buffers, the
+       read sides of both transmit FIFOs, the receive sides of the rate
+       monitor and the cfg side of the register port
+   * - ``rxa_rst_n``, ``rxb_rst_n``
+     - 20 ns
+     - the receive pin registers, buffer write side and rate monitor receive
+       side of that direction; carried to the core side of that buffer and of
+       that rate monitor
+   * - ``tx_rst_n``
+     - 20 ns
+     - both transmit read sides, the scrambler and the cadence counter; carried
+       to the write sides of both transmit FIFOs
+   * - ``cfg_rst_n``
+     - 100 ns
+     - the cfg side of the register port; carried to its core side
+
+``core_clk``, ``tx_clk`` and ``cfg_clk`` must run during their resets, and
+``tx_clk`` must also run through a core reset. A receive clock may be stopped
+during its reset, since the two edges of the release clear it when it returns. If
+``tx_clk`` is stopped across a core reset, the underflow count of the cut
+handshake can arrive after the reset, and the underflow counters then read one
+event high. In test mode each reset synchronizer passes its port straight
+through.
+
+The chip times the resets as asynchronous inputs, as the block's constraints
+do, with a 1 ns bound from the pin to the synchronizers inside and no hold
+check. The Liberty's setup arcs from the reset pins then need not be met
+against a clock edge.
+
+Transmit ready
+--------------
+
+.. note::
+
+   The pattern of ``txa_ready`` and ``txb_ready`` that the block supports is
+   stated in the interface document (Khella-FCJ lane interface, section
+   "Transmit port"), which holds it once it is derived. The PHY must keep
+   ``tx*_ready`` within that pattern. Until then, the supported rate of ready
+   low is open (design review, finding 15).
+
+What the chip must provide
+--------------------------
+
+* The PHYs abut their edges, launch the receive data 1,060 ps after the edge
+  of the clock that they forward with it, and take the transmit data within
+  1,060 ps of the ``tx_clk`` edge at our pin, with no hold time.
+* ``tx_clk`` runs at all times, through core and transmit resets, and so do
+  ``core_clk`` and ``cfg_clk`` during their resets.
+* The far ends of the trigger bus (the capture block) and of the register port
+  (the management controller) are clocked at our mean arrival, which is
+  220.7 ps after the ``core_clk`` pin at SS and 134.0 ps at FF, and 76.1 ps
+  and 48.2 ps after the ``cfg_clk`` pin. Any skew between a far end and that
+  arrival comes out of the chip's 550 ps (trigger bus) or 10 ns (register
+  port) each way.
+* ``test_mode`` and ``scan_en`` are 0 in function. The Liberty has no arcs on
+  them and describes mission mode only.
+* The chip's timing applies to the block the derates that the block was signed
+  off with (5% early and late on cells and nets) and its own clock
+  uncertainty. The Liberty leaves uncertainty out of its checks and derates
+  out of its delays, as the next section shows.
+* Every input's transition stays within the Liberty's ``max_transition`` and
+  every output's load within its ``max_capacitance``. Sign-off timed the ports
+  with a ``BUFx2_ASAP7_75t_L`` driver and a load of 4 fF.
+* The chip's grid feeds every ``VDD`` and ``VSS`` strap of the abstract.
+
+Port timing against the Liberty
+-------------------------------
+
+The Liberty's setup, hold and clock-to-output at SS were set beside the
+routed timing of the same ports, from a timing session on the final layout
+with the SS SPEF and the same constraints as the Liberty (the mission
+constraints without port drivers). Every figure counts from the clock edge at
+its pin, for an ideal edge at each pin and the port's 4 fF load. The table
+comes from ``make view-check`` on the r5 database rebuilt. For each group it
+gives the port whose routed figure is worst, and the widest residual over all
+ports of the group.
+
+.. list-table:: Liberty at SS against the routed timing (ps, from the clock at its pin)
+   :header-rows: 1
+
+   * - Port group
+     - Figure
+     - Worst port
+     - Liberty
+     - Liberty with margins
+     - Routed
+     - Residual, widest in the group
+   * - Receive A
+     - setup (rxa_clk)
+     - ``rxa_data[79]``
+     - 10.6
+     - 80.6
+     - 80.6
+     - +0.0
+   * - Receive A
+     - hold (rxa_clk)
+     - ``rxa_data[1]``
+     - 103.4
+     - 113.4
+     - 113.4
+     - +0.0
+   * - Receive B
+     - setup (rxb_clk)
+     - ``rxb_data[83]``
+     - 44.9
+     - 114.9
+     - 114.9
+     - +0.0
+   * - Receive B
+     - hold (rxb_clk)
+     - ``rxb_data[99]``
+     - 65.3
+     - 75.3
+     - 75.3
+     - +0.0
+   * - Transmit A, data
+     - clock to output, latest (tx_clk)
+     - ``txa_data[22]``
+     - 524.5
+     - 550.7
+     - 550.5
+     - +0.7
+   * - Transmit A, data
+     - clock to output, earliest (tx_clk)
+     - ``txa_data[95]``
+     - 361.0
+     - 342.9
+     - 343.0
+     - -0.7
+   * - Transmit A, ready
+     - setup (tx_clk)
+     - ``txa_ready``
+     - 816.4
+     - 886.4
+     - 886.4
+     - +0.0
+   * - Transmit A, ready
+     - hold (tx_clk)
+     - ``txa_ready``
+     - -269.0
+     - -259.0
+     - -259.0
+     - +0.0
+   * - Transmit B, data
+     - clock to output, latest (tx_clk)
+     - ``txb_data[110]``
+     - 533.3
+     - 560.0
+     - 559.9
+     - +0.7
+   * - Transmit B, data
+     - clock to output, earliest (tx_clk)
+     - ``txb_data[75]``
+     - 332.8
+     - 316.2
+     - 316.3
+     - -0.7
+   * - Transmit B, ready
+     - setup (tx_clk)
+     - ``txb_ready``
+     - 788.8
+     - 858.8
+     - 858.8
+     - +0.0
+   * - Transmit B, ready
+     - hold (tx_clk)
+     - ``txb_ready``
+     - -254.9
+     - -244.9
+     - -244.9
+     - +0.0
+   * - Trigger in
+     - setup (core_clk)
+     - ``trig_in[0]``
+     - -67.0
+     - -37.0
+     - -37.0
+     - +0.0
+   * - Trigger in
+     - hold (core_clk)
+     - ``trig_in[4]``
+     - 152.8
+     - 162.8
+     - 162.8
+     - +0.0
+   * - Trigger out
+     - clock to output, latest (core_clk)
+     - ``trig_out[1]``
+     - 441.2
+     - 463.3
+     - 463.1
+     - +0.3
+   * - Trigger out
+     - clock to output, earliest (core_clk)
+     - ``trig_out[3]``
+     - 405.3
+     - 385.1
+     - 385.1
+     - -0.2
+   * - Register port in
+     - setup (cfg_clk)
+     - ``reg_req``
+     - 65.5
+     - 465.5
+     - 465.5
+     - +0.0
+   * - Register port in
+     - hold (cfg_clk)
+     - ``reg_wdata[7]``
+     - 59.0
+     - 69.0
+     - 69.0
+     - +0.0
+   * - Register port out
+     - clock to output, latest (cfg_clk)
+     - ``reg_rdata[31]``
+     - 340.1
+     - 357.1
+     - 356.8
+     - +0.3
+   * - Register port out
+     - clock to output, earliest (cfg_clk)
+     - ``reg_rdata[18]``
+     - 255.5
+     - 242.7
+     - 242.9
+     - -0.4
+
+The Liberty differs from the routed timing in two ways, both on purpose. Its
+setup and hold checks leave out the clock uncertainty (30 ps of setup on
+``core_clk``, 70 ps on the receive and transmit clocks, 400 ps on ``cfg_clk``,
+and 10 ps of hold on each), since the chip adds its own. Its clock-to-output
+arcs and clock tree paths carry no derate, since the chip's timing derates
+them as cell delays, while the checks already hold the block's derates. With
+the uncertainty added and the 5% derates applied, the Liberty meets the routed
+timing within 0.7 ps. The rest is the interpolation of the output tables at
+12.3 fF (the port's own 8.3 fF and the 4 fF load). The same check passes at TT
+and FF, and the TT Liberty set against the SS timing fails it.
+
+Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
+which the views leave out, so that the chip counts its own drivers alone. On
+the routed block that driver takes 26 ps at the ``core_clk`` pin and 21 ps at
+``trig_in[0]`` at SS, besides its slower edge.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its feed points
+are the ten ``VDD`` and ten ``VSS`` straps on M7, 0.544 um wide at a pitch of
+21.6 um, which run from y 2.15 to 139.33 um. They are the supply pins of the
+abstract, where the chip's grid lands from M8. Inside, the straps reach the
+M6 and M5 straps and the M1 and M2 rails, and a macro grid on M5 joins the
+SRAMs' M4 supply pins.
+
+The specification limits the block's own IR drop to 3% of each rail, and this
+is its share of the chip's budget, since the drops of the levels add. With
+ideal supplies at all twenty straps, the block uses 1.24% of ``VDD`` (8.7 mV)
+and 1.10% of ``VSS`` (7.7 mV) at the workload's 86.1 mW at TT, of which the
+SRAMs' model gives 48.5 mW. These are sign-off's power and IR checks on the
+r5 database rebuilt, and they equal run r5's. The drop of the chip's grid down
+to our straps comes on top, and a strap left unfed raises the block's own.
+
+Estimates
+---------
+
+The delay-buffer SRAMs have only a typical Liberty view, which every corner
+reads with a 10% derate in place of 5%. The figures that rest on it are
+estimates: the SRAM paths inside the block at SS and FF (the read path into
+the capture flops of the pin channels, and hold into the SRAM inputs), and
+with them the block's own slack; the latest ``core_clk`` latency, which ends
+at an SRAM clock pin (``max_clock_tree_path`` of ``core_clk`` in each
+Liberty); and the power, IR drop and idle power, which take the
+specification's 1.2 mW for each macro. The port figures of the Liberty pass
+through no SRAM. The GDS holds no layout of the SRAMs, so DRC and LVS do not
+cover them.
 
 Test
 ----
@@ -46,11 +531,5 @@ Test
 and every clock runs at up to 100 MHz. There are sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. The chains
 invert (the scan flop has an inverting output), which the pattern generator
-must know.
-
-Power
------
-
-The block has one supply and one ground. The top straps are the feed points for
-the chip grid. The IR-drop limit of the specification is the block's share of
-the chip's budget, since the drops of the levels add.
+must know. Shift is timed at the chip with the netlist, the SPEF and
+``fcj_lane_shift.sdc``, since no Liberty is written for it.

@@ -254,7 +254,7 @@ def main():
                 misses.extend("%s %s: Liberty with margins %.1f ps, routed %.1f ps" % (item[1], FIGURE_NAMES[figure],
                               item[4], item[0]) for item in found if abs(item[4] - item[0]) > args.tolerance_ps)
                 rows.append(["%s (%s)" % (FIGURE_NAMES[figure], clock), "``%s``" % port, "%.1f" % model,
-                             "%.1f" % adjusted, "%.1f" % value, "%+.1f" % residual])
+                             "%.1f" % adjusted, "%.1f" % value, "%+.1f" % (round(residual, 1) + 0.0)])
         return rows
 
     rows = []
