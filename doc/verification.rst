@@ -158,11 +158,11 @@ design, and are open.
   exactly as described under Unit benches. A stopped clock and a receive
   reset are run there in the short gates only, and offsets other than these
   three are not run.
-* The register port and transmit FIFO unit benches leave inputs that were
-  added to the RTL later unconnected (``side_reset_a`` and ``side_reset_b``
-  of the idle control, ``write_in_reset`` of the FIFO). They pass with these
-  inputs at 0 and fail when they start at 1 or at random, so the unit benches
-  run with every flop and undriven input starting at 0.
+* The unit benches run with every flop and undriven input starting at 0.
+  With a random start state two of them fail: the register port bench sees
+  the acknowledge high one cfg cycle into its reset, and the transmit FIFO
+  bench counts one overflow more than the single blocks that it misses. Neither
+  cause has been looked into.
 * The review findings still open (15, 18 and 19 in the design review) have
   no test.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift

@@ -7,8 +7,8 @@ UNIT_MODELS = $(wildcard tb/models/*.sv)
 UNIT_JOBS ?= 8
 UNIT_SECONDS ?= 240
 UNIT_FLAGS = --binary --timing -j $(UNIT_JOBS) -Wno-fatal --x-initial unique --x-assign unique
-# Flops and undriven inputs start at 0: the register port and transmit FIFO benches leave inputs
-# added to the RTL later unconnected, and fail when those start at 1 or at random.
+# Flops and undriven inputs start at 0: the register port and transmit FIFO benches fail from a
+# random start state (see the verification plan's known weaknesses).
 UNIT_PLUSARGS = +verilator+seed+1 +verilator+rand+reset+0
 
 # A bench passes when it exits with 0 inside UNIT_SECONDS, prints no FAIL, %Error or %Fatal

@@ -115,6 +115,8 @@ module tb_fcj_reg_port;
     .rx_activity_b (1'b0),
     .idle_ready_a  (1'b1),
     .idle_ready_b  (1'b1),
+    .side_reset_a  (1'b0),
+    .side_reset_b  (1'b0),
     .link_up       (link_up),
     .gate_ctrl     (gate_ctrl),
     .region_access (region_access),
