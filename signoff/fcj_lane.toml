@@ -235,3 +235,28 @@ power_to = "workload_end_ns"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Faults: high-severity review findings brought back in the RTL
+[[fault]]
+patch = "tests/faults/delay_buf_no_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/verdict_line_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_down_no_flush.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fill_fixed_pair.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/verdict_line_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/activity_bare_clock.patch"
+fails = "bench"
