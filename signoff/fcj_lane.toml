@@ -260,3 +260,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/activity_bare_clock.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_shut_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_eb_core_early_release.patch"
+fails = "bench"
