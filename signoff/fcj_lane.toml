@@ -268,3 +268,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rx_eb_core_early_release.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crc_block_no_wait.patch"
+fails = "bench"
