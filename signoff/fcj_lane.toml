@@ -272,3 +272,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/crc_block_no_wait.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/comp_thresholds_low.patch"
+fails = "bench"
