@@ -252,3 +252,44 @@ built = "build/fcj_lane/handoff/fcj_lane_tt.lib"
 [[rebuilt]]
 committed = "views/fcj_lane_ff.lib"
 built = "build/fcj_lane/handoff/fcj_lane_ff.lib"
+
+# Faults: high-severity review findings brought back in the RTL
+[[fault]]
+patch = "tests/faults/delay_buf_no_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/verdict_line_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_down_no_flush.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fill_fixed_pair.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/verdict_line_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/activity_bare_clock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_shut_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_eb_core_early_release.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crc_block_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/comp_thresholds_low.patch"
+fails = "bench"
