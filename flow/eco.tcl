@@ -7,7 +7,7 @@ file delete $reports/11_slack.txt $reports/11_eco.txt
 extracted_timing $::env(STAGE_OUT)_before.spef
 slack_table $reports/11_slack.txt "Routed and extracted, before the ECO (ps)"
 
-# What is left: setup or hold under zero at either corner, or a slew, load or fanout limit missed
+# What is left: setup or hold under its margin at either corner, or a slew, load or fanout limit missed
 proc left_to_repair {} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
@@ -19,7 +19,9 @@ lassign [left_to_repair] setup hold limits
 set report [open $reports/11_eco.txt w]
 puts $report [format "before: worst setup %.1f ps, worst hold %.1f ps, %d limits missed" $setup $hold $limits]
 
-if {$setup >= 0 && $hold >= 0 && !$limits} {
+# Sign-off's own extraction reads hold a few ps worse than this session (1.9 ps here was -1.0 ps
+# there, on a shift-mode input at FF), so every path below the flow's margins is repaired.
+if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && !$limits} {
     puts $report "nothing to repair, the routed database is kept as it is"
 } else {
     # Cells as they stand, with their nets, so that every net whose pins change or move can be found
