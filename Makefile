@@ -207,3 +207,5 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+include scripts/sweep.mk
