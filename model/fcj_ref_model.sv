@@ -477,6 +477,19 @@ package fcj_ref_pkg;
       return 1;
     endfunction
 
+    // The CRC word of a frame that has been received whole is only known to be
+    // the CRC word once the EOF has left the buffer too, since a flush can still
+    // drop that EOF
+    function bit eof_held(model_block_t b);
+      for (int k = 0; k < 2; k++)
+        if (b.fid[k] >= 0) begin
+          frame_t f = frames[b.fid[k]];
+          if (f.closed && f.rule >= 0 && f.action == ACT_CORRUPT && f.crc_blk == b.idx && f.eof_blk > released_to)
+            return 1;
+        end
+      return 0;
+    endfunction
+
     function void count_event(int i);
       if (soft_mode) unc[i]++;
       else cnt[i]++;
@@ -598,7 +611,7 @@ package fcj_ref_pkg;
       while (arrived.size() > 0) begin
         model_block_t b = arrived[0];
         if (b.idx > released_to && !force_mode) break;
-        if (!force_mode && !ready_block(b)) break;
+        if (!force_mode && (!ready_block(b) || eof_held(b))) break;
         void'(arrived.pop_front());
         rewrite(b);
       end
