@@ -535,6 +535,7 @@ module fcj_lane_tb;
         dirs[d].event_soft(release_at + 600.0);
       end
       if (core_w > 0 || rx_w > 0 || tx_w > 0) dirs[d].uf_unknown = 1;
+      if (core_w > 0 || rx_w > 0) dirs[d].drop_next = 0;
       if (core_w > 0 || rx_w > 0) dirs[d].cw_window = 1;
       if (tx_w > 0) begin
         dirs[d].skip_mode = 1;
@@ -1073,6 +1074,7 @@ module fcj_lane_tb;
       dirs[d].event_link_down();
       dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
       dirs[d].event_flush(0, 0, $realtime + 600.0);
+      dirs[d].drop_next = 1;
     end
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
@@ -1570,6 +1572,7 @@ module fcj_lane_tb;
     dirs[d].event_flush(0, 0, $realtime + 600.0);
     dirs[d].fl_lo -= 2;
     dirs[d].fl_hi -= 2;
+    dirs[d].drop_pin_pair();
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
   endtask
@@ -1581,6 +1584,7 @@ module fcj_lane_tb;
     dirs[d].event_link_down();
     dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
     dirs[d].event_flush(0, 0, $realtime + 600.0);
+    dirs[d].drop_next = 1;
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
   endtask

@@ -136,6 +136,8 @@ package fcj_tb_pkg;
     word_t junk[$];
     int junk_allow = 0;
     longint pairs_sent = 0;
+    bit drop_next = 0;
+    int last_cw_kind = 0;
 
     // scoreboard and line checks
     real old_deadline = 0.0;
@@ -401,11 +403,12 @@ package fcj_tb_pkg;
     endfunction
 
     // Fill words take IDLE or ARB(ff). In a quiet stretch the choice makes the
-    // next fill block a code error for a descrambler that has just been cleared,
-    // so that the block after a flush is never taken for a frame delimiter.
+    // type byte of the next block, whatever fill it carries, a code error for a
+    // descrambler that has just been cleared, so that the block after a flush is
+    // never taken for a frame delimiter. That byte depends only on the history.
     function gen_block_t choose_fill(gen_block_t b);
       fcj_scrambler trial;
-      word_t c0, c1, d0, d1;
+      word_t c0, c1;
       block_t line, cold;
       int start;
       for (int k = 0; k < 2; k++)
@@ -421,7 +424,7 @@ package fcj_tb_pkg;
         void'(trial.scramble_block(encode_block(c0, c1)));
         line = trial.scramble_block(encode_block(OS_IDLE, OS_IDLE));
         cold = cold_descramble(line);
-        if (!decode_block(cold, d0, d1)) begin
+        if (!(cold[9:2] inside {8'h1E, 8'h78, 8'hFF})) begin
           b.w[0] = c0;
           b.w[1] = c1;
           return b;
@@ -435,7 +438,8 @@ package fcj_tb_pkg;
       if (decode_block(cold_descramble(line), c0, c1)) begin
         if (!is_fill(c0)) junk.push_back(c0);
         if (!is_fill(c1)) junk.push_back(c1);
-        while (junk.size() > 32) void'(junk.pop_front());
+        // kept for longer than the delay buffer holds the block
+        while (junk.size() > 4096) void'(junk.pop_front());
       end
     endfunction
 
@@ -445,11 +449,14 @@ package fcj_tb_pkg;
       if (last_pair_end >= 0) model.release_upto(last_pair_end - delay - 2);
     endfunction
 
-    // One receive pair: returns the line data and the codeword marker
+    // One receive pair: returns the line data and the codeword marker. A pair
+    // that the lane is to drop reaches neither the model nor the counts.
     function void make_pair(real t_sample, output bit [131:0] data, output bit cw);
       gen_block_t gb;
       block_t blk, line;
       bit safe = 1;
+      bit keep = !drop_next;
+      drop_next = 0;
       release_sent();
       data = '0;
       for (int j = 0; j < 2; j++) begin
@@ -458,6 +465,8 @@ package fcj_tb_pkg;
         blk = gb.cerr ? gb.raw : encode_block(gb.w[0], gb.w[1]);
         line = rx_scr.scramble_block(blk);
         note_junk(line);
+        data[66*j +: 66] = line;
+        if (!keep) continue;
         model.mark_uncertain = gb.uncertain;
         model.mark_crc_gap = gb.crc_gap;
         model.push_block(gb.w[0], gb.w[1], gb.cerr, t_sample, blk_idx);
@@ -473,13 +482,15 @@ package fcj_tb_pkg;
           if (kd != K_DATA) safe = 0;
         end
         blk_idx++;
-        data[66*j +: 66] = line;
       end
-      last_pair_end = blk_idx - 1;
       pairs_sent++;
       cw = (cw_phase == 0);
       cw_phase = (cw_phase + 1) % 40;
+      last_cw_kind = 0;
+      if (!keep) return;
+      last_pair_end = blk_idx - 1;
       if (cw) begin
+        last_cw_kind = cw_window ? 2 : 1;
         if (cw_window) cw_unc++;
         else cw_sent++;
       end
@@ -779,6 +790,13 @@ package fcj_tb_pkg;
     function void event_link_down();
       uf_lo++;
       uf_hi++;
+    endfunction
+
+    // The last pair taken before the receive clock stopped is dropped, marker included
+    function void drop_pin_pair();
+      if (last_cw_kind == 1) cw_sent--;
+      if (last_cw_kind == 2) cw_unc--;
+      last_cw_kind = 0;
     endfunction
   endclass
 
