@@ -316,8 +316,10 @@ package fcj_ref_pkg;
     bit force_mode = 0;
     bit soft_mode = 0;
 
-    // rewritten blocks, fill included, for a lane built on the model
+    // rewritten blocks, fill included, for a lane built on the model (keep_blocks)
+    // or beside the expected words, to follow the clock compensation (log_blocks)
     bit keep_blocks = 0;
+    bit log_blocks = 0;
     model_block_t blk_out[$];
 
     function new(bit d);
@@ -596,11 +598,12 @@ package fcj_ref_pkg;
         pend_ins--;
         count_event(CNT_RRDY_INS);
       end
-      if (keep_blocks) begin
+      if (keep_blocks || log_blocks) begin
         model_block_t r = b;
         r.w = w;
         blk_out.push_back(r);
-      end else
+      end
+      if (!keep_blocks)
         for (int k = 0; k < 2; k++)
           if (!is_fill(w[k]))
             emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k], k, crc_gap[k]);
