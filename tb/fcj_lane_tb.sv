@@ -266,12 +266,6 @@ module fcj_lane_tb;
 
   task automatic reg_access(bit wr, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
     port_lock.get(1);
-    // An access opens the direction's gate, so a direction with its link down sends
-    // the fill it inserts meanwhile and may then run empty once more
-    if (addr[15:12] == 4'h1 || addr[15:12] == 4'h2) begin
-      int d = addr[15:12] - 1;
-      if (dirs[d] != null && (rx_hold[d] || !rx_run[d])) dirs[d].uf_hi++;
-    end
     port_write = wr;
     port_addr = addr;
     port_wdata = wdata;
@@ -534,8 +528,6 @@ module fcj_lane_tb;
       end else if (rx_w > 0) begin
         dirs[d].event_soft(release_at + 600.0);
       end
-      if (core_w > 0 || rx_w > 0 || tx_w > 0) dirs[d].uf_unknown = 1;
-      if (core_w > 0 || rx_w > 0) dirs[d].drop_next = 0;
       if (core_w > 0 || rx_w > 0) dirs[d].cw_window = 1;
       if (tx_w > 0) begin
         dirs[d].skip_mode = 1;
@@ -839,16 +831,16 @@ module fcj_lane_tb;
           drop_valid(0);
           drop_valid(1);
         join
-        #400;
+        // the underflow of a link loss is counted before the direction's gate shuts
+        wait_gates_shut();
         for (int d = 0; d < 2; d++) begin
           read_counter(d, CNT_FLUSHED, fl_after[d]);
           if (fl_after[d] - fl_before[d] != values[i] + 2)
             tb_fail($sformatf("D=%0d direction %s: link loss flushed %0d blocks, expected %0d", values[i],
                               dirs[d].name, fl_after[d] - fl_before[d], values[i] + 2));
-          // the FIFO drains after the gate has closed, so the count may come at the next opening
           read_counter(d, CNT_UNDERFLOW, uf_after[d]);
-          if (uf_after[d] - uf_before[d] > 1)
-            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected at most 1",
+          if (uf_after[d] - uf_before[d] != 1)
+            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected 1",
                               values[i], dirs[d].name, uf_after[d] - uf_before[d]));
         end
       end
@@ -1074,7 +1066,6 @@ module fcj_lane_tb;
       dirs[d].event_link_down();
       dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
       dirs[d].event_flush(0, 0, $realtime + 600.0);
-      dirs[d].drop_next = 1;
     end
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
@@ -1382,12 +1373,8 @@ module fcj_lane_tb;
     take_link_down(other, !by_clock);
     wait_drained(5000.0);
     wait_gates_shut();
-    // The FIFOs drain after the gates have shut, and the transmit reset clears the
-    // underflow handshake, so the underflow of either link loss may never be counted
-    for (int k = 0; k < 2; k++) begin
-      dirs[k].uf_lo--;
-      dirs[k].junk_allow = 0;
-    end
+    // Each link loss has counted its one underflow before its gate shut
+    for (int k = 0; k < 2; k++) dirs[k].junk_allow = 0;
     apply_resets(0.0, 0.0, 0.0, TX_RST_MIN, 0.0);
     // Both FIFOs had drained before the reset, so the scoreboard stays strict across
     // it and any old word or frame state that comes out fails
@@ -1584,7 +1571,6 @@ module fcj_lane_tb;
     dirs[d].event_link_down();
     dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
     dirs[d].event_flush(0, 0, $realtime + 600.0);
-    dirs[d].drop_next = 1;
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
   endtask
@@ -1650,8 +1636,6 @@ module fcj_lane_tb;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
-    // forced gates fill and drain the FIFOs until the counters are cleared
-    for (int d = 0; d < 2; d++) dirs[d].uf_unknown = 1;
 
     // Reset values, links down so every region is gated
     reg_expect(R_ID, ID_VALUE);
@@ -1667,11 +1651,10 @@ module fcj_lane_tb;
       reg_expect(R_DIR_BASE[d], 0);
       reg_expect(R_DIR_BASE[d] + 16'h1, 0);
       reg_expect(R_DIR_BASE[d] + 16'h2, 0, 32'h0000_0003);
-      // Fill insertion runs, and is counted, until the direction's gate closes
+      // Nothing is inserted or counted while the link is down
       for (int i = 0; i < NUM_COUNTERS; i++) begin
         read_counter(d, i, c);
-        if (c != 0 && i != CNT_FILL_INS && i != CNT_FILL_DEL && i != CNT_UNDERFLOW)
-          tb_fail($sformatf("direction %s counter %s is %0d after reset", dirs[d].name, counter_name[i], c));
+        if (c != 0) tb_fail($sformatf("direction %s counter %s is %0d after reset", dirs[d].name, counter_name[i], c));
       end
     end
     read_jam_rules();
@@ -1789,8 +1772,6 @@ module fcj_lane_tb;
     join
     wait_gates_shut();
     clear_stats();
-    // the underflow of the link loss just before may be counted after the clear
-    for (int d = 0; d < 2; d++) dirs[d].uf_hi++;
     for (int d = 0; d < 2; d++)
       for (int i = 0; i < NUM_COUNTERS; i++) begin
         read_counter(d, i, c);

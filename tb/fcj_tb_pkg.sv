@@ -136,7 +136,6 @@ package fcj_tb_pkg;
     word_t junk[$];
     int junk_allow = 0;
     longint pairs_sent = 0;
-    bit drop_next = 0;
     int last_cw_kind = 0;
 
     // scoreboard and line checks
@@ -449,14 +448,11 @@ package fcj_tb_pkg;
       if (last_pair_end >= 0) model.release_upto(last_pair_end - delay - 2);
     endfunction
 
-    // One receive pair: returns the line data and the codeword marker. A pair
-    // that the lane is to drop reaches neither the model nor the counts.
+    // One receive pair: returns the line data and the codeword marker
     function void make_pair(real t_sample, output bit [131:0] data, output bit cw);
       gen_block_t gb;
       block_t blk, line;
       bit safe = 1;
-      bit keep = !drop_next;
-      drop_next = 0;
       release_sent();
       data = '0;
       for (int j = 0; j < 2; j++) begin
@@ -466,7 +462,6 @@ package fcj_tb_pkg;
         line = rx_scr.scramble_block(blk);
         note_junk(line);
         data[66*j +: 66] = line;
-        if (!keep) continue;
         model.mark_uncertain = gb.uncertain;
         model.mark_crc_gap = gb.crc_gap;
         model.push_block(gb.w[0], gb.w[1], gb.cerr, t_sample, blk_idx);
@@ -487,7 +482,6 @@ package fcj_tb_pkg;
       cw = (cw_phase == 0);
       cw_phase = (cw_phase + 1) % 40;
       last_cw_kind = 0;
-      if (!keep) return;
       last_pair_end = blk_idx - 1;
       if (cw) begin
         last_cw_kind = cw_window ? 2 : 1;
@@ -758,11 +752,10 @@ package fcj_tb_pkg;
       fl_hi += dropped + line_tol + fl_extra;
     endfunction
 
-    // A flush in traffic may leave a frame open at a pair boundary, which the read
-    // side then closes with its own abort pair
+    // A flush in traffic at a place the bench does not know. The compensation keeps
+    // the FIFO filled, so no underflow is counted.
     function void event_soft(real deadline);
       model.flush_soft();
-      uf_hi++;
       junk_allow += 2;
       model.unc[CNT_CODE_ERR]++;
       old_deadline = deadline;
