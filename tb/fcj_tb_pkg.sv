@@ -113,6 +113,14 @@ package fcj_tb_pkg;
     int late_made = 0;
     int crc_gap_frames = 0;
     int crc_gap_made = 0;
+    int crc_gap_min = 0;
+    int crc_gap_max = 0;
+    int gap1_frames = 0;
+    int gap1_made = 0;
+    int gap_blocks = 0;
+    int gap_valid_low = 0;
+    bit dense_short = 0;
+    int dense_max = 16;
     bit no_eofa = 0;
     int short_space = 0;
     int since_short = 1 << 20;
@@ -176,6 +184,14 @@ package fcj_tb_pkg;
 
     bit cap_on = 0;
     longint cap_blocks = 0;
+
+    // fill blocks at the pins against the model's rewritten blocks
+    bit ft_on = 0;
+    bit ft_started = 0;
+    longint ft_ins = 0;
+    longint ft_del = 0;
+    bit [65:0] ft_last_fill = {OS_IDLE, OS_IDLE};
+    bit [65:0] ft_gap[$];
 
     bit cw_seen = 0;
     int cw_gap = 0;
@@ -306,7 +322,13 @@ package fcj_tb_pkg;
       h = make_header();
       for (int i = 0; i < 6; i++) push_word({1'b0, h[i]}, 0, 0, (unc && i == gap_word) ? gap : 0);
       pay = min_frames ? 0 : urange(pay_min, pay_max);
-      repeat (pay) push_word({1'b0, 32'($urandom)});
+      // receive valid low for one pair somewhere after the header
+      if (!unc && !gapped && gap1_made < gap1_frames && pay >= 4) begin
+        gap_word = urange(0, pay - 2);
+        gap1_made++;
+      end else
+        gap_word = -1;
+      for (int i = 0; i < pay; i++) push_word({1'b0, 32'($urandom)}, 0, 0, (i == gap_word) ? 1 : 0);
       if (gapped) begin
         // The CRC word goes last in block 1 of a pair and the EOF first in the next
         // pair. At D = 0 the buffer lets the CRC block go as that next pair arrives,
@@ -315,12 +337,32 @@ package fcj_tb_pkg;
         push_word({1'b0, 32'($urandom)});
         push_word(pick_eof());
         push_fill(2);
-        push_word(OS_IDLE, 1, 0, chance(700) ? 3 : urange(1, 4));
+        push_word(OS_IDLE, 1, 0, crc_gap_pairs());
         crc_gap_made++;
         return;
       end
       push_word({1'b0, 32'($urandom)});
       push_word(unc ? OS_EOFN : pick_eof());
+    endfunction
+
+    function int crc_gap_pairs();
+      if (crc_gap_max > 0) return urange(crc_gap_min, crc_gap_max);
+      return chance(700) ? 3 : urange(1, 4);
+    endfunction
+
+    // Frames shorter than a header, back to back: one block (SOF, EOF) or two
+    // blocks (SOF, data, data, EOF)
+    function void push_short_run(int frames);
+      if (tail_odd) push_fill(1);
+      repeat (frames) begin
+        frames_made++;
+        push_word(pick_sof());
+        if (chance(500)) begin
+          push_word({1'b0, 32'($urandom)});
+          push_word({1'b0, 32'($urandom)});
+        end
+        push_word(pick_eof());
+      end
     endfunction
 
     // Block index and word place of the next word pushed
@@ -333,6 +375,13 @@ package fcj_tb_pkg;
 
     function void push_gap();
       int n = urange(gap_min, gap_max);
+      // whole fill blocks only, as many as the profile asks for
+      if (gap_blocks > 0) begin
+        if (tail_odd) push_fill(1);
+        push_fill(2 * gap_blocks - 1);
+        push_word(OS_IDLE, 1, 0, (gap_valid_low > 0) ? urange(1, gap_valid_low) : 0);
+        return;
+      end
       if (p_long_idle > 0 && chance(p_long_idle)) n += urange(80, 200);
       if (n > 0) push_fill(urange(0, n));
       if (chance(p_rrdy)) begin
@@ -349,6 +398,12 @@ package fcj_tb_pkg;
     function void gen_more();
       if (quiet || !traffic) begin
         push_fill(8);
+        return;
+      end
+      if (dense_short) begin
+        push_gap();
+        push_short_run(urange(1, dense_max));
+        push_frame();
         return;
       end
       if (burst_max > 0) begin
@@ -709,6 +764,77 @@ package fcj_tb_pkg;
       endcase
     endfunction
 
+    // Clock compensation at the pins. The non-fill blocks sent are the model's, one
+    // for one, and the fill blocks between two of them are the model's fill blocks
+    // of that gap, less those deleted or with copies of the last fill block sent
+    // added. A gap may hold deletions or insertions; a run that needs both kinds
+    // counted apart keeps its gaps too short for both.
+    function void track_block(word_t w0, word_t w1);
+      bit [65:0] sent = {w1, w0};
+      bit [65:0] expected;
+      bit [65:0] came[$];
+      if (!ft_on) return;
+      if (!ft_started) begin
+        if (word_kind(w0) != K_SOF && word_kind(w1) != K_SOF) begin
+          if (is_fill(w0) && is_fill(w1)) ft_last_fill = sent;
+          return;
+        end
+        while (model.blk_out.size() > 0 && word_kind(model.blk_out[0].w[0]) != K_SOF &&
+               word_kind(model.blk_out[0].w[1]) != K_SOF)
+          void'(model.blk_out.pop_front());
+        ft_started = 1;
+        ft_gap.delete();
+      end
+      if (is_fill(w0) && is_fill(w1)) begin
+        ft_gap.push_back(sent);
+        return;
+      end
+      while (model.blk_out.size() > 0 && is_fill(model.blk_out[0].w[0]) && is_fill(model.blk_out[0].w[1])) begin
+        came.push_back({model.blk_out[0].w[1], model.blk_out[0].w[0]});
+        void'(model.blk_out.pop_front());
+      end
+      if (model.blk_out.size() == 0) begin
+        tb_fail($sformatf("tx%s: block %s %s sent, none expected", name, word_str(w0), word_str(w1)));
+        ft_on = 0;
+        return;
+      end
+      expected = {model.blk_out[0].w[1], model.blk_out[0].w[0]};
+      void'(model.blk_out.pop_front());
+      if (sent != expected)
+        tb_fail($sformatf("tx%s: block %s %s where %s %s was expected", name, word_str(w0), word_str(w1),
+                          word_str(expected[32:0]), word_str(expected[65:33])));
+      settle_gap(came);
+    endfunction
+
+    function void settle_gap(bit [65:0] came[$]);
+      int sent_n = ft_gap.size();
+      int came_n = came.size();
+      int j = 0;
+      bit ok = 1;
+      bit [65:0] last = ft_last_fill;
+      if (sent_n >= came_n) begin
+        foreach (ft_gap[i]) begin
+          if (j < came_n && ft_gap[i] == came[j]) j++;
+          else if (ft_gap[i] != last) ok = 0;
+          last = ft_gap[i];
+        end
+        ok = ok && (j == came_n);
+        ft_ins += sent_n - came_n;
+      end else begin
+        foreach (ft_gap[i]) begin
+          while (j < came_n && came[j] != ft_gap[i]) j++;
+          if (j == came_n) ok = 0;
+          else j++;
+        end
+        ft_del += came_n - sent_n;
+      end
+      if (!ok)
+        tb_fail($sformatf("tx%s: %0d fill blocks sent in a gap of %0d, not the gap's own with deletions or copies",
+                          name, sent_n, came_n));
+      if (sent_n > 0) ft_last_fill = ft_gap[sent_n - 1];
+      ft_gap.delete();
+    endfunction
+
     // One pair taken from the transmit port
     function void tx_pair(bit [131:0] data, bit cw, real t_launch, longint rx_newest, bit checks);
       block_t line, blk;
@@ -725,6 +851,7 @@ package fcj_tb_pkg;
         if (cap_on && !(is_fill(w0) && is_fill(w1))) cap_blocks++;
         observe(w0, t_launch, rx_newest);
         observe(w1, t_launch, rx_newest);
+        track_block(w0, w1);
       end
       if (!checks) return;
       tx_pairs++;
