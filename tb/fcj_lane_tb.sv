@@ -1401,11 +1401,48 @@ module fcj_lane_tb;
     #((dirs[0].delay + 1500) * 1.2);
   endtask
 
+  // A receive reset with the receive clock running, and the link down for 400 ns.
+  // The PHY holds valid low from just before the reset until it starts again, so
+  // the pin register holds no valid pair and nothing may be dropped. The first
+  // pair after the reset carries a codeword marker and an R_RDY in block 1, and
+  // both must be counted and the R_RDY sent. A reset of 300 ns takes the link
+  // down by itself, and one of 20 ns leaves the link to go down after it.
+  task automatic long_rx_reset(int d, real width);
+    tb_note($sformatf("rx%s reset for %0.1f ns with its clock running, link down for 400 ns", dirs[d].name,
+                      width));
+    dirs[d].quiet = 1;
+    wait_quiet(d, 40);
+    @(negedge rx_clk[d]);
+    #0.05;
+    rx_hold[d] = 1;
+    // the last pair reaches the delay buffer before the reset cuts anything
+    #20;
+    dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+    dirs[d].event_link_down();
+    dirs[d].event_flush(0, 0, $realtime + 600.0);
+    dirs[d].abort_stream();
+    rx_rst_n[d] = 0;
+    #(width);
+    rx_rst_n[d] = 1;
+    #(400.0 - width);
+    // block 0 meets a cleared descrambler, block 1 does not
+    dirs[d].push_fill(2);
+    dirs[d].push_word(OS_RRDY);
+    dirs[d].push_fill(1);
+    dirs[d].cw_phase = 0;
+    rx_hold[d] = 0;
+    #300;
+    dirs[d].quiet = 0;
+    #2000;
+  endtask
+
   task automatic test_resets();
-    run_limit_ns = 150000.0;
+    run_limit_ns = 300000.0;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
-    initial_reset(0);
+    // Power-on reset at the minimum lengths, from a random start state
+    initial_reset(1);
+    after_all_resets();
     read_jam_rules();
     program_basic();
     set_delay(0, 200);
@@ -1413,6 +1450,8 @@ module fcj_lane_tb;
     for (int d = 0; d < 2; d++) start_traffic(d);
     #3000;
     for (int which = 0; which < 5; which++) one_reset(which);
+    long_rx_reset(0, 300.0);
+    long_rx_reset(1, RX_RST_MIN);
     for (int d = 0; d < 2; d++) begin
       reset_behind_gate(d, 1);
       reset_behind_gate(d, 0);
@@ -1420,9 +1459,10 @@ module fcj_lane_tb;
     settle();
     check_stats(0);
     check_stats(1);
+    all_resets_steps();
   endtask
 
-  // All resets together, started in each cycle of a transfer
+  // All resets together in traffic, started in each cycle of a transfer
 
   task automatic all_resets();
     apply_resets(CORE_RST_MIN, RX_RST_MIN, RX_RST_MIN, TX_RST_MIN, CFG_RST_MIN);
@@ -1436,18 +1476,10 @@ module fcj_lane_tb;
 
   bit resetting = 0;
 
-  task automatic test_resets_all();
+  task automatic all_resets_steps();
     bit [31:0] v;
     bit acked;
     int n;
-    run_limit_ns = 150000.0;
-    rx_period[0] = rx_nominal / 1.0001;
-    rx_period[1] = rx_nominal / 0.9999;
-    initial_reset(1);
-    after_all_resets();
-    jam_rules = 4;
-    for (int d = 0; d < 2; d++) start_traffic(d);
-    #2000;
 
     // A register access
     for (int k = 0; k < 20; k++) begin
@@ -1850,6 +1882,7 @@ module fcj_lane_tb;
     check_stats(1);
   endtask
 
+
   initial begin : main
     int seed;
     real p;
@@ -1873,8 +1906,7 @@ module fcj_lane_tb;
   initial begin
     wait (started);
     case (test_name)
-      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "resets_all",
-      "idle", "regs": ;
+      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs": ;
       default: begin
         tb_fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1954,13 +1986,6 @@ module fcj_lane_tb;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "resets_all") begin
-      test_resets_all();
-      finish_run();
-    end
-  end
 
   initial begin
     wait (started);
