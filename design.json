@@ -96,9 +96,9 @@
       "+test=late",
       "+test=rate",
       "+test=resets",
-      "+test=resets_all",
       "+test=idle",
-      "+test=regs"
+      "+test=regs",
+      "+test=fifo"
     ],
     "timescale": "1ns/1ps"
   },

@@ -173,16 +173,24 @@ module fcj_lane_tb;
   real tx_checks_from = 0.0;
   int ready_rate[2] = '{0, 0};
   int ready_since[2] = '{0, 0};
+  int ready_low_left[2] = '{0, 0};
+  longint ready_low_edges[2] = '{0, 0};
+  longint tx_edges = 0;
 
   always @(negedge tx_clk) begin
     tx_cap[0] = txa_data;
     tx_cap_cw[0] = txa_cw;
     tx_cap[1] = txb_data;
     tx_cap_cw[1] = txb_cw;
+    tx_edges++;
     for (int d = 0; d < 2; d++) begin
       if (dirs[d] != null) tx_cap_newest[d] = dirs[d].blk_idx - 1;
       ready_since[d]++;
-      if (ready_rate[d] > 0 && ready_since[d] > 300 && chance(ready_rate[d])) begin
+      if (ready_low_left[d] > 0) begin
+        tx_ready[d] = 0;
+        ready_low_left[d]--;
+        ready_low_edges[d]++;
+      end else if (ready_rate[d] > 0 && ready_since[d] > 300 && chance(ready_rate[d])) begin
         tx_ready[d] = 0;
         ready_since[d] = 0;
       end else
@@ -1883,6 +1891,149 @@ module fcj_lane_tb;
   endtask
 
 
+  // Transmit FIFO: the interface's ready pattern at its worst place, and a one-pair
+  // receive gap with the FIFO at its lowest level in traffic
+
+  // Five low edges late inside a longest frame, each run at least 1,000 edges after
+  // the one before, so that no 1,000 edges hold more than five
+  longint ready_last_start[2] = '{-1000, -1000};
+
+  task automatic ready_runs(int d, int runs);
+    int made = 0;
+    real t0 = $realtime;
+    while (made < runs && $realtime - t0 < 40000.0) begin
+      @(posedge tx_clk);
+      if (tx_edges - ready_last_start[d] >= 1000 && dirs[d].line_open && dirs[d].line_data >= 400 &&
+          dirs[d].line_data <= 480) begin
+        ready_low_left[d] = 5;
+        ready_last_start[d] = tx_edges;
+        made++;
+      end
+    end
+    if (made < runs) tb_fail($sformatf("tx%s: only %0d of %0d ready runs placed", dirs[d].name, made, runs));
+  endtask
+
+  // Receive clocks ppm against nominal, transmit clock the other way
+  task automatic set_offset(real rx_ppm);
+    for (int d = 0; d < 2; d++) rx_period[d] = rx_nominal / (1.0 + rx_ppm * 1.0e-6);
+    tx_period = rx_nominal / (1.0 - rx_ppm * 1.0e-6);
+    tb_note($sformatf("receive clocks %0.0f ppm, transmit clock %0.0f ppm", rx_ppm, -rx_ppm));
+  endtask
+
+  int level_low[2] = '{99, 99};
+  int level_high[2] = '{0, 0};
+
+  task automatic level_samples(int d, real span);
+    bit [31:0] v;
+    real t0 = $realtime;
+    while ($realtime - t0 < span) begin
+      reg_rd(R_DIR_BASE[d] + 16'h2, v);
+      if (v[13:8] < level_low[d]) level_low[d] = v[13:8];
+      if (v[13:8] > level_high[d]) level_high[d] = v[13:8];
+      #500;
+    end
+  endtask
+
+  task automatic test_fifo();
+    longint ins0[2], del0[2], ins1[2], del1[2];
+    longint aborts0[2];
+    run_limit_ns = 120000.0;
+    initial_reset(0);
+    read_jam_rules();
+    // Every frame hits an insert rule with N = 15, so each gap takes 15 R_RDY and
+    // keeps the two deletable fill blocks that the interface asks for
+    write_rule(0, make_rule(0, 32'h0, 32'h0, ACT_INSERT, 15, 1, 1));
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].pay_min = 528;
+      dirs[d].pay_max = 528;
+      dirs[d].p_short = 0;
+      dirs[d].p_rrdy = 0;
+      dirs[d].p_other = 0;
+      dirs[d].p_cerr = 0;
+      dirs[d].gap_blocks = 17;
+      dirs[d].no_eofa = 1;
+      dirs[d].model.log_blocks = 1;
+      dirs[d].ft_on = 1;
+    end
+
+    // Link start at equal clocks, so that the level settles and nothing is
+    // inserted or deleted while the counters are read
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].traffic = 1;
+      dirs[d].quiet = 1;
+      dirs[d].junk_allow += 2;
+      dirs[d].model.unc[CNT_CODE_ERR]++;
+      rx_hold[d] = 0;
+    end
+    #1500;
+    for (int d = 0; d < 2; d++) begin
+      read_counter(d, CNT_FILL_INS, ins0[d]);
+      read_counter(d, CNT_FILL_DEL, del0[d]);
+      aborts0[d] = dirs[d].aborts_tx;
+    end
+
+    // Receive 200 ppm slow: the level sits at the insert threshold, and every
+    // frame has valid low for one pair after its header. Valid low between frames
+    // lets the compensation insert fill. The clocks move only once the pins show
+    // the first frame, from where the bench counts.
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].gap1_frames = 20;
+      dirs[d].quiet = 0;
+    end
+    while (!dirs[0].ft_started || !dirs[1].ft_started) #10;
+    set_offset(-100.0);
+    for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 6;
+    fork
+      level_samples(0, 7000.0);
+      level_samples(1, 7000.0);
+    join
+    while (dirs[0].gap1_made < 20 || dirs[1].gap1_made < 20) #100;
+    #1000;
+    for (int d = 0; d < 2; d++) begin
+      tb_note($sformatf("direction %s: %0d frames with a one-pair gap, write-side level %0d to %0d in traffic",
+                        dirs[d].name, dirs[d].gap1_made, level_low[d], level_high[d]));
+      if (level_high[d] > 16)
+        tb_fail($sformatf("direction %s: level up to %0d, not at the insert threshold", dirs[d].name,
+                          level_high[d]));
+      if (dirs[d].aborts_tx != aborts0[d])
+        tb_fail($sformatf("tx%s: %0d frames aborted after one-pair receive gaps", dirs[d].name,
+                          dirs[d].aborts_tx - aborts0[d]));
+    end
+
+    // Receive 200 ppm fast, then slow, with the ready pattern
+    for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 0;
+    set_offset(100.0);
+    fork
+      ready_runs(0, 8);
+      ready_runs(1, 8);
+    join
+    set_offset(-100.0);
+    fork
+      ready_runs(0, 8);
+      ready_runs(1, 8);
+    join
+    #3000;
+
+    // Equal clocks again, so that the counters stand still for the last read
+    set_offset(0.0);
+    #2000;
+    settle();
+    for (int d = 0; d < 2; d++) begin
+      read_counter(d, CNT_FILL_INS, ins1[d]);
+      read_counter(d, CNT_FILL_DEL, del1[d]);
+      tb_note($sformatf("direction %s: %0d low edges, fill inserted %0d and deleted %0d, at the pins %0d and %0d",
+                        dirs[d].name, ready_low_edges[d], ins1[d] - ins0[d], del1[d] - del0[d], dirs[d].ft_ins,
+                        dirs[d].ft_del));
+      if (ins1[d] - ins0[d] != dirs[d].ft_ins || del1[d] - del0[d] != dirs[d].ft_del)
+        tb_fail($sformatf("direction %s: fill counters %0d inserted, %0d deleted; %0d and %0d sent", dirs[d].name,
+                          ins1[d] - ins0[d], del1[d] - del0[d], dirs[d].ft_ins, dirs[d].ft_del));
+      if (dirs[d].aborts_tx != aborts0[d])
+        tb_fail($sformatf("tx%s: %0d frames aborted within the ready pattern", dirs[d].name,
+                          dirs[d].aborts_tx - aborts0[d]));
+      check_stats(d);
+    end
+  endtask
+
   initial begin : main
     int seed;
     real p;
@@ -1906,7 +2057,8 @@ module fcj_lane_tb;
   initial begin
     wait (started);
     case (test_name)
-      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs": ;
+      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs",
+      "fifo": ;
       default: begin
         tb_fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1999,6 +2151,14 @@ module fcj_lane_tb;
     wait (started);
     if (test_name == "regs") begin
       test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo") begin
+      test_fifo();
       finish_run();
     end
   end
