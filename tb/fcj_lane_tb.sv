@@ -993,6 +993,41 @@ module fcj_lane_tb;
     end
 
     jam_flush_in_traffic();
+    jam_dense_short();
+  endtask
+
+  // Runs of 1 to 20 frames shorter than a header, one or two blocks each, back to
+  // back in both directions, each run followed by a minimum frame that hits a rule.
+  // The short frames take tags while that frame's verdict is on its way, and the
+  // frame must still be jammed, with no late verdict.
+  task automatic jam_dense_short();
+    longint jammed0[2];
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].quiet = 1;
+      jammed0[d] = dirs[d].model.cnt[CNT_JAMMED];
+    end
+    fork
+      flush_dir(0);
+      flush_dir(1);
+    join
+    jam_rule_set(0, 0);
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].dense_short = 1;
+      dirs[d].dense_max = 20;
+      dirs[d].min_frames = 1;
+      dirs[d].p_short = 0;
+      dirs[d].p_hit = 1000;
+      dirs[d].gap_min = 0;
+      dirs[d].gap_max = 2;
+      start_traffic(d);
+    end
+    #((dirs[0].delay + 2500) * 1.2);
+    settle();
+    for (int d = 0; d < 2; d++)
+      tb_note($sformatf("direction %s: %0d frames after dense runs of short frames jammed", dirs[d].name,
+                        dirs[d].model.cnt[CNT_JAMMED] - jammed0[d]));
+    check_stats(0);
+    check_stats(1);
   endtask
 
   // A flush in dense traffic drops frames whose verdicts are still on their way. Their
