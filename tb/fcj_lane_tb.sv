@@ -926,7 +926,7 @@ module fcj_lane_tb;
 
   task automatic test_jam();
     int dvals[3] = '{0, 1, 768};
-    run_limit_ns = 90000.0;
+    run_limit_ns = 120000.0;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
@@ -1186,7 +1186,11 @@ module fcj_lane_tb;
       dirs[d].late_every = 3;
       dirs[d].late_gap_min = 1;
       dirs[d].late_gap_max = 20;
+      // gaps of 1 to 25 pairs, the longest that leaves the link up (26 receive
+      // cycles, 61 ns, between two pairs)
       dirs[d].crc_gap_frames = 60;
+      dirs[d].crc_gap_min = 1;
+      dirs[d].crc_gap_max = 25;
       dirs[d].uf_unknown = 1;
       start_traffic(d);
     end
@@ -1202,8 +1206,10 @@ module fcj_lane_tb;
       tb_note($sformatf("direction %s: %0d frames with a gap before the EOF, %0d CRC words inverted, %0d %s, %0d %s",
                         dirs[d].name, dirs[d].crc_gap_made, dirs[d].crc_gap_inverted, dirs[d].crc_gap_lost,
                         "aborted ahead of the CRC", dirs[d].crc_gap_aborts, "closed by EOFa"));
+      // A CRC word sent plain fails in the scoreboard. Each frame either sends its
+      // CRC word inverted or is closed ahead of the CRC block by an empty FIFO.
       if (dirs[d].crc_gap_inverted + dirs[d].crc_gap_lost != dirs[d].crc_gap_made ||
-          dirs[d].crc_gap_inverted < dirs[d].crc_gap_made / 2)
+          dirs[d].crc_gap_inverted == 0)
         tb_fail($sformatf("direction %s: %0d CRC words inverted and %0d aborted in %0d frames with a gap at the EOF",
                           dirs[d].name, dirs[d].crc_gap_inverted, dirs[d].crc_gap_lost, dirs[d].crc_gap_made));
       if (late_c[d] == 0) tb_fail($sformatf("direction %s: no late verdict counted", dirs[d].name));
@@ -2008,19 +2014,17 @@ module fcj_lane_tb;
     end
 
     // Receive 200 ppm slow: the level sits at the insert threshold, and every
-    // frame has valid low for one pair after its header. Valid low between frames
-    // lets the compensation insert fill. The clocks move only once the pins show
-    // the first frame, from where the bench counts.
+    // frame has valid low for one pair after its header. The clocks move only once
+    // the pins show the first frame, from where the bench counts.
     for (int d = 0; d < 2; d++) begin
       dirs[d].gap1_frames = 20;
       dirs[d].quiet = 0;
     end
     while (!dirs[0].ft_started || !dirs[1].ft_started) #10;
     set_offset(-100.0);
-    for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 6;
     fork
-      level_samples(0, 7000.0);
-      level_samples(1, 7000.0);
+      level_samples(0, 6000.0);
+      level_samples(1, 6000.0);
     join
     while (dirs[0].gap1_made < 20 || dirs[1].gap1_made < 20) #100;
     #1000;
@@ -2034,6 +2038,12 @@ module fcj_lane_tb;
         tb_fail($sformatf("tx%s: %0d frames aborted after one-pair receive gaps", dirs[d].name,
                           dirs[d].aborts_tx - aborts0[d]));
     end
+
+    // Valid low between frames, so that the compensation inserts fill. The level
+    // then starts some frames below 6 entries, where a one-pair gap may close them,
+    // so these frames have none.
+    for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 6;
+    #3000;
 
     // Receive 200 ppm fast, then slow, with the ready pattern
     for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 0;

@@ -168,7 +168,7 @@ package fcj_tb_pkg;
     longint crc_gap_inverted = 0;
     longint crc_gap_aborts = 0;
     longint crc_gap_lost = 0;
-    bit last_crc_gap = 0;
+    int last_crc_gap = 0;
     int mismatches = 0;
 
     bit lat_on = 0;
@@ -618,10 +618,13 @@ package fcj_tb_pkg;
       if (skip_mode) return skip_match(w, t_launch, rx_newest);
       forever begin
         if (model.out_q.size() == 0) begin
-          // valid dropped between the CRC and the EOF may close the frame at the FIFO
-          if (w == OS_EOFA && was_open && last_crc_gap) begin
+          // Valid dropped before the EOF may run the FIFO empty and close the frame,
+          // before the CRC block, which waits for the EOF, or after it
+          if (w == OS_EOFA && was_open && last_crc_gap != 0) begin
             abort_drop = 1;
-            crc_gap_aborts++;
+            if (last_crc_gap == 1) crc_gap_lost++;
+            else crc_gap_aborts++;
+            last_crc_gap = 0;
             return 0;
           end
           if (w == OS_EOFA && was_open && (last_abortable || $realtime < tol_until)) begin
@@ -639,7 +642,9 @@ package fcj_tb_pkg;
           void'(model.out_q.pop_front());
           account(it, w, t_launch, rx_newest);
           last_abortable = it.abortable;
-          last_crc_gap = it.crc_gap && it.is_crc;
+          // 1 inside a frame with a gap before its EOF, 2 once its CRC word is sent
+          if (!it.crc_gap || word_kind(it.w) == K_EOF) last_crc_gap = 0;
+          else last_crc_gap = it.is_crc ? 2 : 1;
           if (skip_mode && word_kind(w) == K_SOF) skip_mode = 0;
           return 0;
         end
@@ -652,10 +657,13 @@ package fcj_tb_pkg;
           purge_old(1);
           continue;
         end
-        // the read side may also run empty in the gap and abort ahead of the CRC block
-        if (it.crc_gap && (it.is_crc || word_kind(it.w) == K_EOF) && w == OS_EOFA && was_open) begin
-          if (it.is_crc) crc_gap_lost++;
-          else crc_gap_aborts++;
+        // the same with the CRC block or the EOF already expected
+        if (it.crc_gap && w == OS_EOFA && was_open &&
+            (it.is_crc || word_kind(it.w) == K_EOF ||
+             (model.out_q.size() > 1 && model.out_q[1].is_crc && model.out_q[1].blk == it.blk))) begin
+          if (word_kind(it.w) == K_EOF) crc_gap_aborts++;
+          else crc_gap_lost++;
+          last_crc_gap = 0;
           abort_drop = 1;
           drop_aborted();
           return 0;
