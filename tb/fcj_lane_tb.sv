@@ -830,10 +830,12 @@ module fcj_lane_tb;
       dirs[1].dly_on = 0;
       // The buffer holds D + 2 blocks when the link goes down
       begin
-        longint fl_before[2], fl_after[2], uf_before[2], uf_after[2];
+        longint fl_before[2], fl_after[2], uf_before[2], uf_after[2], uf_lo[2], uf_hi[2];
         for (int d = 0; d < 2; d++) begin
           read_counter(d, CNT_FLUSHED, fl_before[d]);
           read_counter(d, CNT_UNDERFLOW, uf_before[d]);
+          uf_lo[d] = dirs[d].uf_lo;
+          uf_hi[d] = dirs[d].uf_hi;
         end
         fork
           drop_valid(0);
@@ -847,9 +849,11 @@ module fcj_lane_tb;
             tb_fail($sformatf("D=%0d direction %s: link loss flushed %0d blocks, expected %0d", values[i],
                               dirs[d].name, fl_after[d] - fl_before[d], values[i] + 2));
           read_counter(d, CNT_UNDERFLOW, uf_after[d]);
-          if (uf_after[d] - uf_before[d] != 1)
-            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected 1",
-                              values[i], dirs[d].name, uf_after[d] - uf_before[d]));
+          uf_lo[d] = dirs[d].uf_lo - uf_lo[d];
+          uf_hi[d] = dirs[d].uf_hi - uf_hi[d];
+          if (uf_after[d] - uf_before[d] < uf_lo[d] || uf_after[d] - uf_before[d] > uf_hi[d])
+            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected %0d to %0d",
+                              values[i], dirs[d].name, uf_after[d] - uf_before[d], uf_lo[d], uf_hi[d]));
         end
       end
       spread_min[i] = 1 << 30;
@@ -1106,8 +1110,8 @@ module fcj_lane_tb;
     if (by_clock) stop_rx_clock(d);
     else begin
       rx_hold[d] = 1;
-      dirs[d].event_link_down();
       dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+      dirs[d].event_link_down();
       dirs[d].event_flush(0, 0, $realtime + 600.0);
     end
     dirs[d].abort_stream();
@@ -1649,8 +1653,8 @@ module fcj_lane_tb;
     @(negedge rx_clk[d]);
     #0.05;
     rx_hold[d] = 1;
-    dirs[d].event_link_down();
     dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+    dirs[d].event_link_down();
     dirs[d].event_flush(0, 0, $realtime + 600.0);
     dirs[d].abort_stream();
     dirs[d].quiet = 1;

@@ -338,6 +338,9 @@ package fcj_tb_pkg;
         push_word(pick_eof());
         push_fill(2);
         push_word(OS_IDLE, 1, 0, crc_gap_pairs());
+        // A long gap runs the FIFO empty, and only fill lets the compensation bring
+        // it back up before the next frame, which would otherwise run it empty too
+        if (crc_gap_max > 4) push_fill(160);
         crc_gap_made++;
         return;
       end
@@ -913,11 +916,13 @@ package fcj_tb_pkg;
       uf_unknown = 0;
     endfunction
 
-    // The link goes down in traffic: the gate closes, the FIFO drains and the read side
-    // changes once to its own fill
+    // The link goes down: the FIFO drains once and counts one underflow. A frame left
+    // open by the blocks that have left the buffer stalls, and its closing pair can
+    // reach the read side after the FIFO has run empty, which counts a second one.
     function void event_link_down();
+      bit stalled = model.p2_fid >= 0 || (model.arrived.size() > 0 && model.arrived[0].idx <= model.released_to);
       uf_lo++;
-      uf_hi++;
+      uf_hi += stalled ? 2 : 1;
     endfunction
 
     // The last pair taken before the receive clock stopped is dropped, marker included
