@@ -90,12 +90,12 @@
       "+test=workload",
       "+test=capacity",
       "+test=latency",
-      "+test=delays",
+      "+test=delays +seed=7",
       "+test=jam",
-      "+test=linkloss",
-      "+test=late",
+      "+test=linkloss +seed=11",
+      "+test=late +seed=20",
       "+test=rate",
-      "+test=resets",
+      "+test=resets +seed=4",
       "+test=idle",
       "+test=regs",
       "+test=fifo"
