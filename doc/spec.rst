@@ -5,8 +5,9 @@ Khella-FCJ is one in-line jammer lane of a Fibre Channel exerciser. It sits
 between two 64GFC PHYs. Each direction takes the PHY's block stream, delays it
 by a programmed number of blocks, rewrites frames that match a jam rule, and
 hands the stream to the other PHY. The lane is built in ASAP7 as one flat level,
-``fcj_lane``, with a 1.0 GHz core clock, about 50,000 placed cells and twelve
-``fakeram7_256x34`` macros.
+``fcj_lane``, with a 1.0 GHz core clock, about 64,000 placed cells and twelve
+``fakeram7_256x34`` macros. The requirements estimated about 50,000 cells, and
+the section on the cell budget gives the count that replaced that estimate.
 
 The ports, registers and interface timing are in the interface document
 (Khella-FCJ lane interface). This document describes what the lane does with the
@@ -233,16 +234,16 @@ the new delay. A value above 768 is taken as 768.
 Verdicts and the matcher
 ------------------------
 
-The rewrite stage watches the blocks leaving the delay buffer. Every SOF gets a
-2-bit frame tag, counted per direction. When the six header words have passed,
-the header (192 bits), its tag and its direction go to the matcher over two
-cycles of bus registers. A frame whose EOF comes before its sixth header word
-sends no header and is passed, and so does a frame with an ordered set among
-its six header words. Such frames are shorter than the smallest Fibre Channel
-frame (SOF, a 24-byte header, CRC and EOF), and they still take a tag. A run of
-them closer together than about 25 words can reuse the tag of a following
-full frame before its verdict is back, and that frame is then passed and
-counted as a late verdict.
+The rewrite stage watches the blocks leaving the delay buffer. Every block
+that holds an SOF takes a 4-bit frame tag, counted from 0 to 11 and round
+again, per direction. When the six header words have passed, the header (192
+bits), its tag and its direction go to the matcher over two cycles of bus
+registers. A frame whose EOF comes before its sixth header word sends no
+header and is passed, and so does a frame with an ordered set among its six
+header words. Such frames are shorter than the smallest Fibre Channel frame
+(SOF, a 24-byte header, CRC and EOF), and they still take a tag. A block with
+an SOF in each word gives its tag to the SOF in word 1, because the frame
+opened in word 0 has no words and is passed.
 
 The matcher holds ``JAM_RULES`` rules (a parameter from 4 to 16). A rule is a
 value and a mask over the six header words, an action with a count N, an
@@ -252,15 +253,51 @@ equals the value bit, and, with the qualifier enabled, the selected
 ``trig_in`` bit is 1 when the header is compared. The lowest-numbered hit wins.
 The matcher takes one header per cycle from either direction, alternating when
 both wait, compares it over two pipeline cycles and returns the verdict (hit,
-rule number, action, N and the tag) over two cycles of registers. From the
-header's last block to the verdict it takes about 11 cycles.
+rule number, action, N and the tag) over two cycles of registers. The verdict
+can be used at the end of the line 6 cycles after the header's last block left
+the delay buffer (the rewrite stage's header register, the matcher's holding
+register, its two compare cycles, its verdict register and the rewrite stage's
+input register), or 7 when the other direction's header is taken first. It
+never takes longer, since each direction sends at most one header every 3
+cycles.
 
 The blocks pass through a fixed line of 12 core cycles between the delay
 buffer and the rewrite logic, so a frame's verdict is back before its SOF
-leaves the line in all traffic within the specification. The line never
-stops. When an SOF leaves the line and its verdict has not arrived (the receive
-valid dropped inside the header), the frame is passed and counted as a late
-verdict. A verdict that arrives for a frame that has already passed is dropped.
+leaves the line in all traffic within the specification. The line moves on in
+every cycle. The one exception is the block that waits at its end for the
+corrupt-CRC action (below), and it waits only while no other block is in the
+line, so every SOF and every block of a frame without that action passes in
+exactly 12 cycles. When an SOF leaves the line and its verdict has not arrived
+(the receive valid dropped inside the header), the frame is passed and counted
+as a late verdict. A verdict that arrives for a frame that has already passed
+is dropped. An SOF reaches the end of the line 12 cycles after it left the
+delay buffer, and with back-to-back blocks the header's last block leaves 3
+cycles after the SOF's block, so a verdict has 2 cycles to spare.
+
+The rewrite stage keeps a table of 12 entries by tag, with each frame's state
+(waiting, verdict ready, no header, expired) and its verdict. An entry is in
+use from the cycle its SOF leaves the delay buffer until that SOF is looked up
+at the end of the line 12 cycles later, and for a frame that sends a header
+also until its verdict has arrived. The table is sized from the most frames
+that can be in use at once in one direction:
+
+* The line takes at most one block a cycle and every block takes at most one
+  tag, so at most 12 SOFs leave the buffer in the 12 cycles from an SOF to its
+  lookup. The 13th SOF takes the first one's tag in the cycle of that lookup,
+  which still reads the old entry. The densest stream that gets there is
+  one-block frames back to back (an SOF in word 0 and an EOF in word 1 of a
+  ``0x1E`` block). Two-block frames back to back (an SOF block, then an EOF
+  block) give 6.
+* A frame's header is in the header register and the matcher for at most 7
+  cycles after its last block left the buffer, as above. The SOFs of the
+  frames that follow leave the buffer no earlier than that block, so at most 7
+  more SOFs take a tag while a verdict is on its way, fewer than 12. This also
+  holds for a late verdict and across a flush, where the tags keep counting:
+  the SOF that takes the same tag again leaves the buffer at least 11 cycles
+  after the header's last block, later than the verdict.
+
+So at most 12 frames per direction are in flight, and a tag never comes round
+to a frame whose entry is still needed, whatever the mix of frames.
 
 .. list-table:: Actions
    :header-rows: 1
@@ -292,15 +329,27 @@ verdict. A verdict that arrives for a frame that has already passed is dropped.
 
 A frame with a hit is counted as jammed, and the rule's hit counter for that
 direction is counted, whatever the action (codes 6 and 7 included). The hit
-counters count verdicts as the matcher gives them. The CRC word is the word
-directly before the EOF; if that word is an ordered set, nothing is
-inverted. The CRC word is found by looking along the 12-cycle line, so when
-receive valid drops for five or more pairs between the CRC block and the EOF
-block, the CRC block has left the line before the EOF arrives and is sent
-uninverted. Counts N of 0 do nothing. R_RDY
-deletions and insertions that are still due when the next rule asks for more
-add up, to at most 255. An R_RDY insertion only uses fill blocks that came in
-with the stream (discarded frames included), never fill that the clock
+counters count verdicts as the matcher gives them. Counts N of 0 do nothing.
+
+The CRC word is the word directly before the EOF. If that word is an ordered
+set, nothing is inverted. The rewrite stage finds the CRC word by the blocks
+that follow it, not by cycles. A CRC word in word 0 is shown by an EOF in word
+1 of the same block, and a CRC word in word 1 by an EOF in word 0 of the next
+block. So when a block of a frame with the corrupt-CRC action carries a data
+word of that frame in word 1 and reaches the end of the line with no block
+behind it, it waits there until the next block enters the line, and leaves in
+that cycle. Only that block's time changes. The words keep their order, and
+every later block keeps its time. A receive gap of any length between the CRC
+block and the EOF block is covered this way. While the block waits the frame is
+open and the transmit FIFO gets no block, as in any receive gap inside a frame.
+A flush drops the waiting block with the rest of the line and counts it as
+flushed. So when the gap takes the link down (64 core cycles without a pair),
+the transmit side closes the frame with EOFa directly after the block before
+the waiting one, as it has run empty long before the flush.
+
+R_RDY deletions and insertions that are still due when the next rule asks
+for more add up, to at most 255. An R_RDY insertion only uses fill blocks that
+came in with the stream (discarded frames included), never fill that the clock
 compensation inserts, so the words that reach the partner do not depend on the
 FIFO level.
 
@@ -344,8 +393,9 @@ synchronizer.
 The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
-holds 2 entries. In normal operation the clock compensation keeps about 6 to 8
-entries in the FIFO.
+holds 2 entries, or when a single entry has waited 3 cycles, which happens
+only once the write side has stopped. In normal operation the clock
+compensation keeps the write side's level between about 13 and 21 blocks.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
 blocks. It tracks whether the last block it sent left a frame open. If a frame
@@ -354,8 +404,7 @@ the next block is marked as not continuing), it first sends a pair of an
 abort block (EOFa, IDLE) and an IDLE block. The blocks that continue an aborted
 frame are then read and sent as IDLE blocks in their slots, up to the first
 block that does not continue it. So an open frame on the line is always closed
-by an EOF directly after its last data block. Each change from FIFO data to
-own fill is counted as an underflow.
+by an EOF directly after its last data block.
 
 The write side applies the same rule inside a pair. A block that does not
 continue a frame left open by the first half of its pair starts the next pair,
@@ -365,12 +414,26 @@ block if it leaves a frame open.
 
 Inside a frame the blocks from the rewrite stage are never more than one empty
 cycle apart, unless the receive valid drops or the link is lost. A pending half
-pair that leaves a frame open and sees a second empty cycle in a row, while the
-FIFO holds fewer than 8 entries, is completed with an (EOFa, IDLE) block at
-once. Otherwise the read side would run empty and abort the frame first, and
-the block in the half pair would be sent as IDLE after the EOFa. The blocks that
-continue that frame are written as IDLE blocks, up to the first block that
-does not continue it.
+pair that leaves a frame open and has seen one empty cycle waits for its next
+block only as long as the read side cannot run empty meanwhile. In each further
+empty cycle the write side checks its count of entries, and once the count is
+below 6 (a level of 11 blocks or less with the half), the half is completed
+with an (EOFa, IDLE) block at once. Otherwise the read side would run empty and
+abort the frame first, and the block in the half pair would be sent as IDLE
+after the EOFa. The blocks that continue that frame are written as IDLE blocks,
+up to the first block that does not continue it.
+
+The count of 6 comes from the crossing lags. The closing pair reaches the read
+side at most three ``tx_clk`` cycles (7.1 ns) after it is written, and the
+count that the write side checks is up to three core cycles old. Within those
+10.1 ns the read side takes a pair at 5 edges at most, so 5 entries carry it to
+the closing pair. A receive gap of one pair (two or three empty core cycles)
+with 6 or more entries in the FIFO therefore passes without a close, and the
+frame goes on. The lags leave out the extra cycle that a metastable
+synchronizer flop can add. With it the closing pair can come one edge late,
+and the read side then closes the frame itself as above. The same happens
+when a stall begins with fewer than 5 entries ahead, which is below the level
+that the clock compensation keeps.
 
 The transmit reset alone clears the pin registers, the scrambler, the cadence
 counter and the abort state. The FIFO pointers and the underflow handshake
@@ -385,6 +448,109 @@ sent, and marks that block 0 of that pair starts an RS(544,514) codeword.
 Neither the scrambler nor the cadence depends on where the pairs come from, so
 every block sent descrambles correctly at the partner.
 
+The read side counts an underflow at a taken edge when the pair before came
+from the FIFO and the FIFO has no entry to read. In traffic within the
+specification and the ready pattern of the interface document this never
+happens. The counts around link loss and resets are these:
+
+* A link that goes down after it has been up for at least 100 ns counts
+  exactly one underflow. Nothing is written into the FIFO while the link is
+  down except the completion of a pending half pair, which follows at once
+  (see Link-down flush), so the FIFO drains once. The direction's gate does
+  not shut before the FIFO is empty and that count has reached the
+  statistics, so the count can be read once the gate has shut. A frame
+  stalled with fewer than 5 entries ahead before the link went down can add
+  a second underflow, since its closing pair may reach the read side after
+  the FIFO has run empty.
+* A flush with the link up (a receive reset that does not take the link
+  down, a DELAY write, DIR_CTRL.flush) counts none, because the clock
+  compensation keeps the FIFO filled.
+* A transmit reset with the links down and the gates shut counts none. No
+  count is waiting in the handshake, and the FIFO stays empty after the reset.
+* A transmit reset in traffic counts none. It clears the read side's record
+  of the last pair, and reading starts again only when the FIFO has refilled.
+* A count still in the handshake when a transmit or core reset arrives is
+  lost. It can only come from an underflow in the last 20 ns before the
+  reset, such as a link lost while the FIFO is still draining.
+
+While ``tx_clk`` is stopped the FIFO cannot drain, so the underflow of a link
+loss is counted only when the clock runs again, and the direction's gate stays
+open until then.
+
+FIFO sizing
+~~~~~~~~~~~
+
+The FIFO must hold the pairs that the PHY does not take while a frame passes,
+because fill is deleted only between frames. The figures here are blocks of
+the write side's level, which the clock compensation compares.
+
+Each side moves 850 M blocks/s nominal, two blocks per cycle of a 425 MHz
+clock. Each clock may be 100 ppm off, so the receive side can run 200 ppm fast
+or slow against ``tx_clk``, one block in 5.9 us. The longest frame is 537 words
+(SOF, six header words, 528 payload words, CRC and EOF) in 269 blocks. An
+insert rule with N = 15 turns the next 15 fill blocks into R_RDY blocks, which
+are not fill and cannot be deleted. Over these 284 blocks (334 ns) the clock
+offset moves the level by less than 0.06 blocks. So the offsets matter only
+through the level that the compensation holds at each end.
+
+The read pointer reaches the write side's level three core cycles after a read
+(two synchronizer flops and the pointer register). The read side takes at most
+2 entries in that time, so the level overstates the FIFO by up to 4 blocks,
+besides the half pair. The write pointer reaches the read side at most three
+``tx_clk`` cycles after a write (two synchronizer flops and the sampling
+phase). The write side completes at most 3 entries in that time, so the read
+side may see 6 blocks fewer than the FIFO holds.
+
+Upper end. With the receive clock 200 ppm fast, fill is deleted while the level
+is above 19, and the level peaks at 21, one block past the threshold and one in
+the decision's pipeline. The write side drops a block when its level shows 32.
+Every ``tx_clk`` edge with ready low leaves two blocks unread, and they stay
+until fill between frames is deleted. Five low edges raise the peak to 31, and
+six overflow the FIFO.
+
+Lower end. With the receive clock 200 ppm slow, fill is inserted while the level
+is below 15, and the level dips to 13. A run of deletions after ready was low
+overshoots to the same 13. Less the half pair and the read lag, the FIFO then
+holds at least 8 blocks, and with the write lag the read side still sees one
+entry when it takes a pair inside a frame. Ready low only raises the level.
+
+Recovery. The two blocks of each low edge are removed at deletable fill blocks,
+which are fill blocks outside frames that no rule gives an R_RDY, while the
+level is above 19. With frames no longer than the longest and at least two
+deletable fill blocks in each gap, any 995 edges hold at least six whole gaps
+and 12 deletable blocks. These remove the 10 blocks of five low edges and the
+offset's 0.4 blocks, so the next five low edges start again from a peak of 21.
+This gives the ready pattern of the interface document, at most 5 low edges in
+any 1,000.
+
+.. list-table:: Transmit FIFO margins, receive clock 200 ppm off against ``tx_clk``
+   :header-rows: 1
+
+   * - Item
+     - Blocks
+   * - Write side's limit (16 entries)
+     - 32
+   * - Peak level in traffic, receive fast
+     - 21
+   * - Five low edges of ``tx*_ready``
+     - 10
+   * - Headroom at the upper end
+     - 1
+   * - Lowest level in traffic, receive slow
+     - 13
+   * - Half pair and read lag
+     - 5
+   * - Write lag
+     - 6
+   * - Headroom at the lower end, as the read side sees it
+     - 2
+
+The FIFO and its thresholds are kept. A sixth low edge would need more
+entries, and the Gray pointers need a power of two, so the next size is 32
+entries, over 4,300 more flops for the lane, which the frozen outline does not
+hold. Lower thresholds would add to the upper end only what they take from the
+lower end's 2 blocks.
+
 Link-down flush
 ---------------
 
@@ -397,11 +563,28 @@ side closes an open frame with EOFa as above, then sends its own fill. Nothing
 that was in flight is sent after the link returns, because the delay buffer
 restarts empty and refills from the new blocks.
 
-After a flush caused by the link going down, the core side of the elastic
-buffer also drops the first pair that arrives, without counting it. With a
-stopped receive clock this is the pair taken at the pins on the last edge
-before the stop, and with valid dropped it is the first new pair, which is
-fill at any real link start.
+While the link is down, no block from the rewrite stage is written into the
+transmit FIFO, and fill inserted meanwhile is not counted. By the time the link
+is down every real block has reached the FIFO or been flushed, so only
+inserted fill is held back. A half pair still pending in the FIFO's write side
+is completed at once, with an IDLE block, or with an (EOFa, IDLE) block if it
+leaves a frame open, so that it reaches the read side before the FIFO has
+drained. The FIFO therefore drains once after a link loss,
+and a gate opened later by a register access or a reset does not refill it.
+The direction's gate shuts once the flush is done, the FIFO is empty and its
+underflow count has reached the statistics.
+
+A stopped receive clock leaves the pair that it took on its last edge in the
+pin register, and that pair is written into the elastic buffer on the first
+edge after the clock returns. So when the link goes down while the pin
+register holds a valid pair, the core side of the buffer drops the first pair
+that arrives after the flush, without counting it. The core side takes the pin
+register's valid flag through a synchronizer for this. The flag is steady when
+the link goes down, since at every edge of a running clock without valid pairs
+it is 0, so it is 1 only when the clock has stopped. With valid dropped and the
+clock running, or after a receive reset, the pin register holds no valid pair
+and nothing is dropped. A receive reset after the drop was armed clears it,
+because the reset also clears the pin register before its pair can be written.
 
 A flush takes 6 core cycles. The elastic buffer drops its content and is not
 read, the blocks already read drain into the delay buffer, and a clear in the
@@ -502,7 +685,7 @@ counters are 32 bits and are read directly.
      - buffer overflow (blocks dropped at the transmit FIFO)
      - transmit FIFO, write side
    * - 9
-     - buffer underflow (changes from FIFO data to own fill)
+     - buffer underflow (the FIFO found empty after a pair from it)
      - transmit FIFO, read side, by handshake
    * - 10
      - codewords (receive codeword markers)
@@ -524,7 +707,8 @@ and the link activity synchronizers. Each gate's enable comes straight from a
 flop of ``u_idle``.
 
 * A direction's gate is open while its link is up or its flush has not
-  completed. It closes once the link is down and the flush is done.
+  completed. It closes once the link is down, the flush is done and the
+  transmit FIFO has drained with its underflow counted.
 * The matcher and statistics gates are open while either direction's gate is
   open, and for 16 cycles after, so that events in flight are counted.
 * A register access opens the gate of the region it addresses until the access
@@ -575,7 +759,8 @@ at 1, and shifts the sixteen scan chains. Chains never cross a clock domain,
 so shift needs no lockup latches.
 
 Every crossing is one of these: the Gray pointers of the two receive buffers
-and the two transmit FIFOs and the FIFO words that they qualify; the rate
+and the two transmit FIFOs and the FIFO words that they qualify; the receive
+pin registers' valid flags; the transmit read sides' drained flags; the rate
 monitor's gate number, clock toggle and count handshake; the transmit side's
 underflow events by handshake; the register port's request and acknowledge
 with their held data; the link activity flags; and the reset bridges. Each has
@@ -733,10 +918,37 @@ Cell budget
 The flops take about 6,100 um2 at scan-flop area (0.3645 um2 each) and the
 other cells about 2,900 um2, so with 4,500 um2 of macros the core needs about
 25,500 um2 at 53%. ``JAM_RULES`` is set from the first synthesis to the value
-within 4 to 16 that brings the placed count nearest 50,000. The first
-synthesis (run r1) gave 67,187 cells at 8 rules, about 1,800 a rule in the
-matcher and about 20,000 in each direction, so ``JAM_RULES`` is 4, and the
-lane places at 67,460 cells (run r5).
+within 4 to 16 that brings the placed count nearest the requirements' estimate
+of about 50,000.
+
+The first synthesis (run r1, 8 rules) counted more than the table above. The
+planned size is taken from its placed unit breakdown, with the matcher scaled
+to 4 rules:
+
+.. list-table:: Planned size from the first synthesis, after placement
+   :header-rows: 1
+
+   * - Item
+     - Run r1, 8 rules
+     - Planned, 4 rules
+   * - Each direction
+     - 19,902 and 20,093
+     - 40,000 for both
+   * - Jam matcher (about 800 plus 1,800 per rule)
+     - 15,198
+     - 8,000
+   * - Statistics, register port, rate monitor, idle control, trigger, resets
+     - 16,100
+     - 16,100
+   * - Lane
+     - about 71,300
+     - about 64,000
+
+So ``JAM_RULES`` is 4, the lowest value in the range, and the planned size is
+about 64,000 placed cells, against the requirements' estimate of about 50,000.
+Each direction is about 20,000 cells against the table's 13,000, and the
+matcher costs twice the table's figure per rule. The clock tree, timing repair and the ECO add a few
+percent on top (67,460 cells at run r5).
 
 Clock plan
 ----------

@@ -109,8 +109,8 @@ input_ns = [0.0, 1.06]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dir_a.u_rx_eb.read_gray_q", "u_dir_a.u_rx_eb.rx_activity_toggle", "u_dir_a.u_rx_eb.write_gray_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.underflow_ack_q", "u_dir_a.u_tx_fifo.underflow_req_q", "u_dir_a.u_tx_fifo.write_gray_q", "u_dir_b.u_rx_eb.read_gray_q", "u_dir_b.u_rx_eb.rx_activity_toggle", "u_dir_b.u_rx_eb.write_gray_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.underflow_ack_q", "u_dir_b.u_tx_fifo.underflow_req_q", "u_dir_b.u_tx_fifo.write_gray_q", "u_rate.g_port[*].ack_q", "u_rate.g_port[*].gate_gray_q", "u_rate.g_port[*].result_toggle_q", "u_rate.g_port[*].rx_toggle_q", "u_reg_port.request_q", "u_regs.port_ack"]
-reason = "Gray pointers of the receive buffers and transmit FIFOs, link activity toggles, the rate monitor's gate number, clock toggle and result handshake, the underflow handshake and the register port's request and acknowledge, each through a two-flop synchronizer"
+from = ["u_dir_a.u_rx_eb.pin_valid_q", "u_dir_a.u_rx_eb.read_gray_q", "u_dir_a.u_rx_eb.rx_activity_toggle", "u_dir_a.u_rx_eb.write_gray_q", "u_dir_a.u_tx_fifo.drained_tx_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.underflow_ack_q", "u_dir_a.u_tx_fifo.underflow_req_q", "u_dir_a.u_tx_fifo.write_gray_q", "u_dir_b.u_rx_eb.pin_valid_q", "u_dir_b.u_rx_eb.read_gray_q", "u_dir_b.u_rx_eb.rx_activity_toggle", "u_dir_b.u_rx_eb.write_gray_q", "u_dir_b.u_tx_fifo.drained_tx_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.underflow_ack_q", "u_dir_b.u_tx_fifo.underflow_req_q", "u_dir_b.u_tx_fifo.write_gray_q", "u_rate.g_port[*].ack_q", "u_rate.g_port[*].gate_gray_q", "u_rate.g_port[*].result_toggle_q", "u_rate.g_port[*].rx_toggle_q", "u_reg_port.request_q", "u_regs.port_ack"]
+reason = "Gray pointers of the receive buffers and transmit FIFOs, link activity toggles, the receive pin register's valid flag, the transmit FIFO's drained flag, the rate monitor's gate number, clock toggle and result handshake, the underflow handshake and the register port's request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -235,3 +235,61 @@ power_to = "workload_end_ns"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Hand-off views: the committed abstract and Liberty equal the ones that make handoff just wrote
+[[rebuilt]]
+committed = "views/fcj_lane.lef"
+built = "build/fcj_lane/handoff/fcj_lane.lef"
+
+[[rebuilt]]
+committed = "views/fcj_lane_ss.lib"
+built = "build/fcj_lane/handoff/fcj_lane_ss.lib"
+
+[[rebuilt]]
+committed = "views/fcj_lane_tt.lib"
+built = "build/fcj_lane/handoff/fcj_lane_tt.lib"
+
+[[rebuilt]]
+committed = "views/fcj_lane_ff.lib"
+built = "build/fcj_lane/handoff/fcj_lane_ff.lib"
+
+# Faults: high-severity review findings brought back in the RTL
+[[fault]]
+patch = "tests/faults/delay_buf_no_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/verdict_line_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_down_no_flush.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_fill_fixed_pair.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/verdict_line_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/activity_bare_clock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_shut_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_eb_core_early_release.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crc_block_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/comp_thresholds_low.patch"
+fails = "bench"
