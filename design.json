@@ -93,7 +93,7 @@
       "+test=delays +seed=7",
       "+test=jam",
       "+test=linkloss +seed=11",
-      "+test=late +seed=20",
+      "+test=late +seed=2",
       "+test=rate",
       "+test=resets +seed=4",
       "+test=idle",

@@ -1190,10 +1190,9 @@ module fcj_lane_tb;
       dirs[d].late_every = 3;
       dirs[d].late_gap_min = 1;
       dirs[d].late_gap_max = 20;
-      // gaps of 1 to 25 pairs, the longest that leaves the link up (26 receive
+      // gaps up to 25 pairs, the longest that leaves the link up (26 receive
       // cycles, 61 ns, between two pairs)
-      dirs[d].crc_gap_frames = 60;
-      dirs[d].crc_gap_min = 1;
+      dirs[d].crc_gap_frames = 80;
       dirs[d].crc_gap_max = 25;
       dirs[d].uf_unknown = 1;
       start_traffic(d);

@@ -113,8 +113,7 @@ package fcj_tb_pkg;
     int late_made = 0;
     int crc_gap_frames = 0;
     int crc_gap_made = 0;
-    int crc_gap_min = 0;
-    int crc_gap_max = 0;
+    int crc_gap_max = 4;
     int gap1_frames = 0;
     int gap1_made = 0;
     int gap_blocks = 0;
@@ -337,10 +336,11 @@ package fcj_tb_pkg;
         push_word({1'b0, 32'($urandom)});
         push_word(pick_eof());
         push_fill(2);
-        push_word(OS_IDLE, 1, 0, crc_gap_pairs());
+        gap = crc_gap_pairs();
+        push_word(OS_IDLE, 1, 0, gap);
         // A long gap runs the FIFO empty, and only fill lets the compensation bring
         // it back up before the next frame, which would otherwise run it empty too
-        if (crc_gap_max > 4) push_fill(160);
+        if (gap > 4) push_fill(160);
         crc_gap_made++;
         return;
       end
@@ -348,8 +348,10 @@ package fcj_tb_pkg;
       push_word(unc ? OS_EOFN : pick_eof());
     endfunction
 
+    // Half the gaps short, each of which the CRC block waits out in the line, and
+    // half from 5 pairs up to the longest asked for
     function int crc_gap_pairs();
-      if (crc_gap_max > 0) return urange(crc_gap_min, crc_gap_max);
+      if (crc_gap_max > 4 && chance(500)) return urange(5, crc_gap_max);
       return chance(700) ? 3 : urange(1, 4);
     endfunction
 
