@@ -701,6 +701,7 @@ module fcj_lane_tb;
       dirs[d].pay_max = 120;
       dirs[d].p_long_idle = 30;
       ready_rate[d] = 5;
+      dirs[d].keep_deletable = 1;
     end
     start_traffic(0);
     start_traffic(1);

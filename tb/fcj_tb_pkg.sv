@@ -120,6 +120,8 @@ package fcj_tb_pkg;
     int gap_valid_low = 0;
     bit dense_short = 0;
     int dense_max = 16;
+    bit keep_deletable = 0;
+    int insert_debt = 0;
     bit no_eofa = 0;
     int short_space = 0;
     int since_short = 1 << 20;
@@ -319,6 +321,14 @@ package fcj_tb_pkg;
       end
       since_short++;
       h = make_header();
+      // R_RDYs that an insert rule will put into the next gaps' fill blocks
+      if (keep_deletable) begin
+        int v = model.verdict(h);
+        if (v >= 0 && model.rules[v].action == ACT_INSERT) begin
+          insert_debt += model.rules[v].count;
+          if (insert_debt > 255) insert_debt = 255;
+        end
+      end
       for (int i = 0; i < 6; i++) push_word({1'b0, h[i]}, 0, 0, (unc && i == gap_word) ? gap : 0);
       pay = min_frames ? 0 : urange(pay_min, pay_max);
       // receive valid low for one pair somewhere after the header
@@ -380,6 +390,8 @@ package fcj_tb_pkg;
 
     function void push_gap();
       int n = urange(gap_min, gap_max);
+      int start = wq.size();
+      bit start_odd = tail_odd;
       // whole fill blocks only, as many as the profile asks for
       if (gap_blocks > 0) begin
         if (tail_odd) push_fill(1);
@@ -398,6 +410,29 @@ package fcj_tb_pkg;
       if (chance(p_other)) push_word(other_os());
       if (chance(p_cerr)) push_cerr();
       if (n > 0) push_fill(urange(0, n));
+      if (keep_deletable) keep_two_deletable(start, start_odd);
+    endfunction
+
+    // The interface's ready pattern holds only while each gap keeps two fill
+    // blocks that no rule gives an R_RDY, so the gap is made long enough
+    function void keep_two_deletable(int start, bit start_odd);
+      int blocks = 0;
+      bit odd = start_odd;
+      bit first_fill = 0;
+      for (int i = start; i < wq.size(); i++) begin
+        if (wq[i].cerr) begin
+          odd = 0;
+          continue;
+        end
+        if (!odd) first_fill = wq[i].fill;
+        else if (first_fill && wq[i].fill) blocks++;
+        odd = !odd;
+      end
+      if (blocks < insert_debt + 2) begin
+        if (tail_odd) push_fill(1);
+        push_fill(2 * (insert_debt + 2 - blocks));
+      end
+      insert_debt = 0;
     endfunction
 
     function void gen_more();
