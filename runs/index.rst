@@ -69,3 +69,7 @@ Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
 layout and full sign-off; r4, the first clean sign-off; r5, the sign-off of this hand-off, after the
 review of the later changes.
+
+The bench sweep, every bench test over 50 and 100 random streams before and
+after the fixes of review findings 15 to 22, has a record of its own (bench
+sweep).
