@@ -288,3 +288,5 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+include scripts/sweep.mk

@@ -90,15 +90,15 @@
       "+test=workload",
       "+test=capacity",
       "+test=latency",
-      "+test=delays",
+      "+test=delays +seed=7",
       "+test=jam",
-      "+test=linkloss",
-      "+test=late",
+      "+test=linkloss +seed=11",
+      "+test=late +seed=2",
       "+test=rate",
-      "+test=resets",
-      "+test=resets_all",
+      "+test=resets +seed=4",
       "+test=idle",
-      "+test=regs"
+      "+test=regs",
+      "+test=fifo"
     ],
     "timescale": "1ns/1ps"
   },

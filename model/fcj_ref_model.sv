@@ -316,8 +316,10 @@ package fcj_ref_pkg;
     bit force_mode = 0;
     bit soft_mode = 0;
 
-    // rewritten blocks, fill included, for a lane built on the model
+    // rewritten blocks, fill included, for a lane built on the model (keep_blocks)
+    // or beside the expected words, to follow the clock compensation (log_blocks)
     bit keep_blocks = 0;
+    bit log_blocks = 0;
     model_block_t blk_out[$];
 
     function new(bit d);
@@ -488,6 +490,19 @@ package fcj_ref_pkg;
       return 1;
     endfunction
 
+    // The CRC word of a frame that has been received whole is only known to be
+    // the CRC word once the EOF has left the buffer too, since a flush can still
+    // drop that EOF
+    function bit eof_held(model_block_t b);
+      for (int k = 0; k < 2; k++)
+        if (b.fid[k] >= 0) begin
+          frame_t f = frames[b.fid[k]];
+          if (f.closed && f.rule >= 0 && f.action == ACT_CORRUPT && f.crc_blk == b.idx && f.eof_blk > released_to)
+            return 1;
+        end
+      return 0;
+    endfunction
+
     function void count_event(int i);
       if (soft_mode) unc[i]++;
       else cnt[i]++;
@@ -594,11 +609,12 @@ package fcj_ref_pkg;
         pend_ins--;
         count_event(CNT_RRDY_INS);
       end
-      if (keep_blocks) begin
+      if (keep_blocks || log_blocks) begin
         model_block_t r = b;
         r.w = w;
         blk_out.push_back(r);
-      end else
+      end
+      if (!keep_blocks)
         for (int k = 0; k < 2; k++)
           if (!is_fill(w[k]))
             emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k], k, crc_gap[k]);
@@ -609,7 +625,7 @@ package fcj_ref_pkg;
       while (arrived.size() > 0) begin
         model_block_t b = arrived[0];
         if (b.idx > released_to && !force_mode) break;
-        if (!force_mode && !ready_block(b)) break;
+        if (!force_mode && (!ready_block(b) || eof_held(b))) break;
         void'(arrived.pop_front());
         rewrite(b);
       end

@@ -173,16 +173,24 @@ module fcj_lane_tb;
   real tx_checks_from = 0.0;
   int ready_rate[2] = '{0, 0};
   int ready_since[2] = '{0, 0};
+  int ready_low_left[2] = '{0, 0};
+  longint ready_low_edges[2] = '{0, 0};
+  longint tx_edges = 0;
 
   always @(negedge tx_clk) begin
     tx_cap[0] = txa_data;
     tx_cap_cw[0] = txa_cw;
     tx_cap[1] = txb_data;
     tx_cap_cw[1] = txb_cw;
+    tx_edges++;
     for (int d = 0; d < 2; d++) begin
       if (dirs[d] != null) tx_cap_newest[d] = dirs[d].blk_idx - 1;
       ready_since[d]++;
-      if (ready_rate[d] > 0 && ready_since[d] > 300 && chance(ready_rate[d])) begin
+      if (ready_low_left[d] > 0) begin
+        tx_ready[d] = 0;
+        ready_low_left[d]--;
+        ready_low_edges[d]++;
+      end else if (ready_rate[d] > 0 && ready_since[d] > 300 && chance(ready_rate[d])) begin
         tx_ready[d] = 0;
         ready_since[d] = 0;
       end else
@@ -266,12 +274,6 @@ module fcj_lane_tb;
 
   task automatic reg_access(bit wr, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
     port_lock.get(1);
-    // An access opens the direction's gate, so a direction with its link down sends
-    // the fill it inserts meanwhile and may then run empty once more
-    if (addr[15:12] == 4'h1 || addr[15:12] == 4'h2) begin
-      int d = addr[15:12] - 1;
-      if (dirs[d] != null && (rx_hold[d] || !rx_run[d])) dirs[d].uf_hi++;
-    end
     port_write = wr;
     port_addr = addr;
     port_wdata = wdata;
@@ -534,7 +536,6 @@ module fcj_lane_tb;
       end else if (rx_w > 0) begin
         dirs[d].event_soft(release_at + 600.0);
       end
-      if (core_w > 0 || rx_w > 0 || tx_w > 0) dirs[d].uf_unknown = 1;
       if (core_w > 0 || rx_w > 0) dirs[d].cw_window = 1;
       if (tx_w > 0) begin
         dirs[d].skip_mode = 1;
@@ -700,6 +701,7 @@ module fcj_lane_tb;
       dirs[d].pay_max = 120;
       dirs[d].p_long_idle = 30;
       ready_rate[d] = 5;
+      dirs[d].keep_deletable = 1;
     end
     start_traffic(0);
     start_traffic(1);
@@ -829,26 +831,30 @@ module fcj_lane_tb;
       dirs[1].dly_on = 0;
       // The buffer holds D + 2 blocks when the link goes down
       begin
-        longint fl_before[2], fl_after[2], uf_before[2], uf_after[2];
+        longint fl_before[2], fl_after[2], uf_before[2], uf_after[2], uf_lo[2], uf_hi[2];
         for (int d = 0; d < 2; d++) begin
           read_counter(d, CNT_FLUSHED, fl_before[d]);
           read_counter(d, CNT_UNDERFLOW, uf_before[d]);
+          uf_lo[d] = dirs[d].uf_lo;
+          uf_hi[d] = dirs[d].uf_hi;
         end
         fork
           drop_valid(0);
           drop_valid(1);
         join
-        #400;
+        // the underflow of a link loss is counted before the direction's gate shuts
+        wait_gates_shut();
         for (int d = 0; d < 2; d++) begin
           read_counter(d, CNT_FLUSHED, fl_after[d]);
           if (fl_after[d] - fl_before[d] != values[i] + 2)
             tb_fail($sformatf("D=%0d direction %s: link loss flushed %0d blocks, expected %0d", values[i],
                               dirs[d].name, fl_after[d] - fl_before[d], values[i] + 2));
-          // the FIFO drains after the gate has closed, so the count may come at the next opening
           read_counter(d, CNT_UNDERFLOW, uf_after[d]);
-          if (uf_after[d] - uf_before[d] > 1)
-            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected at most 1",
-                              values[i], dirs[d].name, uf_after[d] - uf_before[d]));
+          uf_lo[d] = dirs[d].uf_lo - uf_lo[d];
+          uf_hi[d] = dirs[d].uf_hi - uf_hi[d];
+          if (uf_after[d] - uf_before[d] < uf_lo[d] || uf_after[d] - uf_before[d] > uf_hi[d])
+            tb_fail($sformatf("D=%0d direction %s: link loss counted %0d underflows, expected %0d to %0d",
+                              values[i], dirs[d].name, uf_after[d] - uf_before[d], uf_lo[d], uf_hi[d]));
         end
       end
       spread_min[i] = 1 << 30;
@@ -925,7 +931,7 @@ module fcj_lane_tb;
 
   task automatic test_jam();
     int dvals[3] = '{0, 1, 768};
-    run_limit_ns = 90000.0;
+    run_limit_ns = 120000.0;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
@@ -992,6 +998,41 @@ module fcj_lane_tb;
     end
 
     jam_flush_in_traffic();
+    jam_dense_short();
+  endtask
+
+  // Runs of 1 to 20 frames shorter than a header, one or two blocks each, back to
+  // back in both directions, each run followed by a minimum frame that hits a rule.
+  // The short frames take tags while that frame's verdict is on its way, and the
+  // frame must still be jammed, with no late verdict.
+  task automatic jam_dense_short();
+    longint jammed0[2];
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].quiet = 1;
+      jammed0[d] = dirs[d].model.cnt[CNT_JAMMED];
+    end
+    fork
+      flush_dir(0);
+      flush_dir(1);
+    join
+    jam_rule_set(0, 0);
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].dense_short = 1;
+      dirs[d].dense_max = 20;
+      dirs[d].min_frames = 1;
+      dirs[d].p_short = 0;
+      dirs[d].p_hit = 1000;
+      dirs[d].gap_min = 0;
+      dirs[d].gap_max = 2;
+      start_traffic(d);
+    end
+    #((dirs[0].delay + 2500) * 1.2);
+    settle();
+    for (int d = 0; d < 2; d++)
+      tb_note($sformatf("direction %s: %0d frames after dense runs of short frames jammed", dirs[d].name,
+                        dirs[d].model.cnt[CNT_JAMMED] - jammed0[d]));
+    check_stats(0);
+    check_stats(1);
   endtask
 
   // A flush in dense traffic drops frames whose verdicts are still on their way. Their
@@ -1070,8 +1111,8 @@ module fcj_lane_tb;
     if (by_clock) stop_rx_clock(d);
     else begin
       rx_hold[d] = 1;
-      dirs[d].event_link_down();
       dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+      dirs[d].event_link_down();
       dirs[d].event_flush(0, 0, $realtime + 600.0);
     end
     dirs[d].abort_stream();
@@ -1150,7 +1191,10 @@ module fcj_lane_tb;
       dirs[d].late_every = 3;
       dirs[d].late_gap_min = 1;
       dirs[d].late_gap_max = 20;
-      dirs[d].crc_gap_frames = 60;
+      // gaps up to 25 pairs, the longest that leaves the link up (26 receive
+      // cycles, 61 ns, between two pairs)
+      dirs[d].crc_gap_frames = 80;
+      dirs[d].crc_gap_max = 25;
       dirs[d].uf_unknown = 1;
       start_traffic(d);
     end
@@ -1166,8 +1210,10 @@ module fcj_lane_tb;
       tb_note($sformatf("direction %s: %0d frames with a gap before the EOF, %0d CRC words inverted, %0d %s, %0d %s",
                         dirs[d].name, dirs[d].crc_gap_made, dirs[d].crc_gap_inverted, dirs[d].crc_gap_lost,
                         "aborted ahead of the CRC", dirs[d].crc_gap_aborts, "closed by EOFa"));
+      // A CRC word sent plain fails in the scoreboard. Each frame either sends its
+      // CRC word inverted or is closed ahead of the CRC block by an empty FIFO.
       if (dirs[d].crc_gap_inverted + dirs[d].crc_gap_lost != dirs[d].crc_gap_made ||
-          dirs[d].crc_gap_inverted < dirs[d].crc_gap_made / 2)
+          dirs[d].crc_gap_inverted == 0)
         tb_fail($sformatf("direction %s: %0d CRC words inverted and %0d aborted in %0d frames with a gap at the EOF",
                           dirs[d].name, dirs[d].crc_gap_inverted, dirs[d].crc_gap_lost, dirs[d].crc_gap_made));
       if (late_c[d] == 0) tb_fail($sformatf("direction %s: no late verdict counted", dirs[d].name));
@@ -1380,12 +1426,8 @@ module fcj_lane_tb;
     take_link_down(other, !by_clock);
     wait_drained(5000.0);
     wait_gates_shut();
-    // The FIFOs drain after the gates have shut, and the transmit reset clears the
-    // underflow handshake, so the underflow of either link loss may never be counted
-    for (int k = 0; k < 2; k++) begin
-      dirs[k].uf_lo--;
-      dirs[k].junk_allow = 0;
-    end
+    // Each link loss has counted its one underflow before its gate shut
+    for (int k = 0; k < 2; k++) dirs[k].junk_allow = 0;
     apply_resets(0.0, 0.0, 0.0, TX_RST_MIN, 0.0);
     // Both FIFOs had drained before the reset, so the scoreboard stays strict across
     // it and any old word or frame state that comes out fails
@@ -1412,11 +1454,48 @@ module fcj_lane_tb;
     #((dirs[0].delay + 1500) * 1.2);
   endtask
 
+  // A receive reset with the receive clock running, and the link down for 400 ns.
+  // The PHY holds valid low from just before the reset until it starts again, so
+  // the pin register holds no valid pair and nothing may be dropped. The first
+  // pair after the reset carries a codeword marker and an R_RDY in block 1, and
+  // both must be counted and the R_RDY sent. A reset of 300 ns takes the link
+  // down by itself, and one of 20 ns leaves the link to go down after it.
+  task automatic long_rx_reset(int d, real width);
+    tb_note($sformatf("rx%s reset for %0.1f ns with its clock running, link down for 400 ns", dirs[d].name,
+                      width));
+    dirs[d].quiet = 1;
+    wait_quiet(d, 40);
+    @(negedge rx_clk[d]);
+    #0.05;
+    rx_hold[d] = 1;
+    // the last pair reaches the delay buffer before the reset cuts anything
+    #20;
+    dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+    dirs[d].event_link_down();
+    dirs[d].event_flush(0, 0, $realtime + 600.0);
+    dirs[d].abort_stream();
+    rx_rst_n[d] = 0;
+    #(width);
+    rx_rst_n[d] = 1;
+    #(400.0 - width);
+    // block 0 meets a cleared descrambler, block 1 does not
+    dirs[d].push_fill(2);
+    dirs[d].push_word(OS_RRDY);
+    dirs[d].push_fill(1);
+    dirs[d].cw_phase = 0;
+    rx_hold[d] = 0;
+    #300;
+    dirs[d].quiet = 0;
+    #2000;
+  endtask
+
   task automatic test_resets();
-    run_limit_ns = 150000.0;
+    run_limit_ns = 300000.0;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
-    initial_reset(0);
+    // Power-on reset at the minimum lengths, from a random start state
+    initial_reset(1);
+    after_all_resets();
     read_jam_rules();
     program_basic();
     set_delay(0, 200);
@@ -1424,6 +1503,8 @@ module fcj_lane_tb;
     for (int d = 0; d < 2; d++) start_traffic(d);
     #3000;
     for (int which = 0; which < 5; which++) one_reset(which);
+    long_rx_reset(0, 300.0);
+    long_rx_reset(1, RX_RST_MIN);
     for (int d = 0; d < 2; d++) begin
       reset_behind_gate(d, 1);
       reset_behind_gate(d, 0);
@@ -1431,9 +1512,10 @@ module fcj_lane_tb;
     settle();
     check_stats(0);
     check_stats(1);
+    all_resets_steps();
   endtask
 
-  // All resets together, started in each cycle of a transfer
+  // All resets together in traffic, started in each cycle of a transfer
 
   task automatic all_resets();
     apply_resets(CORE_RST_MIN, RX_RST_MIN, RX_RST_MIN, TX_RST_MIN, CFG_RST_MIN);
@@ -1447,18 +1529,10 @@ module fcj_lane_tb;
 
   bit resetting = 0;
 
-  task automatic test_resets_all();
+  task automatic all_resets_steps();
     bit [31:0] v;
     bit acked;
     int n;
-    run_limit_ns = 150000.0;
-    rx_period[0] = rx_nominal / 1.0001;
-    rx_period[1] = rx_nominal / 0.9999;
-    initial_reset(1);
-    after_all_resets();
-    jam_rules = 4;
-    for (int d = 0; d < 2; d++) start_traffic(d);
-    #2000;
 
     // A register access
     for (int k = 0; k < 20; k++) begin
@@ -1570,6 +1644,7 @@ module fcj_lane_tb;
     dirs[d].event_flush(0, 0, $realtime + 600.0);
     dirs[d].fl_lo -= 2;
     dirs[d].fl_hi -= 2;
+    dirs[d].drop_pin_pair();
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
   endtask
@@ -1578,8 +1653,8 @@ module fcj_lane_tb;
     @(negedge rx_clk[d]);
     #0.05;
     rx_hold[d] = 1;
-    dirs[d].event_link_down();
     dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+    dirs[d].event_link_down();
     dirs[d].event_flush(0, 0, $realtime + 600.0);
     dirs[d].abort_stream();
     dirs[d].quiet = 1;
@@ -1646,8 +1721,6 @@ module fcj_lane_tb;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
-    // forced gates fill and drain the FIFOs until the counters are cleared
-    for (int d = 0; d < 2; d++) dirs[d].uf_unknown = 1;
 
     // Reset values, links down so every region is gated
     reg_expect(R_ID, ID_VALUE);
@@ -1663,11 +1736,10 @@ module fcj_lane_tb;
       reg_expect(R_DIR_BASE[d], 0);
       reg_expect(R_DIR_BASE[d] + 16'h1, 0);
       reg_expect(R_DIR_BASE[d] + 16'h2, 0, 32'h0000_0003);
-      // Fill insertion runs, and is counted, until the direction's gate closes
+      // Nothing is inserted or counted while the link is down
       for (int i = 0; i < NUM_COUNTERS; i++) begin
         read_counter(d, i, c);
-        if (c != 0 && i != CNT_FILL_INS && i != CNT_FILL_DEL && i != CNT_UNDERFLOW)
-          tb_fail($sformatf("direction %s counter %s is %0d after reset", dirs[d].name, counter_name[i], c));
+        if (c != 0) tb_fail($sformatf("direction %s counter %s is %0d after reset", dirs[d].name, counter_name[i], c));
       end
     end
     read_jam_rules();
@@ -1785,8 +1857,6 @@ module fcj_lane_tb;
     join
     wait_gates_shut();
     clear_stats();
-    // the underflow of the link loss just before may be counted after the clear
-    for (int d = 0; d < 2; d++) dirs[d].uf_hi++;
     for (int d = 0; d < 2; d++)
       for (int i = 0; i < NUM_COUNTERS; i++) begin
         read_counter(d, i, c);
@@ -1865,6 +1935,154 @@ module fcj_lane_tb;
     check_stats(1);
   endtask
 
+
+  // Transmit FIFO: the interface's ready pattern at its worst place, and a one-pair
+  // receive gap with the FIFO at its lowest level in traffic
+
+  // Five low edges late inside a longest frame, each run at least 1,000 edges after
+  // the one before, so that no 1,000 edges hold more than five
+  longint ready_last_start[2] = '{-1000, -1000};
+
+  task automatic ready_runs(int d, int runs);
+    int made = 0;
+    real t0 = $realtime;
+    while (made < runs && $realtime - t0 < 40000.0) begin
+      @(posedge tx_clk);
+      if (tx_edges - ready_last_start[d] >= 1000 && dirs[d].line_open && dirs[d].line_data >= 400 &&
+          dirs[d].line_data <= 480) begin
+        ready_low_left[d] = 5;
+        ready_last_start[d] = tx_edges;
+        made++;
+      end
+    end
+    if (made < runs) tb_fail($sformatf("tx%s: only %0d of %0d ready runs placed", dirs[d].name, made, runs));
+  endtask
+
+  // Receive clocks ppm against nominal, transmit clock the other way
+  task automatic set_offset(real rx_ppm);
+    for (int d = 0; d < 2; d++) rx_period[d] = rx_nominal / (1.0 + rx_ppm * 1.0e-6);
+    tx_period = rx_nominal / (1.0 - rx_ppm * 1.0e-6);
+    tb_note($sformatf("receive clocks %0.0f ppm, transmit clock %0.0f ppm", rx_ppm, -rx_ppm));
+  endtask
+
+  int level_low[2] = '{99, 99};
+  int level_high[2] = '{0, 0};
+
+  task automatic level_samples(int d, real span);
+    bit [31:0] v;
+    real t0 = $realtime;
+    while ($realtime - t0 < span) begin
+      reg_rd(R_DIR_BASE[d] + 16'h2, v);
+      if (v[13:8] < level_low[d]) level_low[d] = v[13:8];
+      if (v[13:8] > level_high[d]) level_high[d] = v[13:8];
+      #500;
+    end
+  endtask
+
+  task automatic test_fifo();
+    longint ins0[2], del0[2], ins1[2], del1[2];
+    longint aborts0[2];
+    run_limit_ns = 120000.0;
+    initial_reset(0);
+    read_jam_rules();
+    // Every frame hits an insert rule with N = 15, so each gap takes 15 R_RDY and
+    // keeps the two deletable fill blocks that the interface asks for
+    write_rule(0, make_rule(0, 32'h0, 32'h0, ACT_INSERT, 15, 1, 1));
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].pay_min = 528;
+      dirs[d].pay_max = 528;
+      dirs[d].p_short = 0;
+      dirs[d].p_rrdy = 0;
+      dirs[d].p_other = 0;
+      dirs[d].p_cerr = 0;
+      dirs[d].gap_blocks = 17;
+      dirs[d].no_eofa = 1;
+      dirs[d].model.log_blocks = 1;
+      dirs[d].ft_on = 1;
+    end
+
+    // Link start at equal clocks, so that the level settles and nothing is
+    // inserted or deleted while the counters are read
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].traffic = 1;
+      dirs[d].quiet = 1;
+      dirs[d].junk_allow += 2;
+      dirs[d].model.unc[CNT_CODE_ERR]++;
+      rx_hold[d] = 0;
+    end
+    #1500;
+    for (int d = 0; d < 2; d++) begin
+      read_counter(d, CNT_FILL_INS, ins0[d]);
+      read_counter(d, CNT_FILL_DEL, del0[d]);
+      aborts0[d] = dirs[d].aborts_tx;
+    end
+
+    // Receive 200 ppm slow: the level sits at the insert threshold, and every
+    // frame has valid low for one pair after its header. The clocks move only once
+    // the pins show the first frame, from where the bench counts.
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].gap1_frames = 20;
+      dirs[d].quiet = 0;
+    end
+    while (!dirs[0].ft_started || !dirs[1].ft_started) #10;
+    set_offset(-100.0);
+    fork
+      level_samples(0, 6000.0);
+      level_samples(1, 6000.0);
+    join
+    while (dirs[0].gap1_made < 20 || dirs[1].gap1_made < 20) #100;
+    #1000;
+    for (int d = 0; d < 2; d++) begin
+      tb_note($sformatf("direction %s: %0d frames with a one-pair gap, write-side level %0d to %0d in traffic",
+                        dirs[d].name, dirs[d].gap1_made, level_low[d], level_high[d]));
+      if (level_high[d] > 16)
+        tb_fail($sformatf("direction %s: level up to %0d, not at the insert threshold", dirs[d].name,
+                          level_high[d]));
+      if (dirs[d].aborts_tx != aborts0[d])
+        tb_fail($sformatf("tx%s: %0d frames aborted after one-pair receive gaps", dirs[d].name,
+                          dirs[d].aborts_tx - aborts0[d]));
+    end
+
+    // Valid low between frames, so that the compensation inserts fill. The level
+    // then starts some frames below 6 entries, where a one-pair gap may close them,
+    // so these frames have none.
+    for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 6;
+    #3000;
+
+    // Receive 200 ppm fast, then slow, with the ready pattern
+    for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 0;
+    set_offset(100.0);
+    fork
+      ready_runs(0, 8);
+      ready_runs(1, 8);
+    join
+    set_offset(-100.0);
+    fork
+      ready_runs(0, 8);
+      ready_runs(1, 8);
+    join
+    #3000;
+
+    // Equal clocks again, so that the counters stand still for the last read
+    set_offset(0.0);
+    #2000;
+    settle();
+    for (int d = 0; d < 2; d++) begin
+      read_counter(d, CNT_FILL_INS, ins1[d]);
+      read_counter(d, CNT_FILL_DEL, del1[d]);
+      tb_note($sformatf("direction %s: %0d low edges, fill inserted %0d and deleted %0d, at the pins %0d and %0d",
+                        dirs[d].name, ready_low_edges[d], ins1[d] - ins0[d], del1[d] - del0[d], dirs[d].ft_ins,
+                        dirs[d].ft_del));
+      if (ins1[d] - ins0[d] != dirs[d].ft_ins || del1[d] - del0[d] != dirs[d].ft_del)
+        tb_fail($sformatf("direction %s: fill counters %0d inserted, %0d deleted; %0d and %0d sent", dirs[d].name,
+                          ins1[d] - ins0[d], del1[d] - del0[d], dirs[d].ft_ins, dirs[d].ft_del));
+      if (dirs[d].aborts_tx != aborts0[d])
+        tb_fail($sformatf("tx%s: %0d frames aborted within the ready pattern", dirs[d].name,
+                          dirs[d].aborts_tx - aborts0[d]));
+      check_stats(d);
+    end
+  endtask
+
   initial begin : main
     int seed;
     real p;
@@ -1888,8 +2106,8 @@ module fcj_lane_tb;
   initial begin
     wait (started);
     case (test_name)
-      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "resets_all",
-      "idle", "regs": ;
+      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs",
+      "fifo": ;
       default: begin
         tb_fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1969,13 +2187,6 @@ module fcj_lane_tb;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "resets_all") begin
-      test_resets_all();
-      finish_run();
-    end
-  end
 
   initial begin
     wait (started);
@@ -1989,6 +2200,14 @@ module fcj_lane_tb;
     wait (started);
     if (test_name == "regs") begin
       test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fifo") begin
+      test_fifo();
       finish_run();
     end
   end

@@ -113,6 +113,15 @@ package fcj_tb_pkg;
     int late_made = 0;
     int crc_gap_frames = 0;
     int crc_gap_made = 0;
+    int crc_gap_max = 4;
+    int gap1_frames = 0;
+    int gap1_made = 0;
+    int gap_blocks = 0;
+    int gap_valid_low = 0;
+    bit dense_short = 0;
+    int dense_max = 16;
+    bit keep_deletable = 0;
+    int insert_debt = 0;
     bit no_eofa = 0;
     int short_space = 0;
     int since_short = 1 << 20;
@@ -136,6 +145,7 @@ package fcj_tb_pkg;
     word_t junk[$];
     int junk_allow = 0;
     longint pairs_sent = 0;
+    int last_cw_kind = 0;
 
     // scoreboard and line checks
     real old_deadline = 0.0;
@@ -159,7 +169,7 @@ package fcj_tb_pkg;
     longint crc_gap_inverted = 0;
     longint crc_gap_aborts = 0;
     longint crc_gap_lost = 0;
-    bit last_crc_gap = 0;
+    int last_crc_gap = 0;
     int mismatches = 0;
 
     bit lat_on = 0;
@@ -175,6 +185,14 @@ package fcj_tb_pkg;
 
     bit cap_on = 0;
     longint cap_blocks = 0;
+
+    // fill blocks at the pins against the model's rewritten blocks
+    bit ft_on = 0;
+    bit ft_started = 0;
+    longint ft_ins = 0;
+    longint ft_del = 0;
+    bit [65:0] ft_last_fill = {OS_IDLE, OS_IDLE};
+    bit [65:0] ft_gap[$];
 
     bit cw_seen = 0;
     int cw_gap = 0;
@@ -303,9 +321,23 @@ package fcj_tb_pkg;
       end
       since_short++;
       h = make_header();
+      // R_RDYs that an insert rule will put into the next gaps' fill blocks
+      if (keep_deletable) begin
+        int v = model.verdict(h);
+        if (v >= 0 && model.rules[v].action == ACT_INSERT) begin
+          insert_debt += model.rules[v].count;
+          if (insert_debt > 255) insert_debt = 255;
+        end
+      end
       for (int i = 0; i < 6; i++) push_word({1'b0, h[i]}, 0, 0, (unc && i == gap_word) ? gap : 0);
       pay = min_frames ? 0 : urange(pay_min, pay_max);
-      repeat (pay) push_word({1'b0, 32'($urandom)});
+      // receive valid low for one pair somewhere after the header
+      if (!unc && !gapped && gap1_made < gap1_frames && pay >= 4) begin
+        gap_word = urange(0, pay - 2);
+        gap1_made++;
+      end else
+        gap_word = -1;
+      for (int i = 0; i < pay; i++) push_word({1'b0, 32'($urandom)}, 0, 0, (i == gap_word) ? 1 : 0);
       if (gapped) begin
         // The CRC word goes last in block 1 of a pair and the EOF first in the next
         // pair. At D = 0 the buffer lets the CRC block go as that next pair arrives,
@@ -314,12 +346,38 @@ package fcj_tb_pkg;
         push_word({1'b0, 32'($urandom)});
         push_word(pick_eof());
         push_fill(2);
-        push_word(OS_IDLE, 1, 0, chance(700) ? 3 : urange(1, 4));
+        gap = crc_gap_pairs();
+        push_word(OS_IDLE, 1, 0, gap);
+        // A long gap runs the FIFO empty, and only fill lets the compensation bring
+        // it back up before the next frame, which would otherwise run it empty too
+        if (gap > 4) push_fill(160);
         crc_gap_made++;
         return;
       end
       push_word({1'b0, 32'($urandom)});
       push_word(unc ? OS_EOFN : pick_eof());
+    endfunction
+
+    // Half the gaps short, each of which the CRC block waits out in the line, and
+    // half from 5 pairs up to the longest asked for
+    function int crc_gap_pairs();
+      if (crc_gap_max > 4 && chance(500)) return urange(5, crc_gap_max);
+      return chance(700) ? 3 : urange(1, 4);
+    endfunction
+
+    // Frames shorter than a header, back to back: one block (SOF, EOF) or two
+    // blocks (SOF, data, data, EOF)
+    function void push_short_run(int frames);
+      if (tail_odd) push_fill(1);
+      repeat (frames) begin
+        frames_made++;
+        push_word(pick_sof());
+        if (chance(500)) begin
+          push_word({1'b0, 32'($urandom)});
+          push_word({1'b0, 32'($urandom)});
+        end
+        push_word(pick_eof());
+      end
     endfunction
 
     // Block index and word place of the next word pushed
@@ -332,6 +390,15 @@ package fcj_tb_pkg;
 
     function void push_gap();
       int n = urange(gap_min, gap_max);
+      int start = wq.size();
+      bit start_odd = tail_odd;
+      // whole fill blocks only, as many as the profile asks for
+      if (gap_blocks > 0) begin
+        if (tail_odd) push_fill(1);
+        push_fill(2 * gap_blocks - 1);
+        push_word(OS_IDLE, 1, 0, (gap_valid_low > 0) ? urange(1, gap_valid_low) : 0);
+        return;
+      end
       if (p_long_idle > 0 && chance(p_long_idle)) n += urange(80, 200);
       if (n > 0) push_fill(urange(0, n));
       if (chance(p_rrdy)) begin
@@ -343,11 +410,40 @@ package fcj_tb_pkg;
       if (chance(p_other)) push_word(other_os());
       if (chance(p_cerr)) push_cerr();
       if (n > 0) push_fill(urange(0, n));
+      if (keep_deletable) keep_two_deletable(start, start_odd);
+    endfunction
+
+    // The interface's ready pattern holds only while each gap keeps two fill
+    // blocks that no rule gives an R_RDY, so the gap is made long enough
+    function void keep_two_deletable(int start, bit start_odd);
+      int blocks = 0;
+      bit odd = start_odd;
+      bit first_fill = 0;
+      for (int i = start; i < wq.size(); i++) begin
+        if (wq[i].cerr) begin
+          odd = 0;
+          continue;
+        end
+        if (!odd) first_fill = wq[i].fill;
+        else if (first_fill && wq[i].fill) blocks++;
+        odd = !odd;
+      end
+      if (blocks < insert_debt + 2) begin
+        if (tail_odd) push_fill(1);
+        push_fill(2 * (insert_debt + 2 - blocks));
+      end
+      insert_debt = 0;
     endfunction
 
     function void gen_more();
       if (quiet || !traffic) begin
         push_fill(8);
+        return;
+      end
+      if (dense_short) begin
+        push_gap();
+        push_short_run(urange(1, dense_max));
+        push_frame();
         return;
       end
       if (burst_max > 0) begin
@@ -401,11 +497,12 @@ package fcj_tb_pkg;
     endfunction
 
     // Fill words take IDLE or ARB(ff). In a quiet stretch the choice makes the
-    // next fill block a code error for a descrambler that has just been cleared,
-    // so that the block after a flush is never taken for a frame delimiter.
+    // type byte of the next block, whatever fill it carries, a code error for a
+    // descrambler that has just been cleared, so that the block after a flush is
+    // never taken for a frame delimiter. That byte depends only on the history.
     function gen_block_t choose_fill(gen_block_t b);
       fcj_scrambler trial;
-      word_t c0, c1, d0, d1;
+      word_t c0, c1;
       block_t line, cold;
       int start;
       for (int k = 0; k < 2; k++)
@@ -421,7 +518,7 @@ package fcj_tb_pkg;
         void'(trial.scramble_block(encode_block(c0, c1)));
         line = trial.scramble_block(encode_block(OS_IDLE, OS_IDLE));
         cold = cold_descramble(line);
-        if (!decode_block(cold, d0, d1)) begin
+        if (!(cold[9:2] inside {8'h1E, 8'h78, 8'hFF})) begin
           b.w[0] = c0;
           b.w[1] = c1;
           return b;
@@ -435,7 +532,8 @@ package fcj_tb_pkg;
       if (decode_block(cold_descramble(line), c0, c1)) begin
         if (!is_fill(c0)) junk.push_back(c0);
         if (!is_fill(c1)) junk.push_back(c1);
-        while (junk.size() > 32) void'(junk.pop_front());
+        // kept for longer than the delay buffer holds the block
+        while (junk.size() > 4096) void'(junk.pop_front());
       end
     endfunction
 
@@ -458,6 +556,7 @@ package fcj_tb_pkg;
         blk = gb.cerr ? gb.raw : encode_block(gb.w[0], gb.w[1]);
         line = rx_scr.scramble_block(blk);
         note_junk(line);
+        data[66*j +: 66] = line;
         model.mark_uncertain = gb.uncertain;
         model.mark_crc_gap = gb.crc_gap;
         model.push_block(gb.w[0], gb.w[1], gb.cerr, t_sample, blk_idx);
@@ -473,13 +572,14 @@ package fcj_tb_pkg;
           if (kd != K_DATA) safe = 0;
         end
         blk_idx++;
-        data[66*j +: 66] = line;
       end
-      last_pair_end = blk_idx - 1;
       pairs_sent++;
       cw = (cw_phase == 0);
       cw_phase = (cw_phase + 1) % 40;
+      last_cw_kind = 0;
+      last_pair_end = blk_idx - 1;
       if (cw) begin
+        last_cw_kind = cw_window ? 2 : 1;
         if (cw_window) cw_unc++;
         else cw_sent++;
       end
@@ -558,10 +658,13 @@ package fcj_tb_pkg;
       if (skip_mode) return skip_match(w, t_launch, rx_newest);
       forever begin
         if (model.out_q.size() == 0) begin
-          // valid dropped between the CRC and the EOF may close the frame at the FIFO
-          if (w == OS_EOFA && was_open && last_crc_gap) begin
+          // Valid dropped before the EOF may run the FIFO empty and close the frame,
+          // before the CRC block, which waits for the EOF, or after it
+          if (w == OS_EOFA && was_open && last_crc_gap != 0) begin
             abort_drop = 1;
-            crc_gap_aborts++;
+            if (last_crc_gap == 1) crc_gap_lost++;
+            else crc_gap_aborts++;
+            last_crc_gap = 0;
             return 0;
           end
           if (w == OS_EOFA && was_open && (last_abortable || $realtime < tol_until)) begin
@@ -579,7 +682,9 @@ package fcj_tb_pkg;
           void'(model.out_q.pop_front());
           account(it, w, t_launch, rx_newest);
           last_abortable = it.abortable;
-          last_crc_gap = it.crc_gap && it.is_crc;
+          // 1 inside a frame with a gap before its EOF, 2 once its CRC word is sent
+          if (!it.crc_gap || word_kind(it.w) == K_EOF) last_crc_gap = 0;
+          else last_crc_gap = it.is_crc ? 2 : 1;
           if (skip_mode && word_kind(w) == K_SOF) skip_mode = 0;
           return 0;
         end
@@ -592,10 +697,13 @@ package fcj_tb_pkg;
           purge_old(1);
           continue;
         end
-        // the read side may also run empty in the gap and abort ahead of the CRC block
-        if (it.crc_gap && (it.is_crc || word_kind(it.w) == K_EOF) && w == OS_EOFA && was_open) begin
-          if (it.is_crc) crc_gap_lost++;
-          else crc_gap_aborts++;
+        // the same with the CRC block or the EOF already expected
+        if (it.crc_gap && w == OS_EOFA && was_open &&
+            (it.is_crc || word_kind(it.w) == K_EOF ||
+             (model.out_q.size() > 1 && model.out_q[1].is_crc && model.out_q[1].blk == it.blk))) begin
+          if (word_kind(it.w) == K_EOF) crc_gap_aborts++;
+          else crc_gap_lost++;
+          last_crc_gap = 0;
           abort_drop = 1;
           drop_aborted();
           return 0;
@@ -704,6 +812,77 @@ package fcj_tb_pkg;
       endcase
     endfunction
 
+    // Clock compensation at the pins. The non-fill blocks sent are the model's, one
+    // for one, and the fill blocks between two of them are the model's fill blocks
+    // of that gap, less those deleted or with copies of the last fill block sent
+    // added. A gap may hold deletions or insertions; a run that needs both kinds
+    // counted apart keeps its gaps too short for both.
+    function void track_block(word_t w0, word_t w1);
+      bit [65:0] sent = {w1, w0};
+      bit [65:0] expected;
+      bit [65:0] came[$];
+      if (!ft_on) return;
+      if (!ft_started) begin
+        if (word_kind(w0) != K_SOF && word_kind(w1) != K_SOF) begin
+          if (is_fill(w0) && is_fill(w1)) ft_last_fill = sent;
+          return;
+        end
+        while (model.blk_out.size() > 0 && word_kind(model.blk_out[0].w[0]) != K_SOF &&
+               word_kind(model.blk_out[0].w[1]) != K_SOF)
+          void'(model.blk_out.pop_front());
+        ft_started = 1;
+        ft_gap.delete();
+      end
+      if (is_fill(w0) && is_fill(w1)) begin
+        ft_gap.push_back(sent);
+        return;
+      end
+      while (model.blk_out.size() > 0 && is_fill(model.blk_out[0].w[0]) && is_fill(model.blk_out[0].w[1])) begin
+        came.push_back({model.blk_out[0].w[1], model.blk_out[0].w[0]});
+        void'(model.blk_out.pop_front());
+      end
+      if (model.blk_out.size() == 0) begin
+        tb_fail($sformatf("tx%s: block %s %s sent, none expected", name, word_str(w0), word_str(w1)));
+        ft_on = 0;
+        return;
+      end
+      expected = {model.blk_out[0].w[1], model.blk_out[0].w[0]};
+      void'(model.blk_out.pop_front());
+      if (sent != expected)
+        tb_fail($sformatf("tx%s: block %s %s where %s %s was expected", name, word_str(w0), word_str(w1),
+                          word_str(expected[32:0]), word_str(expected[65:33])));
+      settle_gap(came);
+    endfunction
+
+    function void settle_gap(bit [65:0] came[$]);
+      int sent_n = ft_gap.size();
+      int came_n = came.size();
+      int j = 0;
+      bit ok = 1;
+      bit [65:0] last = ft_last_fill;
+      if (sent_n >= came_n) begin
+        foreach (ft_gap[i]) begin
+          if (j < came_n && ft_gap[i] == came[j]) j++;
+          else if (ft_gap[i] != last) ok = 0;
+          last = ft_gap[i];
+        end
+        ok = ok && (j == came_n);
+        ft_ins += sent_n - came_n;
+      end else begin
+        foreach (ft_gap[i]) begin
+          while (j < came_n && came[j] != ft_gap[i]) j++;
+          if (j == came_n) ok = 0;
+          else j++;
+        end
+        ft_del += came_n - sent_n;
+      end
+      if (!ok)
+        tb_fail($sformatf("tx%s: %0d fill blocks sent in a gap of %0d, not the gap's own with deletions or copies",
+                          name, sent_n, came_n));
+      if (sent_n > 0) ft_last_fill = ft_gap[sent_n - 1];
+      ft_gap.delete();
+    endfunction
+
     // One pair taken from the transmit port
     function void tx_pair(bit [131:0] data, bit cw, real t_launch, longint rx_newest, bit checks);
       block_t line, blk;
@@ -720,6 +899,7 @@ package fcj_tb_pkg;
         if (cap_on && !(is_fill(w0) && is_fill(w1))) cap_blocks++;
         observe(w0, t_launch, rx_newest);
         observe(w1, t_launch, rx_newest);
+        track_block(w0, w1);
       end
       if (!checks) return;
       tx_pairs++;
@@ -747,11 +927,10 @@ package fcj_tb_pkg;
       fl_hi += dropped + line_tol + fl_extra;
     endfunction
 
-    // A flush in traffic may leave a frame open at a pair boundary, which the read
-    // side then closes with its own abort pair
+    // A flush in traffic at a place the bench does not know. The compensation keeps
+    // the FIFO filled, so no underflow is counted.
     function void event_soft(real deadline);
       model.flush_soft();
-      uf_hi++;
       junk_allow += 2;
       model.unc[CNT_CODE_ERR]++;
       old_deadline = deadline;
@@ -774,11 +953,20 @@ package fcj_tb_pkg;
       uf_unknown = 0;
     endfunction
 
-    // The link goes down in traffic: the gate closes, the FIFO drains and the read side
-    // changes once to its own fill
+    // The link goes down: the FIFO drains once and counts one underflow. A frame left
+    // open by the blocks that have left the buffer stalls, and its closing pair can
+    // reach the read side after the FIFO has run empty, which counts a second one.
     function void event_link_down();
+      bit stalled = model.p2_fid >= 0 || (model.arrived.size() > 0 && model.arrived[0].idx <= model.released_to);
       uf_lo++;
-      uf_hi++;
+      uf_hi += stalled ? 2 : 1;
+    endfunction
+
+    // The last pair taken before the receive clock stopped is dropped, marker included
+    function void drop_pin_pair();
+      if (last_cw_kind == 1) cw_sent--;
+      if (last_cw_kind == 2) cw_unc--;
+      last_cw_kind = 0;
     endfunction
   endclass
 
