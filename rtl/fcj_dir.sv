@@ -44,7 +44,8 @@ module fcj_dir (
   input  logic [3:0]       vrd_count,
   output logic [12:0][9:0] stat_inc,
   output logic             in_frame,
-  output logic             side_in_reset
+  output logic             side_in_reset,
+  output logic             rx_side_ready
 );
 
   localparam logic [11:0] DIR_CTRL = 12'h000;
@@ -185,7 +186,8 @@ module fcj_dir (
     .out_valid          (eb_valid),
     .out_block          (eb_block),
     .out_cw             (eb_cw),
-    .in_reset           (eb_in_reset)
+    .in_reset           (eb_in_reset),
+    .rx_side_ready      (rx_side_ready)
   );
 
   fcj_descrambler u_descrambler (

@@ -14,6 +14,8 @@ module fcj_idle_ctrl (
   input  logic       idle_ready_b,
   input  logic       side_reset_a,
   input  logic       side_reset_b,
+  input  logic       rx_ready_a,
+  input  logic       rx_ready_b,
   output logic [1:0] link_up,
 
   input  logic [7:0] gate_ctrl,
@@ -31,6 +33,8 @@ module fcj_idle_ctrl (
   logic [1:0]      activity;
   logic [1:0]      activity_last_q;
   logic [1:0]      activity_change;
+  logic [1:0]      activity_prior_q;
+  logic [1:0]      rx_ready;
   logic [1:0][5:0] quiet_q;
 
   logic [3:0]      force_open;
@@ -50,11 +54,26 @@ module fcj_idle_ctrl (
     .q   (activity)
   );
 
+  // A receive reset clears the activity flag, which looks like a pair when the
+  // flag was 1. So a change counts only while the receive side is out of
+  // reset, as its release seen through a synchronizer shows. The change passes
+  // one flop more than the release, so the reset's own change meets the mask
+  // even when the two synchronizers resolve a cycle apart. A stopped clock that
+  // returns clears the flag at least one receive edge before that release.
+  fcj_sync #(
+    .WIDTH (2)
+  ) u_sync_rx_ready (
+    .clk (core_clk),
+    .d   ({rx_ready_b, rx_ready_a}),
+    .q   (rx_ready)
+  );
+
   always_ff @(posedge core_clk) begin
     activity_last_q <= activity;
+    activity_prior_q <= activity_last_q;
   end
 
-  assign activity_change = activity ^ activity_last_q;
+  assign activity_change = (activity_last_q ^ activity_prior_q) & rx_ready;
 
   always_ff @(posedge core_clk) begin
     for (int d = 0; d < 2; d++) begin

@@ -71,6 +71,8 @@ module fcj_lane #(
   logic              idle_ready_b;
   logic              side_reset_a;
   logic              side_reset_b;
+  logic              rx_ready_a;
+  logic              rx_ready_b;
   logic [1:0]        flushing;
 
   // Register bus
@@ -186,7 +188,8 @@ module fcj_lane #(
     .stat_inc           (stat_inc_a),
     /* verilator lint_off PINCONNECTEMPTY */
     .in_frame           (),
-    .side_in_reset      (side_reset_a)
+    .side_in_reset      (side_reset_a),
+    .rx_side_ready      (rx_ready_a)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -227,7 +230,8 @@ module fcj_lane #(
     .stat_inc           (stat_inc_b),
     /* verilator lint_off PINCONNECTEMPTY */
     .in_frame           (),
-    .side_in_reset      (side_reset_b)
+    .side_in_reset      (side_reset_b),
+    .rx_side_ready      (rx_ready_b)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -373,6 +377,8 @@ module fcj_lane #(
     .idle_ready_b  (idle_ready_b),
     .side_reset_a  (side_reset_a),
     .side_reset_b  (side_reset_b),
+    .rx_ready_a    (rx_ready_a),
+    .rx_ready_b    (rx_ready_b),
     .link_up       (link_up),
     .gate_ctrl     (gate_ctrl),
     .region_access (region_access),

@@ -19,7 +19,8 @@ module fcj_rx_eb (
   output logic         out_valid,
   output logic [65:0]  out_block,
   output logic         out_cw,
-  output logic         in_reset
+  output logic         in_reset,
+  output logic         rx_side_ready
 );
 
   function automatic logic [3:0] to_gray(logic [3:0] binary);
@@ -156,6 +157,7 @@ module fcj_rx_eb (
   // the link is down, since a running clock without valid pairs keeps it 0.
   // A receive reset alone is carried here, and the direction flushes on it.
   assign in_reset = !core_side_rst_n;
+  assign rx_side_ready = rx_side_rst_n;
 
   fcj_sync u_pin_valid_sync (
     .clk (core_clk),

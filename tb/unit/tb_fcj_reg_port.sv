@@ -117,6 +117,8 @@ module tb_fcj_reg_port;
     .idle_ready_b  (1'b1),
     .side_reset_a  (1'b0),
     .side_reset_b  (1'b0),
+    .rx_ready_a    (1'b1),
+    .rx_ready_b    (1'b1),
     .link_up       (link_up),
     .gate_ctrl     (gate_ctrl),
     .region_access (region_access),
