@@ -95,7 +95,7 @@
       "+test=linkloss +seed=11",
       "+test=late +seed=2",
       "+test=rate",
-      "+test=resets +seed=4",
+      "+test=resets +seed=53",
       "+test=idle",
       "+test=regs",
       "+test=fifo"
