@@ -180,8 +180,9 @@ reset, and the transmit FIFO's early close of a half pair) were given to a
 reviewer who had no part in them, with the requirements, the specification
 and the interface document alone. The reviewer worked the cases on a cycle
 model of the FIFO written from the specification, with pointer-crossing lags
-that the specification does not fix. The faults below are open unless the
-fix column says otherwise.
+that the specification does not fix. Rows 21 and 22 were weaknesses listed in
+the verification plan, and row 23 was found by a sweep of the testbench over
+many random streams. Every row is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +216,9 @@ fix column says otherwise.
        specification derives it (Transmit side, FIFO sizing) with 1 block of
        headroom at the upper end. The FIFO and its thresholds are kept. The
        deletion still keeps no fill minimum in a gap.
-     - none yet; a run of the top-level testbench with the pattern inside a
-       longest frame at both clock offsets is to be added
+     - ``+test=fifo``: the pattern late inside longest frames that carry 15
+       inserted R_RDY each, with the receive clocks 200 ppm off ``tx_clk``
+       both ways; six low edges overflow, so the run sits at the limit
    * - 16
      - A minimum receive reset in mid-traffic does not take the link down, so
        by the plan's wording nothing is flushed and a frame goes out with a
@@ -247,8 +249,9 @@ fix column says otherwise.
        fewer than 6 entries are ahead, the bound that the crossing lags give
        (at most 5 reads before the closing pair reaches the read side).
        Within the specification receive valid stays high inside frames.
-     - unit test ``tb_fcj_tx_fifo`` (one-pair gaps at levels of 12 to 20
-       blocks, and the starvation cases)
+     - ``+test=fifo`` (one-pair receive gaps in 20 frames per direction at
+       levels of 11 to 16 blocks); unit test ``tb_fcj_tx_fifo`` (one-pair
+       gaps at levels of 12 to 20 blocks, and the starvation cases)
    * - 19
      - A receive reset long enough to take the link down arms the drop of the
        first pair, although the reset cleared the pin register, so a real pair
@@ -257,7 +260,9 @@ fix column says otherwise.
      - Fixed: the drop is armed only when the receive pin register holds a
        valid pair, which only a stopped receive clock leaves there. A receive
        reset or valid dropped with the clock running arms nothing.
-     - unit test ``tb_fcj_rx_eb`` (five cases around a link loss)
+     - ``+test=resets`` (valid low for 400 ns around receive resets of 300
+       and 20 ns); unit test ``tb_fcj_rx_eb`` (five cases around a link
+       loss)
    * - 20
      - Found by the directed case added for finding 17: a receive reset while
        that receive clock is stopped. The core side of the buffer left its
@@ -300,7 +305,8 @@ before the fix.
        the 12-cycle line.
      - The rewrite stage's unit testbench, with gaps of 0 to 70 empty cycles
        in both directions and flushes while a block waits;
-       ``+test=linkloss`` cuts corrupt-CRC frames
+       ``+test=late`` (gaps of 1 to 25 pairs between the CRC block and the
+       EOF block); ``+test=linkloss`` cuts corrupt-CRC frames
    * - 22
      - Frames shorter than a header, back to back after a full frame
        (two-block frames, or one-block frames with the SOF and EOF in one
@@ -311,7 +317,20 @@ before the fix.
      - Fixed: 4-bit tags counted from 0 to 11 and a 12-entry verdict table,
        from the 12 frames a direction can have in flight (specification,
        Verdicts and the matcher). A block takes one tag at most.
-     - The rewrite stage's unit testbench: full frames of every action
+     - ``+test=jam`` (runs of 1 to 20 one- and two-block frames, each before
+       a frame that hits a rule, in both directions); the rewrite stage's unit
+       testbench: full frames of every action
        followed by two-block and one-block frames, a late frame followed by
        one-block frames, blocks with two SOFs and a clear with SOFs in the
        line, in both directions at once
+   * - 23
+     - Found by the bench sweep (``+test=resets``, stream 53): a receive reset
+       clears the receive side's link activity flag. When the flag was 1, the
+       idle control took the change for a pair and brought the link up for 64
+       core cycles with no pair, so the gate opened, fill was inserted and
+       counted, and the next link loss counted a second underflow.
+     - medium
+     - Fixed: a change of the flag counts only while the receive side is out
+       of reset, as its release seen through a synchronizer on the free
+       clock shows, with one flop more on the flag's path.
+     - ``+test=resets +seed=53`` (stream kept in the bench list)

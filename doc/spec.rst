@@ -176,6 +176,13 @@ flag has changed within the last 64 core cycles, and down otherwise. So a link
 goes down when its receive clock stops and also when the PHY stops presenting
 valid pairs with the clock still running.
 
+A receive reset clears the flag, and that clear is not a pair. The idle
+control takes a change of the flag only while the receive side is out of
+reset, as the receive side's own release shows after a synchronizer, and the
+flag's synchronizer has one flop more than the release's. So a receive reset,
+with its clock running or stopped, never brings the link up, and a link stays
+down until a valid pair arrives after the reset.
+
 Descrambler and decoder
 -----------------------
 

@@ -144,7 +144,7 @@ reason = "reset ports asserted asynchronously and released through each domain's
 [[crossing]]
 scheme = "reset"
 from = ["u_dir_a.u_rx_eb.u_rx_reset.stage_q2", "u_dir_b.u_rx_eb.u_rx_reset.stage_q2"]
-reason = "the receive side's release of its buffer, carried to the core side as a level through a two-flop synchronizer, which holds the core side in reset until the receive side is out of its own"
+reason = "the receive side's release of its buffer, carried to the core side as a level through a two-flop synchronizer, which holds the core side in reset until the receive side is out of its own, and to the idle control through another, which masks the activity flag's clear by the reset"
 
 [[crossing]]
 scheme = "qualified"
