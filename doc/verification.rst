@@ -103,14 +103,16 @@ Each run is one plusarg of the bench. Each has its own watchdog and ends in
    * - ``+test=rate``
      - rate monitor at -100, 0 and +100 ppm; a receive clock stopped inside and
        between gates; a receive reset inside a gate
-   * - ``+test=resets +seed=4``
+   * - ``+test=resets +seed=53``
      - the power-on reset at minimum lengths from a random start state; each
        reset alone in mid-traffic at its minimum length, and an access in the
        first cycle after each reset ends; a receive reset of 300 ns and one of
        20 ns with the clock running and the link down for 400 ns, after which
        the first pair must go out and be counted (finding 19); receive and
-       transmit resets behind shut gates; then all resets together, starting
-       in each cycle of a transfer between clocks
+       transmit resets behind shut gates, which at this stream catch a
+       receive reset bringing the link up (design review, finding 23); then
+       all resets together, starting in each cycle of a transfer between
+       clocks
    * - ``+test=idle``
      - traffic, then both links down with ``tx_clk``, ``core_clk`` and
        ``cfg_clk`` running; brackets the idle window for the power estimate
@@ -184,15 +186,6 @@ design, and are open.
   its CRC block, so the late run checks only that the CRC word never goes
   out plain. The rewrite stage's unit testbench covers gaps of 0 to 70 empty
   cycles.
-* A receive reset clears the receive side's link activity flag, and when the
-  flag was 1 the idle control takes the change for a pair. With the link down
-  the link then comes up for 64 core cycles with no pair received: the gate
-  opens, fill is inserted and counted, the transmit FIFO refills, and the
-  second link loss counts a second underflow. This is a fault of the RTL and
-  is open. The resets run at seed 53 fails on it (direction B counter
-  underflow = 6, expected 5) and is kept out of the bench list until the fix.
-  At other seeds the bench does not see it, since it accepts a second
-  underflow wherever the link is lost inside a frame.
 * With ``tx_clk`` stopped across a core reset, the underflow count of a cut
   handshake can arrive after the reset. The integration notes require
   ``tx_clk`` to run during resets, and no run stops it.
