@@ -124,8 +124,12 @@ Each run is one plusarg of the bench. Each has its own watchdog and ends in
        ways. Receive valid low for one pair after the header of 20 frames per
        direction at the lowest level in traffic (finding 18). The interface's
        ready pattern at its limit, five low edges late inside a longest frame
-       every 1,000 edges (finding 15). No frame aborted, overflow and
-       underflow unchanged, fill counters equal to what the pins show
+       every 1,000 edges (finding 15). With ready high and no receive gap,
+       DIR_STATUS is read about every 160 ns for 4 us per direction, once
+       with the receive clocks slow and once fast, and the write-side level
+       must stay within 13 to 21 blocks, the low and high points of the
+       specification's FIFO sizing (finding 14). No frame aborted, overflow
+       and underflow unchanged, fill counters equal to what the pins show
 
 Unit benches
 ------------
@@ -208,6 +212,12 @@ design, and are open.
   (11 to 16 blocks at seed 1), but does not know the level at each gap. The
   ready pattern is run only as five low edges in a row, and only with the
   clocks 200 ppm apart.
+* The level band of the fifo run is read through the register port, whose
+  clock is an exact multiple of the core clock's period and near a multiple of
+  half the transmit clock's. The reads therefore fall at nearly the same phase
+  of the transmit and receive clocks, and a dip that lasts a few core cycles
+  can go unseen. At seed 1 the reads show 14 to 16 blocks with the receive
+  clocks slow and 17 to 19 with them fast.
 * The sign-off takes at most twelve runs. The all-resets steps therefore run
   inside the resets run, and four tests run a stream that once failed in
   place of their default stream. The sweep runs 50 other streams of every

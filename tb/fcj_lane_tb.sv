@@ -141,11 +141,13 @@ module fcj_lane_tb;
 
   // Receive drivers: the PHY changes its outputs on the falling edge
   bit rx_hold[2] = '{1, 1};
+  real rx_gap_at[2] = '{0.0, 0.0};
 
   task automatic rx_drive(int d);
     bit [131:0] data;
     bit cw;
     if (!rx_run[d] || rx_hold[d] || dirs[d].gap_pending > 0) begin
+      rx_gap_at[d] = $realtime;
       if (rx_run[d]) dirs[d].release_sent();
       if (!rx_hold[d] && dirs[d].gap_pending > 0) dirs[d].gap_pending--;
       rx_valid[d] = 0;
@@ -175,6 +177,7 @@ module fcj_lane_tb;
   int ready_since[2] = '{0, 0};
   int ready_low_left[2] = '{0, 0};
   longint ready_low_edges[2] = '{0, 0};
+  longint ready_low_at[2] = '{-1000, -1000};
   longint tx_edges = 0;
 
   always @(negedge tx_clk) begin
@@ -190,9 +193,11 @@ module fcj_lane_tb;
         tx_ready[d] = 0;
         ready_low_left[d]--;
         ready_low_edges[d]++;
+        ready_low_at[d] = tx_edges;
       end else if (ready_rate[d] > 0 && ready_since[d] > 300 && chance(ready_rate[d])) begin
         tx_ready[d] = 0;
         ready_since[d] = 0;
+        ready_low_at[d] = tx_edges;
       end else
         tx_ready[d] = 1;
     end
@@ -1979,6 +1984,72 @@ module fcj_lane_tb;
     end
   endtask
 
+  // Write-side level in steady traffic. The specification's FIFO sizing has it dip
+  // to 13 with the receive side 200 ppm slow and peak at 21 with it 200 ppm fast.
+  localparam int LEVEL_MIN = 13;
+  localparam int LEVEL_MAX = 21;
+  localparam real LEVEL_SETTLE_NS = 2000.0;
+  localparam int LEVEL_SETTLE_EDGES = 1000;
+
+  task automatic level_band(string what, real span);
+    bit [31:0] v;
+    int level;
+    int low[2] = '{99, 99};
+    int high[2] = '{0, 0};
+    int outside[2] = '{0, 0};
+    int first_bad[2] = '{0, 0};
+    real first_at[2] = '{0.0, 0.0};
+    int reads[2] = '{0, 0};
+    longint low_edges[2];
+    real t0 = $realtime;
+
+    // Settled: no receive gap for 2 us, and no low ready edge for the 1,000 edges that
+    // the ready pattern's recovery takes
+    while ($realtime - t0 < 20000.0 &&
+           ($realtime - rx_gap_at[0] < LEVEL_SETTLE_NS || $realtime - rx_gap_at[1] < LEVEL_SETTLE_NS ||
+            tx_edges - ready_low_at[0] < LEVEL_SETTLE_EDGES || tx_edges - ready_low_at[1] < LEVEL_SETTLE_EDGES))
+      #10;
+    if ($realtime - t0 >= 20000.0) begin
+      tb_fail($sformatf("level band, %s: traffic never steady", what));
+      return;
+    end
+
+    // One direction after the other, so that each is read back to back (about every 160 ns)
+    t0 = $realtime;
+    for (int d = 0; d < 2; d++) low_edges[d] = ready_low_edges[d];
+    for (int d = 0; d < 2; d++) begin
+      real start = $realtime;
+      while ($realtime - start < span) begin
+        reg_rd(R_DIR_BASE[d] + 16'h2, v);
+        level = v[13:8];
+        reads[d]++;
+        if (level < low[d]) low[d] = level;
+        if (level > high[d]) high[d] = level;
+        if (level < LEVEL_MIN || level > LEVEL_MAX) begin
+          if (outside[d] == 0) begin
+            first_bad[d] = level;
+            first_at[d] = $realtime;
+          end
+          outside[d]++;
+        end
+      end
+    end
+
+    for (int d = 0; d < 2; d++) begin
+      tb_note($sformatf("direction %s, %s: write-side level %0d to %0d in %0d reads", dirs[d].name, what,
+                        low[d], high[d], reads[d]));
+      if (rx_gap_at[d] >= t0 || ready_low_edges[d] != low_edges[d])
+        tb_fail($sformatf("level band, %s: direction %s had a receive gap or a low ready edge", what,
+                          dirs[d].name));
+      if (reads[d] < 20) tb_fail($sformatf("level band, %s: direction %s read only %0d times", what,
+                                             dirs[d].name, reads[d]));
+      if (outside[d] > 0)
+        tb_fail($sformatf("direction %s, %s: write-side level %0d at %0.3f ns, outside %0d to %0d (%0d of %0d reads)",
+                          dirs[d].name, what, first_bad[d], first_at[d], LEVEL_MIN, LEVEL_MAX, outside[d],
+                          reads[d]));
+    end
+  endtask
+
   task automatic test_fifo();
     longint ins0[2], del0[2], ins1[2], del1[2];
     longint aborts0[2];
@@ -2049,13 +2120,18 @@ module fcj_lane_tb;
     for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 6;
     #3000;
 
-    // Receive 200 ppm fast, then slow, with the ready pattern
+    // Level band with the receive side slow, now at the insert threshold, and gaps off
     for (int d = 0; d < 2; d++) dirs[d].gap_valid_low = 0;
+    level_band("receive 200 ppm slow", 4000.0);
+
+    // Receive 200 ppm fast with the ready pattern, the level band once it has
+    // recovered, then slow with the ready pattern
     set_offset(100.0);
     fork
       ready_runs(0, 8);
       ready_runs(1, 8);
     join
+    level_band("receive 200 ppm fast", 4000.0);
     set_offset(-100.0);
     fork
       ready_runs(0, 8);
