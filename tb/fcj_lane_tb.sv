@@ -2050,6 +2050,20 @@ module fcj_lane_tb;
     end
   endtask
 
+  // Wait with the receive side slow until the level has come down to the given value
+  task automatic level_down(int most);
+    bit [31:0] v;
+    int level[2] = '{99, 99};
+    real t0 = $realtime;
+    while ((level[0] > most || level[1] > most) && $realtime - t0 < 40000.0)
+      for (int d = 0; d < 2; d++) begin
+        reg_rd(R_DIR_BASE[d] + 16'h2, v);
+        level[d] = v[13:8];
+      end
+    if (level[0] > most || level[1] > most)
+      tb_fail($sformatf("write-side level %0d and %0d, not down to %0d in 40 us", level[0], level[1], most));
+  endtask
+
   task automatic test_fifo();
     longint ins0[2], del0[2], ins1[2], del1[2];
     longint aborts0[2];
@@ -2139,7 +2153,11 @@ module fcj_lane_tb;
     join
     #3000;
 
-    // Equal clocks again, so that the counters stand still for the last read
+    // Equal clocks again, so that the counters stand still for the last read. The
+    // ready runs leave the level at the delete threshold, where a deletion can still
+    // fall after the last frame and the pins cannot place it, so the slow receive
+    // side first brings it into the middle of the band.
+    level_down(17);
     set_offset(0.0);
     #2000;
     settle();
