@@ -1984,6 +1984,19 @@ module fcj_lane_tb;
     end
   endtask
 
+  task automatic wait_level(int d, int most, real limit);
+    bit [31:0] v;
+    real t0 = $realtime;
+    do begin
+      reg_rd(R_DIR_BASE[d] + 16'h2, v);
+      if ($realtime - t0 > limit) begin
+        tb_fail($sformatf("direction %s: level still %0d after %0.0f ns, not down to %0d", dirs[d].name,
+                          v[13:8], limit, most));
+        return;
+      end
+    end while (v[13:8] > most);
+  endtask
+
   // Write-side level in steady traffic. The specification's FIFO sizing has it dip
   // to 13 with the receive side 200 ppm slow and peak at 21 with it 200 ppm fast.
   localparam int LEVEL_MIN = 13;
@@ -2104,13 +2117,17 @@ module fcj_lane_tb;
 
     // Receive 200 ppm slow: the level sits at the insert threshold, and every
     // frame has valid low for one pair after its header. The clocks move only once
-    // the pins show the first frame, from where the bench counts.
-    for (int d = 0; d < 2; d++) begin
-      dirs[d].gap1_frames = 20;
-      dirs[d].quiet = 0;
-    end
+    // the pins show the first frame, from where the bench counts. Link start can
+    // leave the level up to 19, and the slow side lowers it by one block in 5.9 us,
+    // so the gaps start once it reads 15 or less.
+    for (int d = 0; d < 2; d++) dirs[d].quiet = 0;
     while (!dirs[0].ft_started || !dirs[1].ft_started) #10;
     set_offset(-100.0);
+    fork
+      wait_level(0, 15, 40000.0);
+      wait_level(1, 15, 40000.0);
+    join
+    for (int d = 0; d < 2; d++) dirs[d].gap1_frames = 20;
     fork
       level_samples(0, 6000.0);
       level_samples(1, 6000.0);
@@ -2120,7 +2137,8 @@ module fcj_lane_tb;
     for (int d = 0; d < 2; d++) begin
       tb_note($sformatf("direction %s: %0d frames with a one-pair gap, write-side level %0d to %0d in traffic",
                         dirs[d].name, dirs[d].gap1_made, level_low[d], level_high[d]));
-      if (level_high[d] > 16)
+      // The insert threshold, the half pair and one block in the decision's lag
+      if (level_high[d] > 17)
         tb_fail($sformatf("direction %s: level up to %0d, not at the insert threshold", dirs[d].name,
                           level_high[d]));
       if (dirs[d].aborts_tx != aborts0[d])
