@@ -331,9 +331,12 @@ package fcj_tb_pkg;
       end
       for (int i = 0; i < 6; i++) push_word({1'b0, h[i]}, 0, 0, (unc && i == gap_word) ? gap : 0);
       pay = min_frames ? 0 : urange(pay_min, pay_max);
-      // receive valid low for one pair somewhere after the header
-      if (!unc && !gapped && gap1_made < gap1_frames && pay >= 4) begin
-        gap_word = urange(0, pay - 2);
+      // Receive valid low for one pair somewhere after the header. Block n leaves the
+      // delay buffer when block n+D+2 arrives, so the gap reaches the buffer output
+      // D+2 blocks early. Starting it 2D+3 words into the payload keeps it behind the
+      // header's last block there, where it cannot delay the verdict.
+      if (!unc && !gapped && gap1_made < gap1_frames && pay >= 2 * delay + 5) begin
+        gap_word = urange(2 * delay + 3, pay - 2);
         gap1_made++;
       end else
         gap_word = -1;
