@@ -280,13 +280,16 @@ against a clock edge.
 Transmit ready
 --------------
 
-.. note::
-
-   The pattern of ``txa_ready`` and ``txb_ready`` that the block supports is
-   stated in the interface document (Khella-FCJ lane interface, section
-   "Transmit port"), which holds it once it is derived. The PHY must keep
-   ``tx*_ready`` within that pattern. Until then, the supported rate of ready
-   low is open (design review, finding 15).
+The PHY may hold ``txa_ready`` or ``txb_ready`` low for at most 5 edges of
+``tx_clk`` in any 1,000 consecutive edges, in one run or spread out, for a
+received stream whose frames carry at most 2,112 payload bytes and whose every
+gap between frames holds at least two fill blocks that no jam rule gives an
+R_RDY. The interface document states the pattern (Khella-FCJ lane interface,
+Transmit port) and the specification derives it (Transmit side, FIFO sizing).
+Within it the transmit FIFO neither overflows nor runs empty inside a frame,
+with one block of headroom at the upper end. Six low edges in a row inside a
+frame can overflow the FIFO when the receive clock is 200 ppm fast against
+``tx_clk``.
 
 What the chip must provide
 --------------------------
@@ -296,6 +299,7 @@ What the chip must provide
   1,060 ps of the ``tx_clk`` edge at our pin, with no hold time.
 * ``tx_clk`` runs at all times, through core and transmit resets, and so do
   ``core_clk`` and ``cfg_clk`` during their resets.
+* ``tx*_ready`` keeps to the pattern above.
 * The far ends of the trigger bus (the capture block) and of the register port
   (the management controller) are clocked at our mean arrival, which is
   220.7 ps after the ``core_clk`` pin at SS and 134.0 ps at FF, and 76.1 ps

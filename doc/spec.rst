@@ -275,7 +275,7 @@ every cycle. The one exception is the block that waits at its end for the
 corrupt-CRC action (below), and it waits only while no other block is in the
 line, so every SOF and every block of a frame without that action passes in
 exactly 12 cycles. When an SOF leaves the line and its verdict has not arrived
-(the receive valid dropped inside the header), the frame is passed and counted
+(the receive valid dropped inside the header, or within the D + 2 blocks after it, which hold the header's last block in the delay buffer), the frame is passed and counted
 as a late verdict. A verdict that arrives for a frame that has already passed
 is dropped. An SOF reaches the end of the line 12 cycles after it left the
 delay buffer, and with back-to-back blocks the header's last block leaves 3

@@ -211,12 +211,6 @@ design, and are open.
   of the transmit and receive clocks, and a dip that lasts a few core cycles
   can go unseen. At seed 1 the reads show 14 to 16 blocks with the receive
   clocks slow and 17 to 19 with them fast.
-* The fifo run fails at streams 12, 16 and 18 of the sweep on its own check
-  that the one-pair gaps fall at the insert threshold (direction B level up
-  to 18). The gaps start as soon as the receive clocks go slow, and at these
-  streams the link start has left the level at 18, which the offset brings
-  down by only one block in 5.9 us. The RTL is not at fault, and the check is
-  open.
 * The sign-off takes at most twelve runs. The all-resets steps therefore run
   inside the resets run, and four tests run a stream that once failed in
   place of their default stream. The sweep runs 50 other streams of every

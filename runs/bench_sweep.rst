@@ -41,6 +41,17 @@ with the new runs, and on the bench branch after its last change.
      - 1,200
      - 1
      - resets at 53
+   * - 9e169a5 (receive reset fixed, resets at 53 in the list)
+     - 1 to 100
+     - 1,200
+     - 20
+     - fifo at 12, 16, 18, 27, 30, 40, 43, 61, 64, 74, 76, 78, 81, 84, 90,
+       92, 93, 94, 97, 99
+   * - 954fff2 (fifo run's gaps wait for the insert threshold)
+     - 1 to 100
+     - 1,200
+     - 1
+     - fifo at 30
 
 Before the fixes
 ----------------
@@ -110,6 +121,37 @@ takes behind its shut gate, with the link down by valid::
 The bench accepts a second underflow wherever the link is lost inside a frame,
 so it sees the fault only when the stream had left no frame open, as at seed 53.
 
+After the receive-reset fix
+---------------------------
+
+The RTL was fixed for the fault that stream 53 of the resets run found (design
+review, finding 23), and the resets run took stream 53 in place of stream 4.
+The next sweep failed 20 fifo runs, all on the run's own check that its
+one-pair gaps fall at the insert threshold::
+
+   fifo  12  FAIL direction B: level up to 18, not at the insert threshold
+
+The gaps started as soon as the receive clocks went slow, and link start can
+leave the level at up to 19, which the slow side lowers by only one block in
+5.9 us. The streams that reach it moved with the RTL change. The run now waits
+until DIR_STATUS reads a level of 15 or less before the gaps start, and its
+check allows 17, the threshold with the half pair and one block of the
+decision's lag. The fifo run also gained the level band check for finding 14.
+
+The sweep after that failed one run of 1,200::
+
+   fifo  30  FAIL txB: word K:b53535 where K:954a4a was expected (block 13804, received at 16912.151 ns)
+   fifo  30  FAIL txB: 19 fill blocks sent in a gap of 0, not the gap's own with deletions or copies
+
+The RTL was not at fault. The run drew the one-pair gap's place from the
+first payload word, and a block leaves the delay buffer only when the block
+D + 2 after it arrives. At D = 0 a gap after payload word 0 to 2 therefore
+held the header's last block back at the buffer output, the verdict came one
+cycle after the SOF left the line, and the lane passed the frame and counted a
+late verdict, as the specification says. The RTL of 2bb1695 fails the same
+stream in the same way with this bench. The gap now starts at least 2D + 3
+words into the payload, and the fifo run passes at streams 1 to 100.
+
 Streams kept
 ------------
 
@@ -117,9 +159,9 @@ The sign-off takes at most twelve runs, so each stream that found a fault
 replaces its test's default stream: delays at seed 7, linkloss at seed 11 (the
 seed 9 stream before the bench changes; seed 11 fails the same way with the
 old list), late at seed 2 (the seed 20 case after the gap spread changed), and
-resets at seed 4. The workload keeps its default stream, since the power
-estimate takes the run by its name. Resets at seed 53 is not in the list,
-because it fails until the RTL is fixed.
+resets at seed 53, the stream of the RTL fault, in place of seed 4 (a fault
+of the bench, since fixed). The workload keeps its default stream, since the
+power estimate takes the run by its name.
 
 Not checked
 -----------
