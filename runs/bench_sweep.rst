@@ -52,6 +52,11 @@ with the new runs, and on the bench branch after its last change.
      - 1,200
      - 1
      - fifo at 30
+   * - 6954532 (fifo run's gap behind the header at the buffer output)
+     - 1 to 100
+     - 1,200
+     - 0
+     -
 
 Before the fixes
 ----------------
@@ -150,7 +155,8 @@ held the header's last block back at the buffer output, the verdict came one
 cycle after the SOF left the line, and the lane passed the frame and counted a
 late verdict, as the specification says. The RTL of 2bb1695 fails the same
 stream in the same way with this bench. The gap now starts at least 2D + 3
-words into the payload, and the fifo run passes at streams 1 to 100.
+words into the payload. The sweep at 6954532, the commit of the sign-off run
+r6, passed all 1,200 runs (streams 1 to 100 of all twelve tests).
 
 Streams kept
 ------------
