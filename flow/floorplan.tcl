@@ -63,6 +63,17 @@ if {!$aligned} {
 set rows $trial
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+
+# The outline was frozen at RTL freeze. Later RTL changes fill the same core, so the frozen rows and
+# sites replace the sizes above, which would grow the die with the cell area.
+if {$::env(CORE_ROWS) ne "" && $::env(CORE_SITES) ne ""} {
+    set rows $::env(CORE_ROWS)
+    if {![on_m4_track [expr {$margin + $rows * $row_height - $pin_centre}]]} {
+        error "CORE_ROWS $rows puts the north macros' pins off the M4 tracks"
+    }
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {$::env(CORE_SITES) * $site_width}]
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]

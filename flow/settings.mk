@@ -36,6 +36,10 @@ export SYNTH_EFFORT = high
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2.16
+# Outline frozen at RTL freeze: a core of 508 rows and 3,810 sites (205.74 x 137.16 um), a die of
+# 210.06 x 141.48 um. CORE_UTILIZATION and CORE_ASPECT_RATIO set it first and no longer move it.
+export CORE_ROWS = 508
+export CORE_SITES = 3810
 export SCAN_FLOP_AREA = 0.3645
 export MACRO_CHANNEL = 10.0
 export MACRO_PAIR_GAP = 6.0
