@@ -21,7 +21,7 @@ puts $report [format "before: worst setup %.1f ps, worst hold %.1f ps, %d limits
 
 # Sign-off's own extraction reads hold a few ps worse than this session (1.9 ps here was -1.0 ps
 # there, on a shift-mode input at FF), so every path below the flow's margins is repaired.
-if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && !$limits} {
+if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && !$limits && $::env(ECO_FLIP_CELLS) eq ""} {
     puts $report "nothing to repair, the routed database is kept as it is"
 } else {
     # Cells as they stand, with their nets, so that every net whose pins change or move can be found
@@ -38,6 +38,23 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
 
     remove_fillers
     global_route -start_incremental
+
+    # Cells mirrored in place where sign-off's DRC deck found the router's M1 access to a pin at odds
+    # with the pin's V0 (rule V0.M1.AUX.3); the mirror moves the pins along the row, and their nets
+    # are routed again below.
+    set flipped {}
+    foreach name $::env(ECO_FLIP_CELLS) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO_FLIP_CELLS names no cell $name"
+        }
+        set location [$inst getLocation]
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        $inst setLocation {*}$location
+        lappend flipped $inst
+    }
+    puts $report "mirrored [llength $flipped] cells"
+
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -57,6 +74,13 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
             }
             dict unset before $name
         }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach inst $flipped {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
                 dict set touched [[$iterm getNet] getName] 1

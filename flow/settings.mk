@@ -90,6 +90,9 @@ export CTS_BALANCE_TOLERANCE = 6
 # Timing repair from the tree on, in ps
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
+# Cells that the ECO mirrors in place, where sign-off's DRC deck found rule V0.M1.AUX.3 at the
+# router's M1 access to their pins (run r6's first routed layout in the frozen outline)
+export ECO_FLIP_CELLS = u_stats._08409_ u_dir_b.u_tx_fifo._11655_
 
 # Routing
 export ROUTE_THREADS = 8
