@@ -80,8 +80,8 @@ with the core clock at its centre, where our trunk starts.
 The abstract blocks M1 to M7 over the whole die, so the chip routes over the
 block on M8 and M9 only. Its signal pins are 0.024 um wide and reach 0.084 um
 into the die, four tracks apart (0.192 um). Positions below count from the
-die's south-west corner, in order along the edge, on the LEF of the r5
-database rebuilt.
+die's south-west corner, in order along the edge, on the LEF of run r6, where
+every pin lies as in run r5.
 
 .. list-table:: Pin map
    :header-rows: 1
@@ -178,7 +178,7 @@ and the uncertainty is what the clock's jitter may take of it.
 The Liberty gives each clock pin its latency to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
 the block's 5% derates they come to the figures below, from the clock pin, on
-the r5 database rebuilt. The mean is that of early and late arrival over the
+run r6's database. The mean is that of early and late arrival over the
 clock's flops, from which the trigger bus and register port budgets count.
 
 .. list-table:: Clock latency from the pin (ps)
@@ -192,40 +192,40 @@ clock's flops, from which the trigger bus and register port budgets count.
      - FF latest
      - FF mean
    * - ``core_clk``
-     - 182.8
-     - 261.1
-     - 220.7
-     - 113.6
-     - 156.8
-     - 134.0
+     - 195.1
+     - 272.9
+     - 226.3
+     - 118.0
+     - 159.9
+     - 136.9
    * - ``rxa_clk``
-     - 109.9
-     - 154.0
-     - 133.0
-     - 70.7
-     - 93.7
-     - 82.8
+     - 85.6
+     - 116.7
+     - 100.1
+     - 54.5
+     - 74.5
+     - 63.5
    * - ``rxb_clk``
-     - 73.3
-     - 112.5
-     - 93.8
-     - 46.0
-     - 67.8
-     - 58.0
+     - 93.9
+     - 129.4
+     - 110.2
+     - 58.8
+     - 78.1
+     - 68.3
    * - ``tx_clk``
-     - 144.7
-     - 182.3
-     - 163.1
-     - 89.6
-     - 118.7
-     - 103.6
+     - 157.4
+     - 198.3
+     - 177.3
+     - 97.6
+     - 124.4
+     - 110.5
    * - ``cfg_clk``
-     - 68.7
-     - 83.2
-     - 76.1
-     - 43.7
-     - 52.7
-     - 48.2
+     - 67.1
+     - 80.6
+     - 73.8
+     - 43.2
+     - 51.9
+     - 47.5
 
 The clocking note gives the trees and their skew. Its insertion figures are
 larger, because sign-off's constraints drive each clock pin through a
@@ -302,8 +302,8 @@ What the chip must provide
 * ``tx*_ready`` keeps to the pattern above.
 * The far ends of the trigger bus (the capture block) and of the register port
   (the management controller) are clocked at our mean arrival, which is
-  220.7 ps after the ``core_clk`` pin at SS and 134.0 ps at FF, and 76.1 ps
-  and 48.2 ps after the ``cfg_clk`` pin. Any skew between a far end and that
+  226.3 ps after the ``core_clk`` pin at SS and 136.9 ps at FF, and 73.8 ps
+  and 47.5 ps after the ``cfg_clk`` pin. Any skew between a far end and that
   arrival comes out of the chip's 550 ps (trigger bus) or 10 ns (register
   port) each way.
 * ``test_mode`` and ``scan_en`` are 0 in function. The Liberty has no arcs on
@@ -325,7 +325,7 @@ routed timing of the same ports, from a timing session on the final layout
 with the SS SPEF and the same constraints as the Liberty (the mission
 constraints without port drivers). Every figure counts from the clock edge at
 its pin, for an ideal edge at each pin and the port's 4 fF load. The table
-comes from ``make view-check`` on the r5 database rebuilt. For each group it
+comes from ``make view-check`` on run r6's database. For each group it
 gives the port whose routed figure is worst, and the widest residual over all
 ports of the group.
 
@@ -341,144 +341,144 @@ ports of the group.
      - Residual, widest in the group
    * - Receive A
      - setup (rxa_clk)
-     - ``rxa_data[79]``
-     - 10.6
-     - 80.6
-     - 80.6
+     - ``rxa_data[6]``
+     - 45.0
+     - 115.0
+     - 115.0
      - +0.0
    * - Receive A
      - hold (rxa_clk)
-     - ``rxa_data[1]``
-     - 103.4
-     - 113.4
-     - 113.4
+     - ``rxa_data[60]``
+     - 73.9
+     - 83.9
+     - 83.9
      - +0.0
    * - Receive B
      - setup (rxb_clk)
-     - ``rxb_data[83]``
-     - 44.9
-     - 114.9
-     - 114.9
+     - ``rxb_data[62]``
+     - 34.0
+     - 104.0
+     - 104.0
      - +0.0
    * - Receive B
      - hold (rxb_clk)
-     - ``rxb_data[99]``
-     - 65.3
-     - 75.3
-     - 75.3
+     - ``rxb_data[92]``
+     - 79.2
+     - 89.2
+     - 89.2
      - +0.0
    * - Transmit A, data
      - clock to output, latest (tx_clk)
-     - ``txa_data[22]``
-     - 524.5
-     - 550.7
-     - 550.5
+     - ``txa_data[5]``
+     - 544.7
+     - 571.9
+     - 571.9
      - +0.7
    * - Transmit A, data
      - clock to output, earliest (tx_clk)
-     - ``txa_data[95]``
-     - 361.0
-     - 342.9
-     - 343.0
-     - -0.7
+     - ``txa_data[129]``
+     - 348.8
+     - 331.4
+     - 331.6
+     - -0.8
    * - Transmit A, ready
      - setup (tx_clk)
      - ``txa_ready``
-     - 816.4
-     - 886.4
-     - 886.4
+     - 787.9
+     - 857.9
+     - 857.9
      - +0.0
    * - Transmit A, ready
      - hold (tx_clk)
      - ``txa_ready``
-     - -269.0
-     - -259.0
-     - -259.0
+     - -271.3
+     - -261.3
+     - -261.3
      - +0.0
    * - Transmit B, data
      - clock to output, latest (tx_clk)
-     - ``txb_data[110]``
-     - 533.3
-     - 560.0
-     - 559.9
+     - ``txb_data[68]``
+     - 519.2
+     - 545.2
+     - 545.0
      - +0.7
    * - Transmit B, data
      - clock to output, earliest (tx_clk)
-     - ``txb_data[75]``
-     - 332.8
-     - 316.2
-     - 316.3
+     - ``txb_data[6]``
+     - 370.6
+     - 352.1
+     - 352.2
      - -0.7
    * - Transmit B, ready
      - setup (tx_clk)
      - ``txb_ready``
-     - 788.8
-     - 858.8
-     - 858.8
+     - 843.5
+     - 913.5
+     - 913.5
      - +0.0
    * - Transmit B, ready
      - hold (tx_clk)
      - ``txb_ready``
-     - -254.9
-     - -244.9
-     - -244.9
+     - -266.5
+     - -256.5
+     - -256.5
      - +0.0
    * - Trigger in
      - setup (core_clk)
-     - ``trig_in[0]``
-     - -67.0
-     - -37.0
-     - -37.0
+     - ``trig_in[1]``
+     - -75.7
+     - -45.7
+     - -45.7
      - +0.0
    * - Trigger in
      - hold (core_clk)
-     - ``trig_in[4]``
-     - 152.8
-     - 162.8
-     - 162.8
+     - ``trig_in[3]``
+     - 168.2
+     - 178.2
+     - 178.2
      - +0.0
    * - Trigger out
      - clock to output, latest (core_clk)
-     - ``trig_out[1]``
-     - 441.2
-     - 463.3
-     - 463.1
-     - +0.3
+     - ``trig_out[6]``
+     - 444.5
+     - 466.7
+     - 466.5
+     - +0.2
    * - Trigger out
      - clock to output, earliest (core_clk)
-     - ``trig_out[3]``
-     - 405.3
-     - 385.1
-     - 385.1
-     - -0.2
+     - ``trig_out[7]``
+     - 404.0
+     - 383.8
+     - 383.9
+     - -0.1
    * - Register port in
      - setup (cfg_clk)
      - ``reg_req``
-     - 65.5
-     - 465.5
-     - 465.5
+     - 37.0
+     - 437.0
+     - 437.0
      - +0.0
    * - Register port in
      - hold (cfg_clk)
-     - ``reg_wdata[7]``
-     - 59.0
-     - 69.0
-     - 69.0
+     - ``reg_wdata[30]``
+     - 50.3
+     - 60.3
+     - 60.3
      - +0.0
    * - Register port out
      - clock to output, latest (cfg_clk)
-     - ``reg_rdata[31]``
-     - 340.1
-     - 357.1
-     - 356.8
+     - ``reg_rdata[4]``
+     - 335.1
+     - 351.9
+     - 351.7
      - +0.3
    * - Register port out
      - clock to output, earliest (cfg_clk)
-     - ``reg_rdata[18]``
-     - 255.5
-     - 242.7
-     - 242.9
-     - -0.4
+     - ``reg_rdata[30]``
+     - 237.6
+     - 225.7
+     - 225.7
+     - -0.6
 
 The Liberty differs from the routed timing in two ways, both on purpose. Its
 setup and hold checks leave out the clock uncertainty (30 ps of setup on
@@ -493,8 +493,9 @@ and FF, and the TT Liberty set against the SS timing fails it.
 
 Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
 which the views leave out, so that the chip counts its own drivers alone. On
-the routed block that driver takes 26 ps at the ``core_clk`` pin and 21 ps at
-``trig_in[0]`` at SS, besides its slower edge.
+run r5's database that driver took 26 ps at the ``core_clk`` pin and 21 ps at
+``trig_in[0]`` at SS, besides its slower edge; it was not measured again on
+run r6's.
 
 Power
 -----
@@ -508,10 +509,10 @@ SRAMs' M4 supply pins.
 
 The specification limits the block's own IR drop to 3% of each rail, and this
 is its share of the chip's budget, since the drops of the levels add. With
-ideal supplies at all twenty straps, the block uses 1.24% of ``VDD`` (8.7 mV)
-and 1.10% of ``VSS`` (7.7 mV) at the workload's 86.1 mW at TT, of which the
-SRAMs' model gives 48.5 mW. These are sign-off's power and IR checks on the
-r5 database rebuilt, and they equal run r5's. The drop of the chip's grid down
+ideal supplies at all twenty straps, the block uses 1.03% of ``VDD`` (7.2 mV)
+and 1.02% of ``VSS`` (7.2 mV) at the workload's 86.7 mW at TT, of which the
+SRAMs' model gives 48.5 mW. These are sign-off's power and IR checks of run
+r6. The drop of the chip's grid down
 to our straps comes on top, and a strap left unfed raises the block's own.
 
 Estimates
