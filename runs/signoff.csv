@@ -4,19 +4,19 @@ fcj_lane,bench_cycles,60000
 fcj_lane,bench_idle_end_ns,13043
 fcj_lane,bench_idle_start_ns,8243
 fcj_lane,bench_workload_end_ns,62743
-fcj_lane,bench_workload_frames,1973
+fcj_lane,bench_workload_frames,1970
 fcj_lane,bench_workload_start_ns,4743
-fcj_lane,bench_zero_delay_latency_ns,53.47
-fcj_lane,cell_area_um2,11516.2
+fcj_lane,bench_zero_delay_latency_ns,53.53
+fcj_lane,cell_area_um2,11689.6
 fcj_lane,core_area_um2,28219.3
 fcj_lane,die_area_um2,29719.3
-fcj_lane,excepted_endpoints,13936
+fcj_lane,excepted_endpoints,14128
 fcj_lane,exceptions,22
-fcj_lane,hold_slack_ns,0.004596
+fcj_lane,hold_slack_ns,0.000332
 fcj_lane,max_delays_ns,1
 fcj_lane,period_ns,1
-fcj_lane,power_mw,86.0976
-fcj_lane,setup_slack_ns,0.082494
-fcj_lane,synth_cells,58303
-fcj_lane,timed_endpoints,74277
-fcj_lane,wire_length_um,553233
+fcj_lane,power_mw,86.6937
+fcj_lane,setup_slack_ns,0.032085
+fcj_lane,synth_cells,58266
+fcj_lane,timed_endpoints,75017
+fcj_lane,wire_length_um,562732
