@@ -166,3 +166,17 @@ are black boxes to DRC and LVS; their power is a model, so power, IR drop and
 the idle ratio are estimates; the kit has no antenna rules. The worst hold
 slack, +0.3 ps at FF on a scan input in both modes, is the thinnest margin
 of the run.
+
+Release run
+-----------
+
+``signoff run signoff/fcj_lane.toml --release`` then ran on the same build
+with the recorded figures, with nothing open::
+
+   PASS  faults       10 of 10 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS fcj_lane: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.0 is declared from commit 7141975. The bench sweep at 6954532, whose
+RTL and bench are those of the release, passed 1,200 of 1,200 runs (bench
+sweep record).
