@@ -272,6 +272,9 @@ update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 # Unit benches of the RTL (make unit, make unit-selftest)
 include scripts/unit.mk
 
+# Power breakdown of the workload (make load-rates, make power-table)
+include scripts/power.mk
+
 # Sign-off of the routed block, then the project's own checks on the final layout
 PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power unit
 # The own checks run whatever the verdict, and the target fails if any part failed.

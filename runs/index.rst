@@ -73,12 +73,22 @@ run.
      - 0 beyond stock
      - 68,203
      - 11,690
+   * - r7 (release 1.0 rebuilt, power breakdown)
+     - GDS, full sign-off from a clean checkout
+     - +32.1
+     - 0
+     - +0.3
+     - 0
+     - 0 beyond stock
+     - 68,203
+     - 11,690
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
 layout and full sign-off; r4, the first clean sign-off; r5, the sign-off after the review of the later
 changes; r6, the sign-off after every open finding was fixed, in the frozen
-outline, with the two failed starts that preceded it, and the release.
+outline, with the two failed starts that preceded it, and the release; r7,
+release 1.0 rebuilt, with its workload power by unit, kind and register group.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench
