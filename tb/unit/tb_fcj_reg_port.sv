@@ -5,8 +5,8 @@ module tb_fcj_reg_port;
 
   logic        cfg_clk = 1'b0;
   logic        core_clk = 1'b0;
-  logic        cfg_rst_n = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b1;
+  logic        core_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
@@ -222,6 +222,13 @@ module tb_fcj_reg_port;
     logic [31:0] answer;
     int requests_before;
 
+    // The reset ports fall before the first clock edge, so the reset
+    // synchronizers are asserted at once as in silicon. A port that is low
+    // from time 0 gives the simulator no edge, and they would keep their
+    // random start until their clock's first edge.
+    #100;
+    cfg_rst_n = 1'b0;
+    core_rst_n = 1'b0;
     repeat (6) @(posedge cfg_clk);
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
