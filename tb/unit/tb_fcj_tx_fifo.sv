@@ -16,8 +16,8 @@ module tb_fcj_tx_fifo;
 
   logic         core_clk = 1'b0;
   logic         tx_clk = 1'b0;
-  logic         core_rst_n_port = 1'b0;
-  logic         tx_rst_n_port = 1'b0;
+  logic         core_rst_n_port = 1'b1;
+  logic         tx_rst_n_port = 1'b1;
   logic         in_valid = 1'b0;
   logic [65:0]  in_block = '0;
   logic         in_continues = 1'b0;
@@ -212,9 +212,15 @@ module tb_fcj_tx_fifo;
     end
   end
 
+  // Pulses count from the end of the power-on reset. Up to the first edge of
+  // that reset the two outputs still hold their random start.
+  bit counting = 1'b0;
+
   always @(posedge core_clk) begin
-    overflow_total += int'(overflow);
-    underflow_core_total += int'(underflows);
+    if (counting) begin
+      overflow_total += int'(overflow);
+      underflow_core_total += int'(underflows);
+    end
   end
 
   always @(negedge tx_clk) begin
@@ -350,9 +356,17 @@ module tb_fcj_tx_fifo;
   initial begin
     int underflow_before;
     int overflow_before;
+
+    // The reset ports fall before the first clock edge, so the reset
+    // synchronizers are asserted at once as in silicon. A port that is low
+    // from time 0 gives the simulator no edge.
+    #0.1;
+    core_rst_n_port = 1'b0;
+    tx_rst_n_port = 1'b0;
     wait_core(20);
     core_rst_n_port = 1'b1;
     tx_rst_n_port = 1'b1;
+    counting = 1'b1;
     wait_core(10);
 
     // A one-pair receive gap inside a frame at the levels of normal traffic
