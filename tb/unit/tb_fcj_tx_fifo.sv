@@ -400,10 +400,16 @@ module tb_fcj_tx_fifo;
     wait_core(3000);
     report("random ready");
 
-    // Starvation inside a frame, then the frame continues
+    // Starvation inside a frame, then the frame continues. A stall with fewer
+    // than 5 entries ahead lets the read side abort the frame before the
+    // half pair is closed, and its block goes out as IDLE, so each stall
+    // waits for the lowest level of normal traffic (13 blocks) first.
     ready_percent = 100;
     for (int i = 0; i < 20; i++) begin
       underflow_before = underflow_tx_total;
+      while (level < 6'd13) begin
+        wait_core(1);
+      end
       stop_in_frame();
       wait_core(60);
       if (underflow_tx_total == underflow_before) begin
