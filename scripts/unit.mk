@@ -7,26 +7,35 @@ UNIT_MODELS = $(wildcard tb/models/*.sv)
 UNIT_JOBS ?= 8
 UNIT_SECONDS ?= 240
 UNIT_FLAGS = --binary --timing -j $(UNIT_JOBS) -Wno-fatal --x-initial unique --x-assign unique
-# Flops and undriven inputs start at 0: the register port and transmit FIFO benches fail from a
-# random start state (see the verification plan's known weaknesses).
-UNIT_PLUSARGS = +verilator+seed+1 +verilator+rand+reset+0
+# Every flop and undriven input starts random, and each seed also sets the bench's own stream
+UNIT_SEEDS ?= 1 2 3
+UNIT_PLUSARGS ?= +verilator+rand+reset+2
 
-# A bench passes when it exits with 0 inside UNIT_SECONDS, prints no FAIL, %Error or %Fatal
-# line, and prints its pass line, PASS or "N passed, 0 failed" with N above 0.
+# A run passes when it exits with 0 inside UNIT_SECONDS, prints no FAIL, %Error or %Fatal
+# line, and prints its pass line, PASS or "N passed, 0 failed" with N above 0. A bench passes
+# when its run at every seed of UNIT_SEEDS passes. The seeds run side by side, one process each.
 # $(call unit_bench,FOLDER,TOP,FILES) builds and runs one bench and prints its result line.
 define unit_bench
-mkdir -p $(1) && rm -f $(1)/*.log && printf '%s\n' $(3) > $(1)/files.f; \
+mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.code && printf '%s\n' $(3) > $(1)/files.f; \
 start=$$(date +%s%N); result=pass; run=0; \
 if ! verilator $(UNIT_FLAGS) --top-module $(2) --Mdir $(1)/obj -o $(2) -f $(1)/files.f > $(1)/build.log 2>&1; then \
   result="build failed"; built=$$(date +%s%N); \
 else \
   built=$$(date +%s%N); \
-  timeout $(UNIT_SECONDS) $(1)/obj/$(2) $(UNIT_PLUSARGS) > $(1)/sim.log 2>&1; code=$$?; \
+  for seed in $(UNIT_SEEDS); do \
+    ( timeout $(UNIT_SECONDS) $(1)/obj/$(2) +verilator+seed+$$seed $(UNIT_PLUSARGS) > $(1)/sim_$$seed.log 2>&1; \
+      echo $$? > $(1)/sim_$$seed.code ) & \
+  done; \
+  wait; \
   run=$$(( ($$(date +%s%N) - built) / 100000000 )); \
-  if [ $$code -eq 124 ]; then result="timed out"; \
-  elif [ $$code -ne 0 ]; then result="failed (exit $$code)"; \
-  elif grep -qE '^FAIL|%Error|%Fatal' $(1)/sim.log; then result=failed; \
-  elif ! grep -qE '^(PASS|[1-9][0-9]* passed, 0 failed)$$' $(1)/sim.log; then result="no pass line"; fi; \
+  for seed in $(UNIT_SEEDS); do \
+    log=$(1)/sim_$$seed.log; code=$$(cat $(1)/sim_$$seed.code); \
+    if [ $$code -eq 124 ]; then result="timed out"; \
+    elif [ $$code -ne 0 ]; then result="failed (exit $$code)"; \
+    elif grep -qE '^FAIL|%Error|%Fatal' $$log; then result=failed; \
+    elif ! grep -qE '^(PASS|[1-9][0-9]* passed, 0 failed)$$' $$log; then result="no pass line"; fi; \
+    if [ "$$result" != pass ]; then result="$$result, seed $$seed"; break; fi; \
+  done; \
 fi; \
 build=$$(( (built - start) / 100000000 )); \
 printf '%-24s %-18s build %3d.%d s  run %3d.%d s\n' $(2) "$$result" $$((build / 10)) $$((build % 10)) $$((run / 10)) $$((run % 10)); \
@@ -44,7 +53,8 @@ unit:
 	if [ $$failed -ne 0 ]; then echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed, logs in $(UNIT_DIR)" >&2; exit 1; fi; \
 	echo "unit: all $(words $(UNIT_BENCHES)) benches passed"
 
-# Each case is a bench run on a patched copy of the RTL and must fail on the named check.
+# Each case is a bench run on a patched copy of the RTL and must fail on the named check at
+# every seed.
 # $(call unit_broken,CASE,BENCH,PATCH,MESSAGE)
 UNIT_BAD = $(UNIT_DIR)/selftest
 define unit_broken
@@ -53,8 +63,10 @@ define unit_broken
 	@patch -s -p1 -d $(UNIT_BAD)/$(1) < $(3)
 	@if ( $(call unit_bench,$(UNIT_BAD)/$(1),$(2),$(addprefix $(UNIT_BAD)/$(1)/,$(UNIT_RTL)) $(UNIT_MODELS) tb/unit/$(2).sv) ); then \
 	  echo "unit-selftest: $(2) passed the RTL with $(notdir $(3))" >&2; exit 1; fi
-	@grep -q '$(4)' $(UNIT_BAD)/$(1)/sim.log || \
-	  { echo "unit-selftest: $(2) failed, but not on '$(4)'" >&2; exit 1; }
+	@for seed in $(UNIT_SEEDS); do \
+	  grep -q '$(4)' $(UNIT_BAD)/$(1)/sim_$$seed.log || \
+	    { echo "unit-selftest: $(2) at seed $$seed did not fail on '$(4)'" >&2; exit 1; }; \
+	done
 endef
 
 unit-selftest:
