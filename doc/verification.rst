@@ -138,14 +138,25 @@ Unit benches
 
 Several modules also have a unit bench of their own in tb/unit, named after
 the module with a ``tb_`` prefix. ``make unit`` builds each bench there with
-Verilator against the RTL and the macro and clock-gate models, runs it in its
-own folder under build/unit, and prints one line per bench with its result
-and its build and run times. A bench passes when it exits without error within
-240 s, prints no ``FAIL``, ``%Error`` or ``%Fatal``, and prints its pass line
-(``PASS`` or ``N passed, 0 failed``). Each of the rate-monitor and
-statistics benches has a watchdog of its own. All six benches take about 2
-minutes from clean, most of it building, and the sign-off target runs
+Verilator against the RTL and the macro and clock-gate models, and runs it in
+its own folder under build/unit at seeds 1, 2 and 3 side by side. Every flop
+and undriven input starts random (``+verilator+rand+reset+2``), and the seed
+also sets the stream of a bench that draws one. It prints one line per bench with
+its result and its build and run times. A run passes when it exits without
+error within 240 s, prints no ``FAIL``, ``%Error`` or ``%Fatal``, and prints
+its pass line (``PASS`` or ``N passed, 0 failed``), and a bench passes when
+its run at every seed passes. Each of the rate-monitor and statistics benches
+has a watchdog of its own. All nine benches take about 2 minutes from clean,
+about 70 s of it building and 50 s running, and the sign-off target runs
 ``make unit`` with the project's other checks.
+
+A reset port that is low from time 0 gives the simulator no falling edge, so
+a reset synchronizer keeps its random start until the first edge of its
+clock, where in silicon it is held from power-up. The register port and
+transmit FIFO benches therefore lower their reset ports just after time 0,
+before the first clock edge. The transmit FIFO bench counts the overflow and
+underflow outputs only from the end of the power-on reset, because up to the
+first edge of that reset they still hold their random start.
 
 The rate-monitor bench drives each receive clock with a half period of whole
 femtoseconds, so it knows the period that it drives and checks it. A gate of
@@ -163,7 +174,8 @@ by 2.1 counts and fails.
 ``make unit-selftest`` runs the rate-monitor and statistics benches on copies
 of the RTL with one deliberate bug each, a gate 0 one core cycle too long and
 a high-word holding register loaded by every read. It passes only if each
-bench fails on that check. The benches as they stood before both passed.
+bench fails on that check at every seed. The benches as they stood before
+both passed.
 
 Assertions in the RTL
 ---------------------
@@ -230,11 +242,9 @@ design, and are open.
   exactly as described under Unit benches. A stopped clock and a receive
   reset are run there in the short gates only, and offsets other than these
   three are not run.
-* The unit benches run with every flop and undriven input starting at 0.
-  With a random start state two of them fail: the register port bench sees
-  the acknowledge high one cfg cycle into its reset, and the transmit FIFO
-  bench counts one overflow more than the single blocks that it misses. Neither
-  cause has been looked into.
+* ``make unit`` runs each unit bench from a random start state at three
+  fixed seeds only, and each seed also moves the bench's own stream. Start
+  states and streams are not swept as the lane bench's streams are.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift
   simulation on the netlist covers the chains.
 * Mutants that survive the draw on the fixed RTL (26 of 30 and 19 of 20
