@@ -91,8 +91,9 @@ proc extracted_timing {spef} {
     }
 }
 
-# Sinks of a tree: follow buffers down from a net to the pins that they clock
-proc tree_sinks {net_name} {
+# Sinks of a tree: follow buffers down from a net to the pins that they clock. With through_gates,
+# the local clock gates below the net are followed too, and their registers count as sinks.
+proc tree_sinks {net_name {through_gates 0}} {
     set sinks {}
     set nets [list [$::block findNet $net_name]]
     while {[llength $nets]} {
@@ -106,6 +107,8 @@ proc tree_sinks {net_name} {
                 set master [[$inst getMaster] getName]
                 if {[string match BUF* $master]} {
                     lappend next [[$inst findITerm Y] getNet]
+                } elseif {$through_gates && [string match $::env(CTS_GATE_MASTER) $master]} {
+                    lappend next [[$inst findITerm GCLK] getNet]
                 } else {
                     lappend sinks $iterm
                 }
@@ -121,7 +124,7 @@ proc iterm_name {iterm} {
 }
 
 proc branch_sinks {branch} {
-    return [lmap iterm [tree_sinks [lindex [dict get $::branches $branch] 1]] {iterm_name $iterm}]
+    return [lmap iterm [tree_sinks [lindex [dict get $::branches $branch] 1] 1] {iterm_name $iterm}]
 }
 
 # Latency of each branch's sinks at each corner, from the clock's pin: least, mean, most and skew
@@ -166,7 +169,7 @@ proc find_branches {} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {[string match $::env(CTS_GATE_MASTER) $master]} {
+        if {[string match $::env(CTS_GATE_MASTER) $master] && [string match $::env(CTS_REGIONAL_GATES) $name]} {
             set branch [string range [lindex [split $name .] 1] 5 end]
             dict set ::branches $branch [list $name [[[$inst findITerm GCLK] getNet] getName]]
             continue

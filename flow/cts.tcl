@@ -57,16 +57,43 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins held out of the tree"
 
-# Regional gates by their master
+# Regional gates by name, and the local gates below them by their master
 set gates {}
+set local_gates {}
 foreach inst [$block getInsts] {
     if {[string match $::env(CTS_GATE_MASTER) [[$inst getMaster] getName]]} {
-        lappend gates $inst
+        if {[string match $::env(CTS_REGIONAL_GATES) [$inst getName]]} {
+            lappend gates $inst
+        } else {
+            lappend local_gates $inst
+        }
     }
 }
 if {[llength $gates] != 4} {
-    error "cts: [llength $gates] clock gates found, 4 expected"
+    error "cts: [llength $gates] regional clock gates found, 4 expected"
 }
+
+# Each local gate goes to the centre of the registers that it clocks, so that its gated net stays short
+# and the tree below it is local.
+foreach gate $local_gates {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        error "cts: local gate [$gate getName] clocks nothing"
+    }
+    place_at $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+puts "cts: [llength $local_gates] local gates placed at the centre of their registers"
 
 # Core clock trunk: from the south-edge pin up the middle to the root at the die centre
 # Twice the least width is not in the M6 and M7 width tables (0.032, 0.16, 0.288 um and wider), so the
@@ -139,7 +166,7 @@ detailed_placement
 
 # Trees below the planned nets; the receive and management clocks from their pins
 set tree_nets [list [output_net $core_free] [output_net $tx_se] [output_net $tx_nw] rxa_clk rxb_clk cfg_clk]
-foreach gate $gates {
+foreach gate [concat $gates $local_gates] {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 estimate_parasitics -placement
@@ -155,6 +182,9 @@ foreach name [dict keys $sram_clocks] {
     set best ""
     set best_distance 1e9
     foreach sink [tree_sinks [dict get $sram_clocks $name]] {
+        if {[string match $::env(CTS_GATE_MASTER) [[[$sink getInst] getMaster] getName]]} {
+            continue
+        }
         set leaf_net [$sink getNet]
         set driver ""
         foreach iterm [$leaf_net getITerms] {
