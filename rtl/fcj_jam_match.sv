@@ -3,12 +3,15 @@
 // compare register, alternating between the directions when both wait. The
 // first compare cycle reduces every header word of every rule to one match
 // bit, and the second combines them and picks the lowest rule that hits
-// straight into the verdict registers of the header's direction.
+// straight into the verdict registers of the header's direction. Registers that
+// load rarely (rules, holding, select, verdict and read data) sit behind clock
+// gates of their own below the regional gate.
 module fcj_jam_match #(
   parameter int JAM_RULES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         test_mode,
 
   input  logic         bus_req,
   input  logic         bus_write,
@@ -43,19 +46,20 @@ module fcj_jam_match #(
   output logic [3:0]   hit_rule
 );
 
-  // Rule registers
-  logic [JAM_RULES-1:0][5:0][31:0] value_q;
-  logic [JAM_RULES-1:0][5:0][31:0] mask_q;
-  logic [JAM_RULES-1:0][2:0]       action_q;
-  logic [JAM_RULES-1:0][3:0]       count_q;
-  logic [JAM_RULES-1:0]            enable_q;
-  logic [JAM_RULES-1:0]            dir_a_q;
-  logic [JAM_RULES-1:0]            dir_b_q;
-  logic [JAM_RULES-1:0][2:0]       trig_select_q;
-  logic [JAM_RULES-1:0]            trig_enable_q;
+  // Rule registers, held in g_rule
+  logic [JAM_RULES-1:0][5:0][31:0] rule_value;
+  logic [JAM_RULES-1:0][5:0][31:0] rule_mask;
+  logic [JAM_RULES-1:0][2:0]       rule_action;
+  logic [JAM_RULES-1:0][3:0]       rule_count;
+  logic [JAM_RULES-1:0]            rule_enable;
+  logic [JAM_RULES-1:0]            rule_dir_a;
+  logic [JAM_RULES-1:0]            rule_dir_b;
+  logic [JAM_RULES-1:0][2:0]       rule_trig_select;
+  logic [JAM_RULES-1:0]            rule_trig_enable;
 
   // Register bus
   logic                            req_q;
+  logic                            answer_q;
   logic                            write_q;
   logic [11:0]                     addr_q;
   logic [31:0]                     wdata_q;
@@ -106,12 +110,21 @@ module fcj_jam_match #(
   logic                            load_a;
   logic                            load_b;
 
+  // Gated clocks
+  logic                            hold_a_clk;
+  logic                            hold_b_clk;
+  logic                            select_clk;
+  logic                            verdict_clk;
+  logic                            answer_clk;
+
   // Bus input register
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       req_q <= 1'b0;
+      answer_q <= 1'b0;
     end else begin
       req_q <= bus_req;
+      answer_q <= req_q;
     end
   end
 
@@ -139,32 +152,76 @@ module fcj_jam_match #(
   // reset gate of their own.
   assign load_data = core_rst_n ? wdata_q : 32'd0;
 
-  always_ff @(posedge core_clk) begin
-    for (int r = 0; r < JAM_RULES; r++) begin
+  // Rules, each with one gate for its values and one for its masks and action
+  for (genvar r = 0; r < JAM_RULES; r++) begin : g_rule
+
+    logic [5:0][31:0] value_q;
+    logic [5:0][31:0] mask_q;
+    logic [2:0]       action_q;
+    logic [3:0]       count_q;
+    logic             enable_q;
+    logic             dir_a_q;
+    logic             dir_b_q;
+    logic [2:0]       trig_select_q;
+    logic             trig_enable_q;
+    logic             value_clk;
+    logic             mask_clk;
+
+    fcj_clock_gate u_cg_value (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || (write_q && rule_select[r] && (addr_q[4:3] == 2'b00))),
+      .test_enable (test_mode),
+      .gated_clk   (value_clk)
+    );
+
+    fcj_clock_gate u_cg_mask (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || (write_q && rule_select[r] && (addr_q[4:3] != 2'b00))),
+      .test_enable (test_mode),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
       for (int w = 0; w < 6; w++) begin
         if (!core_rst_n || (write_q && value_select[r][w])) begin
-          value_q[r][w] <= load_data;
+          value_q[w] <= load_data;
         end
+      end
+    end
+
+    always_ff @(posedge mask_clk) begin
+      for (int w = 0; w < 6; w++) begin
         if (!core_rst_n || (write_q && mask_select[r][w])) begin
-          mask_q[r][w] <= load_data;
+          mask_q[w] <= load_data;
         end
       end
       if (!core_rst_n || (write_q && action_select[r])) begin
-        action_q[r] <= load_data[2:0];
-        count_q[r] <= load_data[7:4];
-        enable_q[r] <= load_data[8];
-        dir_a_q[r] <= load_data[9];
-        dir_b_q[r] <= load_data[10];
-        trig_select_q[r] <= load_data[14:12];
-        trig_enable_q[r] <= load_data[15];
+        action_q <= load_data[2:0];
+        count_q <= load_data[7:4];
+        enable_q <= load_data[8];
+        dir_a_q <= load_data[9];
+        dir_b_q <= load_data[10];
+        trig_select_q <= load_data[14:12];
+        trig_enable_q <= load_data[15];
       end
     end
+
+    assign rule_value[r] = value_q;
+    assign rule_mask[r] = mask_q;
+    assign rule_action[r] = action_q;
+    assign rule_count[r] = count_q;
+    assign rule_enable[r] = enable_q;
+    assign rule_dir_a[r] = dir_a_q;
+    assign rule_dir_b[r] = dir_b_q;
+    assign rule_trig_select[r] = trig_select_q;
+    assign rule_trig_enable[r] = trig_enable_q;
+
   end
 
   // Read back
   always_comb begin
     for (int r = 0; r < JAM_RULES; r++) begin
-      action_word[r] = {trig_enable_q[r], trig_select_q[r], 1'b0, dir_b_q[r], dir_a_q[r], enable_q[r], count_q[r], 1'b0, action_q[r]};
+      action_word[r] = {rule_trig_enable[r], rule_trig_select[r], 1'b0, rule_dir_b[r], rule_dir_a[r], rule_enable[r], rule_count[r], 1'b0, rule_action[r]};
     end
   end
 
@@ -172,14 +229,23 @@ module fcj_jam_match #(
     read_word = info_select ? 32'(JAM_RULES) : 32'd0;
     for (int r = 0; r < JAM_RULES; r++) begin
       for (int w = 0; w < 6; w++) begin
-        read_word = read_word | (value_q[r][w] & {32{value_select[r][w]}});
-        read_word = read_word | (mask_q[r][w] & {32{mask_select[r][w]}});
+        read_word = read_word | (rule_value[r][w] & {32{value_select[r][w]}});
+        read_word = read_word | (rule_mask[r][w] & {32{mask_select[r][w]}});
       end
       read_word = read_word | ({16'd0, action_word[r]} & {32{action_select[r]}});
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The read data is 0 outside the cycle after a request, so its gate opens
+  // for the request and for the return to 0.
+  fcj_clock_gate u_cg_answer (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || req_q || answer_q),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (!core_rst_n) begin
       bus_rdata <= 32'd0;
     end else begin
@@ -198,11 +264,28 @@ module fcj_jam_match #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  fcj_clock_gate u_cg_hold_a (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || hdr_a_valid),
+    .test_enable (test_mode),
+    .gated_clk   (hold_a_clk)
+  );
+
+  fcj_clock_gate u_cg_hold_b (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || hdr_b_valid),
+    .test_enable (test_mode),
+    .gated_clk   (hold_b_clk)
+  );
+
+  always_ff @(posedge hold_a_clk) begin
     if (hdr_a_valid) begin
       hold_a_tag_q <= hdr_a_tag;
       hold_a_data_q <= hdr_a_data;
     end
+  end
+
+  always_ff @(posedge hold_b_clk) begin
     if (hdr_b_valid) begin
       hold_b_tag_q <= hdr_b_tag;
       hold_b_data_q <= hdr_b_data;
@@ -225,7 +308,16 @@ module fcj_jam_match #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The select register follows holding register A whenever no header waits,
+  // so it changes only while one waits, or in the cycle after B's was taken.
+  fcj_clock_gate u_cg_select (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || hold_a_valid_q || hold_b_valid_q || sel_dir_q),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     sel_dir_q <= take_b;
     sel_tag_q <= take_b ? hold_b_tag_q : hold_a_tag_q;
     sel_data_q <= take_b ? hold_b_data_q : hold_a_data_q;
@@ -234,9 +326,9 @@ module fcj_jam_match #(
   // First compare cycle, one match bit per rule and header word
   always_comb begin
     for (int r = 0; r < JAM_RULES; r++) begin
-      rule_ready[r] = enable_q[r] && (sel_dir_q ? dir_b_q[r] : dir_a_q[r]) && (!trig_enable_q[r] || trig_in_q[trig_select_q[r]]);
+      rule_ready[r] = rule_enable[r] && (sel_dir_q ? rule_dir_b[r] : rule_dir_a[r]) && (!rule_trig_enable[r] || trig_in_q[rule_trig_select[r]]);
       for (int w = 0; w < 6; w++) begin
-        word_match[r][w] = &(~mask_q[r][w] | ~(sel_data_q[32*w +: 32] ^ value_q[r][w]));
+        word_match[r][w] = &(~rule_mask[r][w] | ~(sel_data_q[32*w +: 32] ^ rule_value[r][w]));
       end
     end
   end
@@ -265,7 +357,7 @@ module fcj_jam_match #(
     end
     for (int r = 0; r < JAM_RULES; r++) begin
       leaf_hit[r] = &word_match_q[r];
-      leaf_verdict[r] = {4'(r), action_q[r], count_q[r]};
+      leaf_verdict[r] = {4'(r), rule_action[r], rule_count[r]};
     end
   end
 
@@ -304,7 +396,14 @@ module fcj_jam_match #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  fcj_clock_gate u_cg_verdict (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || cmp_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk) begin
     if (load_a) begin
       vrd_a_tag <= cmp_tag_q;
       vrd_a_hit <= any_hit;
@@ -315,6 +414,9 @@ module fcj_jam_match #(
       vrd_b_hit <= any_hit;
       {vrd_b_rule, vrd_b_action, vrd_b_count} <= verdict;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
     hit_dir <= cmp_dir_q;
     hit_rule <= first_verdict[10:7];
   end

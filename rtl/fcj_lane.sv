@@ -240,6 +240,7 @@ module fcj_lane #(
   ) u_match (
     .core_clk     (match_clk),
     .core_rst_n   (core_sync_rst_n),
+    .test_mode    (test_mode),
     .bus_req      (bus_req_match),
     .bus_write    (bus_write),
     .bus_addr     (bus_addr),

@@ -8,6 +8,7 @@ module tb_fcj_jam_match #(
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic         bus_req = 1'b0;
   logic         bus_write = 1'b0;
   logic [11:0]  bus_addr = 12'd0;
