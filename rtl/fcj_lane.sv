@@ -275,6 +275,7 @@ module fcj_lane #(
   ) u_stats (
     .core_clk   (stats_clk),
     .core_rst_n (core_sync_rst_n),
+    .test_mode  (test_mode),
     .bus_req    (bus_req_stats),
     .bus_write  (bus_write),
     .bus_addr   (bus_addr),

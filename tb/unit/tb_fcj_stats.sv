@@ -7,6 +7,7 @@ module tb_fcj_stats;
 
   logic              core_clk = 1'b0;
   logic              core_rst_n = 1'b0;
+  logic              test_mode = 1'b0;
   logic              bus_req = 1'b0;
   logic              bus_write = 1'b0;
   logic [11:0]       bus_addr = 12'd0;
@@ -209,26 +210,33 @@ module tb_fcj_stats;
   // The RTL has no preload path, so the bench forces the counter flops for a moment, with
   // no events arriving and no carry pending, and starts its model from the same values
   logic [47:0] preset [2][13];
+  logic        preloading = 1'b0;
+
+  for (genvar d = 0; d < 2; d++) begin : g_preload_direction
+    for (genvar i = 0; i < 13; i++) begin : g_preload_counter
+      always @(posedge preloading) begin
+        force dut.g_direction[d].g_counter[i].low_q = preset[d][i][31:0];
+        force dut.g_direction[d].g_counter[i].high_q = preset[d][i][47:32];
+        force dut.g_direction[d].g_counter[i].carry_q = 1'b0;
+      end
+
+      always @(negedge preloading) begin
+        release dut.g_direction[d].g_counter[i].low_q;
+        release dut.g_direction[d].g_counter[i].high_q;
+        release dut.g_direction[d].g_counter[i].carry_q;
+      end
+    end
+  end
 
   task automatic preload();
-    logic [1:0][12:0][31:0] low_value;
-    logic [1:0][12:0][15:0] high_value;
     mode = 2;
     repeat (3) @(negedge core_clk);
     for (int d = 0; d < 2; d++) begin
-      for (int i = 0; i < 13; i++) begin
-        low_value[d][i] = preset[d][i][31:0];
-        high_value[d][i] = preset[d][i][47:32];
-        model[d][i] = preset[d][i];
-      end
+      for (int i = 0; i < 13; i++) model[d][i] = preset[d][i];
     end
-    force dut.low_q = low_value;
-    force dut.high_q = high_value;
-    force dut.carry_q = '0;
+    preloading = 1'b1;
     #1;
-    release dut.low_q;
-    release dut.high_q;
-    release dut.carry_q;
+    preloading = 1'b0;
   endtask
 
   // Counter n (13 d + i) a whole number of its steps plus a part of one below a carry,
