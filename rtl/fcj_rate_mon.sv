@@ -4,6 +4,8 @@
 // returns each count by a toggle handshake. The core side keeps a count that
 // belongs to the gate that just ended, was counted from that gate's start and
 // saw no clock stop, and scales it to ppm over a few cycles with one adder.
+// The results and the register interface load only around a gate's end or an
+// access, so each group has a clock gate that opens just then.
 module fcj_rate_mon (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -32,6 +34,8 @@ module fcj_rate_mon (
 
   // Register bus
   logic              req_q;
+  logic              answer_q;
+  logic              access_clk;
   logic              write_q;
   logic [11:0]       addr_q;
   logic [1:0]        wdata_q;
@@ -46,6 +50,8 @@ module fcj_rate_mon (
   logic [1:0]        valid_q;
   logic [1:0]        missing_q;
   logic [1:0][7:0]   valid_total_q;
+  logic [1:0]        result_active;
+  logic              result_clk;
 
   assign rx_clk = {rxb_clk, rxa_clk};
   assign rx_rst_n_port = {rxb_rst_n_port, rxa_rst_n_port};
@@ -54,8 +60,10 @@ module fcj_rate_mon (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       req_q <= 1'b0;
+      answer_q <= 1'b0;
     end else begin
       req_q <= bus_req;
+      answer_q <= req_q;
     end
   end
 
@@ -65,8 +73,17 @@ module fcj_rate_mon (
     wdata_q <= bus_wdata[1:0];
   end
 
+  // RATE_CTRL, the restart pulse and the read data change only in the cycle
+  // of a request or the one after.
+  fcj_clock_gate u_cg_access (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || req_q || answer_q),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
   // RATE_CTRL, with the gates restarting in the cycle after the write
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (!core_rst_n) begin
       gate_select_q <= 2'd0;
       restart_q <= 1'b0;
@@ -280,7 +297,10 @@ module fcj_rate_mon (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    // A result loads only while a count is expected, scaled or published
+    assign result_active[p] = expect_q || (step_q != 2'd0) || publish_q;
+
+    always_ff @(posedge result_clk) begin
       if (accept) begin
         scale_select_q <= {gate_select_q[1], gate_select_q[0] && !gate_select_q[1]};
       end
@@ -290,7 +310,7 @@ module fcj_rate_mon (
     end
 
     // Result registers
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge result_clk) begin
       if (!core_rst_n) begin
         count_q[p] <= 20'd0;
         ppm_q[p] <= 28'd0;
@@ -363,6 +383,14 @@ module fcj_rate_mon (
 
   end
 
+  // Results of both ports
+  fcj_clock_gate u_cg_result (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || (result_active != 2'b00)),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
   // Read back
   always_comb begin
     case (addr_q)
@@ -377,7 +405,7 @@ module fcj_rate_mon (
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (!core_rst_n) begin
       bus_rdata <= 32'd0;
     end else begin
