@@ -329,6 +329,7 @@ module fcj_lane #(
     .core_clk       (core_clk),
     .core_rst_n     (core_sync_rst_n),
     .port_rst_n     (port_rst_n),
+    .test_mode      (test_mode),
     .port_req       (port_req),
     .port_write     (port_write),
     .port_addr      (port_addr),

@@ -2,11 +2,14 @@
 // addressed region's clock gate, issues one bus request once the gate has
 // been open for two cycles and collects the answer through a registered read
 // tree a fixed number of cycles later. The global registers answer on the
-// same bus timing as the regions, so every access takes the same path.
+// same bus timing as the regions, so every access takes the same path. The
+// bus, the global registers and the read tree load only during an access, so
+// they sit behind three clock gates that an access or a reset opens.
 module fcj_regs (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        port_rst_n,
+  input  logic        test_mode,
 
   input  logic        port_req,
   input  logic        port_write,
@@ -53,8 +56,14 @@ module fcj_regs (
   logic             answer_q;
   logic             collect_q;
 
+  // Gated clocks
+  logic             request_clk;
+  logic             global_clk;
+  logic             read_clk;
+
   // Global registers
   logic             global_access_q;
+  logic [1:0]       global_tail_q;
   logic [31:0]      scratch_q;
   logic [31:0]      global_word;
   logic [31:0]      global_rdata_q;
@@ -66,7 +75,14 @@ module fcj_regs (
   // A request is taken once the acknowledge of the last one has fallen
   assign take = port_req && !busy_q && !port_ack;
 
-  always_ff @(posedge core_clk) begin
+  fcj_clock_gate u_cg_request (
+    .clk         (core_clk),
+    .enable      (!port_rst_n || take),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!port_rst_n) begin
       bus_write <= 1'b0;
       bus_addr <= 12'd0;
@@ -140,12 +156,23 @@ module fcj_regs (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       global_access_q <= 1'b0;
+      global_tail_q <= 2'd0;
     end else begin
       global_access_q <= bus_req_global;
+      global_tail_q <= {global_tail_q[0], global_access_q};
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The global registers, TRIG_SW's pulse and the global answer change only in
+  // the cycle of a global access and the one after.
+  fcj_clock_gate u_cg_global (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || global_access_q || global_tail_q[0]),
+    .test_enable (test_mode),
+    .gated_clk   (global_clk)
+  );
+
+  always_ff @(posedge global_clk) begin
     if (!core_rst_n) begin
       scratch_q <= 32'd0;
       gate_ctrl <= 8'd0;
@@ -172,7 +199,7 @@ module fcj_regs (
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge global_clk) begin
     if (!core_rst_n) begin
       global_rdata_q <= 32'd0;
     end else begin
@@ -180,10 +207,21 @@ module fcj_regs (
     end
   end
 
+  // The read tree and the answer change only during an access. A port reset
+  // can cut an access short while a global answer is still on its way, and
+  // the answer then reaches the tree up to two cycles after that access, so
+  // global_tail_q holds the gate open for them.
+  fcj_clock_gate u_cg_read (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || !port_rst_n || busy_q || (global_tail_q != 2'd0)),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
   // Read tree: each region's answer is registered on its way across the die
   // and masked by the access target, so a region whose gate shut on a stale
   // answer cannot disturb another access
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     read_global_q <= global_rdata_q | rdata_rate;
     read_region_q[0] <= rdata_dir_a & {32{gated_q[0]}};
     read_region_q[1] <= rdata_dir_b & {32{gated_q[1]}};
@@ -202,7 +240,7 @@ module fcj_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge read_clk) begin
     if (collect_q) begin
       port_rdata <= read_global_q | read_region_q[0] | read_region_q[1] | read_region_q[2] | read_region_q[3];
     end

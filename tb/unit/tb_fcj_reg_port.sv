@@ -78,6 +78,7 @@ module tb_fcj_reg_port;
     .core_clk       (core_clk),
     .core_rst_n     (core_sync_rst_n),
     .port_rst_n     (port_rst_n),
+    .test_mode      (test_mode),
     .port_req       (port_req),
     .port_write     (port_write),
     .port_addr      (port_addr),
