@@ -74,6 +74,7 @@ module fcj_jam_match #(
 
   // Header take
   logic                            hold_a_valid_q;
+  logic                            hold_a_loaded_q;
   logic [3:0]                      hold_a_tag_q;
   logic [191:0]                    hold_a_data_q;
   logic                            hold_b_valid_q;
@@ -285,6 +286,12 @@ module fcj_jam_match #(
     end
   end
 
+  // A header loaded in the last cycle of a reset leaves hold_a_valid_q low, so
+  // the select gate needs its own record of a load, without a reset.
+  always_ff @(posedge core_clk) begin
+    hold_a_loaded_q <= hdr_a_valid;
+  end
+
   always_ff @(posedge hold_b_clk) begin
     if (hdr_b_valid) begin
       hold_b_tag_q <= hdr_b_tag;
@@ -308,11 +315,12 @@ module fcj_jam_match #(
     end
   end
 
-  // The select register follows holding register A whenever no header waits,
-  // so it changes only while one waits, or in the cycle after B's was taken.
+  // The select register follows holding register A unless B's header is
+  // taken, so it changes only after A loads, while B's header waits, or in
+  // the cycle after B's was taken.
   fcj_clock_gate u_cg_select (
     .clk         (core_clk),
-    .enable      (!core_rst_n || hold_a_valid_q || hold_b_valid_q || sel_dir_q),
+    .enable      (!core_rst_n || hold_a_loaded_q || hold_b_valid_q || sel_dir_q),
     .test_enable (test_mode),
     .gated_clk   (select_clk)
   );
