@@ -240,6 +240,7 @@ module fcj_lane #(
   ) u_match (
     .core_clk     (match_clk),
     .core_rst_n   (core_sync_rst_n),
+    .test_mode    (test_mode),
     .bus_req      (bus_req_match),
     .bus_write    (bus_write),
     .bus_addr     (bus_addr),
@@ -274,6 +275,7 @@ module fcj_lane #(
   ) u_stats (
     .core_clk   (stats_clk),
     .core_rst_n (core_sync_rst_n),
+    .test_mode  (test_mode),
     .bus_req    (bus_req_stats),
     .bus_write  (bus_write),
     .bus_addr   (bus_addr),
@@ -327,6 +329,7 @@ module fcj_lane #(
     .core_clk       (core_clk),
     .core_rst_n     (core_sync_rst_n),
     .port_rst_n     (port_rst_n),
+    .test_mode      (test_mode),
     .port_req       (port_req),
     .port_write     (port_write),
     .port_addr      (port_addr),
