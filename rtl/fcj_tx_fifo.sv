@@ -65,6 +65,7 @@ module fcj_tx_fifo (
   logic [134:0]  memory [ENTRIES];
 
   logic [67:0]   half_q;
+  logic          half_clk;
   logic          half_valid_q;
   logic          close_pending_q;
   logic          waited_q;
@@ -193,13 +194,41 @@ module fcj_tx_fifo (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Half pair and entries, each behind its own gate. Every write completes a
+  // pending half, so an entry's gate opens on half_valid_q and the pointer
+  // decode, both registered. The write itself is several gates deep and
+  // drives the hold mux of every entry.
+  fcj_clock_gate u_cg_half (
+    .clk         (core_clk),
+    .enable      (!write_rst_n || to_half),
+    .test_enable (test_mode),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
     if (to_half) begin
       half_q <= incoming;
     end
-    if (write_entry) begin
-      memory[write_ptr_q[ADDR_WIDTH-1:0]] <= write_data;
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic         entry_clk;
+    logic [134:0] data_q;
+
+    fcj_clock_gate u_cg_entry (
+      .clk         (core_clk),
+      .enable      (!write_rst_n || (half_valid_q && (write_ptr_q[ADDR_WIDTH-1:0] == ADDR_WIDTH'(i)))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_entry && (write_ptr_q[ADDR_WIDTH-1:0] == ADDR_WIDTH'(i))) begin
+        data_q <= write_data;
+      end
     end
+
+    assign memory[i] = data_q;
   end
 
   assign closing = close_pending_q;

@@ -190,7 +190,7 @@ reason = "the held underflow count, sampled once the synchronized underflow requ
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_dir_b.u_tx_fifo.memory"]
+from = ["u_dir_b.u_tx_fifo.g_entry[*].data_q"]
 to = ["u_dir_b.u_tx_fifo.discarding_q", "u_dir_b.u_tx_fifo.frame_open_q", "u_dir_b.u_tx_fifo.from_fifo_q", "u_dir_b.u_tx_fifo.plain_q", "u_dir_b.u_tx_fifo.read_gray_q", "u_dir_b.u_tx_fifo.read_ptr_q"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
 
@@ -208,7 +208,7 @@ reason = "the held underflow count, sampled once the synchronized underflow requ
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_dir_a.u_tx_fifo.memory"]
+from = ["u_dir_a.u_tx_fifo.g_entry[*].data_q"]
 to = ["u_dir_a.u_tx_fifo.discarding_q", "u_dir_a.u_tx_fifo.frame_open_q", "u_dir_a.u_tx_fifo.from_fifo_q", "u_dir_a.u_tx_fifo.plain_q", "u_dir_a.u_tx_fifo.read_gray_q", "u_dir_a.u_tx_fifo.read_ptr_q"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
 
