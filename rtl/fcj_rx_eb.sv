@@ -131,10 +131,25 @@ module fcj_rx_eb (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (accept) begin
-      memory[write_ptr_q[2:0]] <= {pin_cw_q, pin_data_q};
+  // Entries, each behind its own gate on the receive clock
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic         entry_clk;
+    logic [132:0] data_q;
+
+    fcj_clock_gate u_cg_entry (
+      .clk         (rx_clk),
+      .enable      (!rx_side_rst_n || (accept && (write_ptr_q[2:0] == 3'(i)))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (accept && (write_ptr_q[2:0] == 3'(i))) begin
+        data_q <= {pin_cw_q, pin_data_q};
+      end
     end
+
+    assign memory[i] = data_q;
   end
 
   fcj_sync #(.WIDTH(4)) u_write_ptr_sync (

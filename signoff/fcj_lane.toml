@@ -196,7 +196,7 @@ reason = "FIFO words, read only at entries that the synchronized Gray write poin
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_dir_b.u_rx_eb.memory"]
+from = ["u_dir_b.u_rx_eb.g_entry[*].data_q"]
 to = ["u_dir_b.u_rx_eb.out_block", "u_dir_b.u_rx_eb.out_cw"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
 
@@ -214,7 +214,7 @@ reason = "FIFO words, read only at entries that the synchronized Gray write poin
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_dir_a.u_rx_eb.memory"]
+from = ["u_dir_a.u_rx_eb.g_entry[*].data_q"]
 to = ["u_dir_a.u_rx_eb.out_block", "u_dir_a.u_rx_eb.out_cw"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
 
