@@ -7,6 +7,7 @@
 module fcj_delay_buf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic [9:0]  delay,
   input  logic        in_valid,
@@ -26,6 +27,8 @@ module fcj_delay_buf (
   logic [8:0]   write_entry_q;
   logic [67:0]  pack0_q;
   logic [67:0]  pack1_q;
+  logic         pack0_clk;
+  logic         pack1_clk;
 
   logic [1:0]   read_phase_q;
   logic [8:0]   read_entry_q;
@@ -40,7 +43,8 @@ module fcj_delay_buf (
   logic         sram_ce_q;
   logic         sram_we_q;
   logic [7:0]   sram_addr_q;
-  logic [203:0] sram_wdata_q;
+  logic [203:0] write_words;
+  logic [203:0] sram_wdata;
   logic [203:0] sram_rdata;
   logic [7:0]   staged_addr_q;
   logic         write_hold_q;
@@ -55,7 +59,7 @@ module fcj_delay_buf (
   logic         fetch2_q;
   logic         forward1_q;
   logic         forward2_q;
-  logic [203:0] capture_q;
+  logic [203:0] captured;
 
   logic [2:0]   in_flight;
   logic [9:0]   stored;
@@ -95,10 +99,27 @@ module fcj_delay_buf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fcj_clock_gate u_cg_pack0 (
+    .clk         (clk),
+    .enable      (!rst_n || (in_valid && (write_phase_q == 2'd0))),
+    .test_enable (test_mode),
+    .gated_clk   (pack0_clk)
+  );
+
+  fcj_clock_gate u_cg_pack1 (
+    .clk         (clk),
+    .enable      (!rst_n || (in_valid && (write_phase_q == 2'd1))),
+    .test_enable (test_mode),
+    .gated_clk   (pack1_clk)
+  );
+
+  always_ff @(posedge pack0_clk) begin
     if (in_valid && (write_phase_q == 2'd0)) begin
       pack0_q <= in_words;
     end
+  end
+
+  always_ff @(posedge pack1_clk) begin
     if (in_valid && (write_phase_q == 2'd1)) begin
       pack1_q <= in_words;
     end
@@ -145,9 +166,32 @@ module fcj_delay_buf (
       sram_addr_q <= write_entry_q[7:0];
     end
     if (write_request) begin
-      sram_wdata_q <= {in_words, pack1_q, pack0_q};
       staged_addr_q <= write_entry_q[7:0];
     end
+  end
+
+  // Write data, one gate for each macro pair, whose flops sit in that pair's
+  // pin channel
+  assign write_words = {in_words, pack1_q, pack0_q};
+
+  for (genvar p = 0; p < 3; p++) begin : g_write
+    logic        write_clk;
+    logic [67:0] wdata_q;
+
+    fcj_clock_gate u_cg_write (
+      .clk         (clk),
+      .enable      (!rst_n || write_request),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (write_request) begin
+        wdata_q <= write_words[68 * p +: 68];
+      end
+    end
+
+    assign sram_wdata[68 * p +: 68] = wdata_q;
   end
 
   // Macros, one word of the entry each
@@ -156,7 +200,7 @@ module fcj_delay_buf (
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
-    .wdata (sram_wdata_q[33:0]),
+    .wdata (sram_wdata[33:0]),
     .rdata (sram_rdata[33:0])
   );
 
@@ -165,7 +209,7 @@ module fcj_delay_buf (
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
-    .wdata (sram_wdata_q[67:34]),
+    .wdata (sram_wdata[67:34]),
     .rdata (sram_rdata[67:34])
   );
 
@@ -174,7 +218,7 @@ module fcj_delay_buf (
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
-    .wdata (sram_wdata_q[101:68]),
+    .wdata (sram_wdata[101:68]),
     .rdata (sram_rdata[101:68])
   );
 
@@ -183,7 +227,7 @@ module fcj_delay_buf (
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
-    .wdata (sram_wdata_q[135:102]),
+    .wdata (sram_wdata[135:102]),
     .rdata (sram_rdata[135:102])
   );
 
@@ -192,7 +236,7 @@ module fcj_delay_buf (
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
-    .wdata (sram_wdata_q[169:136]),
+    .wdata (sram_wdata[169:136]),
     .rdata (sram_rdata[169:136])
   );
 
@@ -201,7 +245,7 @@ module fcj_delay_buf (
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
-    .wdata (sram_wdata_q[203:170]),
+    .wdata (sram_wdata[203:170]),
     .rdata (sram_rdata[203:170])
   );
 
@@ -230,11 +274,26 @@ module fcj_delay_buf (
     forward2_q <= forward1_q;
   end
 
-  // Read capture. The macro output is only valid in the cycle after a read.
-  always_ff @(posedge clk) begin
-    if (fetch2_q) begin
-      capture_q <= forward2_q ? sram_wdata_q : sram_rdata;
+  // Read capture of each macro pair, beside its write data. The macro output
+  // is only valid in the cycle after a read.
+  for (genvar p = 0; p < 3; p++) begin : g_capture
+    logic        capture_clk;
+    logic [67:0] capture_q;
+
+    fcj_clock_gate u_cg_capture (
+      .clk         (clk),
+      .enable      (!rst_n || fetch2_q),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      if (fetch2_q) begin
+        capture_q <= forward2_q ? sram_wdata[68 * p +: 68] : sram_rdata[68 * p +: 68];
+      end
     end
+
+    assign captured[68 * p +: 68] = capture_q;
   end
 
   // Read gearbox
@@ -248,9 +307,9 @@ module fcj_delay_buf (
 
   always_ff @(posedge clk) begin
     case (phase3_q)
-      2'd0: out_words <= capture_q[67:0];
-      2'd1: out_words <= capture_q[135:68];
-      default: out_words <= capture_q[203:136];
+      2'd0: out_words <= captured[67:0];
+      2'd1: out_words <= captured[135:68];
+      default: out_words <= captured[203:136];
     endcase
   end
 

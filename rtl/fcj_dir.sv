@@ -218,6 +218,7 @@ module fcj_dir (
   fcj_delay_buf u_delay_buf (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .clear         (pipe_clear),
     .delay         (delay_q),
     .in_valid      (word_valid),

@@ -18,6 +18,7 @@ module tb_fcj_delay_buf;
   fcj_delay_buf dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (1'b0),
     .clear         (clear),
     .delay         (delay),
     .in_valid      (in_valid),
