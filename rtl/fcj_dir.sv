@@ -232,6 +232,7 @@ module fcj_dir (
   fcj_rewrite u_rewrite (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .clear           (pipe_clear),
     .in_valid        (delayed_valid),
     .in_words        (delayed_words),

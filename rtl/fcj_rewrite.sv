@@ -9,6 +9,7 @@
 module fcj_rewrite (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         clear,
   input  logic         in_valid,
   // Parity bits of the words were checked at the gearbox
@@ -117,6 +118,7 @@ module fcj_rewrite (
   logic         header_done;
   logic [3:0]   header_tag;
   logic         header_sent;
+  logic         header_clk;
 
   // Verdict table
   logic [1:0]   status_q [TAGS];
@@ -128,6 +130,7 @@ module fcj_rewrite (
   logic         vrd_hit_q;
   logic [2:0]   vrd_action_q;
   logic [3:0]   vrd_count_q;
+  logic         table_clk;
 
   // Verdict line
   logic [LINE:1] line_valid_q;
@@ -210,6 +213,7 @@ module fcj_rewrite (
   logic         level_low_q;
   logic         held_open_q;
   logic [65:0]  last_fill_q;
+  logic         fill_clk;
   logic         block_in;
   logic         delete_fill;
   logic         insert_fill;
@@ -284,7 +288,16 @@ module fcj_rewrite (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The header registers load only while a capture is open or starts in
+  // word 0, since an SOF in word 1 has its header in the next blocks
+  fcj_clock_gate u_cg_header (
+    .clk         (clk),
+    .enable      (!rst_n || start0 || (valid && capturing_q)),
+    .test_enable (test_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (header_sent) begin
       hdr_tag <= header_tag;
     end
@@ -514,7 +527,14 @@ module fcj_rewrite (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fcj_clock_gate u_cg_table (
+    .clk         (clk),
+    .enable      (!rst_n || vrd_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (vrd_valid_q && (vrd_tag_q == i[3:0])) begin
         hit_q[i] <= vrd_hit_q;
@@ -606,12 +626,24 @@ module fcj_rewrite (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       held_open_q <= 1'b0;
-      last_fill_q <= IDLE_PAIR;
     end else if (block_in) begin
       held_open_q <= rdy_leaves_open_q;
-      if (rdy_fill_outside_q && !delete_fill) begin
-        last_fill_q <= rdy_words_q;
-      end
+    end
+  end
+
+  // Copy of the last fill block, loaded from fill between frames only
+  fcj_clock_gate u_cg_fill (
+    .clk         (clk),
+    .enable      (!rst_n || clear || (rdy_valid_q && rdy_fill_outside_q)),
+    .test_enable (test_mode),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (!rst_n || clear) begin
+      last_fill_q <= IDLE_PAIR;
+    end else if (block_in && rdy_fill_outside_q && !delete_fill) begin
+      last_fill_q <= rdy_words_q;
     end
   end
 

@@ -90,6 +90,7 @@ module tb_fcj_rewrite;
   fcj_rewrite dut_a (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .clear           (clear[0]),
     .in_valid        (in_valid[0]),
     .in_words        (in_words[0]),
@@ -119,6 +120,7 @@ module tb_fcj_rewrite;
   fcj_rewrite dut_b (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .clear           (clear[1]),
     .in_valid        (in_valid[1]),
     .in_words        (in_words[1]),
