@@ -1,4 +1,4 @@
-// Regional clock gate
+// Clock gate wrapper
 module fcj_clock_gate (
   input  logic clk,
   input  logic enable,
