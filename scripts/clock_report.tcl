@@ -32,12 +32,12 @@ proc say {text} {
     puts $text
 }
 
-proc judge {name value limit} {
+proc judge {name value limit {where ""}} {
     if {$::corner ne "slow"} {
         return "-"
     }
     if {$value > $limit} {
-        lappend ::failures [format "%s %.1f ps over %.0f ps" $name $value $limit]
+        lappend ::failures [format "%s %.1f ps over %.0f ps%s" $name $value $limit $where]
         return "FAIL"
     }
     return "ok"
@@ -158,7 +158,8 @@ proc spread {sinks origin} {
     return [list $latest $earliest [expr {$latest - $earliest}] $latest_pin $earliest_pin]
 }
 
-# Core clock through each regional gate
+# Core clock through each regional gate. The limits are judged over every core sink, gated or
+# not, and the branches are shown for where the latest and earliest sinks lie.
 say ""
 say [format "%-22s %7s %9s %9s %9s  %s" "core_clk branch" "sinks" "max ps" "min ps" "skew ps" "verdict"]
 set core_origin [get_property [get_ports core_clk] arrival_max_rise]
@@ -171,10 +172,6 @@ foreach name $gate_names {
         continue
     }
     lassign [spread $sinks $core_origin] latest earliest skew latest_pin earliest_pin
-    set verdict [judge "$name insertion" $latest $insertion_limit]
-    if {[judge "$name skew" $skew $skew_limit] eq "FAIL"} {
-        set verdict FAIL
-    }
     set macros 0
     foreach pin $sinks {
         set lib [get_lib_cells -of_objects [get_cells -of_objects $pin]]
@@ -182,7 +179,7 @@ foreach name $gate_names {
             incr macros
         }
     }
-    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" [string range $name 7 end] [llength $sinks] $latest $earliest $skew $verdict]
+    say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" [string range $name 7 end] [llength $sinks] $latest $earliest $skew "not judged"]
     say "    $macros macro clock pins; latest $latest_pin, earliest $earliest_pin"
     # Each direction's six delay-buffer macros hang on that direction's gated tree.
     if {[string match "*_dir_*" $name] && $macros != 6} {
@@ -190,17 +187,23 @@ foreach name $gate_names {
     }
     set all_gated [concat $all_gated $sinks]
 }
-lassign [spread $all_gated $core_origin] core_latest core_earliest core_skew latest_pin earliest_pin
-set verdict [judge "core_clk overall skew" $core_skew $skew_limit]
-if {[judge "core_clk overall insertion" $core_latest $insertion_limit] eq "FAIL"} {
-    set verdict FAIL
-}
-say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "all gated" [llength $all_gated] $core_latest $core_earliest $core_skew $verdict]
 set ungated [dict get $core sinks]
 if {[llength $ungated]} {
-    lassign [spread $ungated $core_origin] latest earliest skew
+    lassign [spread $ungated $core_origin] latest earliest skew latest_pin earliest_pin
     say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "ungated branch" [llength $ungated] $latest $earliest $skew "not judged"]
+    say "    latest $latest_pin, earliest $earliest_pin"
 }
+lassign [spread $all_gated $core_origin] latest earliest skew
+say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "all gated" [llength $all_gated] $latest $earliest $skew "not judged"]
+set every_core [concat $all_gated $ungated]
+lassign [spread $every_core $core_origin] core_latest core_earliest core_skew latest_pin earliest_pin
+set verdict [judge "core_clk insertion" $core_latest $insertion_limit " at $latest_pin"]
+if {[judge "core_clk skew" $core_skew $skew_limit " from $earliest_pin to $latest_pin"] eq "FAIL"} {
+    set verdict FAIL
+}
+say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "every core sink" [llength $every_core] $core_latest $core_earliest $core_skew $verdict]
+say "    judged row: insertion at most [format %.0f $insertion_limit] ps and skew at most [format %.0f $skew_limit] ps over every sink of core_clk"
+say "    latest $latest_pin, earliest $earliest_pin"
 set other_loads [llength [dict get $core others]]
 foreach name $gate_names {
     incr other_loads [llength [dict get [dict get $gate_nets $name] others]]
