@@ -43,52 +43,82 @@ proc judge {name value limit {where ""}} {
     return "ok"
 }
 
-# Clock network from a net: sinks, buffers and inverters, clock gates, and other loads
+# Clock network below a net, through buffers, inverters and clock gates at any depth. Each gate
+# keeps the gate above it and the clock pin it is reached at, each sink the nearest gate above it;
+# "" stands for the clock port.
 proc clock_network {start} {
-    set sinks {}
-    set buffers 0
+    set below {}
     set gates {}
+    set buffers 0
     set others {}
-    set pending [list $start]
+    set seen {}
+    set pending [list [list $start ""]]
     while {[llength $pending]} {
-        set net [lindex $pending end]
+        lassign [lindex $pending end] net above
         set pending [lrange $pending 0 end-1]
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+            continue
+        }
+        dict set seen [get_full_name $net] 1
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             set lib [get_lib_cells -of_objects $cell]
             if {[get_property $lib is_buffer] || [get_property $lib is_inverter]} {
                 incr buffers
-                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } elseif {[get_property $lib is_clock_gate]} {
-                lappend gates $cell
+                lappend pending [list [output_net $cell] $above]
+            } elseif {[get_property $lib is_clock_gate] && [get_property $pin is_clock]} {
+                set name [get_full_name $cell]
+                dict set gates $name [list $above $pin]
+                lappend pending [list [output_net $cell] $name]
             } elseif {[get_property $pin is_register_clock] || ([get_property $pin is_clock] && ([get_property $lib is_macro] || [get_property $lib is_memory]))} {
-                lappend sinks $pin
+                dict lappend below $above $pin
             } else {
                 lappend others $pin
             }
         }
     }
-    return [dict create sinks $sinks buffers $buffers gates $gates others $others]
+    return [dict create below $below gates $gates buffers $buffers others $others]
 }
 
 proc port_net {name} {
     return [get_nets -of_objects [get_ports $name]]
 }
 
-proc gate_output {gate} {
-    return [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+proc output_net {cell} {
+    return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Sinks behind a gate at any depth, each once
+proc sinks_behind {network gate} {
+    set sinks {}
+    if {[dict exists $network below $gate]} {
+        set sinks [dict get $network below $gate]
+    }
+    dict for {name entry} [dict get $network gates] {
+        if {[lindex $entry 0] eq $gate} {
+            lappend sinks {*}[sinks_behind $network $name]
+        }
+    }
+    return $sinks
+}
+
+# Gates from the port down to a gate, that gate last
+proc gate_path {network gate} {
+    set path {}
+    while {$gate ne ""} {
+        set path [linsert $path 0 $gate]
+        set gate [lindex [dict get $network gates $gate] 0]
+    }
+    return $path
 }
 
 # Tree check before any figure: the placed layout has ideal clocks and no buffers on them.
 set core [clock_network [port_net core_clk]]
-set tree_buffers [dict get $core buffers]
+set networks [dict create core_clk $core]
 set gate_names {}
-foreach gate [dict get $core gates] {
-    set name [get_full_name $gate]
-    if {[string match "u_idle.u_cg_*" $name]} {
+dict for {name entry} [dict get $core gates] {
+    if {[lindex $entry 0] eq "" && [string match "u_idle.u_cg_*" $name]} {
         lappend gate_names $name
-        dict set gate_nets $name [clock_network [gate_output $gate]]
-        incr tree_buffers [dict get [dict get $gate_nets $name] buffers]
     }
 }
 say "Clock report of $::env(STAGE_IN)"
@@ -101,12 +131,9 @@ if {[llength $gate_names] != 4} {
     close $report
     exit 1
 }
-if {$tree_buffers == 0} {
-    set loads [llength [dict get $core sinks]]
-    foreach name $gate_names {
-        incr loads [llength [dict get [dict get $gate_nets $name] sinks]]
-    }
-    say "FAIL: no clock tree is built: core_clk reaches $loads sinks through its 4 gates and no buffer or inverter"
+if {[dict get $core buffers] == 0} {
+    say "FAIL: no clock tree is built: core_clk reaches [llength [sinks_behind $core ""]] sinks through\
+        [dict size [dict get $core gates]] gates and no buffer or inverter"
     close $report
     exit 1
 }
@@ -165,7 +192,7 @@ say [format "%-22s %7s %9s %9s %9s  %s" "core_clk branch" "sinks" "max ps" "min 
 set core_origin [get_property [get_ports core_clk] arrival_max_rise]
 set all_gated {}
 foreach name $gate_names {
-    set sinks [dict get [dict get $gate_nets $name] sinks]
+    set sinks [sinks_behind $core $name]
     if {![llength $sinks]} {
         say "FAIL: gate $name has no sinks"
         lappend failures "gate $name has no sinks"
@@ -179,15 +206,31 @@ foreach name $gate_names {
             incr macros
         }
     }
+    set local_gates 0
+    dict for {gate entry} [dict get $core gates] {
+        if {$gate ne $name && [lindex [gate_path $core $gate] 0] eq $name} {
+            incr local_gates
+        }
+    }
     say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" [string range $name 7 end] [llength $sinks] $latest $earliest $skew "not judged"]
-    say "    $macros macro clock pins; latest $latest_pin, earliest $earliest_pin"
+    say "    $macros macro clock pins, $local_gates local gates; latest $latest_pin, earliest $earliest_pin"
     # Each direction's six delay-buffer macros hang on that direction's gated tree.
     if {[string match "*_dir_*" $name] && $macros != 6} {
         lappend failures "gate $name reaches $macros macro clock pins, not 6"
     }
-    set all_gated [concat $all_gated $sinks]
+    lappend all_gated {*}$sinks
 }
-set ungated [dict get $core sinks]
+
+# The ungated branch takes the sinks on the root's own tree and those behind any other gate there.
+set ungated {}
+if {[dict exists $core below ""]} {
+    set ungated [dict get $core below ""]
+}
+dict for {gate entry} [dict get $core gates] {
+    if {[lindex $entry 0] eq "" && $gate ni $gate_names} {
+        lappend ungated {*}[sinks_behind $core $gate]
+    }
+}
 if {[llength $ungated]} {
     lassign [spread $ungated $core_origin] latest earliest skew latest_pin earliest_pin
     say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "ungated branch" [llength $ungated] $latest $earliest $skew "not judged"]
@@ -204,12 +247,8 @@ if {[judge "core_clk skew" $core_skew $skew_limit " from $earliest_pin to $lates
 say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" "every core sink" [llength $every_core] $core_latest $core_earliest $core_skew $verdict]
 say "    judged row: insertion at most [format %.0f $insertion_limit] ps and skew at most [format %.0f $skew_limit] ps over every sink of core_clk"
 say "    latest $latest_pin, earliest $earliest_pin"
-set other_loads [llength [dict get $core others]]
-foreach name $gate_names {
-    incr other_loads [llength [dict get [dict get $gate_nets $name] others]]
-}
-if {$other_loads} {
-    say "note: $other_loads core clock loads are neither clock pins nor gates"
+if {[llength [dict get $core others]]} {
+    say "note: [llength [dict get $core others]] core clock loads are neither clock pins nor gates"
 }
 
 # Receive, transmit and management trees; the plan bounds the skew of the first three
@@ -218,7 +257,8 @@ say [format "%-22s %7s %9s %9s %9s  %s" "tree" "sinks" "max ps" "min ps" "skew p
 set worst_io_skew 0.0
 foreach clock {rxa_clk rxb_clk tx_clk cfg_clk} {
     set network [clock_network [port_net $clock]]
-    set sinks [dict get $network sinks]
+    dict set networks $clock $network
+    set sinks [sinks_behind $network ""]
     if {![llength $sinks]} {
         say "FAIL: $clock reaches no sinks"
         lappend failures "$clock has no sinks"
@@ -232,6 +272,41 @@ foreach clock {rxa_clk rxb_clk tx_clk cfg_clk} {
         set worst_io_skew [expr {max($worst_io_skew, $skew)}]
     }
     say [format "%-22s %7d %9.1f %9.1f %9.1f  %s" $clock [llength $sinks] $latest $earliest $skew $verdict]
+}
+
+# Local gates: every gate below a regional gate, on the ungated branch or on another clock, with
+# the sinks behind it at any depth and the arrival at its own clock pin
+say ""
+say [format "%-50s %-18s %5s %7s %9s %9s %9s %9s" "local gate" "branch" "level" "sinks" "max ps" "min ps" "skew ps" "CLK ps"]
+set local_count 0
+dict for {clock network} $networks {
+    set origin [get_property [get_ports $clock] arrival_max_rise]
+    foreach name [lsort -dictionary [dict keys [dict get $network gates]]] {
+        set path [gate_path $network $name]
+        if {$clock eq "core_clk" && [lindex $path 0] in $gate_names} {
+            if {[llength $path] == 1} {
+                continue
+            }
+            set branch [string range [lindex $path 0] 7 end]
+            set level [expr {[llength $path] - 1}]
+        } else {
+            set branch [expr {$clock eq "core_clk" ? "ungated" : $clock}]
+            set level [llength $path]
+        }
+        incr local_count
+        set at_pin [expr {[arrival [lindex [dict get $network gates $name] 1]] - $origin}]
+        set sinks [sinks_behind $network $name]
+        if {![llength $sinks]} {
+            say [format "%-50s %-18s %5d %7d %9s %9s %9s %9.1f" $name $branch $level 0 - - - $at_pin]
+            lappend failures "gate $name has no sinks"
+            continue
+        }
+        lassign [spread $sinks $origin] latest earliest skew
+        say [format "%-50s %-18s %5d %7d %9.1f %9.1f %9.1f %9.1f" $name $branch $level [llength $sinks] $latest $earliest $skew $at_pin]
+    }
+}
+if {!$local_count} {
+    say "none below the regional gates or on the other clocks"
 }
 
 # Gray pointer buses: multi-bit synchronizers in the receive buffers and transmit FIFOs whose first
@@ -299,8 +374,8 @@ if {$gray_count != 8} {
 
 say ""
 set figure [expr {$corner eq "slow" ? "clock" : "clock_$corner"}]
-say [format "FIGURE %s core_insertion_ps=%.1f core_skew_ps=%.1f io_skew_ps=%.1f gray_skew_ps=%.1f gray_buses=%d" $figure \
-    $core_latest $core_skew $worst_io_skew $worst_gray $gray_count]
+say [format "FIGURE %s core_insertion_ps=%.1f core_skew_ps=%.1f io_skew_ps=%.1f gray_skew_ps=%.1f gray_buses=%d local_gates=%d" \
+    $figure $core_latest $core_skew $worst_io_skew $worst_gray $gray_count $local_count]
 if {[llength $failures]} {
     foreach failure $failures {
         say "FAIL: $failure"
