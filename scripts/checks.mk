@@ -114,6 +114,11 @@ clock-report:
 	@$(CHECKS_MAKE) clock-report-run CLOCK_RUN_DIR=$(CHECKS)/clock CLOCK_RUN_DB=$(CLOCK_DB) CLOCK_CORNER=slow
 	@$(CHECKS_MAKE) clock-report-run CLOCK_RUN_DIR=$(CHECKS)/clock_fast CLOCK_RUN_DB=$(CLOCK_DB) CLOCK_CORNER=fast
 
+# The gated copy of the routed database has two nested local gates in u_cg_stats, buffers ahead of
+# the inner one, and a third gate on rxa_clk: each gate must be listed with its sinks, and the late
+# sinks behind the inner gate must fail the core insertion.
+CLOCK_GATED = $(CHECKS)/clock_gated
+
 clock-report-selftest:
 	@if $(CHECKS_MAKE) clock-report-run \
 	    CLOCK_RUN_DIR=$(CHECKS)/clock_placed CLOCK_RUN_DB=$(B)/8_detail_place.odb; then \
@@ -121,6 +126,22 @@ clock-report-selftest:
 	@grep -q 'no clock tree is built' $(CHECKS)/clock_placed/clock_report.txt || \
 	  { echo "clock-report-selftest: failed, but not for the missing tree" >&2; exit 1; }
 	@echo "clock-report-selftest: refused the placed layout without a clock tree, as it must"
+	@rm -rf $(CLOCK_GATED) && mkdir -p $(CLOCK_GATED)
+	@CLOCK_GATED_IN=$(CLOCK_DB) CLOCK_GATED_OUT=$(CLOCK_GATED)/gated.odb CLOCK_GATED_DELAY=8 \
+	  $(call check_pnr,tests/cases/clock_local_gates.tcl,$(CLOCK_GATED)/build.log) > /dev/null 2>&1 || \
+	  { tail -5 $(CLOCK_GATED)/build.log; echo "clock-report-selftest: no gated copy of $(CLOCK_DB)" >&2; exit 1; }
+	@if $(CHECKS_MAKE) clock-report-run CLOCK_RUN_DIR=$(CLOCK_GATED) CLOCK_RUN_DB=$(CLOCK_GATED)/gated.odb > /dev/null 2>&1; then \
+	  echo "clock-report-selftest: the report passed late sinks behind a nested local gate" >&2; exit 1; fi
+	@while read gate branch level sinks; do \
+	  awk -v gate="$$gate" -v branch="$$branch" -v level="$$level" -v sinks="$$sinks" \
+	    '$$1 == gate && $$2 == branch && $$3 == level && $$4 == sinks { found = 1 } END { exit !found }' \
+	    $(CLOCK_GATED)/clock_report.txt || \
+	    { echo "clock-report-selftest: no row of $$gate in $$branch at level $$level with $$sinks sinks" >&2; exit 1; }; \
+	done < $(CLOCK_GATED)/gated.expected
+	@grep '^FAIL: core_clk insertion .* at u_stats\.' $(CLOCK_GATED)/clock_report.txt || \
+	  { echo "clock-report-selftest: failed, but not on the sinks behind the nested gate" >&2; exit 1; }
+	@rm -f $(CLOCK_GATED)/gated.odb
+	@echo "clock-report-selftest: listed the three local gates with their sinks and refused the late ones, as it must"
 
 clock-report-run:
 	@test -s $(CLOCK_RUN_DB) || { echo "clock-report: no database $(CLOCK_RUN_DB)" >&2; exit 1; }
