@@ -434,7 +434,7 @@ Timing of accesses
    * - RATE_CTRL written during a gate
      - both gates restart at once; the cut results are dropped and the held results stay
    * - A reset of either side of the register port during an access
-     - the access is abandoned; a write may or may not have been done; ``reg_ack`` is low until both sides are out of reset, and a request still held then is served as a new access
+     - the access is abandoned; a write may or may not have been done; ``reg_ack`` keeps its value up to the first ``cfg_clk`` edge of the reset, since the logic behind the synchronizer resets synchronously, then is low until both sides are out of reset, and a request still held then is served as a new access
    * - Request raised in the first cfg cycle after the resets end
      - served normally
    * - Two directions' headers at the matcher in one cycle
