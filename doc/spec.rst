@@ -733,6 +733,130 @@ The transmit read sides run on ``tx_clk`` and are never gated. In idle (both
 links down, core and cfg clocks running) only the trunk, the ungated branch,
 the transmit read sides and leakage draw power.
 
+Below the regional gates, and on the receive clocks and the ungated branch,
+local gates clock the register groups that load rarely (the power section
+lists them). A local gate's enable is high in every cycle in which a register
+behind it can change, its reset and clears included, and each register keeps
+its own load condition, so every register holds the same value in every cycle
+as without the gate. The enables come from registers or a few gates of
+registered signals, because a local gate sees the clock about one tree level
+before the flops it drives. Its test input is ``test_mode``, as the regional
+gates' is, so every flop shifts and captures in test. The transmit FIFO's
+entry gates open on ``half_valid_q`` and the write pointer, since every write
+completes a pending half pair, and not on the write itself, which is six or
+seven gates deep.
+
+Power
+-----
+
+At full load every lane of the card runs the sustained workload, so its power
+sets the card's thermal budget. In release 1.0 the standard cells took
+38.2 mW of it at TT (run r7), and 79% of that was the clock: registers clocked
+at 1 GHz whether they load or not (20.1 mW) and the tree (10.1 mW). Register
+data, logic and leakage took 8.0 mW. Release 1.1 must bring the standard-cell
+power to at most 30.5 mW, 20% below, with every other target kept.
+
+We gate every register group that loads in under half of its cycles and has 16
+flops or more to a gate. The expected saving of a group is its clock power in
+run r7's table times the share of cycles in which its gate stays shut. The
+tree below a local gate stops with it. Its share is estimated from the leaf
+level of the tree, about half of the tree's power, spread evenly over the
+sinks.
+
+.. list-table:: Local clock gates, both directions together
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Flops
+     - Gate open in the workload
+     - Expected saving (mW)
+   * - transmit FIFO entries
+     - 32
+     - 4,320
+     - 3.1% each
+     - 5.0
+   * - transmit FIFO half pair
+     - 2
+     - 136
+     - 42%
+     - 0.1
+   * - receive buffer entries, on the receive clock
+     - 16
+     - 2,128
+     - 12.5% each
+     - 1.0
+   * - delay buffer packing, write data and read capture
+     - 16
+     - 1,088
+     - 28%
+     - 1.0
+   * - rewrite header capture, verdict table, last fill copy
+     - 6
+     - 716
+     - 7%, 2%, 23 to 35%
+     - 0.8
+   * - matcher rule value, mask and action
+     - 8
+     - 1,592
+     - never in the workload
+     - 2.0
+   * - matcher header hold, select, verdict and read data
+     - 5
+     - 645
+     - 2 to 6%
+     - 0.7
+   * - statistics low and high parts, hit counters, read data
+     - 33
+     - 1,553
+     - 0 to 2%
+     - 1.8
+   * - rate monitor results and register access
+     - 2
+     - 211
+     - never in the workload
+     - 0.2
+   * - register file request, global and read registers
+     - 3
+     - 317
+     - never in the workload
+     - 0.4
+   * - the tree below the local gates
+     -
+     - 12,706 sinks
+     -
+     - 3.2
+   * - the 123 local gates themselves
+     -
+     -
+     -
+     - -0.1
+   * - Sum
+     - 123
+     - 12,706
+     -
+     - 16.1
+
+So we expect about 22 mW at the workload. The candidates we dropped:
+
+* The verdict line of the rewrite stage (912 flops a direction) loads on 85%
+  of the cycles. Loading it only on valid blocks would save about 0.25 mW and
+  change what its stale stages hold, which the CRC wait reads.
+* The descrambler, decoder, pin registers and the transmit read side load on
+  nearly every edge of their clock.
+* The bus input registers of the regions (about 125 flops) load every cycle
+  from a bus that changes while the region is shut.
+* Flops of a higher threshold voltage: the RVT flop's clock energy in the
+  Liberty is 2.6% below the LVT flop's, at most 0.3 mW on the registers that
+  are left, for slower paths on every core register.
+* The macros already raise their chip enable only on a real read or write,
+  so their power (48.5 mW, a model estimate outside the target) is unchanged.
+
+The tree builder builds the tree after gating, so its buffers are sized for
+the loads that are left. The idle ratio's denominator falls by the saving,
+but the idle run's power falls too, by the gates on the ungated branch, so we
+expect the idle ratio to stay near 12%.
+
 Clocks and modes
 ----------------
 
@@ -965,8 +1089,11 @@ a root at the die centre, where it feeds the four regional gates and the
 ungated branch. Each gate's enable flop is clocked at leaf latency while the
 gate sees the trunk, so the enable gets the period less about 200 ps, with no
 logic on the path. The SRAM clock pins hang on their direction's leaf tree and
-are balanced with the flops. Insertion delay through the gates must stay within
-350 ps and skew within 80 ps at the slow corner, so the trunk is routed on M6
+are balanced with the flops. Each local gate is placed at the centre of the
+registers that it clocks and gets a small tree of its own, and the tree
+builder balances the branches behind local gates against the rest of their
+region. Insertion delay through every level of gates must stay within 350 ps,
+and the skew over every core sink within 80 ps, at the slow corner, so the trunk is routed on M6
 and M7 with a double-width rule and the branches are balanced by script after
 the tree is built. Each receive tree covers its own corner of the die, and the
 transmit tree has two balanced branches to the south-east and north-west
