@@ -236,6 +236,12 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
+# Standard-cell power at the workload, 20% below release 1.0's 38.16 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 30.5
+
 # Hand-off views: the committed abstract and Liberty equal the ones that make handoff just wrote
 [[rebuilt]]
 committed = "views/fcj_lane.lef"
