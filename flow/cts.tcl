@@ -73,27 +73,74 @@ if {[llength $gates] != 4} {
     error "cts: [llength $gates] regional clock gates found, 4 expected"
 }
 
-# Each local gate goes to the centre of the registers that it clocks, so that its gated net stays short
-# and the tree below it is local.
-foreach gate $local_gates {
+# Local gates are the leaves of the trees above them. Each one is copied until every copy clocks at
+# most a cluster of registers, split by halves of their spread, and each copy stands at the centre of
+# its cluster and drives it directly. Copies take a stronger cell than the wrapper's, and their enable
+# and test inputs are the original's.
+set local_gate_master [[ord::get_db] findMaster $::env(CTS_LOCAL_GATE_CELL)]
+
+proc split_cluster {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+proc cluster_centre {iterms} {
     set sum_x 0.0
     set sum_y 0.0
-    set count 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
+    foreach iterm $iterms {
         lassign [pin_location $iterm] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        incr count
     }
-    if {$count == 0} {
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set copies {}
+foreach gate $local_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} {
         error "cts: local gate [$gate getName] clocks nothing"
     }
-    place_at $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate swapMaster $local_gate_master
+    set clusters [split_cluster $loads $::env(CTS_CLUSTER_SIZE)]
+    place_at $gate {*}[cluster_centre [lindex $clusters 0]]
+    set number 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr number
+        set copy [odb::dbInst_create $block $local_gate_master "[$gate getName]_copy$number"]
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$number"]
+        $copy_net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $cluster {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        place_at $copy {*}[cluster_centre $cluster]
+        lappend copies $copy
+    }
 }
-puts "cts: [llength $local_gates] local gates placed at the centre of their registers"
+puts "cts: [llength $local_gates] local gates, [llength $copies] copies, each at the centre of the registers it clocks"
 
 # Core clock trunk: from the south-edge pin up the middle to the root at the die centre
 # Twice the least width is not in the M6 and M7 width tables (0.032, 0.16, 0.288 um and wider), so the
@@ -165,11 +212,11 @@ foreach inst [list $tx_se $tx_nw] {
 detailed_placement
 
 # Trees below the planned nets; the receive and management clocks from their pins
+estimate_parasitics -placement
 set tree_nets [list [output_net $core_free] [output_net $tx_se] [output_net $tx_nw] rxa_clk rxb_clk cfg_clk]
-foreach gate [concat $gates $local_gates] {
+foreach gate $gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_BRANCH_CELL) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
 

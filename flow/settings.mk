@@ -81,6 +81,7 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export CTS_GATE_MASTER = ICGx*_ASAP7_75t_*
 # The four regional gates of the clock plan; every other gate is a local one below them
 export CTS_REGIONAL_GATES = u_idle.u_cg_*
+export CTS_LOCAL_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CTS_BRANCH_CELL = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
