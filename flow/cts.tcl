@@ -137,6 +137,10 @@ foreach gate $local_gates {
             $iterm connect $copy_net
         }
         place_at $copy {*}[cluster_centre $cluster]
+        # A copy joins its gate's region, which the legal placement keeps other cells out of.
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $copy
+        }
         lappend copies $copy
     }
 }
