@@ -170,8 +170,8 @@ module fcj_load_rates;
     fcj_lane_tb.dut.u_dir_a.u_rewrite.act_words_q, fcj_lane_tb.dut.u_dir_a.u_rewrite.comp_words_q,
     fcj_lane_tb.dut.u_dir_a.u_rewrite.rdy_words_q, fcj_lane_tb.dut.u_dir_a.u_rewrite.last_fill_q,
     fcj_lane_tb.dut.u_dir_a.u_rewrite.out_block, fcj_lane_tb.dut.u_dir_a.u_rewrite.count_q,
-    fcj_lane_tb.dut.u_dir_a.u_rewrite.action_q, fcj_lane_tb.dut.u_dir_a.u_delay_buf.sram_wdata_q,
-    fcj_lane_tb.dut.u_dir_a.u_delay_buf.capture_q, fcj_lane_tb.dut.u_dir_a.u_delay_buf.pack0_q,
+    fcj_lane_tb.dut.u_dir_a.u_rewrite.action_q, fcj_lane_tb.dut.u_dir_a.u_delay_buf.sram_wdata,
+    {fcj_lane_tb.dut.u_dir_a.u_delay_buf.g_capture[2].capture_q, fcj_lane_tb.dut.u_dir_a.u_delay_buf.g_capture[1].capture_q, fcj_lane_tb.dut.u_dir_a.u_delay_buf.g_capture[0].capture_q}, fcj_lane_tb.dut.u_dir_a.u_delay_buf.pack0_q,
     fcj_lane_tb.dut.u_dir_a.u_delay_buf.pack1_q, fcj_lane_tb.dut.u_dir_a.u_delay_buf.out_words,
     fcj_lane_tb.dut.u_dir_a.u_decoder.out_words, fcj_lane_tb.dut.u_dir_a.u_decoder.payload_q,
     fcj_lane_tb.dut.u_dir_a.u_descrambler.out_block, fcj_lane_tb.dut.u_dir_a.u_descrambler.history_q
@@ -187,25 +187,29 @@ module fcj_load_rates;
     fcj_lane_tb.dut.u_dir_b.u_rewrite.act_words_q, fcj_lane_tb.dut.u_dir_b.u_rewrite.comp_words_q,
     fcj_lane_tb.dut.u_dir_b.u_rewrite.rdy_words_q, fcj_lane_tb.dut.u_dir_b.u_rewrite.last_fill_q,
     fcj_lane_tb.dut.u_dir_b.u_rewrite.out_block, fcj_lane_tb.dut.u_dir_b.u_rewrite.count_q,
-    fcj_lane_tb.dut.u_dir_b.u_rewrite.action_q, fcj_lane_tb.dut.u_dir_b.u_delay_buf.sram_wdata_q,
-    fcj_lane_tb.dut.u_dir_b.u_delay_buf.capture_q, fcj_lane_tb.dut.u_dir_b.u_delay_buf.pack0_q,
+    fcj_lane_tb.dut.u_dir_b.u_rewrite.action_q, fcj_lane_tb.dut.u_dir_b.u_delay_buf.sram_wdata,
+    {fcj_lane_tb.dut.u_dir_b.u_delay_buf.g_capture[2].capture_q, fcj_lane_tb.dut.u_dir_b.u_delay_buf.g_capture[1].capture_q, fcj_lane_tb.dut.u_dir_b.u_delay_buf.g_capture[0].capture_q}, fcj_lane_tb.dut.u_dir_b.u_delay_buf.pack0_q,
     fcj_lane_tb.dut.u_dir_b.u_delay_buf.pack1_q, fcj_lane_tb.dut.u_dir_b.u_delay_buf.out_words,
     fcj_lane_tb.dut.u_dir_b.u_decoder.out_words, fcj_lane_tb.dut.u_dir_b.u_decoder.payload_q,
     fcj_lane_tb.dut.u_dir_b.u_descrambler.out_block, fcj_lane_tb.dut.u_dir_b.u_descrambler.history_q
   );
 
   // Matcher
-  fcj_load_count #(.NAME("u_match.value_q"), .WORDS(24), .WIDTH(32)) u_value (fcj_lane_tb.dut.u_match.core_clk, fcj_lane_tb.dut.u_match.value_q);
-  fcj_load_count #(.NAME("u_match.mask_q"), .WORDS(24), .WIDTH(32)) u_mask (fcj_lane_tb.dut.u_match.core_clk, fcj_lane_tb.dut.u_match.mask_q);
+  fcj_load_count #(.NAME("u_match.value_q"), .WORDS(24), .WIDTH(32)) u_value (fcj_lane_tb.dut.u_match.core_clk,
+    {fcj_lane_tb.dut.u_match.g_rule[3].value_q, fcj_lane_tb.dut.u_match.g_rule[2].value_q,
+     fcj_lane_tb.dut.u_match.g_rule[1].value_q, fcj_lane_tb.dut.u_match.g_rule[0].value_q});
+  fcj_load_count #(.NAME("u_match.mask_q"), .WORDS(24), .WIDTH(32)) u_mask (fcj_lane_tb.dut.u_match.core_clk,
+    {fcj_lane_tb.dut.u_match.g_rule[3].mask_q, fcj_lane_tb.dut.u_match.g_rule[2].mask_q,
+     fcj_lane_tb.dut.u_match.g_rule[1].mask_q, fcj_lane_tb.dut.u_match.g_rule[0].mask_q});
   fcj_load_count #(.NAME("u_match.hold_a_data_q"), .WIDTH(192)) u_hold_a (fcj_lane_tb.dut.u_match.core_clk, fcj_lane_tb.dut.u_match.hold_a_data_q);
   fcj_load_count #(.NAME("u_match.hold_b_data_q"), .WIDTH(192)) u_hold_b (fcj_lane_tb.dut.u_match.core_clk, fcj_lane_tb.dut.u_match.hold_b_data_q);
   fcj_load_count #(.NAME("u_match.sel_data_q"), .WIDTH(192)) u_select (fcj_lane_tb.dut.u_match.core_clk, fcj_lane_tb.dut.u_match.sel_data_q);
   fcj_load_count #(.NAME("u_match.word_match_q"), .WIDTH(24)) u_word_match (fcj_lane_tb.dut.u_match.core_clk, fcj_lane_tb.dut.u_match.word_match_q);
 
   // Statistics
-  fcj_load_count #(.NAME("u_stats.low_q"), .WORDS(26), .WIDTH(32)) u_low (fcj_lane_tb.dut.u_stats.core_clk, fcj_lane_tb.dut.u_stats.low_q);
-  fcj_load_count #(.NAME("u_stats.high_q"), .WORDS(26), .WIDTH(16)) u_high (fcj_lane_tb.dut.u_stats.core_clk, fcj_lane_tb.dut.u_stats.high_q);
-  fcj_load_count #(.NAME("u_stats.hits_q"), .WORDS(8), .WIDTH(32)) u_hits (fcj_lane_tb.dut.u_stats.core_clk, fcj_lane_tb.dut.u_stats.hits_q);
+  fcj_load_count #(.NAME("u_stats.low_q"), .WORDS(26), .WIDTH(32)) u_low (fcj_lane_tb.dut.u_stats.core_clk, fcj_lane_tb.dut.u_stats.low);
+  fcj_load_count #(.NAME("u_stats.high_q"), .WORDS(26), .WIDTH(16)) u_high (fcj_lane_tb.dut.u_stats.core_clk, fcj_lane_tb.dut.u_stats.high);
+  fcj_load_count #(.NAME("u_stats.hits_q"), .WORDS(8), .WIDTH(32)) u_hits (fcj_lane_tb.dut.u_stats.core_clk, fcj_lane_tb.dut.u_stats.hits);
 
   // Register file and rate monitor
   fcj_load_count #(.NAME("u_regs.read_region_q"), .WORDS(4), .WIDTH(32)) u_read_region (fcj_lane_tb.dut.u_regs.core_clk, fcj_lane_tb.dut.u_regs.read_region_q);
