@@ -1,11 +1,7 @@
 # Session set-up of the stages from the clock tree on, timed at the slow and fast corners
 
-define_corners slow fast
-foreach lib [concat $::env(LIB_SLOW) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(LIB_FAST) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner fast $lib
+foreach lib [concat $::env(LIB_SLOW) $::env(LIB_FAST) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
 }
 
 read_db $::env(STAGE_IN)
@@ -19,22 +15,52 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Both modes are timed and repaired together: shift keeps reset and test paths that mission mode
-# cuts by case analysis.
+# cuts by case analysis. Each scene has a mode of its own, because a port budget counts from the
+# register that at_mean_arrival finds nearest the mean, and that register is not the same at the
+# slow and the fast corner. Sign-off times each corner in a session of its own.
+set scene_modes {
+    slow       {func_slow  SDC_FILE       LIB_SLOW}
+    fast       {func_fast  SDC_FILE       LIB_FAST}
+    shift_slow {shift_slow SHIFT_SDC_FILE LIB_SLOW}
+    shift_fast {shift_fast SHIFT_SDC_FILE LIB_FAST}
+}
+set scenes [dict keys $scene_modes]
+dict for {scene setup} $scene_modes {
+    lassign $setup mode sdc libs
+    set_mode $mode
+    define_scene $scene -mode $mode -liberty [concat $::env($libs) $::env(ADDITIONAL_LIBS)]
+}
+
+# at_mean_arrival ranks the registers over every scene of the session. While one mode is read, the
+# clocks of the others are ideal, which gives every register the same arrival in their scenes, so
+# each mode takes the register nearest the mean at its own corner, as sign-off does.
+proc ideal_clocks {mode} {
+    set_mode $mode
+    set clocks [all_clocks]
+    if {[llength $clocks]} {
+        unset_propagated_clock $clocks
+    }
+}
+
 proc read_constraints {} {
-    read_sdc -mode func $::env(SDC_FILE)
-    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-    foreach mode {shift func} {
-        set_mode $mode
-        if {$::clock_tree_built} {
+    set modes [lmap setup [dict values $::scene_modes] {lindex $setup 0}]
+    foreach mode $modes {
+        ideal_clocks $mode
+    }
+    dict for {scene setup} $::scene_modes {
+        lassign $setup mode sdc
+        read_sdc -mode $mode $::env($sdc)
+        ideal_clocks $mode
+    }
+    if {$::clock_tree_built} {
+        foreach mode $modes {
+            set_mode $mode
             set_propagated_clock [all_clocks]
         }
     }
+    set_mode func_slow
 }
 read_constraints
-define_scene shift_slow -mode shift -liberty [concat $::env(LIB_SLOW) $::env(ADDITIONAL_LIBS)]
-define_scene shift_fast -mode shift -liberty [concat $::env(LIB_FAST) $::env(ADDITIONAL_LIBS)]
-set_mode func
-set scenes {slow fast shift_slow shift_fast}
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -82,13 +108,15 @@ proc slack_table {file title} {
     close $channel
 }
 
-# Extracted parasitics, read back for each corner so that both are annotated
+# Extracted parasitics, read back for each corner so that both are annotated. The port budgets are
+# read again on the extracted wires, since the register nearest the mean moves with them.
 proc extracted_timing {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     foreach scene $::scenes {
         read_spef -corner $scene $spef
     }
+    read_constraints
 }
 
 # Sinks of a tree: follow buffers down from a net to the pins that they clock

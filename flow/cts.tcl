@@ -247,11 +247,11 @@ report_clock_skew -corner slow >> $reports/9_clock_tree.txt
 report_clock_skew -corner fast >> $reports/9_clock_tree.txt
 slack_table $reports/9_slack.txt "After the tree, before repair (ps)"
 
-# Timing with the tree: the port budgets now count from the mean arrival at the registers
+# Timing with the tree: the port budgets now count from the mean arrival at the registers, on the
+# wires of this placement
 set ::clock_tree_built 1
-read_constraints
-set_mode func
 estimate_parasitics -placement
+read_constraints
 slack_table $reports/9_slack.txt "After the tree, constraints read again (ps)"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -19,8 +19,8 @@ lassign [left_to_repair] setup hold limits
 set report [open $reports/11_eco.txt w]
 puts $report [format "before: worst setup %.1f ps, worst hold %.1f ps, %d limits missed" $setup $hold $limits]
 
-# Sign-off's own extraction reads hold a few ps worse than this session (1.9 ps here was -1.0 ps
-# there, on a shift-mode input at FF), so every path below the flow's margins is repaired.
+# Sign-off's own extraction and delay calculation read hold at an input port up to about 2 ps worse
+# than this session, so every path below the flow's margins is repaired.
 if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && !$limits && $::env(ECO_FLIP_CELLS) eq ""} {
     puts $report "nothing to repair, the routed database is kept as it is"
 } else {

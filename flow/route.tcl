@@ -15,8 +15,10 @@ if {[catch {global_route -congestion_report_file $reports/10_congestion.rpt -ver
     error "global route overflows, see $reports/10_congestion.rpt: $message"
 }
 
-# Timing on the global routes, repair, and the routes of what the repair changed
+# Timing on the global routes, repair, and the routes of what the repair changed. The port budgets
+# are read again on these wires, which move the register nearest the mean arrival.
 estimate_parasitics -global_routing
+read_constraints
 slack_table $reports/10_slack.txt "After global route (ps)"
 global_route -start_incremental
 repair_design
