@@ -242,14 +242,36 @@ design, and are open.
   exactly as described under Unit benches. A stopped clock and a receive
   reset are run there in the short gates only, and offsets other than these
   three are not run.
+* The lane bench holds every reset port low from time 0, so the simulator
+  sees no falling edge and a reset synchronizer keeps its random start state
+  until the first edge of its clock. The asynchronous assertion at power-up
+  is therefore not exercised there (it is in the resets run, mid-traffic, and
+  in the register port and transmit FIFO unit benches). Every check of the
+  bench starts long after the first edges, so no result depends on it. The
+  bench is held as released, so this stays as it is in this release.
 * ``make unit`` runs each unit bench from a random start state at three
   fixed seeds only, and each seed also moves the bench's own stream. Start
   states and streams are not swept as the lane bench's streams are.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift
   simulation on the netlist covers the chains.
-* Mutants that survive the draw on the fixed RTL (26 of 30 and 19 of 20
-  caught), and one from the draw before, each also tried by hand on a copy of
-  the RTL:
+* Mutants that survive the draw on the RTL with the local clock gates (27 of
+  30 and 16 of 20 caught, where release 1.0's draw caught 26 and 19). The
+  testbench is held as released for this release, so none of them has a
+  better test yet. The three that are new with the gates:
+
+  * The reset term of the matcher's ACTION load stuck at 1. ACTION shares its
+    gate with the rule's mask words, so it then loads on every mask write as
+    well, with the mask's data. The bench writes ACTION after the mask words
+    of a rule, which puts the right value back, so no verdict changes.
+  * A bit of a statistics high part stuck at 0 in its count. No lane run
+    takes a counter past 32 bits (see the point on 48-bit counters above).
+  * The delay buffer's read capture loading whenever its gate is open, in
+    place of only on ``fetch2_q``. The gate opens only on ``fetch2_q`` or in
+    reset, so the extra loads fall in reset, where nothing reads the capture
+    before the next fetch. The sign-off's proof did not finish on it.
+
+  The survivors of release 1.0's draw, each also tried by hand on a copy of
+  the RTL then:
 
   * The matcher gate's enable stuck at 1 at the clock gate's pin. STATUS
     shows the enable flop, which is unchanged, so only the idle power shows

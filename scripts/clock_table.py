@@ -53,7 +53,7 @@ def read_report(path, corner):
             match = LOCAL_ROW.match(line)
             if match:
                 name, branch, level, count, latest, earliest, skew, clock_pin = match.groups()
-                tables["local"][name] = (branch, int(level), int(count), float(latest), float(skew))
+                tables["local"][name] = (branch, int(level), int(count), float(latest), float(earliest), float(skew))
             continue
         match = ROW.match(line)
         if section and match:
@@ -90,18 +90,44 @@ def branch_label(branch):
     return "``%s``" % branch.split(".")[0]
 
 
+def gate_of(name):
+    """The RTL gate that a cell stands for: the layout copies a gate into one cell for each cluster."""
+    return re.sub(r"\.u_icg(_copy\d+)?$", "", name)
+
+
 def local_rows(slow, fast):
     if set(slow["local"]) != set(fast["local"]):
         fail("the slow and fast reports list different local gates")
     if not slow["local"]:
-        return [["None in this database", "", "", "", "", "", ""]]
+        return [["None in this database", "", "", "", "", "", "", ""]]
+    gates = {}
+    for name, (branch, level, count, latest, earliest, skew) in slow["local"].items():
+        fast_latest, fast_earliest = fast["local"][name][3:5]
+        gate = gates.setdefault(gate_of(name), {"branch": branch, "level": level, "cells": 0, "sinks": 0,
+                                                 "latest": -1e9, "earliest": 1e9, "fast_latest": -1e9,
+                                                 "fast_earliest": 1e9})
+        gate["cells"] += 1
+        gate["sinks"] += count
+        gate["latest"] = max(gate["latest"], latest)
+        gate["earliest"] = min(gate["earliest"], earliest)
+        gate["fast_latest"] = max(gate["fast_latest"], fast_latest)
+        gate["fast_earliest"] = min(gate["fast_earliest"], fast_earliest)
     found = []
-    for name, (branch, level, count, latest, skew) in slow["local"].items():
-        label = "``%s``" % name if level == 1 else "``%s`` (level %d)" % (name, level)
-        fast_latest, fast_skew = fast["local"][name][3:]
-        found.append([label, branch_label(branch), "{:,}".format(count), "%.1f" % latest, "%.1f" % skew,
-                      "%.1f" % fast_latest, "%.1f" % fast_skew])
+    for name in sorted(gates):
+        gate = gates[name]
+        label = "``%s``" % name if gate["level"] == 1 else "``%s`` (level %d)" % (name, gate["level"])
+        found.append([label, branch_label(gate["branch"]), str(gate["cells"]), "{:,}".format(gate["sinks"]),
+                      "%.1f" % gate["latest"], "%.1f" % (gate["latest"] - gate["earliest"]),
+                      "%.1f" % gate["fast_latest"], "%.1f" % (gate["fast_latest"] - gate["fast_earliest"])])
     return found
+
+
+def csv_table(title, header, rows):
+    quote = lambda cell: '"%s"' % cell.replace('"', '""')
+    lines = [".. csv-table:: " + title, "   :header: " + ", ".join(quote(cell) for cell in header), ""]
+    for row in rows:
+        lines.append("   " + ", ".join(quote(cell) for cell in row))
+    return lines + [""]
 
 
 def main():
@@ -124,8 +150,9 @@ def main():
                    rows(slow, fast, "core", CORE_NAMES))
     lines += table("Receive, transmit and management trees", ["Clock", "Sinks"] + figures,
                    rows(slow, fast, "trees", TREE_NAMES))
-    lines += table("Local clock gates, below the regional gates and on the other clocks",
-                   ["Gate", "Branch", "Sinks", "SS latest", "SS skew", "FF latest", "FF skew"], local_rows(slow, fast))
+    lines += csv_table("Local clock gates of the RTL, each with its cells in the layout, below the regional gates and on the other clocks",
+                       ["Gate", "Branch", "Cells", "Sinks", "SS latest", "SS skew", "FF latest", "FF skew"],
+                       local_rows(slow, fast))
     lines += table("Gray pointer buses, data at the first synchronizer stage against its clock", ["Bus", "Bits"] + figures,
                    rows(slow, fast, "gray", {name: "``%s``" % name for name in slow["gray"]}))
     lines.append(END)
