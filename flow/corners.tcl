@@ -75,6 +75,141 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# Detailed routing of the signal nets, with the vias on M1 kept inside the pins of the cells
+proc route_details {drc_report} {
+    detailed_route -output_drc $drc_report \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -verbose 1
+}
+
+# M1 of a net's wires, patches and vias, as {x1 y1 x2 y2}
+proc m1_boxes {net layer shapes shape} {
+    set boxes {}
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+        } elseif {[$shape getTechLayer] eq $layer} {
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Whether wire lies beyond both long sides of a pin rectangle one track wide, over a common stretch
+# of half a track or more that the pin's other rectangles leave free
+proc crossed {rect others boxes} {
+    lassign $rect x1 y1 x2 y2
+    if {$x2 - $x1 < $y2 - $y1} {
+        set turn {{box} {lassign $box a b c d; list $b $a $d $c}}
+        set rect [apply $turn $rect]
+        set others [lmap box $others {apply $turn $box}]
+        set boxes [lmap box $boxes {apply $turn $box}]
+        lassign $rect x1 y1 x2 y2
+    }
+    set above {}
+    set below {}
+    foreach box $boxes {
+        lassign $box a b c d
+        if {$a >= $x2 || $c <= $x1 || $b > $y2 || $d < $y1} {
+            continue
+        }
+        set stretch [list [expr {max($a, $x1)}] [expr {min($c, $x2)}]]
+        if {$d > $y2} {
+            lappend above $stretch
+        }
+        if {$b < $y1} {
+            lappend below $stretch
+        }
+    }
+    foreach up $above {
+        foreach down $below {
+            set low [expr {max([lindex $up 0], [lindex $down 0])}]
+            set high [expr {min([lindex $up 1], [lindex $down 1])}]
+            foreach other $others {
+                lassign $other a b c d
+                if {$b <= $y1 && $d >= $y2 && $a < $high && $c > $low} {
+                    if {$a <= $low} {
+                        set low [expr {max($low, $c)}]
+                    } elseif {$c >= $high} {
+                        set high [expr {min($high, $a)}]
+                    }
+                }
+            }
+            if {$high - $low >= ($y2 - $y1) / 2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Pins whose own net has M1 on both sides of a part of the pin one track wide, as {pin x y}
+proc pin_crossings {} {
+    set layer [$::tech findRoutingLayer 1]
+    set width [$layer getWidth]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set boxes [m1_boxes $net $layer $shapes $shape]
+        if {![llength $boxes]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set rects {}
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry rect_layer rect
+                if {$rect_layer eq $layer} {
+                    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+            foreach rect $rects {
+                lassign $rect x1 y1 x2 y2
+                if {min($x2 - $x1, $y2 - $y1) != $width || max($x2 - $x1, $y2 - $y1) <= $width} {
+                    continue
+                }
+                if {[crossed $rect [lsearch -all -inline -not -exact $rects $rect] $boxes]} {
+                    lappend found [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [microns $x1] [microns $y1]]
+                    break
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The kit's DRC deck wants each contact (V0) exactly as wide as its M1 across the M1 (rule
+# V0.M1.AUX.3). Under a part of a pin one track wide that holds while the net's M1 stays on one side
+# of the part, so the stage stops, with the layout written beside its own, on any pin reached from
+# both sides.
+proc check_pin_crossings {file} {
+    set found [pin_crossings]
+    set channel [open $file w]
+    puts $channel "[llength $found] pins reached with M1 from both sides of a part one track wide"
+    foreach pin $found {
+        puts $channel [format "%s at %.3f %.3f um" {*}$pin]
+    }
+    close $channel
+    if {[llength $found]} {
+        write_db $::env(STAGE_OUT)_crossed.odb
+        write_def $::env(STAGE_OUT)_crossed.def
+        error "[llength $found] pins reached with M1 from both sides of a part one track wide, see $file"
+    }
+}
+
 proc save_stage {} {
     write_db $::env(STAGE_OUT).odb
     write_def $::env(STAGE_OUT).def

@@ -21,7 +21,7 @@ puts $report [format "before: worst setup %.1f ps, worst hold %.1f ps, %d limits
 
 # Sign-off's own extraction and delay calculation read hold at an input port up to about 2 ps worse
 # than this session, so every path below the flow's margins is repaired.
-if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && !$limits && $::env(ECO_FLIP_CELLS) eq ""} {
+if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && !$limits} {
     puts $report "nothing to repair, the routed database is kept as it is"
 } else {
     # Cells as they stand, with their nets, so that every net whose pins change or move can be found
@@ -38,22 +38,6 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
 
     remove_fillers
     global_route -start_incremental
-
-    # Cells mirrored in place where sign-off's DRC deck found the router's M1 access to a pin at odds
-    # with the pin's V0 (rule V0.M1.AUX.3); the mirror moves the pins along the row, and their nets
-    # are routed again below.
-    set flipped {}
-    foreach name $::env(ECO_FLIP_CELLS) {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "ECO_FLIP_CELLS names no cell $name"
-        }
-        set location [$inst getLocation]
-        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-        $inst setLocation {*}$location
-        lappend flipped $inst
-    }
-    puts $report "mirrored [llength $flipped] cells"
 
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -80,13 +64,6 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
             }
         }
     }
-    foreach inst $flipped {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
-    }
     dict for {name values} $before {
         foreach net_name [lindex $values 2] {
             dict set touched $net_name 1
@@ -105,18 +82,17 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
 
     # A pin that the router can no longer reach (DRT-1231) can stop it on nets the ECO did not touch:
     # every signal wire then comes off, and the guides stay.
-    if {[catch {detailed_route -output_drc $reports/11_route_drc.rpt \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1} message]} {
+    if {[catch {route_details $reports/11_route_drc.rpt} message]} {
         puts $report "detailed route stopped ($message), routing every signal net again"
         foreach net [$block getNets] {
             if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        detailed_route -output_drc $reports/11_route_drc.rpt \
-            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+        route_details $reports/11_route_drc.rpt
     }
     puts $report "[check_antennas -report_file $reports/11_antenna.txt] antenna violations"
+    check_pin_crossings $reports/11_pin_crossings.txt
 }
 save_stage
 

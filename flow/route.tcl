@@ -44,10 +44,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/10_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+route_details $reports/10_route_drc.rpt
 set antennas [check_antennas -report_file $reports/10_antenna.txt]
 puts "route: $antennas antenna violations after detailed routing"
+check_pin_crossings $reports/10_pin_crossings.txt
 
 # The database is written before extraction, which drops the router's patches.
 save_stage

@@ -93,13 +93,15 @@ export CTS_BALANCE_TOLERANCE = 6
 # Timing repair from the tree on, in ps
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
-# Cells that the ECO mirrors in place, where sign-off's DRC deck found rule V0.M1.AUX.3 at the
-# router's M1 access to their pins (run r6's first routed layout in the frozen outline)
-export ECO_FLIP_CELLS = u_stats._08409_ u_dir_b.u_tx_fifo._11655_
 
 # Routing
 export ROUTE_THREADS = 8
 export ROUTE_LAYER_ADJUSTMENTS = M1 0.25 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The router keeps its M1 vias inside the cells' pins. Left free, it can put M1 on both sides of a
+# part of a pin one track wide, and a contact (V0) under that part is then narrower than its M1,
+# which the kit's DRC deck refuses (rule V0.M1.AUX.3).
+export VIA_IN_PIN_MIN_LAYER = M1
+export VIA_IN_PIN_MAX_LAYER = M1
 # Fill of both flavours, since a filler has to match the implant of its neighbours
 fill_set = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
            DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
