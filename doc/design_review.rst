@@ -334,3 +334,67 @@ before the fix.
        of reset, as its release seen through a synchronizer on the free
        clock shows, with one flop more on the flag's path.
      - ``+test=resets +seed=53`` (stream kept in the bench list)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed again after its sign-off, with the same rules. The
+rows continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 24
+     - The clock report's core skew (43.6 ps at SS in run r6) spanned the four
+       gated branches and left out the ungated branch, whose earliest sink
+       (264.8 ps) made 47.8 ps over every ``core_clk`` sink.
+     - low
+     - Fixed: insertion and skew are judged over every core sink, through
+       gates at any depth, and each branch and local gate is reported beside
+       them (clocking note).
+     - ``make -f scripts/checks.mk clock-report`` in run r8; its self-test on
+       a copy of the routed database with local gates added
+   * - 25
+     - Sign-off's worst hold was +0.3 ps at FF, from ``scan_in[11]``, where the
+       flow read at least its 5 ps margin. The port budgets count from the
+       register that the mean-arrival helper picks. The flow picked it before
+       any parasitics were read and over both corners at once, a register
+       clocked 5.4 ps after the mean at FF on the extracted wires.
+     - medium
+     - Fixed: each corner and mode is a scene of its own, and the stages read
+       the constraints again once the parasitics are in. The flow's hold at
+       the 60 worst port paths lies within -0.6 and +2.7 ps of sign-off's.
+     - sign-off's slack check in run r8, with the table of the ten worst
+       port paths in its record
+   * - 26
+     - The ECO stage mirrored two cells named by their generated instance
+       names, where the DRC deck found rule V0.M1.AUX.3, which breaks with any
+       change of the netlist. The router reached a pin part one track wide
+       with M1 from both sides, so the cell's contact under it was narrower
+       than the metal. Four more such markers in run r6 lay outside the deck's
+       sampled windows.
+     - medium
+     - Fixed: the router keeps its M1 vias inside the pins, and a query after
+       each detailed route stops the stage on any pin reached from both
+       sides. No instance name stands in the settings.
+     - sign-off's drc check in run r8, and the query's reports
+       (``10_pin_crossings.txt``, ``11_pin_crossings.txt``), which flag 39
+       pins on run r6's layout and none on run r8's
+   * - 27
+     - From a random start state the transmit FIFO and register port unit
+       benches failed. Both are bench faults: a reset port low from time 0
+       gives the simulator no falling edge, so a reset synchronizer kept its
+       random start until the first edge of its clock, and the FIFO bench
+       counted overflow and underflow pulses before the reset acted. The
+       register port's ``reg_ack`` keeps its value up to the first
+       ``cfg_clk`` edge of a reset, which the interface now states.
+     - low
+     - Fixed in the unit benches. ``make unit`` runs every unit bench from a
+       random start state at three seeds.
+     - ``make unit`` in run r8's own checks; ``make unit-selftest``
