@@ -6,6 +6,23 @@ ASAP7. Four lanes sit side by side on the exerciser ASIC, one for each in-line
 port pair. This note gives what the chip needs to place, feed, clock and time
 the block, and which views it gets.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds local clock gates below the regional ones, so that register
+groups that rarely load are no longer clocked in every cycle. The clock tree
+stage copies the 123 gates of the RTL into 751 gate cells, each of which clocks
+at most 24 registers. The outline, the pins and the abstract are those of
+release 1.0, but the three Liberty files are rebuilt from the new layout and
+replace the old ones. The deeper trees move the latency from the clock pins
+(Clocks). The mean arrival of ``core_clk`` is now 12.2 ps later at SS and
+7.5 ps later at FF, and the clock of the trigger bus's far end must follow it.
+The receive clocks arrive 15 to 23 ps later at SS, ``tx_clk`` 4.2 ps later,
+and ``cfg_clk`` within 1 ps of release 1.0. At the workload the standard cells
+take 21.5 mW at TT (run r8), down from 38.2 mW in release 1.0 (run r7). The
+block as a whole takes 70.0 mW, an estimate, because 48.5 mW of it comes from
+the SRAMs' model (Estimates).
+
 Hand-off views
 --------------
 
@@ -80,8 +97,8 @@ with the core clock at its centre, where our trunk starts.
 The abstract blocks M1 to M7 over the whole die, so the chip routes over the
 block on M8 and M9 only. Its signal pins are 0.024 um wide and reach 0.084 um
 into the die, four tracks apart (0.192 um). Positions below count from the
-die's south-west corner, in order along the edge, on the LEF of run r6, where
-every pin lies as in run r5.
+die's south-west corner, in order along the edge, on the LEF of run r8, where
+every pin lies as in run r6.
 
 .. list-table:: Pin map
    :header-rows: 1
@@ -178,7 +195,7 @@ and the uncertainty is what the clock's jitter may take of it.
 The Liberty gives each clock pin its latency to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
 the block's 5% derates they come to the figures below, from the clock pin, on
-run r6's database. The mean is that of early and late arrival over the
+run r8's database. The mean is that of early and late arrival over the
 clock's flops, from which the trigger bus and register port budgets count.
 
 .. list-table:: Clock latency from the pin (ps)
@@ -192,40 +209,40 @@ clock's flops, from which the trigger bus and register port budgets count.
      - FF latest
      - FF mean
    * - ``core_clk``
-     - 195.1
-     - 272.9
-     - 226.3
-     - 118.0
-     - 159.9
-     - 136.9
+     - 203.3
+     - 295.4
+     - 238.5
+     - 122.1
+     - 170.1
+     - 144.4
    * - ``rxa_clk``
-     - 85.6
-     - 116.7
-     - 100.1
-     - 54.5
-     - 74.5
-     - 63.5
+     - 98.0
+     - 145.0
+     - 123.4
+     - 61.6
+     - 94.2
+     - 77.7
    * - ``rxb_clk``
-     - 93.9
-     - 129.4
-     - 110.2
-     - 58.8
-     - 78.1
-     - 68.3
+     - 102.6
+     - 148.8
+     - 125.7
+     - 62.7
+     - 88.7
+     - 75.6
    * - ``tx_clk``
-     - 157.4
-     - 198.3
-     - 177.3
-     - 97.6
-     - 124.4
-     - 110.5
+     - 159.8
+     - 201.1
+     - 181.5
+     - 100.4
+     - 127.6
+     - 113.3
    * - ``cfg_clk``
-     - 67.1
-     - 80.6
-     - 73.8
-     - 43.2
-     - 51.9
-     - 47.5
+     - 67.2
+     - 80.8
+     - 74.0
+     - 42.6
+     - 51.0
+     - 46.8
 
 The clocking note gives the trees and their skew. Its insertion figures are
 larger, because sign-off's constraints drive each clock pin through a
@@ -302,8 +319,8 @@ What the chip must provide
 * ``tx*_ready`` keeps to the pattern above.
 * The far ends of the trigger bus (the capture block) and of the register port
   (the management controller) are clocked at our mean arrival, which is
-  226.3 ps after the ``core_clk`` pin at SS and 136.9 ps at FF, and 73.8 ps
-  and 47.5 ps after the ``cfg_clk`` pin. Any skew between a far end and that
+  238.5 ps after the ``core_clk`` pin at SS and 144.4 ps at FF, and 74.0 ps
+  and 46.8 ps after the ``cfg_clk`` pin. Any skew between a far end and that
   arrival comes out of the chip's 550 ps (trigger bus) or 10 ns (register
   port) each way.
 * ``test_mode`` and ``scan_en`` are 0 in function. The Liberty has no arcs on
@@ -325,7 +342,7 @@ routed timing of the same ports, from a timing session on the final layout
 with the SS SPEF and the same constraints as the Liberty (the mission
 constraints without port drivers). Every figure counts from the clock edge at
 its pin, for an ideal edge at each pin and the port's 4 fF load. The table
-comes from ``make view-check`` on run r6's database. For each group it
+comes from ``make view-check`` on run r8's database. For each group it
 gives the port whose routed figure is worst, and the widest residual over all
 ports of the group.
 
@@ -341,144 +358,144 @@ ports of the group.
      - Residual, widest in the group
    * - Receive A
      - setup (rxa_clk)
-     - ``rxa_data[6]``
-     - 45.0
-     - 115.0
-     - 115.0
+     - ``rxa_data[83]``
+     - 18.9
+     - 88.9
+     - 88.9
      - +0.0
    * - Receive A
      - hold (rxa_clk)
-     - ``rxa_data[60]``
-     - 73.9
-     - 83.9
-     - 83.9
+     - ``rxa_data[9]``
+     - 92.7
+     - 102.7
+     - 102.7
      - +0.0
    * - Receive B
      - setup (rxb_clk)
-     - ``rxb_data[62]``
-     - 34.0
-     - 104.0
-     - 104.0
+     - ``rxb_data[55]``
+     - 18.9
+     - 88.9
+     - 88.9
      - +0.0
    * - Receive B
      - hold (rxb_clk)
-     - ``rxb_data[92]``
-     - 79.2
-     - 89.2
-     - 89.2
+     - ``rxb_data[53]``
+     - 86.3
+     - 96.3
+     - 96.3
      - +0.0
    * - Transmit A, data
      - clock to output, latest (tx_clk)
-     - ``txa_data[5]``
-     - 544.7
-     - 571.9
-     - 571.9
+     - ``txa_data[29]``
+     - 526.0
+     - 552.3
+     - 552.2
      - +0.7
    * - Transmit A, data
      - clock to output, earliest (tx_clk)
-     - ``txa_data[129]``
-     - 348.8
-     - 331.4
-     - 331.6
-     - -0.8
+     - ``txa_data[128]``
+     - 355.3
+     - 337.5
+     - 337.6
+     - -0.7
    * - Transmit A, ready
      - setup (tx_clk)
      - ``txa_ready``
-     - 787.9
-     - 857.9
-     - 857.9
+     - 886.2
+     - 956.2
+     - 956.2
      - +0.0
    * - Transmit A, ready
      - hold (tx_clk)
      - ``txa_ready``
-     - -271.3
-     - -261.3
-     - -261.3
+     - -210.4
+     - -200.4
+     - -200.4
      - +0.0
    * - Transmit B, data
      - clock to output, latest (tx_clk)
-     - ``txb_data[68]``
-     - 519.2
-     - 545.2
-     - 545.0
+     - ``txb_data[107]``
+     - 537.4
+     - 564.2
+     - 564.2
      - +0.7
    * - Transmit B, data
      - clock to output, earliest (tx_clk)
-     - ``txb_data[6]``
-     - 370.6
-     - 352.1
-     - 352.2
+     - ``txb_cw``
+     - 369.8
+     - 351.3
+     - 351.4
      - -0.7
    * - Transmit B, ready
      - setup (tx_clk)
      - ``txb_ready``
-     - 843.5
-     - 913.5
-     - 913.5
+     - 730.8
+     - 800.8
+     - 800.8
      - +0.0
    * - Transmit B, ready
      - hold (tx_clk)
      - ``txb_ready``
-     - -266.5
-     - -256.5
-     - -256.5
+     - -197.7
+     - -187.7
+     - -187.7
      - +0.0
    * - Trigger in
      - setup (core_clk)
-     - ``trig_in[1]``
-     - -75.7
-     - -45.7
-     - -45.7
+     - ``trig_in[5]``
+     - -56.5
+     - -26.5
+     - -26.6
      - +0.0
    * - Trigger in
      - hold (core_clk)
-     - ``trig_in[3]``
-     - 168.2
-     - 178.2
-     - 178.2
+     - ``trig_in[2]``
+     - 155.1
+     - 165.1
+     - 165.1
      - +0.0
    * - Trigger out
      - clock to output, latest (core_clk)
-     - ``trig_out[6]``
-     - 444.5
-     - 466.7
-     - 466.5
-     - +0.2
+     - ``trig_out[0]``
+     - 483.4
+     - 507.6
+     - 507.5
+     - +0.6
    * - Trigger out
      - clock to output, earliest (core_clk)
-     - ``trig_out[7]``
-     - 404.0
-     - 383.8
-     - 383.9
-     - -0.1
+     - ``trig_out[5]``
+     - 433.2
+     - 411.5
+     - 411.6
+     - -0.4
    * - Register port in
      - setup (cfg_clk)
      - ``reg_req``
-     - 37.0
-     - 437.0
-     - 437.0
+     - 64.8
+     - 464.8
+     - 464.8
      - +0.0
    * - Register port in
      - hold (cfg_clk)
-     - ``reg_wdata[30]``
-     - 50.3
-     - 60.3
-     - 60.3
+     - ``reg_wdata[20]``
+     - 52.2
+     - 62.2
+     - 62.2
      - +0.0
    * - Register port out
      - clock to output, latest (cfg_clk)
-     - ``reg_rdata[4]``
-     - 335.1
-     - 351.9
-     - 351.7
+     - ``reg_ack``
+     - 345.3
+     - 362.5
+     - 362.4
      - +0.3
    * - Register port out
      - clock to output, earliest (cfg_clk)
-     - ``reg_rdata[30]``
-     - 237.6
-     - 225.7
-     - 225.7
-     - -0.6
+     - ``reg_rdata[9]``
+     - 249.0
+     - 236.5
+     - 236.5
+     - -0.4
 
 The Liberty differs from the routed timing in two ways, both on purpose. Its
 setup and hold checks leave out the clock uncertainty (30 ps of setup on
@@ -488,14 +505,15 @@ arcs and clock tree paths carry no derate, since the chip's timing derates
 them as cell delays, while the checks already hold the block's derates. With
 the uncertainty added and the 5% derates applied, the Liberty meets the routed
 timing within 0.7 ps. The rest is the interpolation of the output tables at
-12.3 fF (the port's own 8.3 fF and the 4 fF load). The same check passes at TT
-and FF, and the TT Liberty set against the SS timing fails it.
+the port's own capacitance and the 4 fF load (11.4 fF at ``txa_data[51]``,
+whose residual is the widest). The same check passes at TT and FF, and the TT
+Liberty set against the SS timing fails it.
 
 Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
 which the views leave out, so that the chip counts its own drivers alone. On
-run r5's database that driver took 26 ps at the ``core_clk`` pin and 21 ps at
-``trig_in[0]`` at SS, besides its slower edge; it was not measured again on
-run r6's.
+run r8's database that driver takes 25.1 ps at the ``core_clk`` pin and
+18.7 ps at ``trig_in[0]`` at SS with the late derate, besides its slower edge
+(a transition of 64 ps and 48 ps, where the views assume an ideal one).
 
 Power
 -----
@@ -509,11 +527,11 @@ SRAMs' M4 supply pins.
 
 The specification limits the block's own IR drop to 3% of each rail, and this
 is its share of the chip's budget, since the drops of the levels add. With
-ideal supplies at all twenty straps, the block uses 1.03% of ``VDD`` (7.2 mV)
-and 1.02% of ``VSS`` (7.2 mV) at the workload's 86.7 mW at TT, of which the
+ideal supplies at all twenty straps, the block uses 0.88% of ``VDD`` (6.2 mV)
+and 0.90% of ``VSS`` (6.3 mV) at the workload's 70.0 mW at TT, of which the
 SRAMs' model gives 48.5 mW. These are sign-off's power and IR checks of run
-r6. The drop of the chip's grid down
-to our straps comes on top, and a strap left unfed raises the block's own.
+r8. The drop of the chip's grid down to our straps comes on top, and a strap
+left unfed raises the block's own.
 
 Estimates
 ---------
@@ -522,12 +540,12 @@ The delay-buffer SRAMs have only a typical Liberty view, which every corner
 reads with a 10% derate in place of 5%. The figures that rest on it are
 estimates: the SRAM paths inside the block at SS and FF (the read path into
 the capture flops of the pin channels, and hold into the SRAM inputs), and
-with them the block's own slack; the latest ``core_clk`` latency, which ends
-at an SRAM clock pin (``max_clock_tree_path`` of ``core_clk`` in each
-Liberty); and the power, IR drop and idle power, which take the
-specification's 1.2 mW for each macro. The port figures of the Liberty pass
-through no SRAM. The GDS holds no layout of the SRAMs, so DRC and LVS do not
-cover them.
+with them the block's own slack; the latest ``core_clk`` latency at SS and TT,
+which ends at an SRAM clock pin (``max_clock_tree_path`` of ``core_clk`` in
+those two Liberty files, while at FF it ends at a transmit FIFO flop); and the
+power, IR drop and idle power, which take the specification's 1.2 mW for each
+macro. The port figures of the Liberty pass through no SRAM. The GDS holds no
+layout of the SRAMs, so DRC and LVS do not cover them.
 
 Test
 ----
