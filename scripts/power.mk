@@ -9,6 +9,9 @@ LOAD_FLAGS = --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wn
 LOAD_RUN = +verilator+seed+1 +test=workload
 POWER_REPORT ?= $(B)/signoff
 POWER_NETLIST ?= $(B)/handoff/fcj_lane.v
+# Behind the local gates no register group is clocked without loading, so the clock share per unit
+# of Liberty energy comes from run r7, the last layout without them.
+POWER_TABLE_FLAGS ?= --clock-share 1.912
 
 .PHONY: load-rates power-table
 
@@ -29,4 +32,4 @@ load-rates:
 # Unit and kind breakdown of the power check in $(POWER_REPORT), with the load rates beside it
 power-table: load-rates
 	python3 scripts/power_table.py --report $(POWER_REPORT)/report.json --instances $(POWER_REPORT)/power/instances.tsv \
-	  --loads $(POWER_DIR)/load_rates.tsv --gates $(POWER_DIR)/gate_rates.tsv --netlist $(POWER_NETLIST) --liberty $(LIB_TYPICAL) --out $(POWER_DIR)/power_table.rst
+	  --loads $(POWER_DIR)/load_rates.tsv --gates $(POWER_DIR)/gate_rates.tsv --netlist $(POWER_NETLIST) --liberty $(LIB_TYPICAL) --out $(POWER_DIR)/power_table.rst $(POWER_TABLE_FLAGS)

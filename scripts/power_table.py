@@ -133,6 +133,9 @@ def main():
     parser.add_argument("--gates", required=True, help="clock edges at each gate in the workload (gate_rates.tsv)")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical Liberty of the cells")
     parser.add_argument("--run", default="", help="name of the run, for the tables' title")
+    parser.add_argument("--clock-share", type=float,
+                        help="uW of a register's clock per fJ of Liberty CLK energy and per GHz, from an earlier run's "
+                             "table, for a layout whose registers that never load are all behind closed gates")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     args = parser.parse_args()
 
@@ -176,7 +179,8 @@ def main():
     # Clock edges per ns at each register's clock pin, from the innermost gate above it
     def clock_rate(name):
         port, gates = sinks[name]
-        gate = gates[-1] if gates else "u_" + port
+        # The layout copies a gate into one cell for each cluster, and every copy has its gate's enable.
+        gate = re.sub(r"_copy\d+$", "", gates[-1]) if gates else "u_" + port
         if gate not in edges:
             fail(f"no edge count for the gate {gate} above {name}")
         return edges[gate] / window
@@ -195,9 +199,12 @@ def main():
         if name in sinks and name in register_set and rates.get(register_group(name), (0, 1.0))[1] == 0.0:
             idle_power += internal + switching
             idle_weight += energy[master] * clock_rate(name)
-    if idle_weight == 0.0:
-        fail("no register group without loads to scale the clock's share from")
-    per_weight = idle_power / idle_weight
+    if args.clock_share is not None:
+        per_weight = args.clock_share * 1e-3
+    elif idle_weight == 0.0:
+        fail("no register group without loads to scale the clock's share from; give --clock-share")
+    else:
+        per_weight = idle_power / idle_weight
 
     unit_power = collections.defaultdict(lambda: collections.Counter())
     group_power = collections.defaultdict(lambda: collections.Counter())
@@ -242,8 +249,9 @@ def main():
         lines += [f"   * - {kind}", f"     - {kind_total[key]:.2f}", f"     - {100 * kind_total[key] / cell_total:.1f}%"]
     lines += ["   * - standard cells", f"     - {cell_total:.2f}", "     - 100%"]
     lines += ["   * - macros (model estimate)", f"     - {figures['macro_power_mw']:.2f}", "     -", ""]
-    lines += [f"A register's clock share is {per_weight * 1e3:.3f} uW per fJ of Liberty CLK energy and per GHz, the "
-              "dynamic power of the register groups that never load in the workload.", ""]
+    source = ("as given from an earlier run" if args.clock_share is not None else
+              "the dynamic power of the register groups that never load in the workload")
+    lines += [f"A register's clock share is {per_weight * 1e3:.3f} uW per fJ of Liberty CLK energy and per GHz, {source}.", ""]
     lines += [f"Sign-off figures: power_mw {figures['power_mw']:.2f}, macro_power_mw {figures['macro_power_mw']:.2f}, "
               f"standard cells {figures['power_mw'] - figures['macro_power_mw']:.2f}, of which sequential "
               f"{figures['sequential_power_mw']:.2f}, clock {figures['clock_power_mw']:.2f}, combinational "

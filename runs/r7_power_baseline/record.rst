@@ -24,7 +24,7 @@ netlist and sorts each instance into a unit and a kind:
 * a register's dynamic power is split into its clock's share and its data's.
   The register groups that never load in the workload (the rule value and mask
   registers, the statistics high parts, the read region registers) burn only
-  clock power, which gives 1.03 uW per fJ of Liberty CLK energy and per GHz.
+  clock power, which gives 1.91 uW per fJ of Liberty CLK energy and per GHz.
   Every other register gets that power at its own clock's rate, and the rest
   of its power is counted as data. This split is an estimate.
 
