@@ -837,7 +837,8 @@ sinks.
      -
      - 16.1
 
-So we expect about 22 mW at the workload. The candidates we dropped:
+So we expect about 22 mW at the workload. Run r8 measured 21.48 mW, with the
+register clocks at 6.9 mW and the tree at 6.1 mW. The candidates we dropped:
 
 * The verdict line of the rewrite stage (912 flops a direction) loads on 85%
   of the cycles. Loading it only on valid blocks would save about 0.25 mW and

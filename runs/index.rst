@@ -82,13 +82,24 @@ run.
      - 0 beyond stock
      - 68,203
      - 11,690
+   * - r8 (local clock gates, release 1.1)
+     - GDS, full sign-off from a clean checkout
+     - +28.1
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 72,985
+     - 12,141
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
 layout and full sign-off; r4, the first clean sign-off; r5, the sign-off after the review of the later
 changes; r6, the sign-off after every open finding was fixed, in the frozen
 outline, with the two failed starts that preceded it, and the release; r7,
-release 1.0 rebuilt, with its workload power by unit, kind and register group.
+release 1.0 rebuilt, with its workload power by unit, kind and register group;
+r8, the local clock gates, the fixes of the release review and release 1.1,
+with the layouts of the clock tree that failed on the way.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench

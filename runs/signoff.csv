@@ -7,16 +7,17 @@ fcj_lane,bench_workload_end_ns,62743
 fcj_lane,bench_workload_frames,1970
 fcj_lane,bench_workload_start_ns,4743
 fcj_lane,bench_zero_delay_latency_ns,53.53
-fcj_lane,cell_area_um2,11689.6
+fcj_lane,cell_area_um2,12141.3
+fcj_lane,cell_power_mw,21.4809
 fcj_lane,core_area_um2,28219.3
 fcj_lane,die_area_um2,29719.3
-fcj_lane,excepted_endpoints,14128
+fcj_lane,excepted_endpoints,16444
 fcj_lane,exceptions,22
-fcj_lane,hold_slack_ns,0.000332
+fcj_lane,hold_slack_ns,0.005573
 fcj_lane,max_delays_ns,1
 fcj_lane,period_ns,1
-fcj_lane,power_mw,86.6937
-fcj_lane,setup_slack_ns,0.032085
-fcj_lane,synth_cells,58266
-fcj_lane,timed_endpoints,75017
-fcj_lane,wire_length_um,562732
+fcj_lane,power_mw,69.9869
+fcj_lane,setup_slack_ns,0.028119
+fcj_lane,synth_cells,59883
+fcj_lane,timed_endpoints,76543
+fcj_lane,wire_length_um,580093
