@@ -384,3 +384,17 @@ unit of Liberty energy. The check that stops a route stage on a pin reached
 from both sides was seen to flag 39 pins on run r6's layout in a separate
 session, not inside a stage.
 
+Release run
+-----------
+
+``signoff run signoff/fcj_lane.toml --release`` then ran on the same build,
+from the clone brought to commit 57bc698 (the recorded figures and this
+record, nothing that the build reads), with nothing open and tb/pending
+empty::
+
+   PASS  faults       10 of 10 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS fcj_lane: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1 is declared from commit 61ee84f.
+
