@@ -52,10 +52,10 @@ module fcj_lane_tb;
   logic rx_clk[2] = '{0, 0};
 
   // Ports
-  logic core_rst_n = 0;
-  logic tx_rst_n = 0;
-  logic cfg_rst_n = 0;
-  logic rx_rst_n[2] = '{0, 0};
+  logic core_rst_n = 1;
+  logic tx_rst_n = 1;
+  logic cfg_rst_n = 1;
+  logic rx_rst_n[2] = '{1, 1};
   logic [131:0] rx_data[2];
   logic rx_valid[2] = '{0, 0};
   logic rx_cw[2] = '{0, 0};
@@ -2212,6 +2212,14 @@ module fcj_lane_tb;
       run_rx_clock(0);
       run_rx_clock(1);
     join_none
+    // The reset ports fall just after time 0, ahead of every clock edge, so each
+    // reset synchronizer is asserted at power-up. A port low from time 0 gives
+    // the simulator no edge.
+    #0.1;
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    cfg_rst_n = 0;
+    rx_rst_n = '{0, 0};
     started = 1;
   end
 
