@@ -1718,6 +1718,28 @@ module fcj_lane_tb;
 
   // Registers
 
+  // ACTION written ahead of the rule's masks must keep its value, since a mask
+  // write opens the same clock gate as ACTION
+  task automatic rule_action_first();
+    bit [31:0] action = 32'h0000_B6A5;
+    for (int r = 0; r < jam_rules; r += (jam_rules - 1)) begin
+      reg_wr(R_RULE_BASE + 16'(32 * r + 16), action);
+      for (int i = 0; i < 6; i++) begin
+        reg_wr(R_RULE_BASE + 16'(32 * r + 8 + i), 32'h3C3C_0000 + 32'h0101 * (i + 1));
+        reg_wr(R_RULE_BASE + 16'(32 * r + i), 32'h0000_5A5A - i);
+      end
+      reg_expect(R_RULE_BASE + 16'(32 * r + 16), action, 32'h0000_F7F7);
+      for (int i = 0; i < 6; i++) begin
+        reg_expect(R_RULE_BASE + 16'(32 * r + 8 + i), 32'h3C3C_0000 + 32'h0101 * (i + 1));
+        reg_wr(R_RULE_BASE + 16'(32 * r + 8 + i), 0);
+        reg_wr(R_RULE_BASE + 16'(32 * r + i), 0);
+      end
+      reg_expect(R_RULE_BASE + 16'(32 * r + 16), action, 32'h0000_F7F7);
+      reg_wr(R_RULE_BASE + 16'(32 * r + 16), 0);
+      if (jam_rules == 1) break;
+    end
+  endtask
+
   task automatic test_regs();
     bit [31:0] v;
     longint c;
@@ -1808,6 +1830,8 @@ module fcj_lane_tb;
       reg_wr(R_RULE_BASE + 16'(32 * r + 16), 0);
       if (jam_rules == 1) break;
     end
+
+    rule_action_first();
 
     // Trigger bus
     set_trig(8'h5A);
