@@ -73,3 +73,45 @@ unit-selftest:
 	$(call unit_broken,rate_gate_long,tb_fcj_rate_mon,tests/cases/rate_mon_gate0_long.patch,gate 0: 5 counts add up to)
 	$(call unit_broken,stats_latch_any_read,tb_fcj_stats,tests/cases/stats_latch_any_read.patch,^FAIL.*high word)
 	@echo "unit-selftest: both benches refused their broken RTL, as they must"
+
+# Lane bench from a random start: the resets run, built as the sign-off builds the bench, with
+# every flop and undriven variable random at power-up (make lane-random-start)
+LANE_DIR = build/lane_random
+LANE_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+LANE_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LANE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANE_RTL ?= $(UNIT_RTL)
+LANE_JOBS ?= 4
+LANE_SEEDS ?= 1 2 3
+LANE_RUN ?= +test=resets +seed=53
+LANE_SECONDS ?= 120
+
+.PHONY: lane-random-start
+
+# A run passes as at sign-off: exit 0, BENCH PASS as its last line, and no failure, error or
+# assertion on the way. The seeds run side by side.
+lane-random-start:
+	@mkdir -p $(LANE_DIR) && rm -f $(LANE_DIR)/*.log $(LANE_DIR)/*.code
+	@verilator --binary --timing --timescale 1ns/1ps -j $(LANE_JOBS) -Wno-fatal --x-initial unique --x-assign unique \
+	  --top-module $(LANE_TOP) --Mdir $(LANE_DIR)/obj -o $(LANE_TOP) \
+	  $(LANE_RTL) $(UNIT_MODELS) $(LANE_TB) > $(LANE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(LANE_DIR)/build.log; echo "lane-random-start: build failed" >&2; exit 1; }
+	@for seed in $(LANE_SEEDS); do \
+	  ( timeout $(LANE_SECONDS) $(LANE_DIR)/obj/$(LANE_TOP) +verilator+seed+$$seed +verilator+rand+reset+2 \
+	      $(LANE_RUN) +period_ns=$(LANE_PERIOD) > $(LANE_DIR)/seed_$$seed.log 2>&1; echo $$? > $(LANE_DIR)/seed_$$seed.code ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for seed in $(LANE_SEEDS); do \
+	  log=$(LANE_DIR)/seed_$$seed.log; code=$$(cat $(LANE_DIR)/seed_$$seed.code); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    verdict=pass; \
+	  else \
+	    verdict="FAIL (exit $$code): $$(grep -m1 -E 'FAIL |%Error|Assertion failed|watchdog' $$log | cut -c1-160)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  printf 'lane-random-start: seed %s %s\n' $$seed "$$verdict"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "lane-random-start: $$failed of $(words $(LANE_SEEDS)) seeds failed, logs in $(LANE_DIR)" >&2; exit 1; fi; \
+	echo "lane-random-start: $(LANE_RUN) passed from a random start at seeds $(LANE_SEEDS)"
