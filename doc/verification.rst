@@ -117,9 +117,9 @@ Each run is one plusarg of the bench. Each has its own watchdog and ends in
      - traffic, then both links down with ``tx_clk``, ``core_clk`` and
        ``cfg_clk`` running; brackets the idle window for the power estimate
    * - ``+test=regs``
-     - register map, every counter 0 after reset, gated regions, forced gates,
-       counter latching and clear, DELAY written in traffic, rules written in
-       traffic
+     - register map, every counter 0 after reset, a rule's ACTION written
+       ahead of its masks and values, gated regions, forced gates, counter
+       latching and clear, DELAY written in traffic, rules written in traffic
    * - ``+test=fifo``
      - longest frames with an insert rule of N = 15 and two deletable fill
        blocks in each gap, receive and transmit clocks 200 ppm apart both
@@ -152,11 +152,20 @@ about 70 s of it building and 50 s running, and the sign-off target runs
 
 A reset port that is low from time 0 gives the simulator no falling edge, so
 a reset synchronizer keeps its random start until the first edge of its
-clock, where in silicon it is held from power-up. The register port and
-transmit FIFO benches therefore lower their reset ports just after time 0,
-before the first clock edge. The transmit FIFO bench counts the overflow and
-underflow outputs only from the end of the power-on reset, because up to the
-first edge of that reset they still hold their random start.
+clock, where in silicon it is held from power-up. The lane bench and the
+register port and transmit FIFO benches therefore lower their reset ports
+just after time 0, before the first clock edge. The transmit FIFO bench counts
+the overflow and underflow outputs only from the end of the power-on reset,
+because up to the first edge of that reset they still hold their random
+start.
+
+The sign-off runs the lane bench with every flop starting at 0. ``make
+lane-random-start`` builds the lane bench with the sign-off's options and
+runs ``+test=resets +seed=53`` with every flop and undriven variable random
+(``+verilator+rand+reset+2``) at seeds 1, 2 and 3 side by side
+(``LANE_SEEDS``). A seed passes as a sign-off run does, and the target fails
+if any seed fails. It takes about a minute, most of it building. On the RTL
+with the fault of design review finding 20 brought back, every seed fails.
 
 The rate-monitor bench drives each receive clock with a half period of whole
 femtoseconds, so it knows the period that it drives and checks it. A gate of
@@ -242,40 +251,26 @@ design, and are open.
   exactly as described under Unit benches. A stopped clock and a receive
   reset are run there in the short gates only, and offsets other than these
   three are not run.
-* The lane bench holds every reset port low from time 0, so the simulator
-  sees no falling edge and a reset synchronizer keeps its random start state
-  until the first edge of its clock. The asynchronous assertion at power-up
-  is therefore not exercised there (it is in the resets run, mid-traffic, and
-  in the register port and transmit FIFO unit benches). Every check of the
-  bench starts long after the first edges, so no result depends on it. The
-  bench is held as released, so this stays as it is in this release.
 * ``make unit`` runs each unit bench from a random start state at three
   fixed seeds only, and each seed also moves the bench's own stream. Start
   states and streams are not swept as the lane bench's streams are.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift
   simulation on the netlist covers the chains.
 * Mutants that survive the draw on the RTL with the local clock gates (27 of
-  30 and 16 of 20 caught, where release 1.0's draw caught 26 and 19). The
-  testbench is held as released for this release, so none of them has a
-  better test yet. The three that are new with the gates:
+  30 and 17 of 20 caught, where release 1.0's draw caught 26 and 19). The
+  draw runs the lane bench alone, since an extra bench must have the lane as
+  its top and may not reach inside it. So a unit bench that forces flops
+  cannot answer a survivor there. Each survivor below is out of reach of any
+  run, for the reason given:
 
-  * The reset term of the matcher's ACTION load stuck at 1. ACTION shares its
-    gate with the rule's mask words, so it then loads on every mask write as
-    well, with the mask's data. The bench writes ACTION after the mask words
-    of a rule, which puts the right value back, so no verdict changes.
-  * A bit of a statistics high part stuck at 0 in its count. No lane run
-    takes a counter past 32 bits (see the point on 48-bit counters above).
+  * Bit 4 of a statistics high part stuck at 0 in its count (the overflow
+    counter of direction B). Only a count past 2^36 sets it. No lane
+    run takes a counter past 32 bits (see the point on 48-bit counters above)
+    and the RTL has no preload path.
   * The delay buffer's read capture loading whenever its gate is open, in
     place of only on ``fetch2_q``. The gate opens only on ``fetch2_q`` or in
     reset, so the extra loads fall in reset, where nothing reads the capture
     before the next fetch. The sign-off's proof did not finish on it.
-
-  The survivors of release 1.0's draw, each also tried by hand on a copy of
-  the RTL then:
-
-  * The matcher gate's enable stuck at 1 at the clock gate's pin. STATUS
-    shows the enable flop, which is unchanged, so only the idle power shows
-    the gate open.
   * The transmit FIFO's underflow hold register reloaded whenever no request
     is outstanding. The core side reads that register only while a request
     is outstanding, so no count changes, the exact counts included.
@@ -285,20 +280,31 @@ design, and are open.
     and every frame ahead of it finished its header before that SOF, so by
     the specification their verdicts are all back at least 5 cycles before
     that lookup.
-  * A rate-monitor clock-stop counter reset to 4 in place of 0. It calls the
-    receive clock stopped 4 cycles early only if the clock stays stopped for
-    12 to 15 core cycles after a receive reset, and only in a gate that
-    reports, which no run can place to the cycle.
+  * The rate monitor's clock-stop counter of port B reset to 4 in place of 0.
+    It then calls the receive clock stopped after 12 quiet core cycles from
+    the end of a reset, in place of 16, and the clock must return within 12
+    to 15 cycles for this to differ. A stop seen there falls in the first gate
+    after the reset, which never reports, and that gate's end clears it. Only
+    a RATE_CTRL write whose restart lands in the first ten core cycles after
+    the reset ends would start a gate that reports, and no run can place a
+    register write and a receive clock to the core cycle.
   * The transmit FIFO write side's reset synchronizer with its first stage
     never reset, which releases that side one core edge early. No output
     shows which block the release admits first.
-  * From the draw before the fixes, a verdict-table entry reset or cleared to
-    "no header" in place of "expired". A verdict still on its way after a
-    flush then marks its entry ready, but the next SOF that takes that tag
-    sets it waiting first, and the specification bounds the verdict to
-    arrive before that SOF.
 
-  The test-mode select of a receive buffer's reset synchronizer, inverted, is
-  caught by the resets run (the receive reset behind a shut gate with the
-  clock stopped), the verdict bypass inverted by the delays, late and resets
-  runs, and the line's CRC marking stuck at 0 by the late run's short gaps.
+  Two survivors of earlier draws are not in this one. The matcher gate's
+  enable stuck at 1 at the clock gate's pin (release 1.0) shows only in the
+  idle power, since STATUS shows the enable flop. A verdict-table entry reset
+  or cleared to "no header" in place of "expired" (the draw before the
+  fixes) marks its entry ready when a verdict arrives after a flush, but the
+  next SOF that takes that tag sets it waiting first, and the specification
+  bounds the verdict to arrive before that SOF.
+
+  The reset term of the matcher's ACTION load stuck at 1, which loads ACTION
+  with the mask's data on every mask write through their shared clock gate,
+  is caught by the regs run, which writes a rule's ACTION ahead of its masks
+  and reads it back. The test-mode select of a receive buffer's reset
+  synchronizer, inverted, is caught by the resets run (the receive reset
+  behind a shut gate with the clock stopped), the verdict bypass inverted by
+  the delays, late and resets runs, and the line's CRC marking stuck at 0 by
+  the late run's short gaps.
