@@ -52,10 +52,10 @@ module fcj_lane_tb;
   logic rx_clk[2] = '{0, 0};
 
   // Ports
-  logic core_rst_n = 0;
-  logic tx_rst_n = 0;
-  logic cfg_rst_n = 0;
-  logic rx_rst_n[2] = '{0, 0};
+  logic core_rst_n = 1;
+  logic tx_rst_n = 1;
+  logic cfg_rst_n = 1;
+  logic rx_rst_n[2] = '{1, 1};
   logic [131:0] rx_data[2];
   logic rx_valid[2] = '{0, 0};
   logic rx_cw[2] = '{0, 0};
@@ -1718,6 +1718,28 @@ module fcj_lane_tb;
 
   // Registers
 
+  // ACTION written ahead of the rule's masks must keep its value, since a mask
+  // write opens the same clock gate as ACTION
+  task automatic rule_action_first();
+    bit [31:0] action = 32'h0000_B6A5;
+    for (int r = 0; r < jam_rules; r += (jam_rules - 1)) begin
+      reg_wr(R_RULE_BASE + 16'(32 * r + 16), action);
+      for (int i = 0; i < 6; i++) begin
+        reg_wr(R_RULE_BASE + 16'(32 * r + 8 + i), 32'h3C3C_0000 + 32'h0101 * (i + 1));
+        reg_wr(R_RULE_BASE + 16'(32 * r + i), 32'h0000_5A5A - i);
+      end
+      reg_expect(R_RULE_BASE + 16'(32 * r + 16), action, 32'h0000_F7F7);
+      for (int i = 0; i < 6; i++) begin
+        reg_expect(R_RULE_BASE + 16'(32 * r + 8 + i), 32'h3C3C_0000 + 32'h0101 * (i + 1));
+        reg_wr(R_RULE_BASE + 16'(32 * r + 8 + i), 0);
+        reg_wr(R_RULE_BASE + 16'(32 * r + i), 0);
+      end
+      reg_expect(R_RULE_BASE + 16'(32 * r + 16), action, 32'h0000_F7F7);
+      reg_wr(R_RULE_BASE + 16'(32 * r + 16), 0);
+      if (jam_rules == 1) break;
+    end
+  endtask
+
   task automatic test_regs();
     bit [31:0] v;
     longint c;
@@ -1808,6 +1830,8 @@ module fcj_lane_tb;
       reg_wr(R_RULE_BASE + 16'(32 * r + 16), 0);
       if (jam_rules == 1) break;
     end
+
+    rule_action_first();
 
     // Trigger bus
     set_trig(8'h5A);
@@ -2212,6 +2236,14 @@ module fcj_lane_tb;
       run_rx_clock(0);
       run_rx_clock(1);
     join_none
+    // The reset ports fall just after time 0, ahead of every clock edge, so each
+    // reset synchronizer is asserted at power-up. A port low from time 0 gives
+    // the simulator no edge.
+    #0.1;
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    cfg_rst_n = 0;
+    rx_rst_n = '{0, 0};
     started = 1;
   end
 
