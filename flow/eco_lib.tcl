@@ -1,0 +1,375 @@
+# Procs of the functional ECO on the routed database
+
+proc eco_inst {inst} {
+    if {[string match "_*_p_odb__dbInst" $inst]} {
+        return $inst
+    }
+    set found [[ord::get_db_block] findInst $inst]
+    if {$found eq "NULL"} {
+        error "eco: no instance $inst"
+    }
+    return $found
+}
+
+proc eco_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Cells that only pass a signal on, which the clock trees and the scan paths hold
+proc eco_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco_clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach name {CLK A} {
+            set pin [$inst findITerm $name]
+            if {$pin ne "NULL"} {
+                set iterm $pin
+                break
+            }
+        }
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc eco_leaf_net {x y candidates} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_distance ""
+    foreach name $candidates {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_leaf_net: no net $name"
+        }
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [eco_centre [$driver getInst]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# A leaf belongs to a region's tree when its buffer hangs, through buffers alone, from a clock port
+# or a regional gate. A buffer below a local gate copy is gated by that gate's own enable.
+proc eco_region_leaves {patterns {port ""}} {
+    set block [ord::get_db_block]
+    set regional [expr {[info exists ::env(CTS_REGIONAL_GATES)] ? $::env(CTS_REGIONAL_GATES) : "u_idle.u_cg_*"}]
+    set seen {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set name [$inst getName]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+                break
+            }
+        }
+        if {!$match} {
+            continue
+        }
+        set net [$clock getNet]
+        set net_name [$net getName]
+        if {[dict exists $seen $net_name]} {
+            continue
+        }
+        dict set seen $net_name 1
+
+        set driver [eco_driver $net]
+        if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set source [$driver getInst]
+        set ungated 0
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set input [$source findITerm A]
+            if {$input eq "NULL" || ![eco_repeater $source]} {
+                set ungated [string match $regional [$source getName]]
+                break
+            }
+            set upper [$input getNet]
+            if {$upper eq "NULL"} {
+                break
+            }
+            if {[llength [$upper getBTerms]]} {
+                set ungated 1
+                break
+            }
+            set upper_driver [eco_driver $upper]
+            if {$upper_driver eq ""} {
+                break
+            }
+            set source [$upper_driver getInst]
+        }
+        if {!$ungated} {
+            continue
+        }
+        if {$port ne "" && [eco_clock_port $clock] ne $port} {
+            continue
+        }
+        lappend leaves $net_name
+    }
+    return $leaves
+}
+
+proc eco_gate_leaves {gate_name} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        error "eco_gate_leaves: $gate_name is no clock gate"
+    }
+    set prefix "${gate_name}_copy"
+    set length [string length $prefix]
+    set leaves {}
+    foreach inst [concat [list $gate] [$block getInsts]] {
+        set name [$inst getName]
+        if {$inst ne $gate && !([string equal -length $length $prefix $name] && [string is digit -strict [string range $name $length end]])} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL" && [$net getName] ni $leaves} {
+            lappend leaves [$net getName]
+        }
+    }
+    return $leaves
+}
+
+# Scan path
+
+proc eco_synchronizer_stage {inst} {
+    return [string match "*stage_q*" [$inst getName]]
+}
+
+proc eco_scan_flop {inst} {
+    return [string match "SDF*" [[$inst getMaster] getName]]
+}
+
+# The scan flop or input port ahead of a scan flop, back through the buffers of its scan input
+proc eco_scan_previous {flop} {
+    set net [[$flop findITerm SI] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[eco_scan_flop $inst]} {
+            return $inst
+        }
+        if {![eco_repeater $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The scan flop after a net, through up to eight levels of buffers, or else the output ports that
+# the net reaches. The last flop of a chain can drive a functional port beside its scan output.
+proc eco_scan_next {net} {
+    set ports {}
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set following {}
+        foreach current $frontier {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend ports [$bterm getName]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" && [eco_scan_flop $inst]} {
+                    return $inst
+                }
+                if {$pin eq "A" && [eco_repeater $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend following [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set frontier $following
+    }
+    return $ports
+}
+
+# Last flop of the chain that a scan flop is on, or "" when the chain does not reach a port
+proc eco_scan_last {flop} {
+    set seen {}
+    while {![dict exists $seen $flop]} {
+        dict set seen $flop 1
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set next [eco_scan_next $net]
+        if {$next eq ""} {
+            return ""
+        }
+        if {![string match "_*_p_odb__dbInst" $next]} {
+            return $flop
+        }
+        set flop $next
+    }
+    return ""
+}
+
+# The new flop goes in front of the nearest chained flop of its clock that allows it. A chain must
+# not end on a synchronizer stage, and the two stages of a synchronizer stay next to each other.
+proc eco_stitch_flop {flop} {
+    set block [ord::get_db_block]
+    set flop [eco_inst $flop]
+    set name [$flop getName]
+    if {![eco_scan_flop $flop]} {
+        error "eco_stitch_flop: $name is no scan flop"
+    }
+    if {[[$flop findITerm SI] getNet] ne "NULL"} {
+        error "eco_stitch_flop: $name is on a chain already"
+    }
+    set port [eco_clock_port [$flop findITerm CLK]]
+    if {$port eq ""} {
+        error "eco_stitch_flop: $name has no clock from a port"
+    }
+
+    lassign [eco_centre $flop] x y
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $flop || ![eco_scan_flop $inst] || [[$inst findITerm SI] getNet] eq "NULL"} {
+            continue
+        }
+        lassign [eco_centre $inst] inst_x inst_y
+        lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
+    }
+
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set next [lindex $candidate 1]
+        if {[eco_clock_port [$next findITerm CLK]] ne $port} {
+            continue
+        }
+        set previous [eco_scan_previous $next]
+        if {[string match "_*_p_odb__dbInst" $previous] && [eco_synchronizer_stage $previous] && [eco_synchronizer_stage $next]} {
+            puts "eco_stitch_flop: $name not put between the synchronizer stages [$previous getName] and [$next getName]"
+            continue
+        }
+        set last [eco_scan_last $next]
+        if {$last eq ""} {
+            puts "eco_stitch_flop: the chain of [$next getName] does not reach a scan output"
+            continue
+        }
+        if {[eco_synchronizer_stage $last]} {
+            puts "eco_stitch_flop: $name not put in front of [$next getName], whose chain ends on the synchronizer stage [$last getName]"
+            continue
+        }
+
+        set output [$flop findITerm QN]
+        set output_net [$output getNet]
+        if {$output_net eq "NULL"} {
+            set output_net [odb::dbNet_create $block "${name}_scan_q"]
+            $output connect $output_net
+        }
+        set scan_in [$next findITerm SI]
+        set scan_in_net [$scan_in getNet]
+        $scan_in disconnect
+        [$flop findITerm SI] connect $scan_in_net
+        $scan_in connect $output_net
+        [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+        return [$next getName]
+    }
+    error "eco_stitch_flop: no chain of $port can take $name"
+}
+
+# Legal sites for the new instances alone; every other instance is held fixed (FIRM) meanwhile.
+proc eco_legalize {insts} {
+    set block [ord::get_db_block]
+    set new {}
+    foreach inst $insts {
+        dict set new [eco_inst $inst] 1
+    }
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new $inst]} {
+            continue
+        }
+        set status [$inst getPlacementStatus]
+        lappend kept [list $inst $status [$inst getLocation] [$inst getOrient]]
+        if {[$inst isPlaced] && ![$inst isFixed]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+
+    set failed [catch {detailed_placement} message]
+    foreach record $kept {
+        lassign $record inst status
+        if {[$inst getPlacementStatus] ne $status} {
+            $inst setPlacementStatus $status
+        }
+    }
+    if {$failed} {
+        error "eco_legalize: detailed placement failed: $message"
+    }
+
+    set moved {}
+    foreach record $kept {
+        lassign $record inst status location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            lappend moved [$inst getName]
+        }
+    }
+    if {[llength $moved]} {
+        error "eco_legalize: [llength $moved] instances moved, among them [lrange $moved 0 4]"
+    }
+    foreach inst [dict keys $new] {
+        if {![$inst isPlaced]} {
+            error "eco_legalize: [$inst getName] found no place"
+        }
+    }
+}
