@@ -1,0 +1,230 @@
+# Spare cells for metal-only fixes, placed in groups over each region once the fillers are out
+
+# Settings of flow/settings.mk that this file reads:
+# # Spare cells: groups of gates and scan flops over each region, inputs tied low, outputs open. A
+# # region is a name and its instance patterns joined by commas; gate and tie cells take the region's
+# # own flavour (L or R).
+# export SPARE_REGIONS = dir_a:u_dir_a.* dir_b:u_dir_b.* match:u_match.* stats:u_stats.* \
+#                        shared:u_regs.*,u_reg_port.*,u_rate.*,u_idle.*,u_trig.*
+# export SPARE_GROUPS_PER_REGION = dir_a:15 dir_b:15 match:6 stats:6 shared:4
+# export SPARE_GROUP_CELLS = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AND2x2:1 OR2x2:1 XOR2x2:1 BUFx2:1
+# export SPARE_GROUP_FLOPS = 2
+# export SPARE_FLOP_CELL = SDFHx1_ASAP7_75t_L
+# export SPARE_TIE_CELL = TIELOx1
+
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+foreach name {SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL} {
+    if {![info exists ::env($name)]} {
+        error "eco_spares: $name is not set"
+    }
+}
+set spare_block [ord::get_db_block]
+set spare_db [ord::get_db]
+set spare_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc spare_master {name} {
+    set master [$::spare_db findMaster $name]
+    if {$master eq "NULL"} {
+        error "eco_spares: no master $name"
+    }
+    return $master
+}
+
+# Gate masters of each flavour, checked against the cells kept out of the flow
+set gate_mix {}
+foreach item $::env(SPARE_GROUP_CELLS) {
+    lassign [split $item :] cell count
+    lappend gate_mix $cell $count
+}
+foreach flavour {L R} {
+    foreach cell [concat [dict keys $gate_mix] [list $::env(SPARE_TIE_CELL)]] {
+        set name ${cell}_ASAP7_75t_$flavour
+        spare_master $name
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                error "eco_spares: $name is a cell kept out of the flow ($pattern)"
+            }
+        }
+    }
+}
+set flop_master [spare_master $::env(SPARE_FLOP_CELL)]
+
+# Cells of each region before the spares go in
+set region_patterns {}
+foreach item $::env(SPARE_REGIONS) {
+    lassign [split $item :] region patterns
+    dict set region_patterns $region [split $patterns ,]
+}
+set region_cells {}
+foreach inst [$spare_block getInsts] {
+    set name [$inst getName]
+    dict for {region patterns} $region_patterns {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict lappend region_cells $region $inst
+                break
+            }
+        }
+    }
+}
+
+# Groups on a grid over each region's cells, each at the cell nearest its grid point
+set spares {}
+set groups {}
+foreach item $::env(SPARE_GROUPS_PER_REGION) {
+    lassign [split $item :] region count
+    if {![dict exists $region_cells $region]} {
+        error "eco_spares: region $region has no cells"
+    }
+    set cells [dict get $region_cells $region]
+
+    set flavours {L 0 R 0}
+    set points {}
+    foreach inst $cells {
+        if {[regexp {_ASAP7_75t_([LR])$} [[$inst getMaster] getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+        lappend points [concat [eco_centre $inst] [list $inst]]
+    }
+    set flavour [expr {[dict get $flavours L] > [dict get $flavours R] ? "L" : "R"}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set width [expr {max([tcl::mathfunc::max {*}$xs] - $x_min, 1)}]
+    set height [expr {max([tcl::mathfunc::max {*}$ys] - $y_min, 1)}]
+    set columns [expr {max(1, round(sqrt($count * double($width) / $height)))}]
+    set rows [expr {int(ceil($count / double($columns)))}]
+    set total [expr {$columns * $rows}]
+
+    set tie_master [spare_master $::env(SPARE_TIE_CELL)_ASAP7_75t_$flavour]
+    for {set group 0} {$group < $count} {incr group} {
+        set cell_index [expr {$group * $total / $count}]
+        set grid_x [expr {$x_min + ($cell_index % $columns + 0.5) * $width / $columns}]
+        set grid_y [expr {$y_min + ($cell_index / $columns + 0.5) * $height / $rows}]
+        set anchor ""
+        set best ""
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $grid_x) + abs([lindex $point 1] - $grid_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set anchor [lindex $point 2]
+            }
+        }
+        lassign [$anchor getLocation] x y
+        set fence [$anchor getGroup]
+
+        set prefix "spare_${region}_$group"
+        set members {}
+        set number 0
+        set kinds [list tie $tie_master 1]
+        foreach {cell cell_count} $gate_mix {
+            lappend kinds gate [spare_master ${cell}_ASAP7_75t_$flavour] $cell_count
+        }
+        lappend kinds flop $flop_master $::env(SPARE_GROUP_FLOPS)
+        foreach {kind master cell_count} $kinds {
+            for {set copy 0} {$copy < $cell_count} {incr copy} {
+                set inst [odb::dbInst_create $spare_block $master "${prefix}_$number"]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                if {$fence ne "NULL"} {
+                    $fence addInst $inst
+                }
+                lappend members [list $inst $kind]
+                lappend spares $inst
+                incr x [$master getWidth]
+                incr number
+            }
+        }
+        dict set groups $prefix [list $region $group $members]
+    }
+}
+
+eco_legalize $spares
+
+# Ties, clocks and scan
+set report [open $::env(REPORTS_DIR)/eco_spares.tsv w]
+puts $report [join {group region cell master x_um y_um clock_net chain_neighbour} \t]
+set leaves {}
+set summary {}
+dict for {prefix record} $groups {
+    lassign $record region group members
+    set tie_net [odb::dbNet_create $spare_block "${prefix}_tie_low"]
+    foreach member $members {
+        lassign $member inst kind
+        if {$kind eq "tie"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+        }
+    }
+    foreach member $members {
+        lassign $member inst kind
+        set clock_net -
+        set neighbour -
+        if {$kind eq "gate"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+        } elseif {$kind eq "flop"} {
+            [$inst findITerm D] connect $tie_net
+            if {![dict exists $leaves $region]} {
+                # The port that clocks most of the region's flops is the one of its own tree.
+                set patterns [dict get $region_patterns $region]
+                set loads {}
+                foreach leaf [eco_region_leaves $patterns] {
+                    set net [$spare_block findNet $leaf]
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            dict lappend loads [eco_clock_port $iterm] $leaf
+                            break
+                        }
+                    }
+                }
+                set port ""
+                dict for {candidate nets} $loads {
+                    if {$port eq "" || [llength $nets] > [llength [dict get $loads $port]]} {
+                        set port $candidate
+                    }
+                }
+                if {$port eq ""} {
+                    error "eco_spares: region $region has no clock leaf"
+                }
+                dict set leaves $region [dict get $loads $port]
+                puts "eco_spares: $region spare flops on $port, [llength [dict get $loads $port]] leaf nets"
+            }
+            set clock_net [eco_leaf_net {*}[eco_centre $inst] [dict get $leaves $region]]
+            [$inst findITerm CLK] connect [$spare_block findNet $clock_net]
+            set neighbour [eco_stitch_flop $inst]
+        }
+        if {$kind ne "flop"} {
+            $inst setDoNotTouch 1
+        }
+        lassign [$inst getLocation] x y
+        puts $report [join [list $group $region [$inst getName] [[$inst getMaster] getName] \
+            [format %.3f [expr {$x / double($spare_dbu)}]] [format %.3f [expr {$y / double($spare_dbu)}]] $clock_net $neighbour] \t]
+        dict incr summary "$region [[$inst getMaster] getName]"
+    }
+}
+close $report
+global_connect
+
+# Count and mix by region
+foreach region [dict keys $region_patterns] {
+    set mix {}
+    set count 0
+    dict for {key number} $summary {
+        lassign $key name master
+        if {$name eq $region} {
+            lappend mix "$master:$number"
+            incr count $number
+        }
+    }
+    puts "eco_spares: $region, $count cells: [join $mix { }]"
+}
+puts "eco_spares: [llength $spares] spare cells in [dict size $groups] groups"
