@@ -242,8 +242,12 @@ proc eco_scan_next {net} {
     return $ports
 }
 
-# Last flop of the chain that a scan flop is on, or "" when the chain does not reach a port
-proc eco_scan_last {flop} {
+# Last flop of the chain that a scan flop is on, or "" when the chain does not reach a port. The
+# flops passed on the way are left in the variable named by visited.
+proc eco_scan_last {flop {visited ""}} {
+    if {$visited ne ""} {
+        upvar 1 $visited seen
+    }
     set seen {}
     while {![dict exists $seen $flop]} {
         dict set seen $flop 1
@@ -290,6 +294,8 @@ proc eco_stitch_flop {flop} {
         lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
     }
 
+    set ends {}
+    set refused {}
     foreach candidate [lsort -integer -index 0 $candidates] {
         set next [lindex $candidate 1]
         if {[eco_clock_port [$next findITerm CLK]] ne $port} {
@@ -300,13 +306,20 @@ proc eco_stitch_flop {flop} {
             puts "eco_stitch_flop: $name not put between the synchronizer stages [$previous getName] and [$next getName]"
             continue
         }
-        set last [eco_scan_last $next]
-        if {$last eq ""} {
-            puts "eco_stitch_flop: the chain of [$next getName] does not reach a scan output"
-            continue
+        if {![dict exists $ends $next]} {
+            set last [eco_scan_last $next visited]
+            foreach inst [dict keys $visited] {
+                dict set ends $inst $last
+            }
+            if {$last eq ""} {
+                puts "eco_stitch_flop: the chain of [$next getName] does not reach a scan output"
+            } elseif {[eco_synchronizer_stage $last] && ![dict exists $refused $last]} {
+                dict set refused $last 1
+                puts "eco_stitch_flop: $name kept off the chain that ends on the synchronizer stage [$last getName]"
+            }
         }
-        if {[eco_synchronizer_stage $last]} {
-            puts "eco_stitch_flop: $name not put in front of [$next getName], whose chain ends on the synchronizer stage [$last getName]"
+        set last [dict get $ends $next]
+        if {$last eq "" || [eco_synchronizer_stage $last]} {
             continue
         }
 
