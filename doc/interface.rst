@@ -393,7 +393,7 @@ reset to 0, so every rule starts disabled.
      - 1 compares that bit
    * - ``0x10``
      - ACTION
-     - 2:0 action code, 7:4 N, 8 enable, 9 direction A, 10 direction B, 14:12 trigger select, 15 trigger qualifier enable
+     - 2:0 action code, 7:4 N, 8 enable, 9 direction A, 10 direction B, 11 ``LIMIT``, 14:12 trigger select, 15 trigger qualifier enable, 23:16 ``JAM_COUNT`` (verdicts left while ``LIMIT`` is 1; each of the rule's verdicts lowers it by one, and the rule gives no verdict at 0)
 
 ``0x3FFF`` (MATCH_INFO, RO) reads ``JAM_RULES``.
 
@@ -439,3 +439,19 @@ Timing of accesses
      - served normally
    * - Two directions' headers at the matcher in one cycle
      - both are compared, one cycle apart, alternating which goes first
+   * - Limited rule's verdict that uses its last count, with the other direction's header one cycle behind it
+     - the header behind is judged as if the rule were disabled, and can hit a higher-numbered rule
+   * - Limited rule that matches but loses the priority, or whose direction bit or trigger qualifier is not met
+     - no verdict, and the count is kept
+   * - ACTION write in the cycle in which a verdict lowers the count (the cycle after its second compare cycle)
+     - the write wins and the count is as written
+   * - ACTION write in a verdict's second compare cycle
+     - the verdict was judged on the old rule and leaves the written count alone
+   * - ACTION read in the cycle of a lowering
+     - the read returns the count before the lowering
+   * - VALUE or MASK write in the cycle of a lowering
+     - both take effect
+   * - Limited rule's verdict for a frame that is later flushed or passed as late
+     - the count is still used, as the hit counter counts it
+   * - ``LIMIT`` at 0
+     - the count neither falls nor stops the rule, and reads back as written; the verdicts are as in release 1.1

@@ -338,6 +338,50 @@ A frame with a hit is counted as jammed, and the rule's hit counter for that
 direction is counted, whatever the action (codes 6 and 7 included). The hit
 counters count verdicts as the matcher gives them. Counts N of 0 do nothing.
 
+Jam limit
+~~~~~~~~~
+
+A rule can be limited to an exact number of verdicts, so that software can jam
+for example exactly three frames on a live link and then pass everything. The
+rule's ACTION register holds a limit bit (``LIMIT``) and an 8-bit jam count
+(``JAM_COUNT``). With ``LIMIT`` at 0 the rule behaves as it always has and the
+count is left alone. With ``LIMIT`` at 1, every verdict that names the rule
+(the rule won the priority for a header of either direction) lowers the count
+by one, and a rule whose count is 0 is spent: it gives no verdict, as if it
+were disabled, so a header that it would have won can still hit a
+higher-numbered rule. A rule armed with a count of K therefore gives exactly K
+verdicts, counted in compare order over both directions. Arming is an ACTION
+write, which sets both fields. The hardware never changes the enable bit, and
+reading ACTION gives the count that is left. Bits 11 and 23:16 were unused
+before the limit came, and software written for the unlimited matcher writes
+them as 0, so its rules behave as before. The count reads back as written
+even with ``LIMIT`` at 0.
+
+The count falls in the cycle after the verdict's second compare cycle, when
+the hit is registered. The header in the second compare cycle at that moment,
+which is the other direction's header one cycle behind, already sees the rule
+as spent if the falling count reaches 0, so it never gets a verdict that the
+count has no room for. These cases follow from the pipeline:
+
+* A rule that matches but loses the priority, or whose direction bit or
+  trigger qualifier is not met, gives no verdict and keeps its count.
+* An ACTION write in the cycle in which a verdict lowers the count wins, and
+  the count is as written. A verdict whose second compare cycle is the cycle
+  of the write was judged on the old rule, and it leaves the written count
+  alone too, so a rule stopped by a write of ``LIMIT`` 1 and a count of 0
+  stays stopped. Software that arms a rule while it can hit clears its enable
+  first, as for any other rule word.
+* An ACTION read in the cycle of a lowering returns the count before it.
+* A VALUE or MASK write and a lowering in the same cycle both take effect.
+* The count follows verdicts as the hit counters do, so a frame that is later
+  flushed, or whose verdict arrives late, has still used its count.
+* A core reset clears ``LIMIT`` and ``JAM_COUNT`` with the rest of the rule.
+
+Hit counters, trigger pulses and the actions themselves are unchanged. The
+count is held in the rule's mask and action gate group, whose enable also opens
+for a lowering; the lowering comes from the registered hit, so the enable
+still comes from registers.
+
 The CRC word is the word directly before the EOF. If that word is an ordered
 set, nothing is inverted. The rewrite stage finds the CRC word by the blocks
 that follow it, not by cycles. A CRC word in word 0 is shown by an EOF in word

@@ -11,17 +11,19 @@ include tools/checks_tools.mk
 CHECKS = build/checks
 B ?= build/fcj_lane
 FINAL ?= $(B)/11_eco
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+TB_DIR ?= tb
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: xcheck xcheck-selftest
 
 # Reset X check: RTL, macro and clock-gate models, four-state testbench
-XCHECK_FILES = $(CHECK_RTL) $(wildcard tb/models/*.sv) tests/reset_x_tb.sv
+XCHECK_FILES = $(CHECK_RTL) $(wildcard $(TB_DIR)/models/*.sv) tests/reset_x_tb.sv
 
 # $(call xcheck_run,FOLDER,FILES)
 define xcheck_run
 	@mkdir -p $(1)
-	@test -n "$(strip $(CHECK_RTL))" || { echo "xcheck: no RTL files in design.json" >&2; exit 1; }
+	@test -n "$(strip $(CHECK_RTL))" || { echo "xcheck: no RTL files in $(DESIGN_JSON)" >&2; exit 1; }
 	@printf '%s\n' $(2) > $(1)/files.f
 	@status=0; $(call check_sim,$(1)/files.f,reset_x_tb,$(1)/sim.log) || status=$$?; \
 	  grep -E 'unknown at|XCHECK|samples:|[Ee]rror' $(1)/sim.log | head -25; \
@@ -45,7 +47,7 @@ xcheck-selftest:
 
 .PHONY: xcheck-bad-run
 xcheck-bad-run:
-	$(call xcheck_run,$(CHECKS)/xcheck_bad,$(addprefix $(CHECKS)/xcheck_bad/,$(CHECK_RTL)) $(wildcard tb/models/*.sv) tests/reset_x_tb.sv)
+	$(call xcheck_run,$(CHECKS)/xcheck_bad,$(addprefix $(CHECKS)/xcheck_bad/,$(CHECK_RTL)) $(wildcard $(TB_DIR)/models/*.sv) tests/reset_x_tb.sv)
 
 # Scan shift on a stitched netlist; SCAN_NETLIST moves to the final netlist once there is one.
 SCAN_NETLIST ?= $(B)/7_scan_stitch.v
@@ -65,7 +67,7 @@ define scan_run
 	@test -s $(2) || { echo "scan-sim: no netlist $(2)" >&2; exit 1; }
 	python3 scripts/scan_chains.py --netlist $(2) --stitch-log $(SCAN_STITCH_LOG) \
 	  --tsv $(1)/chains.tsv --plusargs $(1)/chains.args
-	@printf '%s\n' $(CELL_MODELS) tb/models/fakeram7_256x34.sv $(2) tests/scan_shift_tb.sv > $(1)/files.f
+	@printf '%s\n' $(CELL_MODELS) $(TB_DIR)/models/fakeram7_256x34.sv $(2) tests/scan_shift_tb.sv > $(1)/files.f
 	@status=0; $(call check_netlist_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log,$$(cat $(1)/chains.args)) || status=$$?; \
 	  grep -E '^chain|SCAN|[Ee]rror' $(1)/sim.log | head -40; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(1)/sim.log; then \

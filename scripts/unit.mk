@@ -1,9 +1,11 @@
-# Unit benches: every tb/unit/tb_*.sv, built with Verilator and run in its own folder under build/unit
+# Unit benches: every tb_*.sv of the unit folder, built with Verilator and run in its own folder under build/unit
 
-UNIT_DIR = build/unit
-UNIT_BENCHES ?= $(sort $(basename $(notdir $(wildcard tb/unit/tb_*.sv))))
-UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-UNIT_MODELS = $(wildcard tb/models/*.sv)
+DESIGN_JSON ?= design.json
+TB_DIR ?= tb
+UNIT_DIR ?= build/unit
+UNIT_BENCHES ?= $(sort $(basename $(notdir $(wildcard $(TB_DIR)/unit/tb_*.sv))))
+UNIT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+UNIT_MODELS = $(wildcard $(TB_DIR)/models/*.sv)
 UNIT_JOBS ?= 8
 UNIT_SECONDS ?= 240
 UNIT_FLAGS = --binary --timing -j $(UNIT_JOBS) -Wno-fatal --x-initial unique --x-assign unique
@@ -45,10 +47,10 @@ endef
 .PHONY: unit unit-selftest
 
 unit:
-	@test -n "$(strip $(UNIT_RTL))" || { echo "unit: no RTL files in design.json" >&2; exit 1; }
-	@test -n "$(strip $(UNIT_BENCHES))" || { echo "unit: no benches in tb/unit" >&2; exit 1; }
+	@test -n "$(strip $(UNIT_RTL))" || { echo "unit: no RTL files in $(DESIGN_JSON)" >&2; exit 1; }
+	@test -n "$(strip $(UNIT_BENCHES))" || { echo "unit: no benches in $(TB_DIR)/unit" >&2; exit 1; }
 	@failed=0; for bench in $(UNIT_BENCHES); do \
-	  ( $(call unit_bench,$(UNIT_DIR)/$$bench,$$bench,$(UNIT_RTL) $(UNIT_MODELS) tb/unit/$$bench.sv) ) || failed=$$((failed + 1)); \
+	  ( $(call unit_bench,$(UNIT_DIR)/$$bench,$$bench,$(UNIT_RTL) $(UNIT_MODELS) $(TB_DIR)/unit/$$bench.sv) ) || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed, logs in $(UNIT_DIR)" >&2; exit 1; fi; \
 	echo "unit: all $(words $(UNIT_BENCHES)) benches passed"
@@ -61,7 +63,7 @@ define unit_broken
 	@rm -rf $(UNIT_BAD)/$(1)/rtl && mkdir -p $(UNIT_BAD)/$(1)/rtl
 	@cp $(UNIT_RTL) $(UNIT_BAD)/$(1)/rtl/
 	@patch -s -p1 -d $(UNIT_BAD)/$(1) < $(3)
-	@if ( $(call unit_bench,$(UNIT_BAD)/$(1),$(2),$(addprefix $(UNIT_BAD)/$(1)/,$(UNIT_RTL)) $(UNIT_MODELS) tb/unit/$(2).sv) ); then \
+	@if ( $(call unit_bench,$(UNIT_BAD)/$(1),$(2),$(addprefix $(UNIT_BAD)/$(1)/,$(UNIT_RTL)) $(UNIT_MODELS) $(TB_DIR)/unit/$(2).sv) ); then \
 	  echo "unit-selftest: $(2) passed the RTL with $(notdir $(3))" >&2; exit 1; fi
 	@for seed in $(UNIT_SEEDS); do \
 	  grep -q '$(4)' $(UNIT_BAD)/$(1)/sim_$$seed.log || \
@@ -77,9 +79,9 @@ unit-selftest:
 # Lane bench from a random start: the resets run, built as the sign-off builds the bench, with
 # every flop and undriven variable random at power-up (make lane-random-start)
 LANE_DIR = build/lane_random
-LANE_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-LANE_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-LANE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANE_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+LANE_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+LANE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 LANE_RTL ?= $(UNIT_RTL)
 LANE_JOBS ?= 4
 LANE_SEEDS ?= 1 2 3
