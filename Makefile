@@ -19,7 +19,7 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints
 export SDC_FILE = $(SDC_FUNC)
 export SHIFT_SDC_FILE = $(SDC_SHIFT)
 
-.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views view-check view-check-selftest signoff ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views view-check view-check-selftest signoff signoff-database ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
@@ -135,6 +135,8 @@ ci:
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) equiv
 	$(MAKE) early EARLY_DEF=$(B)/7_scan_stitch.def
+	$(MAKE) eco1-source
+	signoff run signoff/fcj_lane_eco1.toml --only lock,design,bench -j 6 --out $(B)/signoff_ci_eco1
 
 # A script of one's own on a stage's database: make run SCRIPT=my.tcl STAGE=6_global_place
 run:
@@ -262,12 +264,16 @@ view-check-selftest: $(VIEWS_WORK)/liberty_against_routed_ss.rst
 	@echo "view-check-selftest: refused the Liberty of another corner, as it must"
 
 # The abstract and the Liberty are committed in views/, and sign-off compares them with the ones just
-# built ([[rebuilt]]). After a change of the layout: make update-views, and commit the copies.
+# built ([[rebuilt]]). Release 1.1's Liberty stands in views/release_1_1 and the ECO's in views/, and
+# both share one abstract. After a change of the layout: make update-views or make eco1-update-views,
+# and commit the copies.
 COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
+VIEWS_DIR ?= views/release_1_1
 update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF)/$(DESIGN_TOP).lef views/
+	cp $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS_DIR)/
 
 # Unit benches of the RTL (make unit, make unit-selftest)
 include scripts/unit.mk
@@ -275,16 +281,27 @@ include scripts/unit.mk
 # Power breakdown of the workload (make load-rates, make power-table)
 include scripts/power.mk
 
-# Sign-off of the routed block, then the project's own checks on the final layout
+# Sign-off of a routed database, then the project's own checks on it. The own checks run whatever
+# the verdict, and the target fails if any part failed.
 PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power unit
-# The own checks run whatever the verdict, and the target fails if any part failed.
-signoff: handoff gds
+SIGNOFF_CONFIG ?= signoff/fcj_lane.toml
+FLOORPLAN_DEF ?= $(B)/8_detail_place.def
+TB_DIR ?= tb
+signoff-database: handoff gds
 	@status=0; \
-	signoff run signoff/fcj_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(B)/signoff || status=1; \
-	python3 scripts/check_floorplan.py --def $(B)/8_detail_place.def --settings flow/settings.mk --stage placed || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(B)/signoff || status=1; \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.mk --stage placed || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/unit.mk B=$(B) FINAL=$(FINAL) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/unit.mk B=$(B) FINAL=$(FINAL) DESIGN_JSON=$(DESIGN_JSON) \
+	    TB_DIR=$(TB_DIR) UNIT_DIR=$(B)/unit SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
 	done; \
+	exit $$status
+
+# Release 1.1's database and the ECO's, each signed off with its own configuration
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-database || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -293,3 +310,4 @@ clean:
 FORCE:
 
 include scripts/sweep.mk
+include eco/eco1.mk

@@ -386,3 +386,47 @@ proc eco_legalize {insts} {
         }
     }
 }
+
+# Pins of every signal net, to find the nets that a stage changes
+proc eco_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend list [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# Nets that are new, gone, or have other pins or a moved cell since the record was taken
+proc eco_changed_nets {before} {
+    set after [eco_net_pins]
+    set changed {}
+    dict for {name list} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $list} {
+            lappend changed $name
+        }
+    }
+    dict for {name list} $before {
+        if {![dict exists $after $name]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+proc eco_write_touched {file names} {
+    set out [open $file w]
+    foreach name [lsort -unique $names] {
+        puts $out $name
+    }
+    close $out
+}
