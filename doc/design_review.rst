@@ -398,3 +398,58 @@ rows continue the numbering above.
      - Fixed in the unit benches. ``make unit`` runs every unit bench from a
        random start state at three seeds.
      - ``make unit`` in run r8's own checks; ``make unit-selftest``
+Review of the jam limit
+-----------------------
+
+The jam limit of release 1.2 was given, before the RTL went into the ECO, to a
+reviewer who had no part in it, with the requirements, the specification and
+the change alone. The reviewer worked the cases cycle by cycle and ran two
+small simulations of the matcher, and found the cases below. The cases
+worked and found correct were two directions' headers one cycle apart, a
+rule that matches and loses or is not qualified, a write meeting a lowering,
+a reset, the matcher's regional gate closing or forced shut with a lowering
+pending, the local gate's enable, ``LIMIT`` at 0, and the hit counters and
+trigger pulses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - Jam limit, as first drawn: rule 0 armed with ``LIMIT`` 1 and a count
+       of 5 hits every header. Software stops it with an ACTION write of
+       ``LIMIT`` 1 and a count of 0 in the second compare cycle of a header
+       that rule 0 wins on the old state. The hit is registered at the write,
+       and in the next cycle it lowers the written count from 0 to 255, so
+       the rule hits 255 more times.
+     - high
+     - Fixed: a flop per rule records an ACTION write, and a verdict judged
+       in the cycle of the write no longer lowers the count. The
+       specification and the interface state it.
+     - the matcher unit bench's write sweep and stop write; the fault entry
+       of the ECO's sign-off configuration, which brings the fault back
+   * - 29
+     - Jam limit: an ACTION read in the cycle of a lowering had no stated
+       outcome, although the read and the lowering meet on one register.
+     - medium
+     - Fixed in the interface: the read returns the count before the
+       lowering.
+     - the matcher unit bench's read in the lowering cycle
+   * - 30
+     - Jam limit: "as in release 1.1" with ``LIMIT`` at 0 is not exact for
+       the read-back, since bits 23:16 now read back as written, and a rule
+       written with bit 11 set by software of release 1.1 is limited.
+     - low
+     - Fixed in the specification: the verdicts are as before, the count
+       reads back as written, and older software writes both fields as 0.
+     - the matcher unit bench's ``LIMIT`` at 0 checks
+   * - 31
+     - Jam limit: the matcher's header comment ran past the line width.
+     - low
+     - Fixed.
+     - none needed
