@@ -242,21 +242,21 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 30.5
 
-# Hand-off views: the committed abstract and Liberty equal the ones that make handoff just wrote
+# Hand-off views: the committed abstract and release 1.1's Liberty equal the ones that make handoff just wrote
 [[rebuilt]]
 committed = "views/fcj_lane.lef"
 built = "build/fcj_lane/handoff/fcj_lane.lef"
 
 [[rebuilt]]
-committed = "views/fcj_lane_ss.lib"
+committed = "views/release_1_1/fcj_lane_ss.lib"
 built = "build/fcj_lane/handoff/fcj_lane_ss.lib"
 
 [[rebuilt]]
-committed = "views/fcj_lane_tt.lib"
+committed = "views/release_1_1/fcj_lane_tt.lib"
 built = "build/fcj_lane/handoff/fcj_lane_tt.lib"
 
 [[rebuilt]]
-committed = "views/fcj_lane_ff.lib"
+committed = "views/release_1_1/fcj_lane_ff.lib"
 built = "build/fcj_lane/handoff/fcj_lane_ff.lib"
 
 # Faults: high-severity review findings brought back in the RTL
