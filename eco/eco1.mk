@@ -5,7 +5,7 @@ ECO_B = build/fcj_lane_eco1
 ECO_SRC = $(ECO_B)/src
 ECO_PATCH = eco/jam_limit.patch
 ECO_START = build/fcj_lane/11_eco
-ECO_FINAL = $(ECO_B)/2_route
+ECO_FINAL = $(ECO_B)/3_repair
 ECO_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
 .PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff
@@ -59,13 +59,21 @@ $(ECO_B)/stamps/2_route.sha: $(ECO_B)/1_patch.odb FORCE
 	$(call update_hash,$(ECO_B)/1_patch.def $(ECO_B)/1_patch.touched flow/eco_route.tcl flow/eco_lib.tcl $(BACKEND_FILES) $(SDC_FILES),$(ECO_ROUTE_SETTINGS))
 
 $(ECO_B)/2_route.odb: $(ECO_B)/stamps/2_route.sha
-	STAGE_IN=$(ECO_B)/1_patch.odb STAGE_OUT=$(ECO_B)/2_route REPORTS_DIR=$(ECO_B)/reports ECO_CONES_TCL=$(ECO_CONES) \
-	  ECO_TOUCHED=$(ECO_B)/1_patch.touched \
+	STAGE_IN=$(ECO_B)/1_patch.odb STAGE_OUT=$(ECO_B)/2_route REPORTS_DIR=$(ECO_B)/reports ECO_TOUCHED=$(ECO_B)/1_patch.touched \
 	  $(call pnr_stage,flow/eco_route.tcl,$(ECO_B)/logs/2_route.log) > /dev/null 2>&1 || { tail -30 $(ECO_B)/logs/2_route.log; exit 1; }
 	@test -s $@
 	@cat $(ECO_B)/reports/eco_route.txt
 
-eco1: $(ECO_B)/2_route.odb
+$(ECO_B)/stamps/3_repair.sha: $(ECO_B)/2_route.odb FORCE
+	$(call update_hash,$(ECO_B)/2_route.def $(ECO_CONES) flow/eco_repair.tcl flow/eco_lib.tcl $(BACKEND_FILES) $(SDC_FILES),$(ECO_ROUTE_SETTINGS))
+
+$(ECO_B)/3_repair.odb: $(ECO_B)/stamps/3_repair.sha
+	STAGE_IN=$(ECO_B)/2_route.odb STAGE_OUT=$(ECO_B)/3_repair REPORTS_DIR=$(ECO_B)/reports ECO_CONES_TCL=$(ECO_CONES) \
+	  $(call pnr_stage,flow/eco_repair.tcl,$(ECO_B)/logs/3_repair.log) > /dev/null 2>&1 || { tail -30 $(ECO_B)/logs/3_repair.log; exit 1; }
+	@test -s $@
+	@cat $(ECO_B)/reports/eco_repair.txt
+
+eco1: $(ECO_B)/3_repair.odb
 
 # GDS, picture and hand-off views of the ECO database, by the release's own rules
 ECO_MAKE = $(MAKE) --no-print-directory B=$(ECO_B) FINAL=$(ECO_FINAL) DESIGN_JSON=$(ECO_SRC)/design.json

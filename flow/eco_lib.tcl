@@ -267,8 +267,10 @@ proc eco_scan_last {flop {visited ""}} {
     return ""
 }
 
-# The new flop goes in front of the nearest chained flop of its clock that allows it. A chain must
-# not end on a synchronizer stage, and the two stages of a synchronizer stay next to each other.
+# The new flop goes in front of the nearest chained flop of its clock that allows it, taken first
+# from the flops on its own leaf net: a neighbour on another leaf, such as one behind a local gate,
+# can see the clock tens of ps apart, and its scan path then misses hold. A chain must not end on a
+# synchronizer stage, and the two stages of a synchronizer stay next to each other.
 proc eco_stitch_flop {flop} {
     set block [ord::get_db_block]
     set flop [eco_inst $flop]
@@ -285,13 +287,15 @@ proc eco_stitch_flop {flop} {
     }
 
     lassign [eco_centre $flop] x y
+    set leaf [[$flop findITerm CLK] getNet]
     set candidates {}
     foreach inst [$block getInsts] {
         if {$inst eq $flop || ![eco_scan_flop $inst] || [[$inst findITerm SI] getNet] eq "NULL"} {
             continue
         }
         lassign [eco_centre $inst] inst_x inst_y
-        lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
+        set other_leaf [expr {[[$inst findITerm CLK] getNet] ne $leaf}]
+        lappend candidates [list [expr {$other_leaf * 1000000000 + abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
     }
 
     set ends {}
@@ -429,4 +433,30 @@ proc eco_write_touched {file names} {
         puts $out $name
     }
     close $out
+}
+
+# Detailed routes of the nets without wires. A pin reached with M1 from both sides of a part one
+# track wide (see check_pin_crossings) gets its net's wires taken off and routed again, up to three
+# times, before the check stops the stage.
+proc eco_route_nets {drc_report crossings_report} {
+    set block [ord::get_db_block]
+    route_details $drc_report
+    for {set round 0} {$round < 3} {incr round} {
+        set found [pin_crossings]
+        if {![llength $found]} {
+            break
+        }
+        puts "eco_route_nets: [llength $found] pins reached from both sides, their nets routed again"
+        foreach pin $found {
+            set name [lindex $pin 0]
+            set slash [string last / $name]
+            set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        route_details $drc_report
+    }
+    check_pin_crossings $crossings_report
 }

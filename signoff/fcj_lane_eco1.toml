@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/fcj_lane_eco1/synth/fcj_lane.v"
-def = "build/fcj_lane_eco1/2_route.def"
+def = "build/fcj_lane_eco1/3_repair.def"
 gds = "build/fcj_lane_eco1/fcj_lane.gds"
 
 # Modes
@@ -323,3 +323,22 @@ says = "unit: 1 of 1 benches failed"
 start = "build/fcj_lane/11_eco.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a functional ECO on release 1.1's routed database"
+
+# The ECO's own targets, set from the patch's synthesized size (638 gates and 40 registers in the
+# changed cones, 253 gates of the old cones left driving nothing) and the spare plan (690 cells)
+# before the layout run, with room for up to 1,000 repair buffers and the nets that they cut
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2400
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000

@@ -1,0 +1,85 @@
+# Functional ECO, third stage: repair of what the patch broke, on the extracted layout, with every
+# start cell kept in place and size, and the routes of what the repair changed
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/eco_lib.tcl
+source $::env(ECO_CONES_TCL)
+set_thread_count $::env(ROUTE_THREADS)
+set reports $::env(REPORTS_DIR)
+set repair_summary [open $reports/eco_repair.txt w]
+
+extracted_timing $::env(STAGE_OUT)_before.spef
+
+# New cells by name: the cones, their ties, the new registers and the spares
+set new_names {}
+foreach item [concat $eco_cells $eco_flops] {
+    dict set new_names [lindex $item 0] 1
+}
+proc new_cell {name} {
+    return [expr {[dict exists $::new_names $name] || [string match "eco1_*" $name] || [string match "spare_*" $name]}]
+}
+
+set before [eco_net_pins]
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] 1
+}
+remove_fillers
+global_route -start_incremental
+
+# Start cells keep their size while the repair runs; buffers may still go on their nets.
+set held {}
+foreach inst [$block getInsts] {
+    if {![new_cell [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend repair_cells $inst
+    }
+}
+puts $repair_summary "repair added [llength $repair_cells] cells"
+if {[llength $repair_cells]} {
+    eco_legalize $repair_cells
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set touched [eco_changed_nets $before]
+set cleared 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts $repair_summary "nets changed by the repair: [llength $touched], wires taken off $cleared"
+global_route -end_incremental
+eco_route_nets $reports/eco_repair_drc.rpt $reports/eco_repair_pin_crossings.txt
+puts $repair_summary "[check_antennas -report_file $reports/eco_repair_antenna.txt] antenna violations"
+close $repair_summary
+
+save_stage
+extracted_timing $::env(STAGE_OUT).spef
+slack_table $reports/eco_slack.txt "After the repair, routed and extracted (ps)"
+file delete $reports/eco_clock_tree.txt
+find_branches
+latency_table $reports/eco_clock_tree.txt "Clock tree after the ECO, extracted (ps, early and late arrivals with derates)"
+report_design_area > $reports/eco_area.txt
+foreach scene $scenes {
+    report_checks -corner $scene -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/eco_paths_$scene.txt
+    report_checks -corner $scene -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $reports/eco_paths_$scene.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
