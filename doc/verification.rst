@@ -186,6 +186,45 @@ a high-word holding register loaded by every read. It passes only if each
 bench fails on that check at every seed. The benches as they stood before
 both passed.
 
+The jam limit
+-------------
+
+The jam limit of release 1.2 comes as an ECO, so its tests are part of the
+patch in eco/ and run on the patched copy of the sources that make builds in
+build/fcj_lane_eco1/src. The reference model keeps each rule's ``LIMIT`` and
+the count left, in one set for both directions, so a limited rule counts its
+verdicts in compare order over both. A spent rule passes its header on to the
+next rule, and ACTION reads back the count left.
+
+The lane bench adds a phase to the jam run. Rule 0 corrupts the CRC and is
+limited to 3 verdicts, and rule 3 invalidates half of rule 0's headers, in
+traffic both ways at D = 6. Headers that can hit rule 0 go out in alternating
+slots per direction, so that the compare order of the two directions is known.
+Each of two armings is checked frame by frame against the model, by rule 0's
+hit counters (exactly 3 over both directions), by the CRC words inverted at the
+pins, by the trigger pulses and by ACTION read back with a count of 0 and every
+other field as written. Some of the headers that the spent rule would have won
+must go to rule 3, and some must pass. A third round writes a count of 5 with
+``LIMIT`` at 0, and every matching header must hit with the count unchanged.
+The scratch register is written while the rule counts.
+
+The matcher's unit bench checks every row of the interface's table for the
+jam limit cycle by cycle: the other direction's header one cycle behind the
+last count (A then B, B then A, and both in one cycle), a rule that matches
+and loses or is not qualified, an ACTION write swept over the five cycles after
+a header (with one and two verdicts), a stop by a count of 0, an ACTION read in
+the lowering cycle, VALUE and MASK writes in the lowering cycle, ``LIMIT`` at 0
+and a core reset. Its random rounds limit half of the rules and arm them again
+every 25 rounds.
+
+Six wrong copies of the matcher were run against both benches, and each failed
+at least one: a count lowered with ``LIMIT`` at 0, no spent check for the
+header one cycle behind, a lowering that wins over a write, a verdict in the
+write's compare cycle that lowers the written count (the review's high
+finding, which the ECO's sign-off configuration also brings back as a fault),
+a gate enable without the lowering, and fields that a core reset leaves. The
+lane bench caught two of them, and the unit bench all six.
+
 Assertions in the RTL
 ---------------------
 
@@ -204,6 +243,18 @@ Known weaknesses
 
 These were found by the testbench, by the mutant draws or by reading the
 design, and are open.
+
+* The lane bench's jam-limit phase keeps the two directions' headers apart on
+  purpose, so it never sees the race of a header one cycle behind the last
+  count; only the matcher's unit bench does.
+* No bench runs a limited rule's verdict for a frame that is later flushed or
+  passed as late. The model gives a count back for a header that a flush drops
+  before it leaves the buffer, and can't follow a count across a flush whose
+  place in the header is unknown.
+* The cycle-exact write and read checks of the matcher's unit bench take a
+  register access to be done in the cycle after its request at the matcher's
+  bus registers, which the specification does not state.
+* No bench writes ones to ACTION's unused bits 3 and 31:24.
 
 * The top-level bench sees a corrupt-CRC block wait for its EOF and leave
   inverted only for gaps of 5 to about 9 pairs. From about 10 pairs the

@@ -8,6 +8,7 @@ source $::env(ECO_CONES_TCL)
 set_thread_count $::env(ROUTE_THREADS)
 set reports $::env(REPORTS_DIR)
 set repair_summary [open $reports/eco_repair.txt w]
+file delete $reports/eco_repair_slack.txt
 
 extracted_timing $::env(STAGE_OUT)_before.spef
 
@@ -36,9 +37,37 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# Setup is repaired at the ECO's own endpoints alone: once the repair changes a cell it times the
+# wires by its estimates, which read paths of the start design up to 60 ps worse than extracted,
+# and with their cells held it can't mend them and takes the whole repair back. The other
+# endpoints are cut from setup for this repair only, and the cut is taken back after it.
+# No cell moves.
+set eco_ends {}
+foreach item $eco_endpoints {
+    dict set eco_ends "[lindex $item 0]/[lindex $item 1]" 1
+}
+foreach item $eco_flops {
+    dict set eco_ends "[lindex $item 0]/D" 1
+}
+set other_ends {}
+foreach pin [all_registers -data_pins] {
+    if {![dict exists $eco_ends [get_full_name $pin]]} {
+        lappend other_ends $pin
+    }
+}
+puts $repair_summary "setup repaired at [dict size $eco_ends] endpoints of the ECO, [llength $other_ends] others held"
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach mode [lsort -unique [lmap setup [dict values $scene_modes] {lindex $setup 0}]] {
+    set_mode $mode
+    set_false_path -setup -to $other_ends
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+foreach mode [lsort -unique [lmap setup [dict values $scene_modes] {lindex $setup 0}]] {
+    set_mode $mode
+    unset_path_exceptions -setup -to $other_ends
+}
+read_constraints
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 foreach inst $held {
     $inst setDoNotTouch 0
 }
@@ -73,7 +102,7 @@ close $repair_summary
 
 save_stage
 extracted_timing $::env(STAGE_OUT).spef
-slack_table $reports/eco_slack.txt "After the repair, routed and extracted (ps)"
+slack_table $reports/eco_repair_slack.txt "After the repair, routed and extracted (ps)"
 file delete $reports/eco_clock_tree.txt
 find_branches
 latency_table $reports/eco_clock_tree.txt "Clock tree after the ECO, extracted (ps, early and late arrivals with derates)"
