@@ -6,6 +6,16 @@ ASAP7. Four lanes sit side by side on the exerciser ASIC, one for each in-line
 port pair. This note gives what the chip needs to place, feed, clock and time
 the block, and which views it gets.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds a jam limit to each rule of the matcher (the interface's
+ACTION register), as a functional ECO on release 1.1's routed database. No
+start cell moved, and the outline, pins and clock tree are those of release
+1.1, so the abstract is unchanged. The three Liberty files are rebuilt from
+the ECO's layout. The ECO also places 690 spare cells over the block (Spare
+cells), so that a later fix can be made in metal alone.
+
 Changes in release 1.1
 ----------------------
 
@@ -546,6 +556,19 @@ those two Liberty files, while at FF it ends at a transmit FIFO flop); and the
 power, IR drop and idle power, which take the specification's 1.2 mW for each
 macro. The port figures of the Liberty pass through no SRAM. The GDS holds no
 layout of the SRAMs, so DRC and LVS do not cover them.
+
+Spare cells
+-----------
+
+Every spare group holds gates, two scan flops and a tie cell. The inputs of
+every spare gate and the data input of every spare flop are tied low by the
+group's tie cell, and the outputs are open. The spare gates are marked
+dont_touch in the database, and a fix that uses one must clear that first.
+Each spare flop is clocked by a leaf of its region's tree that no local gate
+drives, and sits in a scan chain of that clock, so scan reaches it. The table
+gives each group's centre and the clock leaf of its flops.
+
+.. include:: spares.rst
 
 Test
 ----

@@ -338,6 +338,28 @@ A frame with a hit is counted as jammed, and the rule's hit counter for that
 direction is counted, whatever the action (codes 6 and 7 included). The hit
 counters count verdicts as the matcher gives them. Counts N of 0 do nothing.
 
+The CRC word is the word directly before the EOF. If that word is an ordered
+set, nothing is inverted. The rewrite stage finds the CRC word by the blocks
+that follow it, not by cycles. A CRC word in word 0 is shown by an EOF in word
+1 of the same block, and a CRC word in word 1 by an EOF in word 0 of the next
+block. So when a block of a frame with the corrupt-CRC action carries a data
+word of that frame in word 1 and reaches the end of the line with no block
+behind it, it waits there until the next block enters the line, and leaves in
+that cycle. Only that block's time changes. The words keep their order, and
+every later block keeps its time. A receive gap of any length between the CRC
+block and the EOF block is covered this way. While the block waits the frame is
+open and the transmit FIFO gets no block, as in any receive gap inside a frame.
+A flush drops the waiting block with the rest of the line and counts it as
+flushed. So when the gap takes the link down (64 core cycles without a pair),
+the transmit side closes the frame with EOFa directly after the block before
+the waiting one, as it has run empty long before the flush.
+
+R_RDY deletions and insertions that are still due when the next rule asks
+for more add up, to at most 255. An R_RDY insertion only uses fill blocks that
+came in with the stream (discarded frames included), never fill that the clock
+compensation inserts, so the words that reach the partner do not depend on the
+FIFO level.
+
 Jam limit
 ~~~~~~~~~
 
@@ -381,28 +403,6 @@ Hit counters, trigger pulses and the actions themselves are unchanged. The
 count is held in the rule's mask and action gate group, whose enable also opens
 for a lowering; the lowering comes from the registered hit, so the enable
 still comes from registers.
-
-The CRC word is the word directly before the EOF. If that word is an ordered
-set, nothing is inverted. The rewrite stage finds the CRC word by the blocks
-that follow it, not by cycles. A CRC word in word 0 is shown by an EOF in word
-1 of the same block, and a CRC word in word 1 by an EOF in word 0 of the next
-block. So when a block of a frame with the corrupt-CRC action carries a data
-word of that frame in word 1 and reaches the end of the line with no block
-behind it, it waits there until the next block enters the line, and leaves in
-that cycle. Only that block's time changes. The words keep their order, and
-every later block keeps its time. A receive gap of any length between the CRC
-block and the EOF block is covered this way. While the block waits the frame is
-open and the transmit FIFO gets no block, as in any receive gap inside a frame.
-A flush drops the waiting block with the rest of the line and counts it as
-flushed. So when the gap takes the link down (64 core cycles without a pair),
-the transmit side closes the frame with EOFa directly after the block before
-the waiting one, as it has run empty long before the flush.
-
-R_RDY deletions and insertions that are still due when the next rule asks
-for more add up, to at most 255. An R_RDY insertion only uses fill blocks that
-came in with the stream (discarded frames included), never fill that the clock
-compensation inserts, so the words that reach the partner do not depend on the
-FIFO level.
 
 Rewrite stage and clock compensation
 ------------------------------------
@@ -901,6 +901,51 @@ The tree builder builds the tree after gating, so its buffers are sized for
 the loads that are left. The idle ratio's denominator falls by the saving,
 but the idle run's power falls too, by the gates on the ungated branch, so we
 expect the idle ratio to stay near 12%.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 adds the jam limit to a block that is frozen for tape-out, so it
+comes as a functional ECO on release 1.1's routed database. Release 1.1's RTL,
+flow scripts and settings stay as they are, and make still rebuilds that
+database exactly. The RTL change and its tests are a patch in eco/, which make
+applies to a copy of the sources in the ECO's build folder.
+
+The ECO synthesizes the patched copy with the release's own synthesis script.
+Both netlists are cut at their registers, clock gates and macros, and a miter
+of the two cuts is swept with SAT, so every endpoint whose logic is not proved
+equal counts as changed. For the jam limit that is 32 endpoints: the verdict
+and hit registers, nine read-data bits and the four rules' mask and action
+gate enables. The changed endpoints' fan-in cones (638 gates) and the 40 new
+registers go into the routed database under their own names, and the 253
+gates of the old cones that then drive nothing are swept. Each new gate is
+placed at the mean of the cells it connects to and legalized in free sites,
+with every start cell held in place. Each new register takes the clock leaf
+of its gate's tree nearest to it, among the leaves that clock a register of
+the same gate, and goes into the chain of that clock in front of the nearest
+flop on the same leaf, so the scan path sees one clock. Then the changed nets
+are routed, timing is read on the extracted layout, and setup is repaired at
+the ECO's own endpoints and hold everywhere, with every start cell held in
+place and size. The nets that the repair changed are routed again.
+
+Spare cells go in with the ECO, so that a later fix can be metal-only. Each
+region gets groups of 15 cells (two inverters, two NAND2, two NOR2, an AOI22,
+an OAI22, an AND2, an OR2, an XOR2, a buffer, two scan flops and a tie cell
+that holds every spare input low). Direction A and B get 15 groups each, the
+matcher and the statistics 6 each and the shared units 4, spread over each
+region's area on a grid. That makes 690 cells, about 1% of the placed cells.
+Each spare flop takes its clock from the nearest leaf of its region's tree
+that no local gate drives, so it is clocked whenever its region is, and sits
+in a chain of that clock. The integration notes give the place of every
+group.
+
+The ECO has its own sign-off configuration with the same limits and every
+entry of release 1.1's. Its frozen start is release 1.1's final database, and
+placement, pins, pin order, outline and clock tree are kept. Its own targets
+are goals set from the patch and the spare plan before the layout run: no
+cell moved, at most 2,400 cells added (678 in the patch, 690 spares and up to
+1,000 repair buffers), at most 300 removed (253 swept) and at most 5,000 nets
+rerouted.
 
 Clocks and modes
 ----------------

@@ -8,10 +8,10 @@ ECO_START = build/fcj_lane/11_eco
 ECO_FINAL = $(ECO_B)/3_repair
 ECO_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff
+.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc
 
 $(ECO_B)/stamps/source.sha: FORCE
-	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES) $(DESIGN_JSON) scripts/eco_source.py,)
+	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES) design.json scripts/eco_source.py,)
 
 # The patched copy: rtl, tb and model with the patch applied, and a design description naming them
 $(ECO_SRC)/design.json: $(ECO_B)/stamps/source.sha
@@ -19,7 +19,7 @@ $(ECO_SRC)/design.json: $(ECO_B)/stamps/source.sha
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_source.py --design $(DESIGN_JSON) --prefix $(ECO_SRC) --out $@
+	python3 scripts/eco_source.py --design design.json --prefix $(ECO_SRC) --out $@
 
 eco1-source: $(ECO_SRC)/design.json
 
@@ -65,10 +65,10 @@ $(ECO_B)/2_route.odb: $(ECO_B)/stamps/2_route.sha
 	@cat $(ECO_B)/reports/eco_route.txt
 
 $(ECO_B)/stamps/3_repair.sha: $(ECO_B)/2_route.odb FORCE
-	$(call update_hash,$(ECO_B)/2_route.def $(ECO_CONES) flow/eco_repair.tcl flow/eco_lib.tcl $(BACKEND_FILES) $(SDC_FILES),$(ECO_ROUTE_SETTINGS))
+	$(call update_hash,$(ECO_B)/2_route.def $(ECO_B)/1_patch.touched $(ECO_CONES) flow/eco_repair.tcl flow/eco_lib.tcl $(BACKEND_FILES) $(SDC_FILES),$(ECO_ROUTE_SETTINGS))
 
 $(ECO_B)/3_repair.odb: $(ECO_B)/stamps/3_repair.sha
-	STAGE_IN=$(ECO_B)/2_route.odb STAGE_OUT=$(ECO_B)/3_repair REPORTS_DIR=$(ECO_B)/reports ECO_CONES_TCL=$(ECO_CONES) \
+	STAGE_IN=$(ECO_B)/2_route.odb STAGE_OUT=$(ECO_B)/3_repair REPORTS_DIR=$(ECO_B)/reports ECO_CONES_TCL=$(ECO_CONES) ECO_TOUCHED=$(ECO_B)/1_patch.touched \
 	  $(call pnr_stage,flow/eco_repair.tcl,$(ECO_B)/logs/3_repair.log) > /dev/null 2>&1 || { tail -30 $(ECO_B)/logs/3_repair.log; exit 1; }
 	@test -s $@
 	@cat $(ECO_B)/reports/eco_repair.txt
@@ -89,3 +89,7 @@ eco1-update-views: eco1
 
 eco1-signoff: eco1-gds eco1-handoff
 	$(ECO_MAKE) signoff-database SIGNOFF_CONFIG=signoff/fcj_lane_eco1.toml FLOORPLAN_DEF=$(ECO_FINAL).def TB_DIR=$(ECO_SRC)/tb
+
+# The integration notes' table of spare groups, from the patch stage's spare report
+eco1-spare-doc: $(ECO_B)/1_patch.odb
+	python3 scripts/spare_table.py --spares $(ECO_B)/reports/eco_spares.tsv --run $(RUN) > doc/spares.rst

@@ -7,6 +7,12 @@ source $::env(ECO_CONES_TCL)
 set reports $::env(REPORTS_DIR)
 set patch_summary [open $reports/eco_patch.txt w]
 
+# The database keeps the brackets of a name escaped, as the netlist reader stored them, so new names
+# take the same form and every view spells them alike.
+proc db_name {name} {
+    return [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 # Start cells as they stand, and each net's pins, so that every net the stage changes is known
 set start_count [llength [$block getInsts]]
 set before [eco_net_pins]
@@ -22,19 +28,19 @@ foreach item $eco_cells {
     if {[$block findInst $name] ne "NULL"} {
         error "eco_patch: $name is in the database already"
     }
-    lappend new_cells [odb::dbInst_create $block $master $name]
+    lappend new_cells [odb::dbInst_create $block $master [db_name $name]]
 }
 set new_flops {}
 foreach item $eco_flops {
     lassign $item name master_name twins
-    lappend new_flops [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    lappend new_flops [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [db_name $name]]
 }
 foreach item $eco_nets {
     set name [lindex $item 0]
     if {[$block findNet $name] ne "NULL"} {
         error "eco_patch: net $name is in the database already"
     }
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block [db_name $name]
 }
 
 # A leaf of a cone is a register's output, a port or a constant, as the database has it
@@ -64,7 +70,7 @@ proc leaf_net {ref} {
     lassign [split $ref :] kind
     switch $kind {
         new {
-            return [$block findNet [string range $ref 4 end]]
+            return [$block findNet [db_name [string range $ref 4 end]]]
         }
         reg {
             set pin [lindex [split $ref :] end]
@@ -75,7 +81,7 @@ proc leaf_net {ref} {
                 error "eco_patch: $inst_name has no pin $pin"
             }
             if {[$iterm getNet] eq "NULL"} {
-                $iterm connect [odb::dbNet_create $block "${inst_name}_$pin"]
+                $iterm connect [odb::dbNet_create $block [db_name "${inst_name}_$pin"]]
             }
             return [$iterm getNet]
         }

@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Start cells keep their size while the repair runs; buffers may still go on their nets.
+# Start cells keep their size while the repair runs, and so do the nets that the patch left alone:
+# a repair on the estimated wires of such a net buffered the reset port's long net and slowed a
+# start path by 80 ps. Buffers may go on the nets that the patch changed.
 set held {}
 foreach inst [$block getInsts] {
     if {![new_cell [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -37,6 +39,28 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+set patched {}
+foreach name [split [string trim [read [open $::env(ECO_TOUCHED)]]] \n] {
+    dict set patched $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $patched [$net getName]] || [$net isDoNotTouch]} {
+        continue
+    }
+    set start_only 1
+    foreach iterm [$net getITerms] {
+        if {[new_cell [[$iterm getInst] getName]]} {
+            set start_only 0
+            break
+        }
+    }
+    if {$start_only} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts $repair_summary "held in the repair: [llength $held] start cells, [llength $held_nets] nets"
 # Setup is repaired at the ECO's own endpoints alone: once the repair changes a cell it times the
 # wires by its estimates, which read paths of the start design up to 60 ps worse than extracted,
 # and with their cells held it can't mend them and takes the whole repair back. The other
@@ -67,6 +91,12 @@ foreach mode [lsort -unique [lmap setup [dict values $scene_modes] {lindex $setu
     unset_path_exceptions -setup -to $other_ends
 }
 read_constraints
+
+# Hold is repaired on every net: a leaf that takes new flops sees the clock a little later, so
+# start paths into it lose hold, and a hold buffer at a load pin delays that path alone.
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
 foreach inst $held {
     $inst setDoNotTouch 0

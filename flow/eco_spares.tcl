@@ -137,6 +137,7 @@ eco_legalize $spares
 set report [open $::env(REPORTS_DIR)/eco_spares.tsv w]
 puts $report [join {group region cell master x_um y_um clock_net chain_neighbour} \t]
 set leaves {}
+set leaf_flops {}
 set summary {}
 dict for {prefix record} $groups {
     lassign $record region group members
@@ -188,7 +189,34 @@ dict for {prefix record} $groups {
                 dict set leaves $region [dict get $loads $port]
                 puts "eco_spares: $region spare flops on $port, [llength [dict get $loads $port]] leaf nets"
             }
-            set clock_net [eco_leaf_net {*}[eco_centre $inst] [dict get $leaves $region]]
+            # The leaf of the nearest chained flop on the region's tree, so that the spare's scan
+            # and clock wires stay short and its scan neighbour sees the same clock
+            if {![dict exists $leaf_flops $region]} {
+                set list {}
+                foreach leaf [dict get $leaves $region] {
+                    foreach iterm [[$spare_block findNet $leaf] getITerms] {
+                        set sink [$iterm getInst]
+                        if {[$iterm isInputSignal] && [eco_scan_flop $sink] && [[$sink findITerm SI] getNet] ne "NULL"} {
+                            lappend list [list $sink $leaf]
+                        }
+                    }
+                }
+                dict set leaf_flops $region $list
+            }
+            lassign [eco_centre $inst] x y
+            set best ""
+            foreach item [dict get $leaf_flops $region] {
+                lassign $item sink leaf
+                lassign [eco_centre $sink] sink_x sink_y
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $leaf]
+                }
+            }
+            if {$best eq ""} {
+                error "eco_spares: no chained flop on the tree of region $region"
+            }
+            set clock_net [lindex $best 1]
             [$inst findITerm CLK] connect [$spare_block findNet $clock_net]
             set neighbour [eco_stitch_flop $inst]
         }
