@@ -286,6 +286,7 @@ include scripts/power.mk
 PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power unit
 SIGNOFF_CONFIG ?= signoff/fcj_lane.toml
 FLOORPLAN_DEF ?= $(B)/8_detail_place.def
+CELL_MIX_FLOORPLAN ?= $(B)/2_floorplan.def
 TB_DIR ?= tb
 signoff-database: handoff gds
 	@status=0; \
@@ -293,7 +294,8 @@ signoff-database: handoff gds
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.mk --stage placed || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/unit.mk B=$(B) FINAL=$(FINAL) DESIGN_JSON=$(DESIGN_JSON) \
-	    TB_DIR=$(TB_DIR) UNIT_DIR=$(B)/unit SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
+	    TB_DIR=$(TB_DIR) UNIT_DIR=$(B)/unit CHECKS=$(B)/checks SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    CELL_MIX_FLOORPLAN=$(CELL_MIX_FLOORPLAN) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
 	done; \
 	exit $$status
 

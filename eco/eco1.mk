@@ -88,7 +88,8 @@ eco1-update-views: eco1
 	$(ECO_MAKE) update-views VIEWS_DIR=views
 
 eco1-signoff: eco1-gds eco1-handoff
-	$(ECO_MAKE) signoff-database SIGNOFF_CONFIG=signoff/fcj_lane_eco1.toml FLOORPLAN_DEF=$(ECO_FINAL).def TB_DIR=$(ECO_SRC)/tb
+	$(ECO_MAKE) signoff-database SIGNOFF_CONFIG=signoff/fcj_lane_eco1.toml FLOORPLAN_DEF=$(ECO_FINAL).def TB_DIR=$(ECO_SRC)/tb \
+	  CELL_MIX_FLOORPLAN=$(ECO_START:11_eco=2_floorplan).def
 
 # The integration notes' table of spare groups, from the patch stage's spare report
 eco1-spare-doc: $(ECO_B)/1_patch.odb

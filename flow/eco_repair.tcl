@@ -80,7 +80,9 @@ foreach pin [all_registers -data_pins] {
     }
 }
 puts $repair_summary "setup repaired at [dict size $eco_ends] endpoints of the ECO, [llength $other_ends] others held"
-repair_design
+# A margin on slew, since the estimated wires of a scan enable net that took spare flops read
+# under the limit that sign-off then found it over
+repair_design -slew_margin 20 -cap_margin 10
 foreach mode [lsort -unique [lmap setup [dict values $scene_modes] {lindex $setup 0}]] {
     set_mode $mode
     set_false_path -setup -to $other_ends

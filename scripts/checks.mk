@@ -8,7 +8,8 @@ include flow/settings.mk
 endif
 include tools/checks_tools.mk
 
-CHECKS = build/checks
+CHECKS ?= build/checks
+SIGNOFF_CONFIG ?= signoff/fcj_lane.toml
 B ?= build/fcj_lane
 FINAL ?= $(B)/11_eco
 DESIGN_JSON ?= design.json
@@ -193,7 +194,7 @@ IDLE_POWER_OUT ?= $(CHECKS)/idle_power
 .PHONY: idle-power idle-power-selftest
 
 idle-power:
-	python3 scripts/idle_power.py --config signoff/fcj_lane.toml --out $(IDLE_POWER_OUT) --cores $(CHECK_THREADS)
+	python3 scripts/idle_power.py --config $(SIGNOFF_CONFIG) --out $(IDLE_POWER_OUT) --cores $(CHECK_THREADS)
 
 idle-power-selftest:
 	@mkdir -p $(CHECKS)/idle_power_bad
