@@ -113,6 +113,7 @@ foreach item $::env(SPARE_GROUPS_PER_REGION) {
             lappend kinds gate [spare_master ${cell}_ASAP7_75t_$flavour] $cell_count
         }
         lappend kinds flop $flop_master $::env(SPARE_GROUP_FLOPS)
+        lappend kinds scan_enable [spare_master BUFx2_ASAP7_75t_$flavour] 1
         foreach {kind master cell_count} $kinds {
             for {set copy 0} {$copy < $cell_count} {incr copy} {
                 set inst [odb::dbInst_create $spare_block $master "${prefix}_$number"]
@@ -220,13 +221,36 @@ dict for {prefix record} $groups {
             [$inst findITerm CLK] connect [$spare_block findNet $clock_net]
             set neighbour [eco_stitch_flop $inst]
         }
-        if {$kind ne "flop"} {
+        if {$kind ni {flop scan_enable}} {
             $inst setDoNotTouch 1
         }
         lassign [$inst getLocation] x y
         puts $report [join [list $group $region [$inst getName] [[$inst getMaster] getName] \
             [format %.3f [expr {$x / double($spare_dbu)}]] [format %.3f [expr {$y / double($spare_dbu)}]] $clock_net $neighbour] \t]
         dict incr summary "$region [[$inst getMaster] getName]"
+    }
+
+    # The group's flops take the scan enable through a buffer of their own, so that a large scan
+    # enable net gains one load and no long branch (one such net in the statistics holds 290).
+    set buffer ""
+    set flops {}
+    foreach member $members {
+        lassign $member inst kind
+        if {$kind eq "scan_enable"} {
+            set buffer $inst
+        } elseif {$kind eq "flop"} {
+            lappend flops $inst
+        }
+    }
+    if {$buffer ne "" && [llength $flops]} {
+        set enable_net [[[lindex $flops 0] findITerm SE] getNet]
+        set group_net [odb::dbNet_create $spare_block "${prefix}_scan_enable"]
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm Y] connect $group_net
+        foreach flop $flops {
+            [$flop findITerm SE] disconnect
+            [$flop findITerm SE] connect $group_net
+        }
     }
 }
 close $report
