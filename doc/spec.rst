@@ -945,10 +945,8 @@ entry of release 1.1's. Its frozen start is release 1.1's final database, and
 placement, pins, pin order, outline and clock tree are kept. Its own targets
 are goals set from the patch and the spare plan before the layout run: no
 cell moved, at most 2,400 cells added (678 in the patch, 736 spares and up to
-1,000 repair buffers), at most 300 removed (253 swept) and at most 5,700 nets
-rerouted, three times the 1,905 nets that the patch changes, since the router
-rips up and redraws neighbours of the nets it routes. A first bound of 5,000
-had left that out, and the first full ECO rerouted 5,188 nets.
+1,000 repair buffers), at most 300 removed (253 swept) and at most 5,000 nets
+rerouted.
 
 Clocks and modes
 ----------------

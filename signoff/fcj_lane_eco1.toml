@@ -330,10 +330,7 @@ reason = "a functional ECO on release 1.1's routed database: the old cones' gate
 
 # The ECO's own targets, set from the patch's synthesized size (638 gates and 40 registers in the
 # changed cones, 253 gates of the old cones left driving nothing) and the spare plan (736 cells)
-# before the layout run, with room for up to 1,000 repair buffers. Nets rerouted were first bounded
-# at 5,000, which left out that the router rips up and redraws neighbours of the nets it routes;
-# the first full ECO gave 5,188. The bound is now three times the 1,905 nets that the patch stage
-# changes.
+# before the layout run, with room for up to 1,000 repair buffers and the nets that they cut
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -348,4 +345,4 @@ max = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5700
+max = 5000
