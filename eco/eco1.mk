@@ -8,7 +8,7 @@ ECO_START = build/fcj_lane/11_eco
 ECO_FINAL = $(ECO_B)/3_repair
 ECO_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc
+.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc eco1-picture
 
 $(ECO_B)/stamps/source.sha: FORCE
 	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES) design.json scripts/eco_source.py,)
@@ -94,3 +94,11 @@ eco1-signoff: eco1-gds eco1-handoff
 # The integration notes' table of spare groups, from the patch stage's spare report
 eco1-spare-doc: $(ECO_B)/1_patch.odb
 	python3 scripts/spare_table.py --spares $(ECO_B)/reports/eco_spares.tsv --run $(RUN) > doc/spares.rst
+
+# Placement picture with the ECO's new cells (red) and spare cells (blue) marked
+$(ECO_B)/reports/layout_eco.png: $(ECO_B)/3_repair.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO_FINAL).def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --new "eco1_*" "u_match.g_rule*.jam_count_q*" "u_match.g_rule*.limit_q*" "u_match.action_written_q*" \
+	  --spare "spare_*" --width 1000 --out $@
+
+eco1-picture: $(ECO_B)/reports/layout_eco.png
