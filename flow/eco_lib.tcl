@@ -435,28 +435,55 @@ proc eco_write_touched {file names} {
     close $out
 }
 
-# Detailed routes of the nets without wires. A pin reached with M1 from both sides of a part one
-# track wide (see check_pin_crossings) gets its net's wires taken off and routed again, up to three
-# times, before the check stops the stage.
+# Nets that the router's violation report names
+proc eco_drc_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "*srcs:*" $line]} {
+            foreach word [lrange [split [string trim $line]] 1 end] {
+                if {[string match "net:*" $word]} {
+                    lappend names [string range $word 4 end]
+                }
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $names]
+}
+
+# Detailed routes of the nets without wires. A net that the router leaves with a violation, or
+# whose pin it reaches with M1 from both sides of a part one track wide (see check_pin_crossings),
+# gets its wires taken off and is routed again, up to three times, before the stage stops.
 proc eco_route_nets {drc_report crossings_report} {
     set block [ord::get_db_block]
     route_details $drc_report
     for {set round 0} {$round < 3} {incr round} {
-        set found [pin_crossings]
-        if {![llength $found]} {
-            break
-        }
-        puts "eco_route_nets: [llength $found] pins reached from both sides, their nets routed again"
-        foreach pin $found {
+        set names [eco_drc_nets $drc_report]
+        foreach pin [pin_crossings] {
             set name [lindex $pin 0]
             set slash [string last / $name]
             set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+        }
+        if {![llength $names]} {
+            break
+        }
+        puts "eco_route_nets: [llength $names] nets with violations or pins reached from both sides, routed again"
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
         route_details $drc_report
+    }
+    set left [eco_drc_nets $drc_report]
+    if {[llength $left]} {
+        error "eco_route_nets: the router leaves violations on [llength $left] nets, see $drc_report"
     }
     check_pin_crossings $crossings_report
 }

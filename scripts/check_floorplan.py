@@ -114,7 +114,9 @@ def read_def(path):
     for statement in statements(text, "NETS"):
         match = re.match(r"- (\S+)(.*)", statement, re.S)
         if match:
-            nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+            # Pins only: the wiring of a routed layout follows the first '+'
+            connections = match.group(2).split(" + ", 1)[0]
+            nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
     regions = re.findall(r"^\s*- (\S+) ((?:\( -?\d+ -?\d+ \) ?)+)", (re.search(r"REGIONS.*?END REGIONS", text, re.S) or re.match("", "")).group(0), re.M)
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets, "regions": regions}
 
