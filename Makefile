@@ -287,6 +287,7 @@ PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power unit
 SIGNOFF_CONFIG ?= signoff/fcj_lane.toml
 FLOORPLAN_DEF ?= $(B)/8_detail_place.def
 CELL_MIX_FLOORPLAN ?= $(B)/2_floorplan.def
+SCAN_STITCH_LOG ?= $(B)/logs/7_scan_stitch.log
 TB_DIR ?= tb
 signoff-database: handoff gds
 	@status=0; \
@@ -295,7 +296,7 @@ signoff-database: handoff gds
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/unit.mk B=$(B) FINAL=$(FINAL) DESIGN_JSON=$(DESIGN_JSON) \
 	    TB_DIR=$(TB_DIR) UNIT_DIR=$(B)/unit CHECKS=$(B)/checks SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
-	    CELL_MIX_FLOORPLAN=$(CELL_MIX_FLOORPLAN) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
+	    CELL_MIX_FLOORPLAN=$(CELL_MIX_FLOORPLAN) SCAN_STITCH_LOG=$(SCAN_STITCH_LOG) SCAN_NETLIST=$(HANDOFF)/$(DESIGN_TOP).v $$check || status=1; \
 	done; \
 	exit $$status
 

@@ -435,45 +435,64 @@ proc eco_write_touched {file names} {
     close $out
 }
 
-# Nets that the router's violation report names
-proc eco_drc_nets {report} {
-    set names {}
+# Boxes of the router's violation report, in DBU
+proc eco_drc_boxes {report} {
+    set boxes {}
     if {![file exists $report]} {
-        return $names
+        return $boxes
     }
     set channel [open $report]
     foreach line [split [read $channel] \n] {
-        if {[string match "*srcs:*" $line]} {
-            foreach word [lrange [split [string trim $line]] 1 end] {
-                if {[string match "net:*" $word]} {
-                    lappend names [string range $word 4 end]
-                }
-            }
+        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $::dbu)}}]
         }
     }
     close $channel
-    return [lsort -unique $names]
+    return $boxes
 }
 
-# Detailed routes of the nets without wires. A net that the router leaves with a violation, or
-# whose pin it reaches with M1 from both sides of a part one track wide (see check_pin_crossings),
-# gets its wires taken off and is routed again, up to three times, before the stage stops.
+# Signal nets with a pin on a cell within reach of a box, so that a violation is routed again
+# with its neighbours
+proc eco_nets_near {boxes reach} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] >= $x1 - $reach && [$box xMin] <= $x2 + $reach && [$box yMax] >= $y1 - $reach && [$box yMin] <= $y2 + $reach} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND CLOCK}} {
+                        dict set names [[$iterm getNet] getName] 1
+                    }
+                }
+                break
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+# Detailed routes of the nets without wires. Where the router leaves a violation, or reaches a pin
+# with M1 from both sides of a part one track wide (see check_pin_crossings), the wires of every
+# signal net with a pin within 2 um come off and are routed again, then within 4 and 8 um, before
+# the stage stops.
 proc eco_route_nets {drc_report crossings_report} {
     set block [ord::get_db_block]
     route_details $drc_report
-    for {set round 0} {$round < 3} {incr round} {
-        set names [eco_drc_nets $drc_report]
+    foreach reach {2 4 8} {
+        set boxes [eco_drc_boxes $drc_report]
         foreach pin [pin_crossings] {
-            set name [lindex $pin 0]
-            set slash [string last / $name]
-            set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-            lappend names [[$iterm getNet] getName]
+            lassign $pin name x y
+            set point [list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+            lappend boxes [concat $point $point]
         }
-        if {![llength $names]} {
+        if {![llength $boxes]} {
             break
         }
-        puts "eco_route_nets: [llength $names] nets with violations or pins reached from both sides, routed again"
-        foreach name [lsort -unique $names] {
+        set names [eco_nets_near $boxes [expr {$reach * $::dbu}]]
+        puts "eco_route_nets: [llength $boxes] violations, the [llength $names] nets within $reach um routed again"
+        foreach name $names {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -481,9 +500,9 @@ proc eco_route_nets {drc_report crossings_report} {
         }
         route_details $drc_report
     }
-    set left [eco_drc_nets $drc_report]
-    if {[llength $left]} {
-        error "eco_route_nets: the router leaves violations on [llength $left] nets, see $drc_report"
+    set left [llength [eco_drc_boxes $drc_report]]
+    if {$left} {
+        error "eco_route_nets: the router leaves $left violations, see $drc_report"
     }
     check_pin_crossings $crossings_report
 }

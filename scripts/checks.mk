@@ -66,7 +66,7 @@ $(CELL_MODELS): scripts/cell_models.py
 define scan_run
 	@mkdir -p $(1)
 	@test -s $(2) || { echo "scan-sim: no netlist $(2)" >&2; exit 1; }
-	python3 scripts/scan_chains.py --netlist $(2) --stitch-log $(SCAN_STITCH_LOG) \
+	python3 scripts/scan_chains.py --netlist $(2) $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) \
 	  --tsv $(1)/chains.tsv --plusargs $(1)/chains.args
 	@printf '%s\n' $(CELL_MODELS) $(TB_DIR)/models/fakeram7_256x34.sv $(2) tests/scan_shift_tb.sv > $(1)/files.f
 	@status=0; $(call check_netlist_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log,$$(cat $(1)/chains.args)) || status=$$?; \

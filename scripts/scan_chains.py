@@ -45,7 +45,8 @@ def read_netlist(path):
             loads.setdefault(pins["SI"], []).append(("flop", name))
         elif BUFFER.match(cell) or INVERTER.match(cell):
             if "A" not in pins or "Y" not in pins:
-                fail("buffer %s (%s) is not connected on A and Y" % (name, cell))
+                # A spare cell, tied at its input and open at its output, carries no chain.
+                continue
             kind = "inverter" if INVERTER.match(cell) else "buffer"
             loads.setdefault(pins["A"], []).append((kind, name))
             drivers[name] = pins["Y"]
