@@ -13,7 +13,7 @@ Release 1.2 adds a jam limit to each rule of the matcher (the interface's
 ACTION register), as a functional ECO on release 1.1's routed database. No
 start cell moved, and the outline, pins and clock tree are those of release
 1.1, so the abstract is unchanged. The three Liberty files are rebuilt from
-the ECO's layout. The ECO also places 736 spare cells over the block (Spare
+the ECO's layout. The ECO also places 690 spare cells over the block (Spare
 cells), so that a later fix can be made in metal alone.
 
 Changes in release 1.1
@@ -560,8 +560,7 @@ layout of the SRAMs, so DRC and LVS do not cover them.
 Spare cells
 -----------
 
-Every spare group holds gates, two scan flops, a buffer for the flops' scan
-enable and a tie cell. The inputs of
+Every spare group holds gates, two scan flops and a tie cell. The inputs of
 every spare gate and the data input of every spare flop are tied low by the
 group's tie cell, and the outputs are open. The spare gates are marked
 dont_touch in the database, and a fix that uses one must clear that first.

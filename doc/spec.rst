@@ -929,12 +929,14 @@ the ECO's own endpoints and hold everywhere, with every start cell held in
 place and size. The nets that the repair changed are routed again.
 
 Spare cells go in with the ECO, so that a later fix can be metal-only. Each
-region gets groups of 16 cells (two inverters, two NAND2, two NOR2, an AOI22,
-an OAI22, an AND2, an OR2, an XOR2, a buffer, two scan flops, a buffer that
-drives the two flops' scan enable, and a tie cell that holds every spare input
-low). Direction A and B get 15 groups each, the matcher and the statistics 6
-each and the shared units 4, spread over each region's area on a grid. That
-makes 736 cells, about 1% of the placed cells.
+region gets groups of 15 cells (two inverters, two NAND2, two NOR2, an AOI22,
+an OAI22, an AND2, an OR2, an XOR2, a buffer, two scan flops and a tie cell
+that holds every spare input low). Direction A and B get 15 groups each, the
+matcher and the statistics 6 each and the shared units 4, spread over each
+region's area on a grid. That makes 690 cells, about 1% of the placed cells.
+Where the scan enable net that a group's flops join has more than 150 loads,
+a buffer of the group drives their scan enable, so that the net gains one
+load.
 Each spare flop takes its clock from the nearest leaf of its region's tree
 that no local gate drives, so it is clocked whenever its region is, and sits
 in a chain of that clock. The integration notes give the place of every
@@ -944,7 +946,7 @@ The ECO has its own sign-off configuration with the same limits and every
 entry of release 1.1's. Its frozen start is release 1.1's final database, and
 placement, pins, pin order, outline and clock tree are kept. Its own targets
 are goals set from the patch and the spare plan before the layout run: no
-cell moved, at most 2,400 cells added (678 in the patch, 736 spares and up to
+cell moved, at most 2,400 cells added (678 in the patch, 690 spares and up to
 1,000 repair buffers), at most 300 removed (253 swept) and at most 5,000 nets
 rerouted.
 

@@ -475,12 +475,12 @@ proc eco_nets_near {boxes reach} {
 
 # Detailed routes of the nets without wires. Where the router leaves a violation, or reaches a pin
 # with M1 from both sides of a part one track wide (see check_pin_crossings), the wires of every
-# signal net with a pin within 2 um come off and are routed again, then within 4 and 8 um, before
-# the stage stops.
+# signal net with a pin within 0.5 um come off and are routed again, then within 1 and 2 um, before
+# the stage stops. Wider rounds took off hundreds of nets and left the router thousands of faults.
 proc eco_route_nets {drc_report crossings_report} {
     set block [ord::get_db_block]
     route_details $drc_report
-    foreach reach {2 4 8} {
+    foreach reach {0.5 1 2} {
         set boxes [eco_drc_boxes $drc_report]
         foreach pin [pin_crossings] {
             lassign $pin name x y
@@ -490,7 +490,7 @@ proc eco_route_nets {drc_report crossings_report} {
         if {![llength $boxes]} {
             break
         }
-        set names [eco_nets_near $boxes [expr {$reach * $::dbu}]]
+        set names [eco_nets_near $boxes [expr {round($reach * $::dbu)}]]
         puts "eco_route_nets: [llength $boxes] violations, the [llength $names] nets within $reach um routed again"
         foreach name $names {
             set net [$block findNet $name]

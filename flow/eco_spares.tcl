@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-foreach name {SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL} {
+foreach name {SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL SPARE_SCAN_ENABLE_LOADS} {
     if {![info exists ::env($name)]} {
         error "eco_spares: $name is not set"
     }
@@ -153,11 +153,30 @@ dict for {prefix record} $groups {
             }
         }
     }
+    set group_flops {}
     foreach member $members {
         lassign $member inst kind
         set clock_net -
         set neighbour -
-        if {$kind eq "gate"} {
+        if {$kind eq "scan_enable"} {
+            # Where the scan enable net that the group's flops joined is large (one in the
+            # statistics holds 290 loads), the flops take it through this buffer, so that net gains
+            # one load and no long branch. Elsewhere the buffer goes again.
+            set enable_net [[[lindex $group_flops 0] findITerm SE] getNet]
+            if {[llength [$enable_net getITerms]] <= $::env(SPARE_SCAN_ENABLE_LOADS)} {
+                set spares [lsearch -all -inline -not -exact $spares $inst]
+                odb::dbInst_destroy $inst
+                continue
+            }
+            set group_net [odb::dbNet_create $spare_block "${prefix}_scan_enable"]
+            [$inst findITerm A] connect $enable_net
+            [$inst findITerm Y] connect $group_net
+            foreach flop $group_flops {
+                [$flop findITerm SE] disconnect
+                [$flop findITerm SE] connect $group_net
+            }
+            set neighbour [$enable_net getName]
+        } elseif {$kind eq "gate"} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
                     $iterm connect $tie_net
@@ -220,6 +239,7 @@ dict for {prefix record} $groups {
             set clock_net [lindex $best 1]
             [$inst findITerm CLK] connect [$spare_block findNet $clock_net]
             set neighbour [eco_stitch_flop $inst]
+            lappend group_flops $inst
         }
         if {$kind ni {flop scan_enable}} {
             $inst setDoNotTouch 1
@@ -228,29 +248,6 @@ dict for {prefix record} $groups {
         puts $report [join [list $group $region [$inst getName] [[$inst getMaster] getName] \
             [format %.3f [expr {$x / double($spare_dbu)}]] [format %.3f [expr {$y / double($spare_dbu)}]] $clock_net $neighbour] \t]
         dict incr summary "$region [[$inst getMaster] getName]"
-    }
-
-    # The group's flops take the scan enable through a buffer of their own, so that a large scan
-    # enable net gains one load and no long branch (one such net in the statistics holds 290).
-    set buffer ""
-    set flops {}
-    foreach member $members {
-        lassign $member inst kind
-        if {$kind eq "scan_enable"} {
-            set buffer $inst
-        } elseif {$kind eq "flop"} {
-            lappend flops $inst
-        }
-    }
-    if {$buffer ne "" && [llength $flops]} {
-        set enable_net [[[lindex $flops 0] findITerm SE] getNet]
-        set group_net [odb::dbNet_create $spare_block "${prefix}_scan_enable"]
-        [$buffer findITerm A] connect $enable_net
-        [$buffer findITerm Y] connect $group_net
-        foreach flop $flops {
-            [$flop findITerm SE] disconnect
-            [$flop findITerm SE] connect $group_net
-        }
     }
 }
 close $report

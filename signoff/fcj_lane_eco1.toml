@@ -329,7 +329,7 @@ except = ["u_match._*_", "rebuffer5722", "rebuffer5724", "rebuffer5721", "rebuff
 reason = "a functional ECO on release 1.1's routed database: the old cones' gates are swept, and the new and spare flops join existing leaves of the tree"
 
 # The ECO's own targets, set from the patch's synthesized size (638 gates and 40 registers in the
-# changed cones, 253 gates of the old cones left driving nothing) and the spare plan (736 cells)
+# changed cones, 253 gates of the old cones left driving nothing) and the spare plan (690 cells)
 # before the layout run, with room for up to 1,000 repair buffers and the nets that they cut
 [[goal]]
 figure = "cells_moved"
