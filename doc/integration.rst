@@ -564,8 +564,10 @@ Every spare group holds gates, two scan flops and a tie cell. The inputs of
 every spare gate and the data input of every spare flop are tied low by the
 group's tie cell, and the outputs are open. The spare gates are marked
 dont_touch in the database, and a fix that uses one must clear that first.
-Each spare flop is clocked by a leaf of its region's tree that no local gate
-drives, and sits in a scan chain of that clock, so scan reaches it. The table
+Each spare flop is clocked by the leaf of the nearest flop of its region, which
+can be a local gate's leaf, and sits in a scan chain of that clock, so scan
+reaches it. A fix that needs a spare flop clocked in every cycle moves its
+clock pin to a leaf of the regional tree in metal. The table
 gives each group's centre and the clock leaf of its flops.
 
 .. include:: spares.rst

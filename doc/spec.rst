@@ -937,9 +937,10 @@ region's area on a grid. That makes 690 cells, about 1% of the placed cells.
 Where the scan enable net that a group's flops join has more than 150 loads,
 a buffer of the group drives their scan enable, so that the net gains one
 load.
-Each spare flop takes its clock from the nearest leaf of its region's tree
-that no local gate drives, so it is clocked whenever its region is, and sits
-in a chain of that clock. The integration notes give the place of every
+Each spare flop takes the clock leaf of the nearest chained flop of its region
+on the region's clock, a local gate's leaf included, and sits in the chain in
+front of a flop of that leaf, so its scan and scan enable wires stay short and
+its scan path sees one clock. The integration notes give the place of every
 group.
 
 The ECO has its own sign-off configuration with the same limits and every

@@ -139,6 +139,7 @@ set report [open $::env(REPORTS_DIR)/eco_spares.tsv w]
 puts $report [join {group region cell master x_um y_um clock_net chain_neighbour} \t]
 set leaves {}
 set leaf_flops {}
+set region_port {}
 set summary {}
 dict for {prefix record} $groups {
     lassign $record region group members
@@ -207,18 +208,20 @@ dict for {prefix record} $groups {
                     error "eco_spares: region $region has no clock leaf"
                 }
                 dict set leaves $region [dict get $loads $port]
+                dict set region_port $region $port
                 puts "eco_spares: $region spare flops on $port, [llength [dict get $loads $port]] leaf nets"
             }
-            # The leaf of the nearest chained flop on the region's tree, so that the spare's scan
-            # and clock wires stay short and its scan neighbour sees the same clock
+            # The leaf of the nearest chained flop of the region on its clock, so that the spare's
+            # scan, scan enable and clock wires stay short and its scan neighbour sees the same
+            # clock. Flops on the region's ungated leaves can lie 40 um apart, and a spare hung
+            # on one of them took its scan enable net over the slew limit.
             if {![dict exists $leaf_flops $region]} {
+                set port [dict get $region_port $region]
                 set list {}
-                foreach leaf [dict get $leaves $region] {
-                    foreach iterm [[$spare_block findNet $leaf] getITerms] {
-                        set sink [$iterm getInst]
-                        if {[$iterm isInputSignal] && [eco_scan_flop $sink] && [[$sink findITerm SI] getNet] ne "NULL"} {
-                            lappend list [list $sink $leaf]
-                        }
+                foreach sink [dict get $region_cells $region] {
+                    if {[eco_scan_flop $sink] && [[$sink findITerm SI] getNet] ne "NULL"
+                        && [eco_clock_port [$sink findITerm CLK]] eq $port} {
+                        lappend list [list $sink [[[$sink findITerm CLK] getNet] getName]]
                     }
                 }
                 dict set leaf_flops $region $list
