@@ -23,8 +23,10 @@ proc new_cell {name} {
 
 set before [eco_net_pins]
 set start_cells {}
+set start_places {}
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] 1
+    lappend start_places [list $inst [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
@@ -103,6 +105,18 @@ repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip
 foreach inst $held {
     $inst setDoNotTouch 0
 }
+# The repair can nudge a held cell by a site while it makes room for a buffer; every start cell
+# goes back to its place, and the legal placement below moves the new cells instead.
+set restored 0
+foreach record $start_places {
+    lassign $record inst location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+puts $repair_summary "start cells put back in place after the repair: $restored"
 set repair_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} {
