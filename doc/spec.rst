@@ -934,9 +934,8 @@ an OAI22, an AND2, an OR2, an XOR2, a buffer, two scan flops and a tie cell
 that holds every spare input low). Direction A and B get 15 groups each, the
 matcher and the statistics 6 each and the shared units 4, spread over each
 region's area on a grid. That makes 690 cells, about 1% of the placed cells.
-Where the scan enable net that a group's flops join has more than 150 loads,
-a buffer of the group drives their scan enable, so that the net gains one
-load.
+Each spare flop takes its scan enable from the net of the scan enable tree
+whose driver is nearest, so that no net of that tree gains a long branch.
 Each spare flop takes the clock leaf of the nearest chained flop of its region
 on the region's clock, a local gate's leaf included, and sits in the chain in
 front of a flop of that leaf, so its scan and scan enable wires stay short and

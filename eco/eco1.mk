@@ -42,7 +42,7 @@ $(ECO_CONES): $(ECO_B)/stamps/cones.sha
 
 # Stages on the routed database
 ECO_PATCH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS \
-                     SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL SPARE_SCAN_ENABLE_LOADS CTS_REGIONAL_GATES
+                     SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL CTS_REGIONAL_GATES
 ECO_ROUTE_SETTINGS = $(ROUTE_SETTINGS)
 
 $(ECO_B)/stamps/1_patch.sha: $(ECO_START).odb $(ECO_CONES) FORCE

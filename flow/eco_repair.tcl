@@ -21,6 +21,7 @@ proc new_cell {name} {
     return [expr {[dict exists $::new_names $name] || [string match "eco1_*" $name] || [string match "spare_*" $name]}]
 }
 
+remove_fillers
 set before [eco_net_pins]
 set start_cells {}
 set start_places {}
@@ -28,7 +29,6 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] 1
     lappend start_places [list $inst [$inst getLocation] [$inst getOrient]]
 }
-remove_fillers
 global_route -start_incremental
 
 # Start cells keep their size while the repair runs, and so do the nets that the patch left alone:

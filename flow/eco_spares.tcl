@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-foreach name {SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL SPARE_SCAN_ENABLE_LOADS} {
+foreach name {SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS SPARE_GROUP_FLOPS SPARE_FLOP_CELL SPARE_TIE_CELL} {
     if {![info exists ::env($name)]} {
         error "eco_spares: $name is not set"
     }
@@ -113,7 +113,6 @@ foreach item $::env(SPARE_GROUPS_PER_REGION) {
             lappend kinds gate [spare_master ${cell}_ASAP7_75t_$flavour] $cell_count
         }
         lappend kinds flop $flop_master $::env(SPARE_GROUP_FLOPS)
-        lappend kinds scan_enable [spare_master BUFx2_ASAP7_75t_$flavour] 1
         foreach {kind master cell_count} $kinds {
             for {set copy 0} {$copy < $cell_count} {incr copy} {
                 set inst [odb::dbInst_create $spare_block $master "${prefix}_$number"]
@@ -140,6 +139,7 @@ puts $report [join {group region cell master x_um y_um clock_net chain_neighbour
 set leaves {}
 set leaf_flops {}
 set region_port {}
+set enable_nets {}
 set summary {}
 dict for {prefix record} $groups {
     lassign $record region group members
@@ -159,25 +159,7 @@ dict for {prefix record} $groups {
         lassign $member inst kind
         set clock_net -
         set neighbour -
-        if {$kind eq "scan_enable"} {
-            # Where the scan enable net that the group's flops joined is large (one in the
-            # statistics holds 290 loads), the flops take it through this buffer, so that net gains
-            # one load and no long branch. Elsewhere the buffer goes again.
-            set enable_net [[[lindex $group_flops 0] findITerm SE] getNet]
-            if {[llength [$enable_net getITerms]] <= $::env(SPARE_SCAN_ENABLE_LOADS)} {
-                set spares [lsearch -all -inline -not -exact $spares $inst]
-                odb::dbInst_destroy $inst
-                continue
-            }
-            set group_net [odb::dbNet_create $spare_block "${prefix}_scan_enable"]
-            [$inst findITerm A] connect $enable_net
-            [$inst findITerm Y] connect $group_net
-            foreach flop $group_flops {
-                [$flop findITerm SE] disconnect
-                [$flop findITerm SE] connect $group_net
-            }
-            set neighbour [$enable_net getName]
-        } elseif {$kind eq "gate"} {
+        if {$kind eq "gate"} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
                     $iterm connect $tie_net
@@ -243,8 +225,26 @@ dict for {prefix record} $groups {
             [$inst findITerm CLK] connect [$spare_block findNet $clock_net]
             set neighbour [eco_stitch_flop $inst]
             lappend group_flops $inst
+
+            # The scan enable comes from the net of the scan enable tree whose driver is nearest.
+            # The chain neighbour's net can run far: one in the statistics starts 86 um away, and
+            # two more loads at its far end took them over the slew limit.
+            if {![llength $enable_nets]} {
+                set found {}
+                foreach cell [$spare_block getInsts] {
+                    if {[eco_scan_flop $cell] && ![string match "spare_*" [$cell getName]]} {
+                        set net [[$cell findITerm SE] getNet]
+                        if {$net ne "NULL" && ![dict exists $found [$net getName]] && [eco_driver $net] ne ""} {
+                            dict set found [$net getName] 1
+                        }
+                    }
+                }
+                set enable_nets [dict keys $found]
+            }
+            [$inst findITerm SE] disconnect
+            [$inst findITerm SE] connect [$spare_block findNet [eco_leaf_net {*}[eco_centre $inst] $enable_nets]]
         }
-        if {$kind ni {flop scan_enable}} {
+        if {$kind ne "flop"} {
             $inst setDoNotTouch 1
         }
         lassign [$inst getLocation] x y

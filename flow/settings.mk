@@ -122,7 +122,7 @@ export PICTURE_WIDTH = 2000
 # low, outputs open. A region is a name and its instance patterns joined by commas. Gate and tie
 # cells are named without their flavour and take the one that most of the region's cells use. The
 # spare flop is the scan flop that DONT_USE_CELLS keeps from the other stages. 46 groups of 15 cells
-# make 690 spares, about 1% of the placed cells, with a scan enable buffer where a group needs one.
+# make 690 spares, about 1% of the placed cells.
 export SPARE_REGIONS = dir_a:u_dir_a.* dir_b:u_dir_b.* match:u_match.* stats:u_stats.* \
                        shared:u_regs.*,u_reg_port.*,u_rate.*,u_idle.*,u_trig.*
 export SPARE_GROUPS_PER_REGION = dir_a:15 dir_b:15 match:6 stats:6 shared:4
@@ -130,8 +130,6 @@ export SPARE_GROUP_CELLS = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AND2x2
 export SPARE_GROUP_FLOPS = 2
 export SPARE_FLOP_CELL = SDFHx1_ASAP7_75t_L
 export SPARE_TIE_CELL = TIELOx1
-# A group's flops take the scan enable through a buffer where the net they join has more loads
-export SPARE_SCAN_ENABLE_LOADS = 150
 
 # Hand-off and sign-off
 export SIGNOFF_CORES = 4
