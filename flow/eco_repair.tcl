@@ -124,9 +124,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts $repair_summary "repair added [llength $repair_cells] cells"
-if {[llength $repair_cells]} {
-    eco_legalize $repair_cells
+
+# Legal places for every cell of the ECO, the patch's too, since a start cell put back can stand
+# where the repair had pushed one of them
+set eco_cells_now $repair_cells
+foreach inst [$block getInsts] {
+    if {[new_cell [$inst getName]]} {
+        lappend eco_cells_now $inst
+    }
 }
+eco_legalize [lsort -unique $eco_cells_now]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
