@@ -112,10 +112,15 @@ foreach item $eco_endpoints {
     lassign $item name pin ref
     set targets [list [eco_inst $name]]
     if {[string match "ICG*" [[[lindex $targets 0] getMaster] getName]]} {
+        # Copies of the gate from the clock tree stage, named as the database keeps names
+        set prefix "[db_name $name]_copy"
         foreach inst [$block getInsts] {
-            if {[string match "${name}_copy*" [$inst getName]]} {
+            if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
                 lappend targets $inst
             }
+        }
+        if {[llength $targets] < 2} {
+            error "eco_patch: clock gate $name has no copies in the database"
         }
     }
     set net [leaf_net $ref]
