@@ -18,7 +18,8 @@ foreach item [concat $eco_cells $eco_flops] {
     dict set new_names [lindex $item 0] 1
 }
 proc new_cell {name} {
-    return [expr {[dict exists $::new_names $name] || [string match "eco1_*" $name] || [string match "spare_*" $name]}]
+    set plain [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+    return [expr {[dict exists $::new_names $plain] || [string match "eco1_*" $name] || [string match "spare_*" $name]}]
 }
 
 remove_fillers
