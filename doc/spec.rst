@@ -916,9 +916,10 @@ Both netlists are cut at their registers, clock gates and macros, and a miter
 of the two cuts is swept with SAT, so every endpoint whose logic is not proved
 equal counts as changed. For the jam limit that is 32 endpoints: the verdict
 and hit registers, nine read-data bits and the four rules' mask and action
-gate enables. The changed endpoints' fan-in cones (638 gates) and the 40 new
-registers go into the routed database under their own names, and the 253
-gates of the old cones that then drive nothing are swept. Each new gate is
+gate enables, whose every copy in the tree takes the new enable. The changed
+endpoints' fan-in cones (638 gates) and the 40 new registers go into the
+routed database under their own names, and the 261 gates of the old cones
+that then drive nothing are swept. Each new gate is
 placed at the mean of the cells it connects to and legalized in free sites,
 with every start cell held in place. Each new register takes the clock leaf
 of its gate's tree nearest to it, among the leaves that clock a register of
@@ -947,7 +948,7 @@ entry of release 1.1's. Its frozen start is release 1.1's final database, and
 placement, pins, pin order, outline and clock tree are kept. Its own targets
 are goals set from the patch and the spare plan before the layout run: no
 cell moved, at most 2,400 cells added (678 in the patch, 690 spares and up to
-1,000 repair buffers), at most 300 removed (253 swept) and at most 5,000 nets
+1,000 repair buffers), at most 300 removed (261 swept) and at most 5,000 nets
 rerouted.
 
 Clocks and modes

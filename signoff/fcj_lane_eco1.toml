@@ -322,14 +322,14 @@ says = "unit: 1 of 1 benches failed"
 [frozen]
 start = "build/fcj_lane/11_eco.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-# Removed: the gates of the matcher's old cones and the repair buffers on them, which drive nothing
-# once the new cones are in (the patch stage's eco_swept.tsv lists each one). Added as sinks of the
+# Removed: the gates of the matcher's old cones, the old enables of the rules' mask gates and the
+# repair buffers on them, which drive nothing once the new cones are in (the patch stage's eco_swept.tsv lists each one). Added as sinks of the
 # clock tree: the spare flops and the jam limit's registers, each on a leaf of its gate's tree.
-except = ["u_match._*_", "rebuffer5722", "rebuffer5724", "rebuffer5721", "rebuffer5723", "rebuffer4317", "rebuffer4316", "rebuffer4315", "rebuffer2311", "rebuffer5814", "rebuffer2310", "rebuffer2309", "rebuffer2312", "rebuffer2308", "spare_*", "u_match.g_rule*.jam_count_q*", "u_match.g_rule*.limit_q*", "u_match.action_written_q*"]
+except = ["u_match._*_", "rebuffer5722", "rebuffer5724", "rebuffer5721", "rebuffer5723", "rebuffer4317", "rebuffer4316", "rebuffer4315", "rebuffer2311", "rebuffer5814", "rebuffer5777", "rebuffer5778", "rebuffer5779", "rebuffer5780", "u_match.g_rule*.u_cg_mask._02_", "rebuffer2310", "rebuffer2309", "rebuffer2312", "rebuffer2308", "spare_*", "u_match.g_rule*.jam_count_q*", "u_match.g_rule*.limit_q*", "u_match.action_written_q*"]
 reason = "a functional ECO on release 1.1's routed database: the old cones' gates are swept, and the new and spare flops join existing leaves of the tree"
 
 # The ECO's own targets, set from the patch's synthesized size (638 gates and 40 registers in the
-# changed cones, 253 gates of the old cones left driving nothing) and the spare plan (690 cells)
+# changed cones, about 260 gates of the old cones left driving nothing) and the spare plan (690 cells)
 # before the layout run, with room for up to 1,000 repair buffers and the nets that they cut
 [[goal]]
 figure = "cells_moved"
