@@ -21,3 +21,25 @@ fcj_lane,setup_slack_ns,0.028119
 fcj_lane,synth_cells,59883
 fcj_lane,timed_endpoints,76543
 fcj_lane,wire_length_um,580093
+fcj_lane_eco1,bench_core_blocks_per_kcycle,1000
+fcj_lane_eco1,bench_cycles,60000
+fcj_lane_eco1,bench_idle_end_ns,13043
+fcj_lane_eco1,bench_idle_start_ns,8243
+fcj_lane_eco1,bench_workload_end_ns,62743
+fcj_lane_eco1,bench_workload_frames,1973
+fcj_lane_eco1,bench_workload_start_ns,4743
+fcj_lane_eco1,bench_zero_delay_latency_ns,53.53
+fcj_lane_eco1,cell_area_um2,12288
+fcj_lane_eco1,cell_power_mw,21.5671
+fcj_lane_eco1,core_area_um2,28219.3
+fcj_lane_eco1,die_area_um2,29719.3
+fcj_lane_eco1,excepted_endpoints,16518
+fcj_lane_eco1,exceptions,22
+fcj_lane_eco1,hold_slack_ns,0.005589
+fcj_lane_eco1,max_delays_ns,1
+fcj_lane_eco1,period_ns,1
+fcj_lane_eco1,power_mw,70.0735
+fcj_lane_eco1,setup_slack_ns,0.027507
+fcj_lane_eco1,synth_cells,60064
+fcj_lane_eco1,timed_endpoints,76888
+fcj_lane_eco1,wire_length_um,601031
