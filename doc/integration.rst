@@ -16,6 +16,17 @@ start cell moved, and the outline, pins and clock tree are those of release
 the ECO's layout. The ECO also places 690 spare cells over the block (Spare
 cells), so that a later fix can be made in metal alone.
 
+The new flops hang on existing leaves of the clock trees, so the latency from
+each clock pin moves a little. Against release 1.1's Liberty, run r9's moves
+every clock pin's earliest and latest latency by at most 0.6 ps at SS, TT and
+FF, except the latest of ``core_clk`` at FF, which is 2.9 ps later (the
+mask gates' leaves took the jam counts). The tables of this note that come
+from run r8 (clock latency, port timing against the Liberty) therefore stand
+for release 1.2 within those figures; ``make view-check`` on run r9's
+database gave every port's Liberty figure within 0.6 ps of run r8's, with the
+same residuals against the routed timing. Power at the workload is in the run
+record of r9.
+
 Changes in release 1.1
 ----------------------
 

@@ -91,6 +91,16 @@ run.
      - 0 beyond stock
      - 72,985
      - 12,141
+   * - r9 (jam limit as an ECO, release 1.2)
+     - ECO to GDS on release 1.1's database, full sign-off of both from a
+       clean checkout
+     - +27.5
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 74,226
+     - 12,288
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
@@ -99,7 +109,10 @@ changes; r6, the sign-off after every open finding was fixed, in the frozen
 outline, with the two failed starts that preceded it, and the release; r7,
 release 1.0 rebuilt, with its workload power by unit, kind and register group;
 r8, the local clock gates, the fixes of the release review and release 1.1,
-with the layouts of the clock tree that failed on the way.
+with the layouts of the clock tree that failed on the way; r9, the jam limit
+as a functional ECO on release 1.1's database with its spare cells, release
+1.1's database signed off again under the release bars, and release 1.2, with
+the ECO layouts that failed on the way.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench
