@@ -2,7 +2,8 @@ Run r9: the jam limit as a functional ECO, and release 1.2
 ==========================================================
 
 Run r9 built release 1.1's database and the ECO on it from a clean clone, with
-build/ a link to an empty folder, and signed both off. Release 1.1's half ran
+build/ a link to an empty folder, and ran the sign-off and the own checks of
+both. Release 1.1's half ran
 ``make signoff-database SIGNOFF_FLAGS=--release`` from a clean clone of
 commit a7f1830. The ECO's half ran ``make eco1-signoff SIGNOFF_FLAGS=--record``
 in the same clone once it was moved to commit 8fdfc53, whose changes from
