@@ -13,7 +13,7 @@ Release 1.2 adds a jam limit to each rule of the matcher (the interface's
 ACTION register), as a functional ECO on release 1.1's routed database. No
 start cell moved, and the outline, pins and clock tree are those of release
 1.1, so the abstract is unchanged. The three Liberty files are rebuilt from
-the ECO's layout. The ECO also places 690 spare cells over the block (Spare
+the ECO's layout. The ECO also places 736 spare cells over the block (Spare
 cells), so that a later fix can be made in metal alone.
 
 The new flops hang on existing leaves of the clock trees, so the latency from
@@ -571,15 +571,15 @@ layout of the SRAMs, so DRC and LVS do not cover them.
 Spare cells
 -----------
 
-Every spare group holds gates, two scan flops and a tie cell. The inputs of
-every spare gate and the data input of every spare flop are tied low by the
-group's tie cell, and the outputs are open. The spare gates are marked
-dont_touch in the database, and a fix that uses one must clear that first.
-Each spare flop is clocked by the leaf of the nearest flop of its region, which
-can be a local gate's leaf, and sits in a scan chain of that clock, so scan
-reaches it. A fix that needs a spare flop clocked in every cycle moves its
-clock pin to a leaf of the regional tree in metal. The table
-gives each group's centre and the clock leaf of its flops.
+Every spare group holds gates with a tie cell at the group's place, and two
+scan flops with a tie cell of their own beside the driver of their clock leaf.
+The inputs of every spare gate and the data input of every spare flop are tied
+low by a tie cell, and the outputs are open. The spare gates and tie cells are
+marked dont_touch in the database, and a fix that uses one must clear that
+first. Each spare flop is clocked by a leaf of its region's tree that no local
+gate drives, so it clocks in every cycle of the region's clock, and sits in a
+scan chain of that clock, so scan reaches it. The table gives the centre of
+each group's gates and of its flops, and the clock leaf of its flops.
 
 .. include:: spares.rst
 

@@ -930,25 +930,28 @@ the ECO's own endpoints and hold everywhere, with every start cell held in
 place and size. The nets that the repair changed are routed again.
 
 Spare cells go in with the ECO, so that a later fix can be metal-only. Each
-region gets groups of 15 cells (two inverters, two NAND2, two NOR2, an AOI22,
-an OAI22, an AND2, an OR2, an XOR2, a buffer, two scan flops and a tie cell
-that holds every spare input low). Direction A and B get 15 groups each, the
-matcher and the statistics 6 each and the shared units 4, spread over each
-region's area on a grid. That makes 690 cells, about 1% of the placed cells.
-Each spare flop takes its scan enable from the net of the scan enable tree
-whose driver is nearest, so that no net of that tree gains a long branch.
-Each spare flop takes the clock leaf of the nearest chained flop of its region
-on the region's clock, a local gate's leaf included, and sits in the chain in
-front of a flop of that leaf, so its scan and scan enable wires stay short and
-its scan path sees one clock. The integration notes give the place of every
-group.
+region gets groups of 16 cells: two inverters, two NAND2, two NOR2, an AOI22,
+an OAI22, an AND2, an OR2, an XOR2, a buffer and a tie cell that holds their
+inputs low, at the group's place, and two scan flops with a tie cell of their
+own for their data inputs. Direction A and B get 15 groups each, the matcher
+and the statistics 6 each and the shared units 4, spread over each region's
+area on a grid. That makes 736 cells, about 1% of the placed cells.
+A group's flops stand beside the driver of a leaf of the region's tree that no
+local gate drives, so they clock in every cycle of the region's clock: the
+nearest such leaf to the group's place among those that the fewest groups'
+flops took. Each spare flop sits in the chain of that clock in front of a flop
+of its leaf, so its scan path sees one clock, and takes its scan enable from
+the net of the scan enable tree whose driver is nearest, so that no net of
+that tree gains a long branch. The integration notes give the place of every
+group's gates and flops.
 
 The ECO has its own sign-off configuration with the same limits and every
 entry of release 1.1's. Its frozen start is release 1.1's final database, and
 placement, pins, pin order, outline and clock tree are kept. Its own targets
 are goals set from the patch and the spare plan before the layout run: no
-cell moved, at most 2,400 cells added (678 in the patch, 690 spares and up to
-1,000 repair buffers), at most 300 removed (261 swept) and at most 5,000 nets
+cell moved, at most 2,400 cells added (678 in the patch, 690 spares in the
+plan of run r9 and up to 1,000 repair buffers; the 46 tie cells that the flops
+took in run r10 leave room for 986), at most 300 removed (261 swept) and at most 5,000 nets
 rerouted.
 
 Clocks and modes

@@ -59,7 +59,46 @@ foreach inst [$spare_block getInsts] {
     }
 }
 
-# Groups on a grid over each region's cells, each at the cell nearest its grid point
+# The clock port of each region's own tree, and the leaves of that tree that no local gate drives
+# (eco_region_leaves). A spare flop on a leaf behind a local gate, such as a FIFO entry's, would
+# clock only when that entry is written, and be of no use to a later fix.
+set region_port {}
+set region_leaves {}
+proc spare_region_leaves {region} {
+    if {![dict exists $::region_leaves $region]} {
+        set loads {}
+        foreach leaf [eco_region_leaves [dict get $::region_patterns $region]] {
+            set net [$::spare_block findNet $leaf]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    dict lappend loads [eco_clock_port $iterm] $leaf
+                    break
+                }
+            }
+        }
+        # The port that clocks most of the region's leaves is the one of its own tree.
+        set port ""
+        dict for {candidate nets} $loads {
+            if {$port eq "" || [llength $nets] > [llength [dict get $loads $port]]} {
+                set port $candidate
+            }
+        }
+        if {$port eq ""} {
+            error "eco_spares: region $region has no clock leaf free of local gates"
+        }
+        dict set ::region_leaves $region [dict get $loads $port]
+        dict set ::region_port $region $port
+        puts "eco_spares: $region spare flops on $port, [llength [dict get $loads $port]] leaf nets"
+    }
+    return [dict get $::region_leaves $region]
+}
+
+# Groups on a grid over each region's cells, each at the cell nearest its grid point. A group's
+# flops, with a tie cell of their own, go beside the driver of the nearest free leaf that no other
+# group's flops took yet, so that their clock wire stays short: in run r9 the flops sat with the
+# gates and took the leaf of the nearest chained flop, which ran 40 to 100 um to some of them and
+# over the clock slew limit, and was in most groups a leaf behind a local gate.
+set leaf_uses {}
 set spares {}
 set groups {}
 foreach item $::env(SPARE_GROUPS_PER_REGION) {
@@ -112,7 +151,6 @@ foreach item $::env(SPARE_GROUPS_PER_REGION) {
         foreach {cell cell_count} $gate_mix {
             lappend kinds gate [spare_master ${cell}_ASAP7_75t_$flavour] $cell_count
         }
-        lappend kinds flop $flop_master $::env(SPARE_GROUP_FLOPS)
         foreach {kind master cell_count} $kinds {
             for {set copy 0} {$copy < $cell_count} {incr copy} {
                 set inst [odb::dbInst_create $spare_block $master "${prefix}_$number"]
@@ -127,6 +165,41 @@ foreach item $::env(SPARE_GROUPS_PER_REGION) {
                 incr number
             }
         }
+
+        # The flops' leaf: the nearest driver among the leaves that the fewest groups took
+        set leaves [spare_region_leaves $region]
+        set fewest [tcl::mathfunc::min {*}[lmap leaf $leaves {expr {[dict exists $leaf_uses $leaf] ? [dict get $leaf_uses $leaf] : 0}}]]
+        set free [lmap leaf $leaves {expr {([dict exists $leaf_uses $leaf] ? [dict get $leaf_uses $leaf] : 0) == $fewest ? $leaf : [continue]}}]
+        lassign [eco_centre $anchor] anchor_x anchor_y
+        set clock_net [eco_leaf_net $anchor_x $anchor_y $free]
+        if {$clock_net eq ""} {
+            error "eco_spares: no driven leaf for the flops of $prefix"
+        }
+        dict incr leaf_uses $clock_net
+        set net [$spare_block findNet $clock_net]
+        lassign [[[eco_driver $net] getInst] getLocation] x y
+        set fence NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] ne "NULL"} {
+                set fence [[$iterm getInst] getGroup]
+                break
+            }
+        }
+        set flop_kinds [list flop $flop_master $::env(SPARE_GROUP_FLOPS) flop_tie $tie_master 1]
+        foreach {kind master cell_count} $flop_kinds {
+            for {set copy 0} {$copy < $cell_count} {incr copy} {
+                set inst [odb::dbInst_create $spare_block $master "${prefix}_$number"]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                if {$fence ne "NULL"} {
+                    $fence addInst $inst
+                }
+                lappend members [list $inst $kind $clock_net]
+                lappend spares $inst
+                incr x [$master getWidth]
+                incr number
+            }
+        }
         dict set groups $prefix [list $region $group $members]
     }
 }
@@ -135,29 +208,26 @@ eco_legalize $spares
 
 # Ties, clocks and scan
 set report [open $::env(REPORTS_DIR)/eco_spares.tsv w]
-puts $report [join {group region cell master x_um y_um clock_net chain_neighbour} \t]
-set leaves {}
-set leaf_flops {}
-set region_port {}
+puts $report [join {group region part cell master x_um y_um clock_net chain_neighbour} \t]
 set enable_nets {}
 set summary {}
 dict for {prefix record} $groups {
     lassign $record region group members
     set tie_net [odb::dbNet_create $spare_block "${prefix}_tie_low"]
+    set flop_tie_net [odb::dbNet_create $spare_block "${prefix}_flop_tie_low"]
     foreach member $members {
         lassign $member inst kind
-        if {$kind eq "tie"} {
+        if {$kind in {tie flop_tie}} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal]} {
-                    $iterm connect $tie_net
+                    $iterm connect [expr {$kind eq "tie" ? $tie_net : $flop_tie_net}]
                 }
             }
         }
     }
     set group_flops {}
     foreach member $members {
-        lassign $member inst kind
-        set clock_net -
+        lassign $member inst kind clock_net
         set neighbour -
         if {$kind eq "gate"} {
             foreach iterm [$inst getITerms] {
@@ -165,63 +235,11 @@ dict for {prefix record} $groups {
                     $iterm connect $tie_net
                 }
             }
-        } elseif {$kind eq "flop"} {
-            [$inst findITerm D] connect $tie_net
-            if {![dict exists $leaves $region]} {
-                # The port that clocks most of the region's flops is the one of its own tree.
-                set patterns [dict get $region_patterns $region]
-                set loads {}
-                foreach leaf [eco_region_leaves $patterns] {
-                    set net [$spare_block findNet $leaf]
-                    foreach iterm [$net getITerms] {
-                        if {[$iterm isInputSignal]} {
-                            dict lappend loads [eco_clock_port $iterm] $leaf
-                            break
-                        }
-                    }
-                }
-                set port ""
-                dict for {candidate nets} $loads {
-                    if {$port eq "" || [llength $nets] > [llength [dict get $loads $port]]} {
-                        set port $candidate
-                    }
-                }
-                if {$port eq ""} {
-                    error "eco_spares: region $region has no clock leaf"
-                }
-                dict set leaves $region [dict get $loads $port]
-                dict set region_port $region $port
-                puts "eco_spares: $region spare flops on $port, [llength [dict get $loads $port]] leaf nets"
-            }
-            # The leaf of the nearest chained flop of the region on its clock, so that the spare's
-            # scan, scan enable and clock wires stay short and its scan neighbour sees the same
-            # clock. Flops on the region's ungated leaves can lie 40 um apart, and a spare hung
-            # on one of them took its scan enable net over the slew limit.
-            if {![dict exists $leaf_flops $region]} {
-                set port [dict get $region_port $region]
-                set list {}
-                foreach sink [dict get $region_cells $region] {
-                    if {[eco_scan_flop $sink] && [[$sink findITerm SI] getNet] ne "NULL"
-                        && [eco_clock_port [$sink findITerm CLK]] eq $port} {
-                        lappend list [list $sink [[[$sink findITerm CLK] getNet] getName]]
-                    }
-                }
-                dict set leaf_flops $region $list
-            }
-            lassign [eco_centre $inst] x y
-            set best ""
-            foreach item [dict get $leaf_flops $region] {
-                lassign $item sink leaf
-                lassign [eco_centre $sink] sink_x sink_y
-                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $leaf]
-                }
-            }
-            if {$best eq ""} {
-                error "eco_spares: no chained flop on the tree of region $region"
-            }
-            set clock_net [lindex $best 1]
+        }
+        if {$kind ne "flop"} {
+            set clock_net -
+        } else {
+            [$inst findITerm D] connect $flop_tie_net
             [$inst findITerm CLK] connect [$spare_block findNet $clock_net]
             set neighbour [eco_stitch_flop $inst]
             lappend group_flops $inst
@@ -248,7 +266,7 @@ dict for {prefix record} $groups {
             $inst setDoNotTouch 1
         }
         lassign [$inst getLocation] x y
-        puts $report [join [list $group $region [$inst getName] [[$inst getMaster] getName] \
+        puts $report [join [list $group $region [expr {$kind in {flop flop_tie} ? "flops" : "gates"}] [$inst getName] [[$inst getMaster] getName] \
             [format %.3f [expr {$x / double($spare_dbu)}]] [format %.3f [expr {$y / double($spare_dbu)}]] $clock_net $neighbour] \t]
         dict incr summary "$region [[$inst getMaster] getName]"
     }

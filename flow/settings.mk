@@ -121,8 +121,9 @@ export PICTURE_WIDTH = 2000
 # Spare cells of the functional ECO: groups of gates and scan flops over each region, inputs tied
 # low, outputs open. A region is a name and its instance patterns joined by commas. Gate and tie
 # cells are named without their flavour and take the one that most of the region's cells use. The
-# spare flop is the scan flop that DONT_USE_CELLS keeps from the other stages. 46 groups of 15 cells
-# make 690 spares, about 1% of the placed cells.
+# spare flop is the scan flop that DONT_USE_CELLS keeps from the other stages; a group's flops and a
+# tie cell of their own stand beside the driver of a leaf of the region's tree that no local gate
+# drives. 46 groups of 16 cells make 736 spares, about 1% of the placed cells.
 export SPARE_REGIONS = dir_a:u_dir_a.* dir_b:u_dir_b.* match:u_match.* stats:u_stats.* \
                        shared:u_regs.*,u_reg_port.*,u_rate.*,u_idle.*,u_trig.*
 export SPARE_GROUPS_PER_REGION = dir_a:15 dir_b:15 match:6 stats:6 shared:4

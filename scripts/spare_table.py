@@ -31,26 +31,36 @@ def main():
     group_mix = Counter(row["master"] for row in first)
     print(", ".join("%d %s" % (count, master) for master, count in sorted(group_mix.items())) + ".")
     print()
+    print("A group's gates and its tie cell stand at the group's place; its flops, with a tie cell of")
+    print("their own, stand beside the driver of the clock leaf given, a leaf of the region's tree that no")
+    print("local gate drives.")
+    print()
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
     print("   * - Region")
     print("     - Group")
-    print("     - Centre x (um)")
-    print("     - Centre y (um)")
+    print("     - Gates' centre x, y (um)")
+    print("     - Flops' centre x, y (um)")
     print("     - Cells")
-    print("     - Spare flops on clock leaf")
+    print("     - Spare flops' clock leaf")
     for (region, number), rows in sorted(groups.items()):
-        xs = [float(row["x_um"]) for row in rows]
-        ys = [float(row["y_um"]) for row in rows]
-        leaves = sorted({row["clock_net"] for row in rows if row["clock_net"] not in ("", "-")})
+        flops = [row for row in rows if row["part"] == "flops"]
+        gates = [row for row in rows if row["part"] == "gates"]
+        if not flops or not gates:
+            raise SystemExit("spare_table: group %d of %s has no flops or no gates" % (number, region))
+        leaves = sorted({row["clock_net"] for row in flops if row["clock_net"] not in ("", "-")})
         print("   * - %s" % region)
         print("     - %d" % number)
-        print("     - %.1f" % (sum(xs) / len(xs)))
-        print("     - %.1f" % (sum(ys) / len(ys)))
+        print("     - %s" % centre(gates))
+        print("     - %s" % centre(flops))
         print("     - %d" % len(rows))
-        print("     - %s" % (", ".join("``%s``" % leaf for leaf in leaves) or "none"))
+        print("     - %s" % ", ".join("``%s``" % leaf for leaf in leaves))
 
+
+def centre(rows):
+    return "%.1f, %.1f" % (sum(float(row["x_um"]) for row in rows) / len(rows),
+                           sum(float(row["y_um"]) for row in rows) / len(rows))
 
 if __name__ == "__main__":
     main()

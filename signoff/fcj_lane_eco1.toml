@@ -330,7 +330,8 @@ reason = "a functional ECO on release 1.1's routed database: the old cones' gate
 
 # The ECO's own targets, set from the patch's synthesized size (638 gates and 40 registers in the
 # changed cones, about 260 gates of the old cones left driving nothing) and the spare plan (690 cells)
-# before the layout run, with room for up to 1,000 repair buffers and the nets that they cut
+# before the layout run of r9, with room for up to 1,000 repair buffers and the nets that they cut.
+# Run r10 gave the spare flops tie cells of their own (736 spares), which leaves room for 986.
 [[goal]]
 figure = "cells_moved"
 max = 0
