@@ -477,9 +477,22 @@ proc eco_nets_near {boxes reach} {
 # with M1 from both sides of a part one track wide (see check_pin_crossings), the wires of every
 # signal net with a pin within 0.5 um come off and are routed again, then within 1 and 2 um, before
 # the stage stops. Wider rounds took off hundreds of nets and left the router thousands of faults.
+# The router's call, and a second one that goes on from its wires where the first left violations,
+# before any wire is taken off. In run r10's repair stage a call left one short in the matcher, and
+# taking off the nets within 0.5 um of it ended with 1,501 violations on M1, whose clearing took
+# 10,922 nets off and rerouted 9,266, over the ECO's goal of 5,000.
+proc eco_route_details {drc_report} {
+    route_details $drc_report
+    set left [llength [eco_drc_boxes $drc_report]]
+    if {$left} {
+        puts "eco_route_nets: $left violations, the route goes on from its wires"
+        route_details $drc_report
+    }
+}
+
 proc eco_route_nets {drc_report crossings_report} {
     set block [ord::get_db_block]
-    route_details $drc_report
+    eco_route_details $drc_report
     foreach reach {0.5 1 2} {
         set boxes [eco_drc_boxes $drc_report]
         foreach pin [pin_crossings] {
@@ -498,7 +511,7 @@ proc eco_route_nets {drc_report crossings_report} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        route_details $drc_report
+        eco_route_details $drc_report
     }
     set left [llength [eco_drc_boxes $drc_report]]
     if {$left} {
