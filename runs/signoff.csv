@@ -4,11 +4,11 @@ fcj_lane,bench_cycles,60000
 fcj_lane,bench_idle_end_ns,13043
 fcj_lane,bench_idle_start_ns,8243
 fcj_lane,bench_workload_end_ns,62743
-fcj_lane,bench_workload_frames,1970
+fcj_lane,bench_workload_frames,1973
 fcj_lane,bench_workload_start_ns,4743
 fcj_lane,bench_zero_delay_latency_ns,53.53
 fcj_lane,cell_area_um2,12141.3
-fcj_lane,cell_power_mw,21.4809
+fcj_lane,cell_power_mw,21.4886
 fcj_lane,core_area_um2,28219.3
 fcj_lane,die_area_um2,29719.3
 fcj_lane,excepted_endpoints,16444
@@ -16,7 +16,7 @@ fcj_lane,exceptions,22
 fcj_lane,hold_slack_ns,0.005573
 fcj_lane,max_delays_ns,1
 fcj_lane,period_ns,1
-fcj_lane,power_mw,69.9869
+fcj_lane,power_mw,69.9947
 fcj_lane,setup_slack_ns,0.028119
 fcj_lane,synth_cells,59883
 fcj_lane,timed_endpoints,76543
@@ -29,17 +29,17 @@ fcj_lane_eco1,bench_workload_end_ns,62743
 fcj_lane_eco1,bench_workload_frames,1973
 fcj_lane_eco1,bench_workload_start_ns,4743
 fcj_lane_eco1,bench_zero_delay_latency_ns,53.53
-fcj_lane_eco1,cell_area_um2,12288
-fcj_lane_eco1,cell_power_mw,21.5671
+fcj_lane_eco1,cell_area_um2,12286.6
+fcj_lane_eco1,cell_power_mw,21.6666
 fcj_lane_eco1,core_area_um2,28219.3
 fcj_lane_eco1,die_area_um2,29719.3
 fcj_lane_eco1,excepted_endpoints,16518
 fcj_lane_eco1,exceptions,22
-fcj_lane_eco1,hold_slack_ns,0.005589
+fcj_lane_eco1,hold_slack_ns,0.005584
 fcj_lane_eco1,max_delays_ns,1
 fcj_lane_eco1,period_ns,1
-fcj_lane_eco1,power_mw,70.0735
-fcj_lane_eco1,setup_slack_ns,0.027507
+fcj_lane_eco1,power_mw,70.1727
+fcj_lane_eco1,setup_slack_ns,0.0275
 fcj_lane_eco1,synth_cells,60064
 fcj_lane_eco1,timed_endpoints,76888
-fcj_lane_eco1,wire_length_um,601031
+fcj_lane_eco1,wire_length_um,601496
