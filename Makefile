@@ -19,7 +19,7 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints
 export SDC_FILE = $(SDC_FUNC)
 export SHIFT_SDC_FILE = $(SDC_SHIFT)
 
-.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views view-check view-check-selftest signoff signoff-database ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views view-check view-doc view-check-selftest signoff signoff-database ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
@@ -251,6 +251,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(corner))))
 
 view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/liberty_against_routed_$(corner).rst)
 	@cat $(VIEWS_WORK)/liberty_against_routed_ss.rst
+
+# The integration notes' tables of clock latency and port timing from view-check: make view-doc RUN=NAME
+view-doc: view-check
+	python3 scripts/view_doc.py --views $(VIEWS_WORK) --run $(RUN) --latency doc/latency.rst --ports doc/port_timing.rst
 
 # The TT Liberty against the SS routing must fail.
 view-check-selftest: $(VIEWS_WORK)/liberty_against_routed_ss.rst

@@ -17,15 +17,12 @@ the ECO's layout. The ECO also places 736 spare cells over the block (Spare
 cells), so that a later fix can be made in metal alone.
 
 The new flops hang on existing leaves of the clock trees, so the latency from
-each clock pin moves a little. Against release 1.1's Liberty, run r9's moves
-every clock pin's earliest and latest latency by at most 0.6 ps at SS, TT and
-FF, except the latest of ``core_clk`` at FF, which is 2.9 ps later (the
-mask gates' leaves took the jam counts). The tables of this note that come
-from run r8 (clock latency, port timing against the Liberty) therefore stand
-for release 1.2 within those figures; ``make view-check`` on run r9's
-database gave every port's Liberty figure within 0.6 ps of run r8's, with the
-same residuals against the routed timing. Power at the workload is in the run
-record of r9.
+each clock pin moves a little. Against release 1.1's Liberty, run r10's moves
+every clock pin's earliest and latest latency (``min_clock_tree_path`` and
+``max_clock_tree_path``) by at most 0.5 ps at SS, TT and FF, except the
+earliest of ``core_clk``, which is 2.6 ps earlier at SS and 1.4 ps earlier at
+TT. The tables of clock latency and of port timing against the Liberty come
+from run r10's database. Power at the workload is in the run record of r10.
 
 Changes in release 1.1
 ----------------------
@@ -216,54 +213,10 @@ and the uncertainty is what the clock's jitter may take of it.
 The Liberty gives each clock pin its latency to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
 the block's 5% derates they come to the figures below, from the clock pin, on
-run r8's database. The mean is that of early and late arrival over the
+run r10's database (``make eco1-view-doc RUN=r10``). The mean is that of early and late arrival over the
 clock's flops, from which the trigger bus and register port budgets count.
 
-.. list-table:: Clock latency from the pin (ps)
-   :header-rows: 1
-
-   * - Clock
-     - SS earliest
-     - SS latest
-     - SS mean
-     - FF earliest
-     - FF latest
-     - FF mean
-   * - ``core_clk``
-     - 203.3
-     - 295.4
-     - 238.5
-     - 122.1
-     - 170.1
-     - 144.4
-   * - ``rxa_clk``
-     - 98.0
-     - 145.0
-     - 123.4
-     - 61.6
-     - 94.2
-     - 77.7
-   * - ``rxb_clk``
-     - 102.6
-     - 148.8
-     - 125.7
-     - 62.7
-     - 88.7
-     - 75.6
-   * - ``tx_clk``
-     - 159.8
-     - 201.1
-     - 181.5
-     - 100.4
-     - 127.6
-     - 113.3
-   * - ``cfg_clk``
-     - 67.2
-     - 80.8
-     - 74.0
-     - 42.6
-     - 51.0
-     - 46.8
+.. include:: latency.rst
 
 The clocking note gives the trees and their skew. Its insertion figures are
 larger, because sign-off's constraints drive each clock pin through a
@@ -363,160 +316,12 @@ routed timing of the same ports, from a timing session on the final layout
 with the SS SPEF and the same constraints as the Liberty (the mission
 constraints without port drivers). Every figure counts from the clock edge at
 its pin, for an ideal edge at each pin and the port's 4 fF load. The table
-comes from ``make view-check`` on run r8's database. For each group it
+comes from ``make view-check`` on run r10's database (the ECO's of release
+1.2, written out by ``make eco1-view-doc RUN=r10``). For each group it
 gives the port whose routed figure is worst, and the widest residual over all
 ports of the group.
 
-.. list-table:: Liberty at SS against the routed timing (ps, from the clock at its pin)
-   :header-rows: 1
-
-   * - Port group
-     - Figure
-     - Worst port
-     - Liberty
-     - Liberty with margins
-     - Routed
-     - Residual, widest in the group
-   * - Receive A
-     - setup (rxa_clk)
-     - ``rxa_data[83]``
-     - 18.9
-     - 88.9
-     - 88.9
-     - +0.0
-   * - Receive A
-     - hold (rxa_clk)
-     - ``rxa_data[9]``
-     - 92.7
-     - 102.7
-     - 102.7
-     - +0.0
-   * - Receive B
-     - setup (rxb_clk)
-     - ``rxb_data[55]``
-     - 18.9
-     - 88.9
-     - 88.9
-     - +0.0
-   * - Receive B
-     - hold (rxb_clk)
-     - ``rxb_data[53]``
-     - 86.3
-     - 96.3
-     - 96.3
-     - +0.0
-   * - Transmit A, data
-     - clock to output, latest (tx_clk)
-     - ``txa_data[29]``
-     - 526.0
-     - 552.3
-     - 552.2
-     - +0.7
-   * - Transmit A, data
-     - clock to output, earliest (tx_clk)
-     - ``txa_data[128]``
-     - 355.3
-     - 337.5
-     - 337.6
-     - -0.7
-   * - Transmit A, ready
-     - setup (tx_clk)
-     - ``txa_ready``
-     - 886.2
-     - 956.2
-     - 956.2
-     - +0.0
-   * - Transmit A, ready
-     - hold (tx_clk)
-     - ``txa_ready``
-     - -210.4
-     - -200.4
-     - -200.4
-     - +0.0
-   * - Transmit B, data
-     - clock to output, latest (tx_clk)
-     - ``txb_data[107]``
-     - 537.4
-     - 564.2
-     - 564.2
-     - +0.7
-   * - Transmit B, data
-     - clock to output, earliest (tx_clk)
-     - ``txb_cw``
-     - 369.8
-     - 351.3
-     - 351.4
-     - -0.7
-   * - Transmit B, ready
-     - setup (tx_clk)
-     - ``txb_ready``
-     - 730.8
-     - 800.8
-     - 800.8
-     - +0.0
-   * - Transmit B, ready
-     - hold (tx_clk)
-     - ``txb_ready``
-     - -197.7
-     - -187.7
-     - -187.7
-     - +0.0
-   * - Trigger in
-     - setup (core_clk)
-     - ``trig_in[5]``
-     - -56.5
-     - -26.5
-     - -26.6
-     - +0.0
-   * - Trigger in
-     - hold (core_clk)
-     - ``trig_in[2]``
-     - 155.1
-     - 165.1
-     - 165.1
-     - +0.0
-   * - Trigger out
-     - clock to output, latest (core_clk)
-     - ``trig_out[0]``
-     - 483.4
-     - 507.6
-     - 507.5
-     - +0.6
-   * - Trigger out
-     - clock to output, earliest (core_clk)
-     - ``trig_out[5]``
-     - 433.2
-     - 411.5
-     - 411.6
-     - -0.4
-   * - Register port in
-     - setup (cfg_clk)
-     - ``reg_req``
-     - 64.8
-     - 464.8
-     - 464.8
-     - +0.0
-   * - Register port in
-     - hold (cfg_clk)
-     - ``reg_wdata[20]``
-     - 52.2
-     - 62.2
-     - 62.2
-     - +0.0
-   * - Register port out
-     - clock to output, latest (cfg_clk)
-     - ``reg_ack``
-     - 345.3
-     - 362.5
-     - 362.4
-     - +0.3
-   * - Register port out
-     - clock to output, earliest (cfg_clk)
-     - ``reg_rdata[9]``
-     - 249.0
-     - 236.5
-     - 236.5
-     - -0.4
+.. include:: port_timing.rst
 
 The Liberty differs from the routed timing in two ways, both on purpose. Its
 setup and hold checks leave out the clock uncertainty (30 ps of setup on
@@ -525,10 +330,12 @@ and 10 ps of hold on each), since the chip adds its own. Its clock-to-output
 arcs and clock tree paths carry no derate, since the chip's timing derates
 them as cell delays, while the checks already hold the block's derates. With
 the uncertainty added and the 5% derates applied, the Liberty meets the routed
-timing within 0.7 ps. The rest is the interpolation of the output tables at
-the port's own capacitance and the 4 fF load (11.4 fF at ``txa_data[51]``,
-whose residual is the widest). The same check passes at TT and FF, and the TT
-Liberty set against the SS timing fails it.
+timing within 0.7 ps on run r10's database. The rest is the interpolation of
+the output tables at the port's own capacitance and the 4 fF load (on run
+r8's database, 11.4 fF at ``txa_data[51]``, whose residual was the widest).
+The same check passes at TT and FF on run r10's database, and the TT Liberty
+set against the SS timing failed it on run r8's (``make
+view-check-selftest``, not run again).
 
 Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
 which the views leave out, so that the chip counts its own drivers alone. On

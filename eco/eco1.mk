@@ -8,7 +8,7 @@ ECO_START = build/fcj_lane/11_eco
 ECO_FINAL = $(ECO_B)/3_repair
 ECO_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc eco1-picture
+.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc eco1-view-doc eco1-picture
 
 $(ECO_B)/stamps/source.sha: FORCE
 	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES) design.json scripts/eco_source.py,)
@@ -93,6 +93,10 @@ eco1-update-views: eco1
 eco1-signoff: eco1-gds eco1-handoff
 	$(ECO_MAKE) signoff-database SIGNOFF_CONFIG=signoff/fcj_lane_eco1.toml FLOORPLAN_DEF=$(ECO_START:11_eco=8_detail_place).def TB_DIR=$(ECO_SRC)/tb \
 	  CELL_MIX_FLOORPLAN=$(ECO_START:11_eco=2_floorplan).def SCAN_STITCH_LOG=
+
+# The integration notes' tables of clock latency and port timing from the ECO's views
+eco1-view-doc: eco1-handoff
+	$(ECO_MAKE) view-doc RUN=$(RUN)
 
 # The integration notes' table of spare groups, from the patch stage's spare report
 eco1-spare-doc: $(ECO_B)/1_patch.odb
