@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion and skew at every clock gate cell whose leaf the ECO changed, before and after, from
+"""Insertion and skew at every clock gate cell whose enable or leaf the ECO changed, before and after, from
 the clock reports of the start and the ECO, as a table for the run record."""
 
 import argparse
@@ -43,14 +43,20 @@ def main():
     parser.add_argument("--after-slow", required=True)
     parser.add_argument("--before-fast", required=True)
     parser.add_argument("--after-fast", required=True)
+    parser.add_argument("--enable-changed", default=r"u_match\.g_rule\[\d+\]\.u_cg_mask\.u_icg",
+                        help="gate cells whose enable the ECO changed (a regular expression)")
     args = parser.parse_args()
     patterns = [r"spare_", r"u_match\.g_rule\[\d+\]\.(jam_count_q|limit_q)", r"u_match\.action_written_q"]
-    gates = sorted(touched(args.def_file, patterns))
     tables = [gate_rows(path) for path in (args.before_slow, args.after_slow, args.before_fast, args.after_fast)]
-    print(".. list-table:: Gate cells that clock a new or spare flop (ps; sinks, latest arrival and skew, start then ECO)")
+    clocking = touched(args.def_file, patterns)
+    enabled = {gate for gate in tables[1] if re.match(args.enable_changed, gate)}
+    if not enabled:
+        raise SystemExit("eco_gate_table: no gate cell matches " + args.enable_changed)
+    gates = sorted(clocking | enabled)
+    print(".. list-table:: Gate cells whose enable the ECO changed or that clock a new or spare flop (ps; sinks, latest arrival and skew, start then ECO)")
     print("   :header-rows: 1")
     print()
-    for title in ("Gate cell", "Sinks", "SS latest", "SS skew", "FF latest", "FF skew"):
+    for title in ("Gate cell", "Change", "Sinks", "SS latest", "SS skew", "FF latest", "FF skew"):
         print("   %s %s" % ("* -" if title == "Gate cell" else "  -", title))
     for gate in gates:
         missing = [index for index, table in enumerate(tables) if gate not in table]
@@ -58,6 +64,7 @@ def main():
             raise SystemExit("eco_gate_table: %s is missing from report %d" % (gate, missing[0]))
         before_slow, after_slow, before_fast, after_fast = (table[gate] for table in tables)
         print("   * - ``%s``" % gate)
+        print("     - %s" % ", ".join(name for name, found in (("enable", gate in enabled), ("new sinks", gate in clocking)) if found))
         print("     - %d, %d" % (before_slow[0], after_slow[0]))
         print("     - %.1f, %.1f" % (before_slow[1], after_slow[1]))
         print("     - %.1f, %.1f" % (before_slow[3], after_slow[3]))
