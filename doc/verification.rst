@@ -225,11 +225,11 @@ finding, which the ECO's sign-off configuration also brings back as a fault),
 a gate enable without the lowering, and fields that a core reset leaves. The
 lane bench caught two of them, and the unit bench all six.
 
-In run r9 the ECO's sign-off ran the patched bench on the patched RTL, on its
-synthesized netlist and on the ECO's final netlist. Coverage was 99.3% of
-lines and 97.7% of branches, and the mutant draw caught 27 of 30 and 17 of
-20, with the same six survivors as release 1.1's draw and none in the
-matcher.
+In runs r9 and r10 the ECO's sign-off ran the patched bench on the patched
+RTL, on its synthesized netlist and on the ECO's final netlist. Coverage was
+99.3% of lines and 97.7% of branches, and the mutant draw caught 27 of 30 and
+17 of 20, with the same six survivors as release 1.1's draw and none in the
+matcher; run r10's draw gave each mutant the same verdict as run r9's.
 
 Assertions in the RTL
 ---------------------

@@ -101,6 +101,17 @@ run.
      - 0 beyond stock
      - 74,226
      - 12,288
+   * - r10 (release 1.2 signed off)
+     - ECO to GDS on release 1.1's database, with the spare flops on free
+       leaves, full sign-off of both from clean checkouts and the release
+       bars
+     - +27.5
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 74,227
+     - 12,287
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
@@ -111,8 +122,9 @@ release 1.0 rebuilt, with its workload power by unit, kind and register group;
 r8, the local clock gates, the fixes of the release review and release 1.1,
 with the layouts of the clock tree that failed on the way; r9, the jam limit
 as a functional ECO on release 1.1's database with its spare cells, release
-1.1's database signed off again under the release bars, and release 1.2, with
-the ECO layouts that failed on the way.
+1.1's database signed off again under the release bars, with the ECO layouts
+that failed on the way; r10, release 1.2 signed off, with the spare flops on
+free leaves and the whole record of the ECO.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench
