@@ -453,3 +453,139 @@ trigger pulses.
      - low
      - Fixed.
      - none needed
+
+Review of the spent mark
+------------------------
+
+The request for the spent mark of release 1.3 had been reviewed before it was
+filed, and three faults were fixed in it then (32 to 34 below). Before the RTL
+went into the ECO, the change of the specification and the interface was
+given to a reviewer who had no part in it, with the requirements, the
+specification and the change alone. The reviewer worked the cases cycle by
+cycle with a small model of what the documents state, and found the cases 35
+to 44. The cases worked and found correct were the last verdict with the gate
+open, a count of 2 with both directions' headers one cycle apart, a count of 1
+with the header behind judged spent, two limited rules hit by one header, an
+ACTION write in the hit cycle, a re-arm with no header behind, the gate shut
+after the hit and reopened with counts of 1 and 2, ``LIMIT`` at 0 and an
+arming with a count of 0, a VALUE or MASK write in the hit cycle, a core reset
+in the hit cycle, a TRIG_SW write in the cycle of a mark, flushed and late last
+verdicts, ``JAM_RULES`` of 5 to 16, and the spare count of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 32
+     - Spent mark, as first requested: the mark was formed from the count's
+       lowering alone. With the matcher's gate forced shut in the cycle
+       after a last verdict, the held hit keeps the lowering high, so the
+       mark stays high for as long as the gate is shut.
+     - high
+     - Fixed in the request and the specification: the mark is formed from
+       the live hit that gives line ``i``'s pulse, taken only in the cycle
+       after an edge that the matcher's gate passed.
+     - the matcher unit bench's stopped-clock case and the lane bench's
+       forced-shut case (``+test=jam``)
+   * - 33
+     - Release 1.3's fault entries, as first requested, were built by the
+       release 1.2 copy's targets, so a fault would have been tested on a
+       copy without the mark's patch.
+     - medium
+     - Fixed: every fault entry of ``signoff/fcj_lane_eco2.toml`` builds the
+       copy of both patches (``make eco2-source``) or patches that copy, and
+       each fault patch applies before both patches.
+     - the faults check of the ECO 2 configuration
+   * - 34
+     - Release 1.2's Liberty stood in views/, where release 1.3's views must
+       go, so one of the two configurations' rebuilt checks would fail.
+     - medium
+     - Fixed: release 1.2's Liberty moved to views/release_1_2, and release
+       1.2's configuration's rebuilt entries follow it.
+     - the rebuilt checks of both ECO configurations
+   * - 35
+     - A TRIG_SW write of bit ``4+i`` that lands in the cycle of a verdict of
+       rule ``i`` that is not its last puts lines ``i`` and ``4+i`` high
+       together, which is exactly a mark, so the capture block sees the run
+       end early.
+     - high
+     - Fixed in the specification and the interface: software that watches
+       the marks leaves TRIG_SW bits 7:4 at 0 while a limited rule is armed.
+       The RTL keeps the merge that the request asks for.
+     - the lane bench's mark check against the model, which counts every
+       pulse of lines 4 to 7; the fault entry that gives a mark with every
+       verdict of a limited rule
+   * - 36
+     - With the gate shut after the hit, the access that reopens it could
+       read the count before the lowering, or load a write that the lowering
+       would then beat.
+     - medium
+     - Fixed in the specification: an access opens the gate at least one
+       edge before its request reaches the matcher, so the lowering comes
+       first.
+     - the lane bench's forced-shut case, which reads the count after the
+       access that reopens the gate
+   * - 37
+     - A gate shut with a header in its compare cycles: the outcome for the
+       pulse, the mark and the hit counter was not stated.
+     - medium
+     - Fixed in the specification and the interface: the verdict comes after
+       the next passed edge, and the hit counter counts it only if the
+       statistics gate is open then.
+     - none; stated behaviour of release 1.2's pipeline, not tested
+   * - 38
+     - A stop write racing the last verdict jams the frame, leaves the rule
+       spent and gives no mark.
+     - medium
+     - Fixed in the specification: a run ended by an ACTION write gives no
+       mark, and software tells the capture block.
+     - the matcher unit bench's write sweep
+   * - 39
+     - A re-arm written in a last verdict's second compare cycle or hit
+       cycle, with the other direction's header one cycle behind: which
+       header takes the new count was not stated.
+     - medium
+     - Fixed in the specification and the interface, as the matcher's
+       spent term gives it.
+     - the matcher unit bench's write sweep
+   * - 40
+     - The live hit's qualifier was described as release 1.2's, but no
+       section stated it; if it were new, it would need a register that a
+       metal-only ECO can't place.
+     - medium
+     - Fixed in the specification (Idle control and clock gates): regions
+       take a gated region's outputs only after a passed edge. The ECO's
+       section says the mark adds no register.
+     - the ECO's mapped patch, which uses release 1.2's nets alone
+   * - 41
+     - The trigger bus gives the capture block no direction, no timing of
+       the mark against the frame, and no sign that a marked frame was
+       flushed or passed as late.
+     - medium
+     - Fixed in the specification and the interface: the mark's cycle
+       against the header's last block, no direction on the bus (arm one
+       direction where it matters), and that a mark can belong to a flushed
+       or late frame.
+     - the lane bench's flushed and late last verdicts
+   * - 42
+     - "Core reset in the cycle of a last verdict" did not say which cycle.
+     - low
+     - Fixed: the cycle of the registered hit; a reset in the pulse cycle
+       leaves that pulse and mark on the pins.
+     - the matcher unit bench's reset case
+   * - 43
+     - Wording: the jam limit section said that trigger pulses are
+       unchanged, and two rows named the wrong cycle.
+     - low
+     - Fixed.
+     - none needed
+   * - 44
+     - The ECO's bound on rerouted nets had no figure.
+     - low
+     - Fixed in the ECO 2 configuration: 120 nets, from the 21 mapped gates.
+     - the frozen check's figures

@@ -88,7 +88,7 @@ Ports
      - 8
      - ``core_clk``
      - north
-     - rule hit pulses
+     - rule hit pulses and spent marks
    * - ``cfg_clk``
      - in
      - 1
@@ -230,7 +230,13 @@ whose clock the chip balances with ours, with 550 ps each way, counted from
 the mean clock arrival at our port registers. ``trig_in`` is registered at the
 pins and then used by the matcher. ``trig_out[i]`` is high for one core cycle
 for each verdict of rule ``i`` or ``i+8`` (either direction), and for one cycle
-after a write of 1 to bit ``i`` of TRIG_SW. Pulses that fall in one cycle
+after a write of 1 to bit ``i`` of TRIG_SW. In the four-rule build,
+``trig_out[4+i]`` is also high for one cycle for the verdict of rule ``i``
+that takes the last count of a limited arming (its spent mark), in the same
+cycle as that verdict's pulse on ``trig_out[i]`` (specification, Spent mark).
+A verdict's pulse and mark come 6 core cycles after the header's last block
+left the delay buffer, or 7 when the other direction's header went first. The
+bus does not carry the verdict's direction. Pulses that fall in one cycle
 merge.
 
 Register port
@@ -312,7 +318,7 @@ Global registers
      - TRIG_SW
      - WO
      -
-     - 7:0 a 1 pulses that ``trig_out`` bit once; reads 0
+     - 7:0 a 1 pulses that ``trig_out`` bit once; reads 0. Bits 7:4 are left at 0 while a limited rule is armed and its marks are watched, since their pulses can't be told from marks
    * - ``0x0005``
      - TRIG_IN
      - RO
@@ -455,3 +461,31 @@ Timing of accesses
      - the count is still used, as the hit counter counts it
    * - ``LIMIT`` at 0
      - the count neither falls nor stops the rule, and reads back as written; the verdicts are as in release 1.1
+   * - Limited rule's verdict that takes its last count (``JAM_COUNT`` at 1), four-rule build
+     - ``trig_out[4+i]`` pulses for one cycle with the verdict's pulse on ``trig_out[i]`` (the spent mark), and the count falls to 0
+   * - Rule armed with a count of 0, or stopped by an ACTION write of ``LIMIT`` 1 and a count of 0
+     - no verdict and no mark
+   * - ACTION write in the cycle in which the last verdict would lower the count
+     - the write wins, the count is as written and no mark is given
+   * - ACTION write in the last verdict's second compare cycle
+     - the verdict lowers nothing and gives no mark
+   * - Matcher's gate forced shut at the edge that ends the cycle of a last verdict's registered hit
+     - ``trig_out[i]`` and the mark pulse once; the count falls to 0 at the first edge at which the gate passes the clock again (under the automatic rules once the force is lifted, or for an access to the matcher), and the rule is spent meanwhile; an access that reopens the gate reads a count of 0, and its write loads after the lowering
+   * - Matcher's gate forced shut while a header is in its compare cycles
+     - the header waits; its verdict, pulse and mark come in the cycle after the next edge that the gate passes, and its hit counter counts only if the statistics gate is open then
+   * - ACTION write of ``LIMIT`` 1 and a count of 0 (a stop) in the last verdict's second compare cycle or in the cycle of its registered hit
+     - the frame is jammed, the rule is spent and no mark is given
+   * - Re-arm in the last verdict's second compare cycle, the other direction's header one cycle behind
+     - the count is as written and the header behind can take it; that rule's own last verdict then marks
+   * - Re-arm in the cycle of the last verdict's registered hit, the other direction's header one cycle behind
+     - the write wins, and the header behind has already been judged with the rule spent
+   * - TRIG_SW write of bit ``4+i`` landing in the cycle of a mark
+     - one pulse
+   * - Last verdict for a frame that is later flushed or passed as late
+     - the mark is still given
+   * - Core reset asserted in the cycle of a last verdict's registered hit (the cycle before its pulse)
+     - no mark, and ``LIMIT`` and ``JAM_COUNT`` are cleared
+   * - Core reset asserted in the cycle of the pulse
+     - that cycle's pulse and mark stay on the pins
+   * - ``JAM_RULES`` of 5 to 16
+     - no mark; ``trig_out[4+i]`` carries rules 4 to 7 and 12 to 15 as before

@@ -399,10 +399,97 @@ count has no room for. These cases follow from the pipeline:
   flushed, or whose verdict arrives late, has still used its count.
 * A core reset clears ``LIMIT`` and ``JAM_COUNT`` with the rest of the rule.
 
-Hit counters, trigger pulses and the actions themselves are unchanged. The
+Hit counters, the pulses on the rules' own trigger lines and the actions
+themselves are unchanged (release 1.3 adds the spent mark below). The
 count is held in the rule's mask and action gate group, whose enable also opens
 for a lowering; the lowering comes from the registered hit, so the enable
 still comes from registers.
+
+Spent mark
+~~~~~~~~~~
+
+The capture block on the trigger bus must know, to the core cycle, where a
+limited run of jams ended, so that it can capture the frames after the last
+jammed one. In the four-rule build, ``trig_out`` lines 4 to 7 carry only the
+TRIG_SW pulses, and line ``4+i`` now also carries the spent mark of rule ``i``
+(0 to 3): one core cycle high for the verdict of rule ``i`` that takes its
+last count, in the same cycle as that verdict's pulse on line ``i``.
+
+The mark is formed in the trigger bus's register from the same live hit that
+gives line ``i``'s pulse (the registered hit, taken only while the matcher's
+gate clocked it), and it is given when, in the cycle of that hit, rule ``i``
+has ``LIMIT`` at 1 and ``JAM_COUNT`` at 1, no ACTION write to rule ``i``
+loads in that cycle, and none loaded in the verdict's second compare cycle.
+These are the conditions under which that hit lowers the count from 1 to 0,
+so a rule gives exactly one mark for each arming with a count of 1 or more
+whose verdicts run out, and none otherwise. The cases:
+
+* A rule armed with a count of 0, or stopped by an ACTION write of ``LIMIT``
+  1 and a count of 0, gives no verdict and no mark. A rule with ``LIMIT`` at
+  0 never marks.
+* An ACTION write in the cycle in which the last verdict would lower the
+  count wins, so the count is as written, never falls to 0, and no mark is
+  given. A verdict whose second compare cycle is the cycle of an ACTION
+  write lowers nothing and gives no mark.
+* If the matcher's gate is shut (forced by GATE_CTRL) at the edge that ends
+  the cycle of a last verdict's registered hit, line ``i`` pulses once and
+  the mark with it, once, since the live hit is taken only in the cycle after
+  an edge that clocked the matcher. The held hit still lowers the count, at
+  the first edge that the matcher's gate passes again (under the automatic
+  rules once the force is lifted, or for a register access to the matcher),
+  and the rule is spent meanwhile. A mark formed from the lowering alone
+  would stay high for as long as the gate is shut. An access opens the gate
+  at least one edge before its request reaches the matcher's bus registers,
+  so the lowering comes first: the access reads a count of 0, and its ACTION
+  write loads after the lowering.
+* A matcher's gate shut while a header is in its compare cycles holds the
+  header there. Its verdict, pulse and mark come in the cycle after the next
+  edge that the gate passes, as for any verdict. The hit counter takes the
+  hit only if the statistics gate is open in that cycle, so forcing the
+  matcher shut in traffic can leave the hit counter one short of the count
+  and the mark. GATE_CTRL is meant for idle and test, where this does not
+  arise.
+* A TRIG_SW write of bit ``4+i`` that lands in the cycle of a mark merges
+  with it into one pulse, as pulses already do.
+* A frame whose last verdict is later flushed, or whose verdict arrives
+  late, has still given the mark, since the mark follows the verdict and the
+  count, as the hit counters do.
+* A core reset asserted in the cycle of a last verdict's registered hit (the
+  cycle before its pulse) clears the trigger bus's register, ``LIMIT`` and
+  ``JAM_COUNT``, so it leaves no mark and no count. A reset asserted in the
+  pulse cycle leaves that cycle's pulse and mark on the pins.
+* A run that software ends with an ACTION write gives no mark, even where
+  the last verdict before the write took the last count, since a write in
+  that verdict's second compare cycle or in the cycle of its registered hit
+  wins. Software that stops a rule tells the capture block itself.
+* A re-arm (``LIMIT`` 1 and a count of 1 or more) written in a last
+  verdict's second compare cycle leaves the count as written, so the other
+  direction's header one cycle behind can take it, and its own last verdict
+  then marks. Written in the cycle of the registered hit, the write still
+  wins, but the header one cycle behind has already been judged with the
+  rule spent.
+
+The pulse and the mark are on the pins in the cycle in which the verdict
+reaches the rewrite stage's input register, 6 core cycles after the header's
+last block left the delay buffer, or 7 when the other direction's header was
+compared first. That is at least 2 cycles before the frame's SOF leaves the
+12-cycle line, and the frame's time at the transmit pins then follows the
+FIFO level, so the mark fixes the verdict to the core cycle and not the
+frame at the pins. The bus does not carry the verdict's direction, so a rule
+that marks for a capture block that needs the direction is armed for one
+direction. A mark can belong to a frame that is later flushed or passed as
+late, and nothing on the bus tells it apart.
+
+Software that watches the marks must leave TRIG_SW bits 7:4 at 0 while a
+limited rule is armed. A TRIG_SW pulse on line ``4+i`` that falls in the
+cycle of any verdict of rule ``i`` looks exactly like that rule's mark, and
+TRIG_SW writes come from the register port at any cycle.
+
+The mark belongs to the four-rule build, the one that is built and signed
+off. At the other rule counts that ``JAM_RULES`` allows (5 to 16), lines 4 to 7
+carry the pulses of rules 4 to 7 and of rules 12 to 15 where they exist, as
+before, and no mark is given; the jam limit works the same. The RTL builds
+at each rule count.
 
 Rewrite stage and clock compensation
 ------------------------------------
@@ -757,6 +844,11 @@ register file and port, the trigger bus, the core side of the rate monitor
 and the link activity synchronizers. Each gate's enable comes straight from a
 flop of ``u_idle``.
 
+Other regions and the ungated branch take a gated region's outputs (headers,
+verdicts, the registered hit and counter increments) only in the cycle after an edge that
+the region's gate passed, as the region's gate enable of the last edge shows.
+An output that a shut gate holds is therefore taken once.
+
 * A direction's gate is open while its link is up or its flush has not
   completed. It closes once the link is down, the flush is done and the
   transmit FIFO has drained with its underflow counted.
@@ -953,6 +1045,40 @@ cell moved, at most 2,400 cells added (678 in the patch, 690 spares in the
 plan of run r9 and up to 1,000 repair buffers; the 46 tie cells that the flops
 took in run r10 leave room for 986), at most 300 removed (261 swept) and at most 5,000 nets
 rerouted.
+
+ECO of release 1.3
+------------------
+
+Release 1.3 adds the spent mark to release 1.2's database, whose base layers
+are taken as fixed for tape-out, so it is made in metal only, with release
+1.2's spare cells. Release 1.1's and release 1.2's RTL, patches, flow scripts
+and settings stay as they are, so that make still rebuilds both databases
+exactly. The mark's RTL, test and model changes are a second patch in eco/,
+applied after the first to a copy in the ECO's build folder.
+
+The ECO synthesizes the patched copy with the release's own synthesis script
+and finds the changed endpoints against release 1.2's synthesized netlist, as
+release 1.2 did. Each changed endpoint's new function, taken over the
+registers and ports of release 1.2's routed netlist, is built from nets that
+the routed database already has where they carry the needed function (found
+by simulation of the routed netlist and proved by SAT), and what is left is
+mapped onto the spare gates' functions (inverter, NAND2, NOR2, AOI22, OAI22,
+AND2, OR2, XOR2, buffer). Each new gate takes a free spare of that function,
+chosen by query near the cells that its pins join; its tie is taken off and
+its pins are connected in its place. No cell is added, removed, moved or
+resized, and the fill stays. The changed nets are routed incrementally, and
+the layout is extracted and timed; timing, transition and hold are met by the
+choice of spares and by spare buffers. A gate that the change leaves driving
+nothing stays as it is. The mark needs no register: the live hit's
+qualifier (the matcher's gate enable of the last edge, as the trigger bus and
+the statistics already take it) and the flag of an ACTION write in the second
+compare cycle are release 1.2's own registers.
+
+The ECO has its own sign-off configuration with the same limits and every
+entry of release 1.2's. Its frozen start is release 1.2's final database, and
+base layers, placement, pins, pin order, outline and clock tree are kept. Its
+own targets are goals set from the patch's mapped size before the layout run:
+no cell added, removed, moved or resized, and a bound on the nets rerouted.
 
 Clocks and modes
 ----------------
