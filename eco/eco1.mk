@@ -8,7 +8,7 @@ ECO_START = build/fcj_lane/11_eco
 ECO_FINAL = $(ECO_B)/3_repair
 ECO_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc eco1-view-doc eco1-picture
+.PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-handoff eco1-update-views eco1-signoff eco1-spare-doc eco1-view-doc eco1-picture eco1-frozen-except
 
 $(ECO_B)/stamps/source.sha: FORCE
 	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES) design.json scripts/eco_source.py,)
@@ -85,7 +85,7 @@ eco1-handoff: eco1
 	$(ECO_MAKE) handoff
 
 eco1-update-views: eco1
-	$(ECO_MAKE) update-views VIEWS_DIR=views
+	$(ECO_MAKE) update-views VIEWS_DIR=views/release_1_2
 
 # The floorplan check reads a placed layout, so it judges the start's, whose outline, pins and places
 # the frozen check holds; the chains of the ECO's netlist are judged by the scan shift simulation,
@@ -109,3 +109,8 @@ $(ECO_B)/reports/layout_eco.png: $(ECO_B)/3_repair.odb scripts/eco_picture.py
 	  --spare "spare_*" --width 1000 --out $@
 
 eco1-picture: $(ECO_B)/reports/layout_eco.png
+
+# The frozen check's exceptions, by exact name, from the patch stage's swept list and its new sinks
+eco1-frozen-except: $(ECO_B)/1_patch.odb
+	python3 scripts/frozen_except.py --config signoff/fcj_lane_eco1.toml --swept $(ECO_B)/reports/eco_swept.tsv \
+	  --sinks $(ECO_B)/reports/eco_new_flops.tsv $(ECO_B)/reports/eco_spares.tsv
