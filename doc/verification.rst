@@ -231,6 +231,55 @@ RTL, on its synthesized netlist and on the ECO's final netlist. Coverage was
 17 of 20, with the same six survivors as release 1.1's draw and none in the
 matcher; run r10's draw gave each mutant the same verdict as run r9's.
 
+The spent mark
+--------------
+
+The spent mark of release 1.3 comes as a second patch, so its tests run on
+the copy of both patches in build/fcj_lane_eco2/src. The model counts a mark
+for the verdict that takes a limited rule's count from 1 to 0 (four-rule build
+only), and gives it back with the count when a flush drops the header before
+it left the buffer.
+
+The lane bench watches lines 0, 4 and 5 of ``trig_out``. Every TRIG_SW write of
+the jam run sets bits 4 and 5 together, so line 5 shows where each software
+pulse landed, and line 4 must be high in exactly those cycles plus, for an
+arming whose count runs out, the cycle of the last verdict's pulse on line 0.
+Each arming of the jam-limit phase is checked so, with counts of 3, 3, 1 and 2,
+a count of 0 and ``LIMIT`` at 0 with a count of 5, and the model's marks are
+compared with the arming. Four more phases follow:
+
+* A stop (``LIMIT`` 1, count 0) written between verdicts: no verdict after it
+  and no mark.
+* A flushed last verdict: the direction that takes the count drops valid in
+  the pair that releases the header's last block, so the link-down flush drops
+  the frame at a place the model knows. The count, the one hit and the mark
+  are checked against the model.
+* A late last verdict: at D = 0 only the frame whose header hits the limited
+  rule gets a receive gap inside its header, and armings repeat until one is
+  counted late. Each arming is checked for one hit, a count of 0 and the mark.
+* Sweeps of 40 armings of a count of 1 each, with an ACTION write, a GATE_CTRL
+  force shut (then automatic) and a TRIG_SW write stepped 3 ns at a time
+  around the traffic. The limited rule alone is enabled, with action 7, so
+  the stream does not depend on where a write lands. Each outcome must be one
+  that the specification allows, with the mark on the right pulse.
+
+The matcher's unit bench now runs the matcher on a clock of its own, which it
+can stop as the regional gate does, and takes the outputs only after an edge
+that clocked the matcher, as the lane does. Its random rounds check
+``hit_last`` in every cycle against the bench's reference (175 to 225 marks a
+seed), and directed cases check armings of 0 to 3, an ACTION write of a count
+of 5, 1 or 0 in each of the five cycles after a header (no mark for a write in
+the second compare cycle or the lowering cycle), the clock stopped at the edge
+after a last hit for 1 and 6 cycles (one mark, and the headers behind judged
+with the rule spent), and a core reset in the hit cycle.
+
+Two wrong copies were run: a mark not qualified by the matcher's gate of the
+last edge fails the lane bench's GATE_CTRL sweep (``trig_out[4]`` high for
+the whole time the gate was shut), and a mark that ignores an ACTION write in
+the lowering cycle fails the unit bench at every seed. The sign-off
+configuration of release 1.3 brings back the review's high finding as a fault
+(a mark with every verdict of a limited rule), run on the lane bench.
+
 Assertions in the RTL
 ---------------------
 
@@ -253,10 +302,21 @@ design, and are open.
 * The lane bench's jam-limit phase keeps the two directions' headers apart on
   purpose, so it never sees the race of a header one cycle behind the last
   count; only the matcher's unit bench does.
-* No bench runs a limited rule's verdict for a frame that is later flushed or
-  passed as late. The model gives a count back for a header that a flush drops
-  before it leaves the buffer, and can't follow a count across a flush whose
-  place in the header is unknown.
+* The lane bench's flushed last verdict comes from a link-down flush, since
+  a DELAY or DIR_CTRL write can't land at a known block and holding valid
+  longer than a register access takes brings the link down first. No bench
+  flushes a limited verdict by a DELAY or DIR_CTRL write.
+* In the lane bench's sweeps, no ACTION write landed in a last verdict's
+  second compare cycle or lowering cycle, and no TRIG_SW pulse fell in the
+  cycle of a mark (the pulse lands 38 cycles after the request, and the
+  verdicts spread over about 100), so those two cases are exact only in the
+  matcher's unit bench, and the merge of a TRIG_SW pulse with a mark is not
+  exercised. The GATE_CTRL sweep reached the edge after a hit at seed 1 only
+  by its timing. A core reset in the cycle of a last verdict is run only in
+  the unit bench, which does not hold the trigger bus's register. In the
+  ACTION and GATE_CTRL sweeps the marks are checked against the outcomes that
+  the specification allows, not against the model, since where a write lands
+  is not known there.
 * The cycle-exact write and read checks of the matcher's unit bench take a
   register access to be done in the cycle after its request at the matcher's
   bus registers, which the specification does not state.
