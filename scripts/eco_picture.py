@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of the ECO's layout: start cells grey, new cells red, spare cells blue, macros
+"""Placement picture of the ECO's layout: start cells grey, new or used spare cells red, free spare cells blue, macros
 dark, from the DEF and the LEF sizes."""
 
 import argparse
@@ -72,10 +72,10 @@ def main():
             continue
         if master not in sizes:
             raise SystemExit(f"eco_picture: no LEF size for {master}")
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare):
-            kind = "spare"
-        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new):
             kind = "new"
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare):
+            kind = "spare"
         elif master.startswith("fakeram"):
             kind = "macro"
         else:
