@@ -55,7 +55,7 @@ $(ECO2_B)/stamps/map.sha: eco2-synth $(ECO2_ROUTED_NETLIST) $(ECO2_SLACK) FORCE
 $(ECO2_MAP): $(ECO2_B)/stamps/map.sha
 	rm -rf $(ECO2_B)/map/changed $(ECO2_B)/map/proof
 	mkdir -p $(ECO2_B)/map
-	python3 scripts/eco_spare_map.py --old $(ECO_B)/synth/$(DESIGN_TOP).v --new $(ECO2_B)/synth/$(DESIGN_TOP).v \
+	PYTHONHASHSEED=0 python3 scripts/eco_spare_map.py --old $(ECO_B)/synth/$(DESIGN_TOP).v --new $(ECO2_B)/synth/$(DESIGN_TOP).v \
 	  --routed $(ECO2_ROUTED_NETLIST) --def $(ECO2_START).def --spares $(ECO_B)/reports/eco_spares.tsv --lib $(LIB_SLOW) \
 	  --spare-cells "$(ECO2_SPARE_CELLS)" --slack $(ECO2_SLACK) --min-slack $(ECO2_MIN_SLACK_PS) --inserted 'out:scan_out\[\d+\]' --work $(ECO2_B)/map \
 	  --tcl $@.new --table $(ECO2_B)/map/gates.tsv > $(ECO2_B)/map/map.log 2>&1 || { tail -5 $(ECO2_B)/map/map.log; exit 1; }

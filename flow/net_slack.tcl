@@ -1,4 +1,4 @@
-# Worst setup slack at each signal net's driver, on a routed database with its extracted parasitics,
+# Worst setup slack and latest arrival at each signal net's driver, on a routed database with its extracted parasitics,
 # for the metal-only ECO's choice of nets to tap
 
 set ::clock_tree_built 1
@@ -9,7 +9,7 @@ foreach scene $scenes {
 read_constraints
 
 set out [open $::env(SLACK_OUT) w]
-puts $out "net\tslack_ps"
+puts $out "net\tslack_ps\tarrival_ps"
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
         continue
@@ -26,6 +26,10 @@ foreach net [$block getNets] {
     if {$slack eq "INF" || $slack eq ""} {
         continue
     }
-    puts $out [format "%s\t%.1f" [$net getName] [expr {$slack * 1.0}]]
+    set arrival [get_property $pin arrival_max]
+    if {$arrival eq "INF" || $arrival eq "" || $arrival eq "-INF"} {
+        set arrival 0.0
+    }
+    puts $out [format "%s\t%.1f\t%.1f" [$net getName] [expr {$slack * 1.0}] [expr {$arrival * 1.0}]]
 }
 close $out

@@ -11,6 +11,7 @@ for the layout's ECO stage, with a table of the gates and spares.
 
 import argparse
 import gzip
+import heapq
 import math
 import re
 import sys
@@ -171,12 +172,27 @@ def cone_cells(netlist, net, stop):
     return cells
 
 
+# Spares that serve as a NAND2 with their other inputs left on the tie: AOI22 with B1 and B2 low,
+# OAI22 with A2 and B2 low
+SUBSTITUTES = {"NAND2": [("NAND2", None), ("AOI22", ["A1", "A2"]), ("OAI22", ["A1", "B1"])]}
+
+
 class Literal:
     def __init__(self, net, negated, value):
         self.net, self.negated, self.value = net, negated, value
 
     def __repr__(self):
         return ("!" if self.negated else "") + self.net
+
+
+def hoist(chain):
+    """and(a, or(b, rest)) is or(b, and(a, rest)) where b implies a: the OR then joins last."""
+    while chain[0] == "and" and chain[2][0] == "or":
+        a, (_, b, rest) = chain[1], chain[2]
+        if (b.value & ~a.value).any():
+            break
+        chain = ("or", b, ("and", a, rest))
+    return chain
 
 
 def weight(function):
@@ -219,8 +235,13 @@ class Mapper:
              ("and", False, False): "OR2", ("or", True, True): "OR2", ("or", True, False): "NAND2",
              ("or", False, True): "NOR2", ("or", False, False): "AND2"}
 
-    def __init__(self, complements):
+    # Estimated delays of a spare gate and an inverter with their wires (ps), to order the tree
+    GATE_PS = 60.0
+    INV_PS = 35.0
+
+    def __init__(self, complements, arrival):
         self.complements = complements
+        self.arrival = dict(arrival)
         self.gates = []
         self.costs = {}
 
@@ -267,6 +288,61 @@ class Mapper:
         literal_node = ("literal", literal)
         return self.gate(master, [self.build(literal_node, inputs), self.build(child, inputs)])
 
+    # Balanced trees of NAND2 and NOR2 for each run of like steps, since a chain of two-input gates
+    # hopping between groups missed setup by 430 ps at SS (run r11's second layout).
+    def build_tree(self, chain):
+        net, positive = self.group(chain)
+        if positive:
+            return net
+        # The root's complement: a NAND2 or NOR2 that drives nothing else becomes an AND2 or OR2
+        root = next((gate for gate in self.gates if gate["output"] == net), None)
+        if root and root["function"] in ("NAND2", "NOR2") and \
+                not any(net in gate["inputs"] for gate in self.gates if gate is not root):
+            root["function"] = {"NAND2": "AND2", "NOR2": "OR2"}[root["function"]]
+            return net
+        return self.gate("INV", [net])
+
+    def group(self, node):
+        """Builds node, returning its net and whether the net carries the node's value or its complement."""
+        kind = node[0]
+        if kind == "literal":
+            literal = node[1]
+            if literal.negated and literal.net in self.complements:
+                return self.complements[literal.net], True
+            return literal.net, not literal.negated
+        items = []
+        while node[0] == kind:
+            items.append(("literal", node[1]))
+            node = node[2]
+        items.append(node)
+        built = [self.group(item) for item in items]
+        if kind == "or":
+            # a | b = !(!a & !b): the same tree over the complements, and the output complemented
+            net, positive = self.and_tree([(net, not positive) for net, positive in built])
+            return net, not positive
+        return self.and_tree(built)
+
+    def and_tree(self, items):
+        """AND of items, each a net with the polarity it carries; returns the net and its polarity.
+
+        The two earliest items are joined first, so that the latest input meets the fewest gates.
+        """
+        queue = [(self.arrival.get(net, 0.0), number, net, positive) for number, (net, positive) in enumerate(items)]
+        heapq.heapify(queue)
+        order = len(queue)
+        while len(queue) > 1:
+            first = heapq.heappop(queue)
+            second = heapq.heappop(queue)
+            if first[3] != second[3]:
+                net = self.gate("INV", [first[2]])
+                self.arrival[net] = first[0] + self.INV_PS
+                first = (self.arrival[net], first[1], net, not first[3])
+            net = self.gate("NAND2" if first[3] else "NOR2", [first[2], second[2]])
+            self.arrival[net] = max(first[0], second[0]) + self.GATE_PS
+            order += 1
+            heapq.heappush(queue, (self.arrival[net], order, net, not first[3]))
+        return queue[0][2], queue[0][3]
+
     # A group has two NAND2 and two NOR2 spares but one AND2 and one OR2
     @staticmethod
     def gate_cost(master):
@@ -308,10 +384,12 @@ def main():
     places = def_places(args.def_file)
     spare_master = dict(pair.split(":") for pair in args.spare_cells.split())
     slack = {}
+    arrival = {}
     if args.slack:
         for line in open(args.slack).read().splitlines()[1:]:
-            net, value = line.split("\t")
+            net, value, latest = line.split("\t")
             slack[net] = float(value)
+            arrival[net] = float(latest)
         if not slack:
             sys.exit(f"eco_spare_map: no slack in {args.slack}")
 
@@ -344,6 +422,7 @@ def main():
 
     tap = Taps(spares, used, spare_master, args.prefix, connections := [], table := [], routed)
     routed_ends = routed.endpoints()
+    trees = []
     new_ends = new.endpoints()
     for endpoint in changed:
         instance, pin = endpoint.split(":")
@@ -414,7 +493,7 @@ def main():
         # new pins: an AND5x1 that took a long branch slowed a verdict path of the matcher by 85 ps.
         by_value = {}
         for net in sorted((net for net in divisors if slack.get(net, math.inf) >= args.min_slack),
-                          key=lambda net: (-drive(routed, net), load_count(routed, net), net)):
+                          key=lambda net: (arrival.get(net, 0.0), -drive(routed, net), load_count(routed, net), net)):
             by_value.setdefault(divisors[net].node, net)
         complements = {}
         for net, value in divisors.items():
@@ -428,11 +507,11 @@ def main():
             literals.append(Literal(net, False, divisors[net]))
             literals.append(Literal(net, True, ~divisors[net]))
 
-        chain = decompose(target, Function(1), literals)
-        mapper = Mapper(complements)
+        chain = hoist(decompose(target, Function(1), literals))
+        mapper = Mapper(complements, arrival)
         if chain[0] == "const":
             sys.exit(f"eco_spare_map: {endpoint} becomes a constant, which takes a tie and no gate")
-        output = mapper.build(chain, True)
+        output = mapper.build_tree(chain)
         mapped = dict(divisors)
         for gate in mapper.gates:
             a = [mapped[net] for net in gate["inputs"]]
@@ -443,36 +522,48 @@ def main():
         print(f"eco_spare_map: {endpoint}: {len(divisors)} nets over its {len(leaves)} leaves, "
               f"{len(mapper.gates)} gates, chain {describe(chain)}")
 
-        # Spares, from the inputs towards the endpoint, each nearest to what it joins
-        # Every gate of one endpoint is queried at one point, the mean of the nets' drivers that the
-        # gates join and the endpoint's register, so that the chain's own nets stay short.
-        end_place = places[instance]
-        points = [net_place(routed, places, net) for gate in mapper.gates for net in gate["inputs"] if not net.startswith("gate")]
-        points += [end_place] * max(1, len(points) // 2)
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
-        gate_place = {}
-        names = {}
+        trees.append((endpoint, instance, pin, mapper, output))
+
+    # Spares for the gates of every tree, the roots first and then level by level towards the
+    # inputs, each nearest to its endpoint's register: the gates after the latest input then stand
+    # closest to the register, and the tree's own nets stay short. Inputs from far drivers come
+    # through spare buffers beside those drivers.
+    ranked = []
+    for number, (endpoint, instance, pin, mapper, output) in enumerate(trees):
+        level = {output: 0}
+        for gate in reversed(mapper.gates):
+            for net in gate["inputs"]:
+                level[net] = min(level.get(net, 99), level.get(gate["output"], 99) + 1)
         for gate in mapper.gates:
-            master = spare_master[gate["function"]]
-            free = [spare for spare in spares if spare["cell"] not in used and spare["master"] == master]
-            if not free:
-                sys.exit(f"eco_spare_map: no free spare {master} is left for {endpoint}")
-            spare = min(free, key=lambda spare: math.hypot(spare["place"][0] - x, spare["place"][1] - y))
-            used.add(spare["cell"])
-            gate_place[gate["output"]] = spare["place"]
-            names[gate["output"]] = f"{args.prefix}{instance.split('.')[-1].split('$')[0]}_{gate['output']}".replace("[", "_").replace("]", "")
-            gate["spare"] = spare
+            ranked.append((level.get(gate["output"], 99), number, gate["output"], gate, instance))
+    names = {}
+    for _, number, _, gate, instance in sorted(ranked, key=lambda item: item[:3]):
+        x, y = places[instance]
+        forms = [(function, pins) for function, pins in SUBSTITUTES.get(gate["function"], [(gate["function"], None)])
+                 if function in spare_master]
+        free = [(spare, pins) for function, pins in forms for spare in spares
+                if spare["cell"] not in used and spare["master"] == spare_master[function]]
+        if not free:
+            sys.exit(f"eco_spare_map: no free spare for a {gate['function']} is left for {instance}")
+        spare, pins = min(free, key=lambda item: (round(math.hypot(item[0]["place"][0] - x, item[0]["place"][1] - y), 1),
+                                                   item[1] is not None))
+        used.add(spare["cell"])
+        gate["pins"] = pins
+        gate["spare"] = spare
+        names[(number, gate["output"])] = f"{args.prefix}{instance.split('.')[-1].split('$')[0]}_{gate['output']}".replace("[", "_").replace("]", "")
+
+    for number, (endpoint, instance, pin, mapper, output) in enumerate(trees):
+        local = {net: name for (tree, net), name in names.items() if tree == number}
         for gate in mapper.gates:
             spare = gate["spare"]
             master = spare["master"]
-            input_pins = sorted(p for p in routed.cells[spare["cell"]][1] if not eco_cones.output_pin(master, p))
+            input_pins = gate["pins"] or sorted(p for p in routed.cells[spare["cell"]][1] if not eco_cones.output_pin(master, p))
             if len(input_pins) != len(gate["inputs"]):
                 sys.exit(f"eco_spare_map: spare {spare['cell']} has pins {input_pins} for {len(gate['inputs'])} inputs")
             nets = []
             for net in gate["inputs"]:
-                if net in names:
-                    nets.append(names[net])
+                if net in local:
+                    nets.append(local[net])
                     continue
                 driver = net_place(routed, places, net)
                 if math.hypot(driver[0] - spare["place"][0], driver[1] - spare["place"][1]) > args.tap_reach:
@@ -480,14 +571,13 @@ def main():
                 nets.append(net)
             output_pin = [p for p in routed.cells[spare["cell"]][1] if eco_cones.output_pin(master, p)]
             output_pin = output_pin[0] if output_pin else "Y"
-            connections.append((spare["cell"], list(zip(input_pins, nets)) + [(output_pin, names[gate["output"]])]))
-            loads = [names[other["output"]] for other in mapper.gates if gate["output"] in other["inputs"]]
-            table.append({"endpoint": endpoint, "gate": names[gate["output"]], "function": gate["function"],
+            connections.append((spare["cell"], list(zip(input_pins, nets)) + [(output_pin, local[gate["output"]])]))
+            loads = [local[other["output"]] for other in mapper.gates if gate["output"] in other["inputs"]]
+            table.append({"endpoint": endpoint, "gate": local[gate["output"]], "function": gate["function"],
                           "spare": spare["cell"], "group": spare["group"], "region": spare["region"],
                           "x": spare["place"][0], "y": spare["place"][1], "inputs": nets,
                           "load": loads[0] if loads else f"{instance}/{pin}"})
-        final = names.get(output, output)
-        connections.append((instance, [(pin, final)]))
+        connections.append((instance, [(pin, local.get(output, output))]))
 
     # The patched routed netlist must equal the new netlist at every common endpoint
     for cell, pins in connections:
@@ -541,7 +631,7 @@ class Taps:
 
         def distance(spare):
             return math.hypot(spare["place"][0] - place[0], spare["place"][1] - place[1])
-        buffers = sorted(self.free(self.masters["BUF"]), key=distance)
+        buffers = sorted(self.free(self.masters["BUF"]) + self.free(self.masters["XOR2"]), key=distance)
         inverters = defaultdict(list)
         for spare in self.free(self.masters["INV"]):
             inverters[(spare["region"], spare["group"])].append(spare)
@@ -550,7 +640,7 @@ class Taps:
             sys.exit(f"eco_spare_map: no spare buffer or inverter pair is left for a tap of {net}")
         name = self.prefix + re.sub(r"\W", "_", net).strip("_") + "_tap"
         if buffers and (not pairs or distance(buffers[0]) <= distance(pairs[0][0]) + 5.0):
-            self.add(buffers[0], "BUF", net, name, "taps of " + net)
+            self.add(buffers[0], "BUF" if buffers[0]["master"] == self.masters["BUF"] else "XOR2", net, name, "taps of " + net)
         else:
             self.add(pairs[0][0], "INV", net, name + "n", name)
             self.add(pairs[0][1], "INV", name + "n", name, "taps of " + net)
@@ -561,7 +651,8 @@ class Taps:
         self.used.add(spare["cell"])
         master = spare["master"]
         pins = self.netlist.cells[spare["cell"]][1]
-        input_pin = [p for p in pins if not eco_cones.output_pin(master, p)][0]
+        # An XOR2 buffers with its B input left on the tie
+        input_pin = sorted(p for p in pins if not eco_cones.output_pin(master, p))[0]
         output_pin = [p for p in pins if eco_cones.output_pin(master, p)]
         self.connections.append((spare["cell"], [(input_pin, source), (output_pin[0] if output_pin else "Y", output)]))
         self.table.append({"endpoint": "tap", "gate": output, "function": function, "spare": spare["cell"],
