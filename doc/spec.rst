@@ -1069,7 +1069,19 @@ its pins are connected in its place. No cell is added, removed, moved or
 resized, and the fill stays. The changed nets are routed incrementally, and
 the layout is extracted and timed; timing, transition and hold are met by the
 choice of spares and by spare buffers. A gate that the change leaves driving
-nothing stays as it is. The mark needs no register: the live hit's
+nothing stays as it is.
+
+Three rules keep the timing of release 1.2 and make the mark's own paths
+short. A net whose driver has less than 100 ps of setup slack in release
+1.2's layout takes no new pin, since a long branch on the weak driver of a
+verdict path of the matcher cost 85 ps. Each run of like steps becomes a
+balanced tree of NAND2 and NOR2, built from the earliest inputs up, so that
+the latest input (the ACTION write's address decode, about 900 ps after the
+clock at SS) meets the fewest gates, and the trees' gates take the spares
+nearest the trigger bus's registers, the root first. An input whose driver
+is more than 10 um from its gate comes through a spare buffer (a buffer, an
+XOR2 with one input on the tie, or two inverters) beside that driver. An AOI22
+or OAI22 with two inputs left on the tie serves as a NAND2. The mark needs no register: the live hit's
 qualifier (the matcher's gate enable of the last edge, as the trigger bus and
 the statistics already take it) and the flag of an ACTION write in the second
 compare cycle are release 1.2's own registers.

@@ -332,9 +332,9 @@ start = "build/fcj_lane_eco1/3_repair.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only ECO on release 1.2's routed database, on its spare gates"
 
-# The ECO's own targets, set from the patch's mapped size before the layout run: 21 spare gates for
-# the four changed endpoints, so at most 84 nets touched (each gate's output, two inputs and its
-# group's tie), with room for the router's neighbours.
+# The ECO's own targets, set from the patch's mapped size before the layout run: 76 spares for the
+# four changed endpoints (34 gates of the mark's trees, 42 buffers and inverters that take far inputs
+# off their nets), whose pins and ties touch 119 nets, with as many again for the router's neighbours.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -353,4 +353,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 240
