@@ -6,6 +6,25 @@ ASAP7. Four lanes sit side by side on the exerciser ASIC, one for each in-line
 port pair. This note gives what the chip needs to place, feed, clock and time
 the block, and which views it gets.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the spent mark of the jam limit on ``trig_out`` lines 4 to 7
+(the interface's Trigger bus), as a metal-only ECO on release 1.2's routed
+database. No cell was added, removed, moved or resized, and the fill stays,
+so the base layers, the outline, the pins and the clock tree are release
+1.2's and the abstract is unchanged. The change uses 76 of the 736 spare
+cells (Spare cells), and the capture block on the trigger bus sees the mark
+in the same cycle as the last verdict's pulse on line ``i``. Software that
+watches the marks leaves TRIG_SW bits 7:4 at 0 while a limited rule is armed.
+
+The three Liberty files are rebuilt from the ECO's layout. Against release
+1.2's, the earliest latency of ``core_clk`` moves 0.4 ps later at SS, 0.3 ps
+at TT and less than 0.1 ps at FF, and every other clock pin's earliest and
+latest latency by less than 0.1 ps, since the router moved some neighbouring
+wires. The tables of clock latency and of port timing come from run r11's
+database.
+
 Changes in release 1.2
 ----------------------
 
@@ -90,10 +109,12 @@ and 0 C.
      - the block's own constraints of both modes, written out as sign-off
        reads them
 
-The abstract and the three Liberty files are also committed in views/. Their
-first line says that ``make handoff`` wrote them, and sign-off checks that
-each equals the one just built. After a change of the layout, ``make
-update-views`` copies the new ones there to be committed. GDS, netlists, SPEF
+The abstract and release 1.3's three Liberty files are also committed in
+views/, with release 1.2's Liberty in views/release_1_2 and release 1.1's in
+views/release_1_1. Their first line says that ``make handoff`` wrote them,
+and each release's sign-off checks that its own equal the ones just built.
+After a change of the layout, ``make update-views``, ``eco1-update-views`` or
+``eco2-update-views`` copies the new ones there to be committed. GDS, netlists, SPEF
 and constraints are built and never committed.
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same
