@@ -23,11 +23,12 @@ export SHIFT_SDC_FILE = $(SDC_SHIFT)
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
-# that hash does, so a stage reruns on a real change and not on a newer date.
+# that hash does, so a stage reruns on a real change and not on a newer date. Each make writes its
+# own temporary file, since the sign-offs of make signoff run side by side and check the same stamps.
 define update_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Synthesis
