@@ -321,7 +321,7 @@ diff -ruN a/tb/fcj_lane_tb.sv b/tb/fcj_lane_tb.sv
      // LIMIT at 0 with a count: every header hits and the count stays
      limited.limit = 0;
      limited.jam_count = 5;
-@@ -1262,6 +1349,341 @@
+@@ -1262,6 +1349,346 @@
                          trig_count[LIMIT_RULE] - trig0, total[0] + total[1]));
      check_stats(0);
      check_stats(1);
@@ -407,12 +407,15 @@ diff -ruN a/tb/fcj_lane_tb.sv b/tb/fcj_lane_tb.sv
 +    mark_window(1);
 +    arm_action(LIMIT_RULE, rule_action_word(limited));
 +    #100;
++
++    // One watcher per direction, each forked with its own constant. A loop copy
++    // declared in the fork is shared by both processes in the simulator once it
++    // indexes the clock edge, so both would watch direction B.
 +    cut_dir = -1;
-+    for (int d = 0; d < 2; d++)
-+      fork
-+        automatic int dd = d;
-+        cut_watch(dd, uses0[dd]);
-+      join_none
++    fork
++      cut_watch(0, uses0[0]);
++      cut_watch(1, uses0[1]);
++    join_none
 +    hold_limited(0);
 +    give_up = $realtime + 3000.0;
 +    while (cut_dir < 0 && $realtime < give_up) #5;
@@ -435,6 +438,8 @@ diff -ruN a/tb/fcj_lane_tb.sv b/tb/fcj_lane_tb.sv
 +    read_hits(LIMIT_RULE, hits1);
 +    if (hits1[0] + hits1[1] - hits0[0] - hits0[1] != 1)
 +      tb_fail($sformatf("jam limit cut: %0d verdicts counted for a count of 1", hits1[0] + hits1[1] - hits0[0] - hits0[1]));
++    else if (cut < 2 && hits1[cut] == hits0[cut])
++      tb_fail($sformatf("jam limit cut: direction %s was flushed, the verdict counted in the other", dirs[cut].name));
 +    if (dirs[0].model.read_action(LIMIT_RULE) != rule_action_word(limited) ||
 +        dirs[0].model.counts.marks[LIMIT_RULE] - marks0 != 1)
 +      tb_fail($sformatf("jam limit cut: the model leaves ACTION %08h and gives %0d marks", dirs[0].model.read_action(LIMIT_RULE),
