@@ -1066,10 +1066,16 @@ mapped onto the spare gates' functions (inverter, NAND2, NOR2, AOI22, OAI22,
 AND2, OR2, XOR2, buffer). Each new gate takes a free spare of that function,
 chosen by query near the cells that its pins join; its tie is taken off and
 its pins are connected in its place. No cell is added, removed, moved or
-resized, and the fill stays. The changed nets are routed incrementally, and
-the layout is extracted and timed; timing, transition and hold are met by the
-choice of spares and by spare buffers. A gate that the change leaves driving
-nothing stays as it is.
+resized, and the fill stays. The changed nets are routed in a scratch copy of
+the database in which every other net's wires are held as special wires (a
+clock net's wider rule spacing as a wider wire), since the router otherwise
+moves and patches the wires of neighbours to make way, which took 3,882 nets
+of release 1.2 along in the first layouts. Where the router can't close a
+violation between held wires, the held nets with a pin within 0.5 um of it
+(then 1 and 2 um) give way and are routed again. The changed nets' wires are
+then spliced into the database, and the layout is extracted and timed;
+timing, transition and hold are met by the choice of spares and by spare
+buffers. A gate that the change leaves driving nothing stays as it is.
 
 Three rules keep the timing of release 1.2 and make the mark's own paths
 short. A net whose driver has less than 100 ps of setup slack in release

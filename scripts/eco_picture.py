@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--new", nargs="+", required=True, help="name patterns of the new cells")
     parser.add_argument("--spare", nargs="+", required=True, help="name patterns of the spare cells")
+    parser.add_argument("--new-size", type=int, default=2, help="least size of a new cell in pixels")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -85,12 +86,13 @@ def main():
             cell_width, cell_height = cell_height, cell_width
         cells.append((kind, int(x) / units, int(y) / units, cell_width, cell_height))
 
-    # Marked cells are drawn last and at least two pixels wide, so that each one shows.
-    order = {"macro": 0, "start": 1, "new": 2, "spare": 3}
+    # Marked cells are drawn last, new ones over spares, and at least two pixels wide (new ones
+    # --new-size), so that each one shows.
+    order = {"macro": 0, "start": 1, "spare": 2, "new": 3}
     counts = {}
     for kind, x, y, cell_width, cell_height in sorted(cells, key=lambda cell: order[cell[0]]):
         counts[kind] = counts.get(kind, 0) + 1
-        least = 2 if kind in ("new", "spare") else 0
+        least = {"new": args.new_size, "spare": 2}.get(kind, 0)
         x0 = int(x * scale)
         x1 = max(int((x + cell_width) * scale), x0 + least)
         y1 = height - int(y * scale)

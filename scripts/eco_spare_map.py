@@ -371,6 +371,7 @@ def main():
                         help="a gate farther than this from an existing net's driver (um) takes the net through a spare buffer")
     parser.add_argument("--no-proof", action="store_true", help="skip the SAT proof, while working")
     parser.add_argument("--changed", nargs="*", help="the changed endpoints, when already known")
+    parser.add_argument("--exclude", nargs="*", default=[], help="spare cells left out of the choice")
     parser.add_argument("--inserted", nargs="*", default=[], help="endpoints that the layout inserted (scan), as regular expressions")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tcl", required=True)
@@ -408,7 +409,7 @@ def main():
     spares = []
     for line in open(args.spares).read().splitlines()[1:]:
         group, region, part, cell, master = line.split("\t")[:5]
-        if part != "gates" or master.startswith("TIE"):
+        if part != "gates" or master.startswith("TIE") or cell in args.exclude:
             continue
         if cell not in routed.cells:
             sys.exit(f"eco_spare_map: spare {cell} is not in the routed netlist")

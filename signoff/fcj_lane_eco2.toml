@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/fcj_lane_eco2/synth/fcj_lane.v"
-def = "build/fcj_lane_eco2/1_metal.def"
+def = "build/fcj_lane_eco2/3_splice.def"
 gds = "build/fcj_lane_eco2/fcj_lane.gds"
 
 # Modes
@@ -332,9 +332,9 @@ start = "build/fcj_lane_eco1/3_repair.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only ECO on release 1.2's routed database, on its spare gates"
 
-# The ECO's own targets, set from the patch's mapped size before the layout run: 76 spares for the
-# four changed endpoints (34 gates of the mark's trees, 42 buffers and inverters that take far inputs
-# off their nets), whose pins and ties touch 119 nets, with as many again for the router's neighbours.
+# The ECO's own targets, set from the patch's mapped size before the layout run: 75 spares for the
+# four changed endpoints (44 gates of the mark's trees, 31 buffers and inverters that take far inputs
+# off their nets), whose pins and ties touch 119 nets, with as many again for nets that give way.
 [[goal]]
 figure = "cells_moved"
 max = 0
