@@ -194,6 +194,16 @@ def splice(args):
         out.append(entry)
     count = re.match(r"\nNETS (\d+) ;", text[start:end]).group(1)
     text = text[:start] + "\nNETS %s ;" % count + "".join("\n" + entry.strip("\n") for entry in out) + text[end:]
+
+    # The DEF lists the supply pins first, and a database read from it keeps that order, which the
+    # hand-off abstract follows. They go last again, where the routed database had them, so that the
+    # abstract stays release 1.1's.
+    start, end = sections(text, "PINS")
+    pins = re.findall(r"\n    - .*?;", text[start:end], re.S)
+    supply = [pin for pin in pins if "+ SPECIAL" in pin.split("\n")[1]]
+    signal = [pin for pin in pins if pin not in supply]
+    header = text[start:end].split("\n")[1]
+    text = text[:start] + "\n" + header + "".join(signal + supply) + text[end:]
     open(args.out, "w").write(text)
     if args.changed:
         open(args.changed, "w").write("".join(name + "\n" for name in sorted(named | moved)))
