@@ -253,7 +253,8 @@ compared with the arming. Four more phases follow:
 * A flushed last verdict: the direction that takes the count drops valid in
   the pair that releases the header's last block, so the link-down flush drops
   the frame at a place the model knows. The count, the one hit and the mark
-  are checked against the model.
+  are checked against the model, and the flushed direction must be the one
+  whose hit counter moved.
 * A late last verdict: at D = 0 only the frame whose header hits the limited
   rule gets a receive gap inside its header, and armings repeat until one is
   counted late. Each arming is checked for one hit, a count of 0 and the mark.
@@ -302,6 +303,13 @@ design, and are open.
 * The lane bench's jam-limit phase keeps the two directions' headers apart on
   purpose, so it never sees the race of a header one cycle behind the last
   count; only the matcher's unit bench does.
+* The flushed last verdict always falls in direction A, whose slot comes
+  first at the release time that the case uses, so no bench flushes a limited
+  verdict of direction B. Until run r11 its two direction watchers were
+  forked from one loop copy, which the simulator shares between the two
+  processes once it indexes a clock edge, so both watched direction B: the
+  case failed at seed 2 and passed seeds 1 and 3 without flushing behind the
+  verdict.
 * The lane bench's flushed last verdict comes from a link-down flush, since
   a DELAY or DIR_CTRL write can't land at a known block and holding valid
   longer than a register access takes brings the link down first. No bench

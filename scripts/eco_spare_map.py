@@ -490,11 +490,17 @@ def main():
                             queue.append(n)
         values = simulate(routed, functions, known, order)
         divisors = {net: value for net, value in values.items() if net in inside}
-        # Of the nets that carry one function, the strongest driver with the fewest loads takes the
-        # new pins: an AND5x1 that took a long branch slowed a verdict path of the matcher by 85 ps.
+        # Of the nets that carry one function, the one whose driver is nearest the endpoint's register
+        # takes the new pins, then the earliest, then the strongest: the root of the core reset's buffer
+        # tree, 110 um away, gave a shift-mode path from the reset port 72 ps too long (run r11).
+        end_x, end_y = places[instance]
+
+        def reach(net):
+            x, y = net_place(routed, places, net)
+            return round(math.hypot(x - end_x, y - end_y) / 10.0)
         by_value = {}
         for net in sorted((net for net in divisors if slack.get(net, math.inf) >= args.min_slack),
-                          key=lambda net: (arrival.get(net, 0.0), -drive(routed, net), load_count(routed, net), net)):
+                          key=lambda net: (reach(net), arrival.get(net, 0.0), -drive(routed, net), load_count(routed, net), net)):
             by_value.setdefault(divisors[net].node, net)
         complements = {}
         for net, value in divisors.items():

@@ -1,0 +1,164 @@
+Run r11: release 1.3, the spent mark as a metal-only ECO
+========================================================
+
+Run r11 built the spent mark of the jam limit (specification, Spent mark) into
+release 1.2's routed database in metal only, on release 1.2's spare cells,
+and signed the result off with its own configuration,
+``signoff/fcj_lane_eco2.toml``. The ECO 2 database was built and signed off
+in the development build, on release 1.1's and release 1.2's databases as run
+r10 had built them from commit 00e7b47 (their inputs are unchanged since). A
+clean clone of commit e5fbfa9 ran ``make signoff SIGNOFF_FLAGS=--record``
+with build/ a link to an empty folder: release 1.1's and release 1.2's
+databases were rebuilt and both signed off, while its ECO 2 half, which
+carried two faults found later in the run (below), was stopped. So the
+one-command sign-off of all three configurations from a clean checkout, and
+the ``--release`` runs, are still to run, and release 1.3 is not declared.
+
+The change
+----------
+
+In the four-rule build, ``trig_out`` line ``4+i`` pulses for the verdict of
+rule ``i`` that takes the last count of a limited arming, in the same cycle as
+that verdict's pulse on line ``i``. The change was put to a reviewer before
+the RTL (design review, rows 32 to 44), whose high finding, a TRIG_SW pulse
+that looks exactly like a mark, is settled in the interface and brought back
+by a fault entry. The second patch in eco/ holds the RTL change (the
+matcher's ``hit_last``, qualified in the lane by the matcher's gate of the
+last edge and ORed into the trigger register), the model's marks, the lane
+bench's mark checks with the stop, flushed, late and swept cases, and the
+matcher unit bench's cases (verification plan, The spent mark).
+
+Synthesis of the copy of both patches gave 59,609 cells and 18,401 registers.
+Of 19,574 endpoints present in both synthesized netlists, 4 changed, the D
+inputs of ``u_trig.trig_out[4]`` to ``[7]``, and no register is added.
+
+The mapped patch
+----------------
+
+``scripts/eco_spare_map.py`` took each endpoint's new function over the
+registers and ports of release 1.2's routed netlist (34 leaves each) as an
+exact decision diagram, with every net of that netlist over the same leaves
+(777 to 787 nets). Nets whose driver had under 100 ps of setup slack in
+release 1.2's layout were left out. The function was decomposed into AND and
+OR steps over those nets, each run of like steps became a balanced tree of
+NAND2 and NOR2 built from the earliest input up, and the root's complement
+became an OR2 where the root drove nothing else. The patched routed netlist
+was then proved equal to the new synthesized netlist at all 19,574 common
+endpoints by SAT sweeping. Each endpoint's function is, per rule, the old D
+net ORed with an AND of existing nets: the core reset's buffered net, the
+ACTION write's address decode for that rule, the rule's count-bit and limit
+nets of the matcher and the live hit's rule decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Existing nets used
+     - Gates of its tree
+   * - ``trig_out[4]`` D
+     - 7
+     - 11
+   * - ``trig_out[5]`` D
+     - 9
+     - 11
+   * - ``trig_out[6]`` D
+     - 10
+     - 13
+   * - ``trig_out[7]`` D
+     - 6
+     - 9
+
+The trees' 44 gates (19 NAND2, 8 of them on AOI22 and OAI22 spares with two
+inputs left on the tie, 8 NOR2, 1 OR2 and 16 inverters) took the spares nearest the
+trigger bus's registers, the roots first. An input whose driver was more than
+10 um from its gate came through a spare buffer beside that driver: 12
+buffers, 11 XOR2 with one input on the tie and 4 inverter pairs, 31 cells. So
+the ECO used 75 of the 736 spares; the integration notes list each one (group,
+cell, function, input and output nets). The 75 new nets have 3,095 um of wire,
+the longest the buffered reset net to all four trees (196.1 um); their routed
+lengths are in the stage's ``eco_metal_nets.tsv``.
+
+The layout
+----------
+
+``flow/eco_metal.tcl`` connected 182 pins of 79 cells (the 75 spares and the
+four registers' D pins) in place of the spares' ties, with no cell added,
+removed, moved or resized and the fill left in place, and took the wires off
+the 44 existing nets whose pins changed. ``scripts/def_hold.py`` moved the
+wires of every other net (74,532) into special wires of a scratch database,
+``flow/eco_metal_route.tcl`` routed the 119 changed nets there with no net
+giving way and no violation left, and the changed nets' wires were spliced
+back into the database, whose supply pins stay last so that the abstract is
+release 1.1's. The spliced database was extracted and timed by
+``flow/eco_metal_report.tcl``.
+
+::
+
+   pins connected: 182, on 79 cells (75 spares)
+   nets changed: 119, wires taken off 44
+   held nets that gave way: 0
+   0 antenna violations
+   def_hold: the wires of 119 nets spliced in, 0 of them held nets that gave way
+
+Layouts that failed on the way
+------------------------------
+
+Each was built on release 1.2's database in the development build and judged
+by the stage's timing on the extracted layout, then by sign-off.
+
+* A chain of two-input gates per endpoint, on the existing nets of best cover
+  (21 spares). Setup -75.9 ps at SS on a start path of the matcher
+  (``hit_rule[1]`` to ``vrd_b_count[3]``): a tap on the rule's lowering net,
+  driven by an AND5x1, took a long branch to a spare and slowed that net by
+  85 ps.
+* Spare buffers beside the drivers of far taps (48 spares). The buffer beside
+  the AND5x1 was still 15 to 25 um away, and setup stayed at -68.9 ps, with
+  two mark paths failing as well.
+* Nets under 100 ps of slack left out (65 spares). The start paths were
+  whole again, but the chains of up to 9 gates hopped between groups 30 um
+  apart, about 90 ps a stage: the mark paths missed by 431.8 ps.
+* Balanced trees: -385.4 ps, since the late ACTION-write decode still met six
+  gates spread over five groups.
+* Trees ordered by arrival, every gate queried at the endpoint's register,
+  the OR of the old D net hoisted to the root, and AOI22 and OAI22 as NAND2:
+  -54.4 ps, on a root inverter in a far group and a tap buffer 35 um off its
+  driver.
+* The roots first, XOR2 spares as buffers and an OR2 in place of a root NOR2
+  and inverter: setup +1.4 ps and the mark paths +75.3 ps in the flow's
+  timing. Its sign-off (in the development build) failed the frozen goal:
+  ``nets_rerouted`` 4,001, at most 240. The router had moved or patched the
+  wires of 3,882 nets that the patch did not touch, 90% of them within 13 um
+  of a new wire; dont_touch on those nets changed nothing. The same sign-off
+  failed the gate-level runs of the jam test at seed 2 on a bench fault (its
+  two direction watchers were forked from a shared loop copy, so both watched
+  direction B), now fixed in the bench with a check that the flushed
+  direction is the one whose counter moved.
+* The changed nets routed with every other net held as special wires: one
+  short at the pins of a tap inverter of the matcher (group 3) stayed, and
+  the 38 held nets within 0.5 um that gave way were rerouted along the
+  matcher's clock trunk, whose nets' capacitance rose by 1.6 to 1.8 fF:
+  -9.8 ps on the ACTION read data. Holding clock nets as wider special wires
+  to keep their rule's spacing gave 2,068 violations; leaving them free let
+  the router move 402 of them. That inverter is now left out of the choice,
+  and no held net gives way.
+
+Results
+-------
+
+Release 1.1's and release 1.2's sign-offs in the clean clone of e5fbfa9,
+with ``--record``:
+
+::
+
+   SIGNOFF PASS fcj_lane: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS fcj_lane_eco1: 30 passed; not applicable: lock, antenna, levels, record
+
+Release 1.2's frozen check passed there with its exceptions by exact name (261
+swept cells, 132 added sinks), where it had excepted every matcher gate:
+
+::
+
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 261 changes
+           note: clock_tree: frozen.except allows 132 changes
+   figures: cells_added=1503 cells_removed=261 cells_resized=0 cells_moved=0 nets_rerouted=3431
