@@ -588,5 +588,6 @@ verdicts, ``JAM_RULES`` of 5 to 16, and the spare count of the ECO.
      - The ECO's bound on rerouted nets had no figure.
      - low
      - Fixed in the ECO 2 configuration: at most 240 nets, twice the 119
-       nets that the mapped patch touches (75 spares).
+       nets that the mapped patch touched before the last layouts (the
+       final one touches 115).
      - the frozen check's figures

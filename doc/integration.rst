@@ -13,17 +13,17 @@ Release 1.3 adds the spent mark of the jam limit on ``trig_out`` lines 4 to 7
 (the interface's Trigger bus), as a metal-only ECO on release 1.2's routed
 database. No cell was added, removed, moved or resized, and the fill stays,
 so the base layers, the outline, the pins and the clock tree are release
-1.2's and the abstract is unchanged. The change uses 76 of the 736 spare
+1.2's and the abstract is unchanged. The change uses 71 of the 736 spare
 cells (Spare cells), and the capture block on the trigger bus sees the mark
 in the same cycle as the last verdict's pulse on line ``i``. Software that
 watches the marks leaves TRIG_SW bits 7:4 at 0 while a limited rule is armed.
 
 The three Liberty files are rebuilt from the ECO's layout. Against release
-1.2's, the earliest latency of ``core_clk`` moves 0.4 ps later at SS, 0.3 ps
-at TT and less than 0.1 ps at FF, and every other clock pin's earliest and
-latest latency by less than 0.1 ps, since the router moved some neighbouring
-wires. The tables of clock latency and of port timing come from run r11's
-database.
+1.2's, the earliest and latest latency of ``rxb_clk`` move 0.3 ps later at SS
+(0.2 ps at TT, 0.1 ps at FF), the earliest of ``core_clk`` 0.2 ps later at SS
+and 0.1 ps at TT, and every other figure by less than 0.1 ps, since new wires
+run beside some clock nets. The tables of clock latency and of port timing
+come from run r11's database.
 
 Changes in release 1.2
 ----------------------

@@ -332,9 +332,9 @@ start = "build/fcj_lane_eco1/3_repair.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only ECO on release 1.2's routed database, on its spare gates"
 
-# The ECO's own targets, set from the patch's mapped size before the layout run: 75 spares for the
-# four changed endpoints (44 gates of the mark's trees, 31 buffers and inverters that take far inputs
-# off their nets), whose pins and ties touch 119 nets, with as many again for nets that give way.
+# The ECO's own targets, set from the patch's mapped size before the layout run of r11 (75 spares,
+# whose pins and ties touched 119 nets), with as many again for nets that give way. The final
+# mapping takes 71 spares and touches 115 nets.
 [[goal]]
 figure = "cells_moved"
 max = 0

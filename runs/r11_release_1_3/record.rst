@@ -39,7 +39,8 @@ The mapped patch
 registers and ports of release 1.2's routed netlist (34 leaves each) as an
 exact decision diagram, with every net of that netlist over the same leaves
 (777 to 787 nets). Nets whose driver had under 100 ps of setup slack in
-release 1.2's layout were left out. The function was decomposed into AND and
+release 1.2's layout were left out, and of the nets that carry one function
+the one whose driver is nearest the endpoint's register was taken. The function was decomposed into AND and
 OR steps over those nets, each run of like steps became a balanced tree of
 NAND2 and NOR2 built from the earliest input up, and the root's complement
 became an OR2 where the root drove nothing else. The patched routed netlist
@@ -57,36 +58,36 @@ nets of the matcher and the live hit's rule decode.
      - Gates of its tree
    * - ``trig_out[4]`` D
      - 7
-     - 11
+     - 8
    * - ``trig_out[5]`` D
      - 9
      - 11
    * - ``trig_out[6]`` D
      - 10
-     - 13
+     - 9
    * - ``trig_out[7]`` D
      - 6
-     - 9
+     - 8
 
-The trees' 44 gates (19 NAND2, 8 of them on AOI22 and OAI22 spares with two
-inputs left on the tie, 8 NOR2, 1 OR2 and 16 inverters) took the spares nearest the
-trigger bus's registers, the roots first. An input whose driver was more than
-10 um from its gate came through a spare buffer beside that driver: 12
-buffers, 11 XOR2 with one input on the tie and 4 inverter pairs, 31 cells. So
-the ECO used 75 of the 736 spares; the integration notes list each one (group,
-cell, function, input and output nets). The 75 new nets have 3,095 um of wire,
-the longest the buffered reset net to all four trees (196.1 um); their routed
-lengths are in the stage's ``eco_metal_nets.tsv``.
+The trees' 36 gates (20 NAND2, 8 of them on AOI22 and OAI22 spares with two
+inputs left on the tie, 7 NOR2, 1 OR2 and 8 inverters) took the spares nearest
+the trigger bus's registers, the roots first. An input whose driver was more
+than 10 um from its gate came through a spare buffer beside that driver: 11
+buffers, 10 XOR2 with one input on the tie and 7 inverter pairs, 35 cells. So
+the ECO used 71 of the 736 spares in 16 groups; the integration notes list
+each one (group, cell, function, input and output nets). The 71 new nets have
+2,621 um of wire, the longest a buffered count-bit net of rule 3 (129.1 um);
+each one's routed length is in the stage's ``eco_metal_nets.tsv``.
 
 The layout
 ----------
 
-``flow/eco_metal.tcl`` connected 182 pins of 79 cells (the 75 spares and the
+``flow/eco_metal.tcl`` connected 174 pins of 75 cells (the 71 spares and the
 four registers' D pins) in place of the spares' ties, with no cell added,
 removed, moved or resized and the fill left in place, and took the wires off
 the 44 existing nets whose pins changed. ``scripts/def_hold.py`` moved the
-wires of every other net (74,532) into special wires of a scratch database,
-``flow/eco_metal_route.tcl`` routed the 119 changed nets there with no net
+wires of every other net into special wires of a scratch database,
+``flow/eco_metal_route.tcl`` routed the 115 changed nets there with no net
 giving way and no violation left, and the changed nets' wires were spliced
 back into the database, whose supply pins stay last so that the abstract is
 release 1.1's. The spliced database was extracted and timed by
@@ -94,11 +95,11 @@ release 1.1's. The spliced database was extracted and timed by
 
 ::
 
-   pins connected: 182, on 79 cells (75 spares)
-   nets changed: 119, wires taken off 44
+   pins connected: 174, on 75 cells (71 spares)
+   nets changed: 115, wires taken off 44
    held nets that gave way: 0
    0 antenna violations
-   def_hold: the wires of 119 nets spliced in, 0 of them held nets that gave way
+   def_hold: the wires of 115 nets spliced in, 0 of them held nets that gave way
 
 Layouts that failed on the way
 ------------------------------
@@ -140,7 +141,14 @@ by the stage's timing on the extracted layout, then by sign-off.
   -9.8 ps on the ACTION read data. Holding clock nets as wider special wires
   to keep their rule's spacing gave 2,068 violations; leaving them free let
   the router move 402 of them. That inverter is now left out of the choice,
-  and no held net gives way.
+  and no held net gives way (75 spares, 119 nets, setup +1.3 ps in the flow).
+* Its sign-off (development build) passed every check of timing but one:
+  setup -72.1 ps in shift mode at SS, from the ``core_rst_n`` port to
+  ``trig_out[6]``. The trees took the core reset from the root of its buffer
+  tree, the earliest of the nets that carry it, 110 um from the trigger
+  registers, whose tap then ran 196 um; in shift mode the reset comes straight
+  from the port. Of the nets that carry one function the one whose driver is
+  nearest the endpoint's register is now taken, then the earliest.
 
 Results
 -------
