@@ -398,6 +398,7 @@ rows continue the numbering above.
      - Fixed in the unit benches. ``make unit`` runs every unit bench from a
        random start state at three seeds.
      - ``make unit`` in run r8's own checks; ``make unit-selftest``
+
 Review of the jam limit
 -----------------------
 
