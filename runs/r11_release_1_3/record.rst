@@ -170,3 +170,103 @@ swept cells, 132 added sinks), where it had excepted every matcher gate:
            note: placement: frozen.except allows 261 changes
            note: clock_tree: frozen.except allows 132 changes
    figures: cells_added=1503 cells_removed=261 cells_resized=0 cells_moved=0 nets_rerouted=3431
+
+The ECO 2 database's sign-off in the development build, with ``--record``
+(its 22 figures went into runs/signoff.csv), and its frozen figures:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 204 s
+   PASS  slack        42 of 42 items passed, 1714 s
+   PASS  gatesim      24 of 24 items passed, 2911 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 972 s
+   SIGNOFF PASS fcj_lane_eco2: 31 passed; not applicable: antenna, levels, record
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 115
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run r11, ECO 2 (development build)
+     - Run r10, ECO of release 1.2
+   * - Frozen: added, removed, moved, resized, rerouted
+     - 0, 0, 0, 0, at most 240
+     - 0, 0, 0, 0, 115
+     - 1,503, 261, 0, 0, 3,431 (its own goals)
+   * - Setup and hold slack, extracted, 5% OCV
+     - not negative
+     - +27.5 ps, +5.6 ps
+     - +27.5 ps, +5.6 ps
+   * - Standard-cell power at the workload, TT
+     - at most 30.5 mW
+     - 21.68 mW
+     - 21.67 mW
+   * - Core clock insertion and skew (SS)
+     - at most 350 and 80 ps
+     - 334.7 ps, 57.7 ps
+     - 334.7 ps, 57.8 ps
+   * - Receive and transmit skew, Gray skew (SS)
+     - at most 80 and 500 ps
+     - 28.8 ps, 93.3 ps
+     - 28.8 ps, 93.3 ps
+   * - Clock slew (TT)
+     - at most 60 ps
+     - 57.5 ps
+     - 56.4 ps
+   * - Throughput, latency at D = 0
+     - at least 999, at most 60 ns
+     - 1000, 53.5 ns
+     - 1000, 53.5 ns
+   * - SLVT share, die, starting utilization
+     - at most 25%, 29,720 um2
+     - 0.0%, 29,719.3 um2, 54.5%
+     - 0.0%, 29,719.3 um2, 54.5%
+   * - Static IR drop
+     - at most 3%
+     - 0.90%
+     - 0.90%
+   * - Routing layers
+     - M1 to M7
+     - M1 to M7
+     - M1 to M7
+   * - Coverage, lines and branches
+     - at least 90%
+     - 99.3%, 97.7%
+     - 99.3%, 97.7%
+   * - Mutants, all and control
+     - 26 of 30, 14 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - Faults
+     - every one
+     - 12 of 12
+     - 11 of 11
+   * - Equivalence with the patched RTL's netlist, LEF
+     - proved, equal to release 1.1's
+     - proved (equiv 6 of 6), equal (rebuilt 4 of 4)
+     - proved, equal
+
+Every own check passed on the ECO 2 database: the floorplan of the start
+(3,381 checks), the reset X-check of the patched RTL, scan shift through the
+16 chains (18,459 flops), the clock report (insertion 334.7 ps, skew 57.7 ps),
+the cell mix, idle power (9.8%, 2.12 of 21.68 mW) and the 9 unit benches of
+the copy. ``make view-check`` put each corner's Liberty within 1.0 ps of the
+routed timing, and ``make view-check-selftest`` refused the TT Liberty against
+the SS routing, on this database (finding 3 of the release 1.2 review).
+
+The worst setup slack, +27.5 ps, and the worst hold slack, +5.6 ps, are run
+r10's figures, on release 1.2's own paths (shift mode at SS from ``tx_rst_n``
+into the transmit FIFO, and hold at FF). The mark's own paths have 45.6 ps of
+setup slack at SS in the flow's timing, on the ACTION write's address decode
+into the root of the tree for ``trig_out[6]``.
+The matcher's clock latency at SS rose by up to 7 ps in the flow's timing,
+where new wires run beside its trunk; sign-off's insertion and skew stay
+within 0.1 ps of run r10's.
+
+Not run in this session: ``make signoff`` of all three configurations as one
+command from a clean checkout of the final commit (run r11's clean clone was
+of an earlier commit, and its ECO 2 half was stopped), and the ``--release``
+runs. The hand-off views in views/ and the integration notes come from the
+development build's ECO 2 database.
