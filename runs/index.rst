@@ -112,6 +112,17 @@ run.
      - 0 beyond stock
      - 74,227
      - 12,287
+   * - r11 (release 1.3 candidate)
+     - metal-only ECO on release 1.2's database (71 spares, no cell
+       changed), signed off in the development build; releases 1.1 and 1.2
+       signed off again from a clean clone
+     - +27.5
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 74,227
+     - 12,287
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
@@ -124,7 +135,9 @@ with the layouts of the clock tree that failed on the way; r9, the jam limit
 as a functional ECO on release 1.1's database with its spare cells, release
 1.1's database signed off again under the release bars, with the ECO layouts
 that failed on the way; r10, release 1.2 signed off, with the spare flops on
-free leaves and the whole record of the ECO.
+free leaves and the whole record of the ECO; r11, the spent mark as a
+metal-only ECO on release 1.2's spare cells, with the layouts that failed on
+the way.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench
