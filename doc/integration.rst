@@ -234,7 +234,7 @@ and the uncertainty is what the clock's jitter may take of it.
 The Liberty gives each clock pin its latency to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
 the block's 5% derates they come to the figures below, from the clock pin, on
-run r10's database (``make eco1-view-doc RUN=r10``). The mean is that of early and late arrival over the
+run r11's database, release 1.3's (``make eco2-view-doc RUN=r11``). The mean is that of early and late arrival over the
 clock's flops, from which the trigger bus and register port budgets count.
 
 .. include:: latency.rst
@@ -337,8 +337,8 @@ routed timing of the same ports, from a timing session on the final layout
 with the SS SPEF and the same constraints as the Liberty (the mission
 constraints without port drivers). Every figure counts from the clock edge at
 its pin, for an ideal edge at each pin and the port's 4 fF load. The table
-comes from ``make view-check`` on run r10's database (the ECO's of release
-1.2, written out by ``make eco1-view-doc RUN=r10``). For each group it
+comes from ``make view-check`` on run r11's database (the metal-only ECO's
+of release 1.3, written out by ``make eco2-view-doc RUN=r11``). For each group it
 gives the port whose routed figure is worst, and the widest residual over all
 ports of the group.
 
@@ -351,12 +351,13 @@ and 10 ps of hold on each), since the chip adds its own. Its clock-to-output
 arcs and clock tree paths carry no derate, since the chip's timing derates
 them as cell delays, while the checks already hold the block's derates. With
 the uncertainty added and the 5% derates applied, the Liberty meets the routed
-timing within 0.7 ps on run r10's database. The rest is the interpolation of
+timing within 0.7 ps on run r11's database (0.7 ps on run r10's). The rest is the interpolation of
 the output tables at the port's own capacitance and the 4 fF load (on run
 r8's database, 11.4 fF at ``txa_data[51]``, whose residual was the widest).
-The same check passes at TT and FF on run r10's database, and the TT Liberty
-set against the SS timing failed it on run r8's (``make
-view-check-selftest``, not run again).
+The same check passes at TT (within 0.5 ps) and FF (0.4 ps) on run r11's
+database, and the TT Liberty set against the SS timing failed it there, with
+1,251 figures more than 1.0 ps off (``make view-check-selftest``, run on run
+r8's database and again on run r11's).
 
 Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
 which the views leave out, so that the chip counts its own drivers alone. On
