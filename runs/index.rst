@@ -123,6 +123,17 @@ run.
      - 0 beyond stock
      - 74,227
      - 12,287
+   * - r12 (release 1.3 signed off)
+     - the three databases rebuilt from clean checkouts (run r11's, byte
+       for byte) and signed off under the release bars; release 1.3's
+       record written
+     - +27.5
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 74,227
+     - 12,287
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
@@ -137,7 +148,7 @@ as a functional ECO on release 1.1's database with its spare cells, release
 that failed on the way; r10, release 1.2 signed off, with the spare flops on
 free leaves and the whole record of the ECO; r11, the spent mark as a
 metal-only ECO on release 1.2's spare cells, with the layouts that failed on
-the way.
+the way; r12, release 1.3 signed off from clean checkouts.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench

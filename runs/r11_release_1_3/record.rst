@@ -10,9 +10,10 @@ r10 had built them from commit 00e7b47 (their inputs are unchanged since). A
 clean clone of commit e5fbfa9 ran ``make signoff SIGNOFF_FLAGS=--record``
 with build/ a link to an empty folder: release 1.1's and release 1.2's
 databases were rebuilt and both signed off, while its ECO 2 half, which
-carried two faults found later in the run (below), was stopped. So the
+carried two faults found later in the run (below), was stopped. The
 one-command sign-off of all three configurations from a clean checkout, and
-the ``--release`` runs, are still to run, and release 1.3 is not declared.
+the ``--release`` runs, are run r12's (its record), which rebuilt this run's
+ECO 2 database byte for byte and signed off release 1.3.
 
 The change
 ----------
@@ -265,8 +266,8 @@ The matcher's clock latency at SS rose by up to 7 ps in the flow's timing,
 where new wires run beside its trunk; sign-off's insertion and skew stay
 within 0.1 ps of run r10's.
 
-Not run in this session: ``make signoff`` of all three configurations as one
+Not run in this run: ``make signoff`` of all three configurations as one
 command from a clean checkout of the final commit (run r11's clean clone was
 of an earlier commit, and its ECO 2 half was stopped), and the ``--release``
-runs. The hand-off views in views/ and the integration notes come from the
+runs. Run r12 ran both. The hand-off views in views/ and the integration notes come from the
 development build's ECO 2 database.
