@@ -193,8 +193,10 @@ package fcj_ref_pkg;
     bit enable;
     bit dir_a;
     bit dir_b;
+    bit limit;
     bit [2:0] trig_sel;
     bit trig_en;
+    bit [7:0] jam_count;
   } rule_t;
 
   function automatic bit [31:0] rule_action_word(rule_t r);
@@ -205,8 +207,10 @@ package fcj_ref_pkg;
     v[8] = r.enable;
     v[9] = r.dir_a;
     v[10] = r.dir_b;
+    v[11] = r.limit;
     v[14:12] = r.trig_sel;
     v[15] = r.trig_en;
+    v[23:16] = r.jam_count;
     return v;
   endfunction
 
@@ -216,8 +220,10 @@ package fcj_ref_pkg;
     r.enable = v[8];
     r.dir_a = v[9];
     r.dir_b = v[10];
+    r.limit = v[11];
     r.trig_sel = v[14:12];
     r.trig_en = v[15];
+    r.jam_count = v[23:16];
     return r;
   endfunction
 
@@ -230,6 +236,31 @@ package fcj_ref_pkg;
       if (((hdr[i] ^ r.value[i]) & r.mask[i]) != 0) return 0;
     return 1;
   endfunction
+
+  // Jam counts left. A limited rule counts its verdicts in compare order over both
+  // directions, so a bench of both gives their two models one set. A verdict that
+  // takes a count of 1 gives the spent mark in the four-rule build.
+  class fcj_jam_counts;
+    int left[MAX_RULES];
+    longint used[MAX_RULES];
+    longint marks[MAX_RULES];
+    longint passed_on[MAX_RULES];
+    longint passed_clean[MAX_RULES];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int r = 0; r < MAX_RULES; r++) begin
+        left[r] = 0;
+        used[r] = 0;
+        marks[r] = 0;
+        passed_on[r] = 0;
+        passed_clean[r] = 0;
+      end
+    endfunction
+  endclass
 
   // Expected word at the partner
   typedef struct {
@@ -259,6 +290,8 @@ package fcj_ref_pkg;
     bit crc_gap;
     bit [2:0] action;
     bit [3:0] count;
+    bit used_count;
+    bit took_last;
     longint crc_blk;
     int crc_pos;
     longint latest_blk;
@@ -280,6 +313,12 @@ package fcj_ref_pkg;
     rule_t rules[MAX_RULES];
     int num_rules = 0;
     bit [7:0] trig = 0;
+    fcj_jam_counts counts;
+
+    // the last frame of this direction that used a count
+    int last_used_rule = -1;
+    longint last_used_blk = -1;
+    longint uses = 0;
 
     // counters as the lane should show them; unc holds what may or may not be counted
     longint cnt[NUM_COUNTERS];
@@ -325,6 +364,7 @@ package fcj_ref_pkg;
     function new(bit d);
       dir = d;
       num_rules = MAX_RULES;
+      counts = new;
       clear_rules();
       reset_counters();
       epoch = 0;
@@ -334,6 +374,23 @@ package fcj_ref_pkg;
 
     function void clear_rules();
       for (int r = 0; r < MAX_RULES; r++) rules[r] = '0;
+      counts.clear();
+    endfunction
+
+    // ACTION write: the rule's fields and its count as written
+    function void write_action(int r, bit [31:0] v);
+      rules[r] = rule_from_action(rules[r], v);
+      counts.left[r] = v[23:16];
+    endfunction
+
+    function bit [31:0] read_action(int r);
+      bit [31:0] v = rule_action_word(rules[r]);
+      v[23:16] = 8'(counts.left[r]);
+      return v;
+    endfunction
+
+    function bit spent(int r);
+      return rules[r].limit && counts.left[r] == 0;
     endfunction
 
     function void reset_counters();
@@ -364,24 +421,50 @@ package fcj_ref_pkg;
 
     function int verdict(bit [5:0][31:0] hdr);
       for (int r = 0; r < num_rules; r++)
-        if (rule_hits(rules[r], dir, trig, hdr)) return r;
+        if (!spent(r) && rule_hits(rules[r], dir, trig, hdr)) return r;
       return -1;
     endfunction
 
     function int verdict_with(rule_t set[MAX_RULES], bit [5:0][31:0] hdr);
       for (int r = 0; r < num_rules; r++)
-        if (rule_hits(set[r], dir, trig, hdr)) return r;
+        if (!(set[r].limit && counts.left[r] == 0) && rule_hits(set[r], dir, trig, hdr)) return r;
       return -1;
     endfunction
 
+    // The rule a header would win with every count left
+    function int verdict_unlimited(bit [5:0][31:0] hdr);
+      for (int r = 0; r < num_rules; r++)
+        if (rule_hits(rules[r], dir, trig, hdr)) return r;
+      return -1;
+    endfunction
+
+    // A verdict of a limited rule uses one of its count, and a spent rule passes the
+    // header on to the next rule that hits
     function void decide(int fid);
       frame_t f = frames[fid];
+      int first = verdict_unlimited(f.hdr);
       f.decided = 1;
       f.has_header = 1;
       f.rule = verdict(f.hdr);
       if (f.rule >= 0) begin
         f.action = rules[f.rule].action;
         f.count = rules[f.rule].count;
+      end
+      if (first >= 0 && first != f.rule) begin
+        counts.passed_on[first]++;
+        if (f.rule < 0) counts.passed_clean[first]++;
+      end
+      if (f.rule >= 0 && rules[f.rule].limit) begin
+        if (counts.left[f.rule] == 1 && num_rules == 4) begin
+          counts.marks[f.rule]++;
+          f.took_last = 1;
+        end
+        last_used_rule = f.rule;
+        last_used_blk = f.decide_blk;
+        uses++;
+        counts.left[f.rule]--;
+        counts.used[f.rule]++;
+        f.used_count = 1;
       end
       frames[fid] = f;
     endfunction
@@ -647,6 +730,15 @@ package fcj_ref_pkg;
         frame_t f = frames[fid];
         if (f.uncertain) continue;
         if (f.decided && f.decide_blk > released_to) begin
+          if (f.used_count) begin
+            counts.left[f.rule]++;
+            counts.used[f.rule]--;
+            f.used_count = 0;
+          end
+          if (f.took_last) begin
+            counts.marks[f.rule]--;
+            f.took_last = 0;
+          end
           f.decided = 0;
           f.rule = -1;
         end

@@ -3,9 +3,11 @@
 // compare register, alternating between the directions when both wait. The
 // first compare cycle reduces every header word of every rule to one match
 // bit, and the second combines them and picks the lowest rule that hits
-// straight into the verdict registers of the header's direction. Registers that
-// load rarely (rules, holding, select, verdict and read data) sit behind clock
-// gates of their own below the regional gate.
+// straight into the verdict registers of the header's direction. A rule with
+// its limit set gives only as many verdicts as its jam count, which each of
+// its verdicts lowers by one in the cycle after its second compare cycle.
+// Registers that load rarely (rules, holding, select, verdict and read data)
+// sit behind clock gates of their own below the regional gate.
 module fcj_jam_match #(
   parameter int JAM_RULES = 8
 ) (
@@ -43,7 +45,8 @@ module fcj_jam_match #(
 
   output logic         hit_valid,
   output logic         hit_dir,
-  output logic [3:0]   hit_rule
+  output logic [3:0]   hit_rule,
+  output logic [JAM_RULES-1:0] hit_last
 );
 
   // Rule registers, held in g_rule
@@ -56,6 +59,8 @@ module fcj_jam_match #(
   logic [JAM_RULES-1:0]            rule_dir_b;
   logic [JAM_RULES-1:0][2:0]       rule_trig_select;
   logic [JAM_RULES-1:0]            rule_trig_enable;
+  logic [JAM_RULES-1:0]            rule_limit;
+  logic [JAM_RULES-1:0][7:0]       rule_jam_count;
 
   // Register bus
   logic                            req_q;
@@ -68,7 +73,7 @@ module fcj_jam_match #(
   logic [JAM_RULES-1:0][5:0]       value_select;
   logic [JAM_RULES-1:0][5:0]       mask_select;
   logic [JAM_RULES-1:0]            action_select;
-  logic [JAM_RULES-1:0][15:0]      action_word;
+  logic [JAM_RULES-1:0][23:0]      action_word;
   logic                            info_select;
   logic [31:0]                     read_word;
 
@@ -95,6 +100,11 @@ module fcj_jam_match #(
   logic                            cmp_valid_q;
   logic                            cmp_dir_q;
   logic [3:0]                      cmp_tag_q;
+
+  // Jam limit
+  logic [JAM_RULES-1:0]            action_written_q;
+  logic [JAM_RULES-1:0]            rule_lower;
+  logic [JAM_RULES-1:0]            rule_spent;
 
   // Priority tree, padded to 16 leaves
   logic [15:0]                     leaf_hit;
@@ -153,6 +163,30 @@ module fcj_jam_match #(
   // reset gate of their own.
   assign load_data = core_rst_n ? wdata_q : 32'd0;
 
+  // A limited rule's count falls with each of its verdicts, taken from the
+  // registered hit so that the gate below sees a registered enable. A verdict
+  // judged in the cycle of an ACTION write was judged on the old rule, so it
+  // leaves the written count alone.
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      action_written_q[r] <= write_q && action_select[r];
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      rule_lower[r] = hit_valid && (hit_rule == 4'(r)) && rule_limit[r] && !action_written_q[r];
+    end
+  end
+
+  // Spent mark: the lowering that takes a count of 1 to 0, unless an ACTION
+  // write loads in the same cycle. The trigger bus takes it with the live hit.
+  always_comb begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      hit_last[r] = rule_lower[r] && (rule_jam_count[r] == 8'd1) && !(write_q && action_select[r]);
+    end
+  end
+
   // Rules, each with one gate for its values and one for its masks and action
   for (genvar r = 0; r < JAM_RULES; r++) begin : g_rule
 
@@ -165,6 +199,8 @@ module fcj_jam_match #(
     logic             dir_b_q;
     logic [2:0]       trig_select_q;
     logic             trig_enable_q;
+    logic             limit_q;
+    logic [7:0]       jam_count_q;
     logic             value_clk;
     logic             mask_clk;
 
@@ -177,7 +213,7 @@ module fcj_jam_match #(
 
     fcj_clock_gate u_cg_mask (
       .clk         (core_clk),
-      .enable      (!core_rst_n || (write_q && rule_select[r] && (addr_q[4:3] != 2'b00))),
+      .enable      (!core_rst_n || (write_q && rule_select[r] && (addr_q[4:3] != 2'b00)) || rule_lower[r]),
       .test_enable (test_mode),
       .gated_clk   (mask_clk)
     );
@@ -207,6 +243,16 @@ module fcj_jam_match #(
       end
     end
 
+    // An ACTION write in the cycle of a lowering wins
+    always_ff @(posedge mask_clk) begin
+      if (!core_rst_n || (write_q && action_select[r])) begin
+        limit_q <= load_data[11];
+        jam_count_q <= load_data[23:16];
+      end else if (rule_lower[r]) begin
+        jam_count_q <= jam_count_q - 8'd1;
+      end
+    end
+
     assign rule_value[r] = value_q;
     assign rule_mask[r] = mask_q;
     assign rule_action[r] = action_q;
@@ -216,13 +262,15 @@ module fcj_jam_match #(
     assign rule_dir_b[r] = dir_b_q;
     assign rule_trig_select[r] = trig_select_q;
     assign rule_trig_enable[r] = trig_enable_q;
+    assign rule_limit[r] = limit_q;
+    assign rule_jam_count[r] = jam_count_q;
 
   end
 
   // Read back
   always_comb begin
     for (int r = 0; r < JAM_RULES; r++) begin
-      action_word[r] = {rule_trig_enable[r], rule_trig_select[r], 1'b0, rule_dir_b[r], rule_dir_a[r], rule_enable[r], rule_count[r], 1'b0, rule_action[r]};
+      action_word[r] = {rule_jam_count[r], rule_trig_enable[r], rule_trig_select[r], rule_limit[r], rule_dir_b[r], rule_dir_a[r], rule_enable[r], rule_count[r], 1'b0, rule_action[r]};
     end
   end
 
@@ -233,7 +281,7 @@ module fcj_jam_match #(
         read_word = read_word | (rule_value[r][w] & {32{value_select[r][w]}});
         read_word = read_word | (rule_mask[r][w] & {32{mask_select[r][w]}});
       end
-      read_word = read_word | ({16'd0, action_word[r]} & {32{action_select[r]}});
+      read_word = read_word | ({8'd0, action_word[r]} & {32{action_select[r]}});
     end
   end
 
@@ -357,6 +405,14 @@ module fcj_jam_match #(
     end
   end
 
+  // A limited rule is spent at a count of 0, or at 1 while its last verdict
+  // lowers it, so the header one cycle behind that verdict already misses it.
+  always_comb begin
+    for (int r = 0; r < JAM_RULES; r++) begin
+      rule_spent[r] = rule_limit[r] && ((rule_jam_count[r] == 8'd0) || ((rule_jam_count[r] == 8'd1) && rule_lower[r]));
+    end
+  end
+
   // Second compare cycle, lowest rule that hits
   always_comb begin
     for (int r = 0; r < 16; r++) begin
@@ -364,7 +420,7 @@ module fcj_jam_match #(
       leaf_verdict[r] = 11'd0;
     end
     for (int r = 0; r < JAM_RULES; r++) begin
-      leaf_hit[r] = &word_match_q[r];
+      leaf_hit[r] = &word_match_q[r] && !rule_spent[r];
       leaf_verdict[r] = {4'(r), rule_action[r], rule_count[r]};
     end
   end

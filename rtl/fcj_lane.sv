@@ -119,6 +119,7 @@ module fcj_lane #(
   logic              hit_valid;
   logic              hit_dir;
   logic [3:0]        hit_rule;
+  logic [JAM_RULES-1:0] hit_last;
 
   // Statistics and trigger
   logic [12:0][9:0]  stat_inc_a;
@@ -128,6 +129,7 @@ module fcj_lane #(
   logic              vrd_a_live;
   logic              vrd_b_live;
   logic              hit_live;
+  logic [3:0]        mark_live;
   logic [12:0][9:0]  stat_inc_a_live;
   logic [12:0][9:0]  stat_inc_b_live;
   logic [7:0]        trig_in_q;
@@ -150,6 +152,13 @@ module fcj_lane #(
   assign vrd_a_live = vrd_a_valid && region_live[2];
   assign vrd_b_live = vrd_b_valid && region_live[2];
   assign hit_live = hit_valid && region_live[2];
+
+  // Spent marks on lines 4 to 7, which only the four-rule build leaves free
+  if (JAM_RULES == 4) begin : g_mark
+    assign mark_live = region_live[2] ? hit_last : 4'd0;
+  end else begin : g_no_mark
+    assign mark_live = 4'd0;
+  end
 
   // Direction A, port A to port B
   fcj_dir u_dir_a (
@@ -267,7 +276,8 @@ module fcj_lane #(
     .vrd_b_count  (vrd_b_count),
     .hit_valid    (hit_valid),
     .hit_dir      (hit_dir),
-    .hit_rule     (hit_rule)
+    .hit_rule     (hit_rule),
+    .hit_last     (hit_last)
   );
 
   fcj_stats #(
@@ -367,6 +377,7 @@ module fcj_lane #(
     .trig_in_q  (trig_in_q),
     .hit_valid  (hit_live),
     .hit_line   (hit_rule[2:0]),
+    .mark       (mark_live),
     .trig_sw    (trig_sw)
   );
 

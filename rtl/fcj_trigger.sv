@@ -9,6 +9,7 @@ module fcj_trigger (
 
   input  logic       hit_valid,
   input  logic [2:0] hit_line,
+  input  logic [3:0] mark,
   input  logic [7:0] trig_sw
 );
 
@@ -27,7 +28,7 @@ module fcj_trigger (
       trig_out <= 8'd0;
     end else begin
       trig_in_q <= trig_in;
-      trig_out <= rule_pulse | trig_sw;
+      trig_out <= rule_pulse | trig_sw | {mark, 4'd0};
     end
   end
 

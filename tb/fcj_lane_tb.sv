@@ -224,9 +224,24 @@ module fcj_lane_tb;
   int trig_count[8] = '{default: 0};
   bit trig_counting = 0;
 
+  // Cycles of the limited rule's line, its mark line and a TRIG_SW witness line
+  bit mark_watch = 0;
+  int mark_rule = 0;
+  int witness_line = 5;
+  longint core_cycles = 0;
+  longint rule_line_at[$];
+  longint mark_line_at[$];
+  longint witness_at[$];
+
   always @(negedge core_clk) begin
+    core_cycles++;
     if (trig_counting)
       for (int i = 0; i < 8; i++) if (trig_out[i] === 1'b1) trig_count[i]++;
+    if (mark_watch) begin
+      if (trig_out[mark_rule] === 1'b1) rule_line_at.push_back(core_cycles);
+      if (trig_out[4 + mark_rule] === 1'b1) mark_line_at.push_back(core_cycles);
+      if (trig_out[witness_line] === 1'b1) witness_at.push_back(core_cycles);
+    end
     if (tx_checks && !tx_in_reset && core_rst_n === 1'b1 && $isunknown(trig_out))
       tb_fail("trig_out unknown");
   end
@@ -238,6 +253,7 @@ module fcj_lane_tb;
   bit [15:0] port_addr;
   bit [31:0] port_wdata;
   bit [31:0] port_rdata;
+  longint port_req_cycle;
   event port_go;
   event port_done;
 
@@ -250,6 +266,7 @@ module fcj_lane_tb;
       reg_write = port_write;
       reg_wdata = port_wdata;
       reg_req = 1;
+      port_req_cycle = core_cycles;
       n = 0;
       do begin
         @(negedge cfg_clk);
@@ -1004,6 +1021,7 @@ module fcj_lane_tb;
 
     jam_flush_in_traffic();
     jam_dense_short();
+    jam_limit();
   endtask
 
   // Runs of 1 to 20 frames shorter than a header, one or two blocks each, back to
@@ -1092,6 +1110,583 @@ module fcj_lane_tb;
     for (int d = 0; d < 2; d++) dirs[d].cw_window = 0;
     #((dirs[0].delay + 1500) * 1.2);
     settle();
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  // Jam limit: a rule limited to LIMIT_K verdicts on a live link, with headers that
+  // can hit it in both directions. Rule 3 hits half the headers that the limited
+  // rule 0 hits, those with bit 0 of word 1 clear, so of the headers that the spent
+  // rule would have won, half are invalidated and half pass.
+
+  localparam int LIMIT_RULE = 0;
+  localparam int LIMIT_NEXT = 3;
+  localparam int LIMIT_K = 3;
+
+  // ACTION alone, as software arms a rule
+  task automatic arm_action(int r, bit [31:0] v);
+    reg_wr(R_RULE_BASE + 16'(32 * r + 16), v);
+    hw_rule[r] = rule_from_action(hw_rule[r], v);
+    for (int d = 0; d < 2; d++) dirs[d].model.write_action(r, v);
+  endtask
+
+  // With hold set, no header that can hit the limited rule is made, and those on
+  // their way have been compared when this returns
+  task automatic hold_limited(bit hold);
+    for (int d = 0; d < 2; d++) dirs[d].spaced_hold = hold;
+    if (hold) #(300.0 + 2.4 * dirs[0].delay);
+  endtask
+
+  task automatic read_hits(int r, output longint hits[2]);
+    bit [31:0] v;
+    for (int d = 0; d < 2; d++) begin
+      reg_rd(R_HITS_BASE[d] + 16'(r), v);
+      hits[d] = v;
+    end
+  endtask
+
+  // Spent mark of the limited rule, from the arming on
+  task automatic mark_window(bit open);
+    if (open) begin
+      rule_line_at.delete();
+      mark_line_at.delete();
+      witness_at.delete();
+    end
+    mark_watch = open;
+  endtask
+
+  function automatic string cycles_str(longint at[$]);
+    string text = "";
+    foreach (at[i]) if (i < 8) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", at[i])};
+    if (at.size() > 8) text = {text, $sformatf(" and %0d more", at.size() - 8)};
+    return (at.size() == 0) ? "none" : text;
+  endfunction
+
+  function automatic bit same_cycles(longint a[$], longint b[$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
+  // Line 4+i must be high in exactly the cycles of the TRIG_SW pulses, which the
+  // witness line shows, and, with a mark due, in the cycle of the arming's last
+  // pulse on line i. Returns how many TRIG_SW pulses merged with the mark.
+  function automatic int mark_check(string what, longint marks);
+    longint want[$];
+    int merged = 0;
+    want = witness_at;
+    if (marks > 1)
+      tb_fail($sformatf("%s: %0d marks predicted for one arming", what, marks));
+    if (marks > 0) begin
+      if (rule_line_at.size() == 0)
+        tb_fail($sformatf("%s: a mark is due but trig_out[%0d] never pulsed", what, mark_rule));
+      else begin
+        foreach (witness_at[i]) if (witness_at[i] == rule_line_at[$]) merged = 1;
+        if (!merged) want.push_back(rule_line_at[$]);
+      end
+    end
+    want.sort();
+    if (!same_cycles(want, mark_line_at))
+      tb_fail($sformatf("%s: trig_out[%0d] high in cycles %s, expected %s (trig_out[%0d] in %s, TRIG_SW in %s)",
+                        what, 4 + mark_rule, cycles_str(mark_line_at), cycles_str(want), mark_rule,
+                        cycles_str(rule_line_at), cycles_str(witness_at)));
+    return merged;
+  endfunction
+
+  // One arming of the limited rule with traffic for span_ns. Returns the verdicts
+  // of the rule in each direction.
+  task automatic jam_limit_round(bit [31:0] armed, real span_ns, output longint verdicts[2]);
+    longint hits0[2], hits1[2], model0[2];
+    longint crc0, passed0, clean0, marks0;
+    real span_end;
+    bit [31:0] left;
+    int expected;
+    read_hits(LIMIT_RULE, hits0);
+    marks0 = dirs[0].model.counts.marks[LIMIT_RULE];
+    mark_window(1);
+    crc0 = dirs[0].crc_inverted + dirs[1].crc_inverted;
+    passed0 = dirs[0].model.counts.passed_on[LIMIT_RULE];
+    clean0 = dirs[0].model.counts.passed_clean[LIMIT_RULE];
+    for (int d = 0; d < 2; d++) model0[d] = dirs[d].model.hits[LIMIT_RULE];
+
+    arm_action(LIMIT_RULE, armed);
+    #100;
+    hold_limited(0);
+
+    // Other registers are written while the rule counts, so a lowering that loads
+    // more of ACTION than its count shows in the read below
+    span_end = $realtime + span_ns;
+    while ($realtime < span_end) begin
+      reg_wr(R_SCRATCH, $urandom);
+      #200;
+    end
+    hold_limited(1);
+
+    // What is left, with every other field as written
+    left = armed;
+    if (armed[11]) left[23:16] = 0;
+    reg_expect(R_RULE_BASE + 16'(32 * LIMIT_RULE + 16), left);
+    if (dirs[0].model.read_action(LIMIT_RULE) != left)
+      tb_fail($sformatf("jam limit: the model leaves ACTION %08h, %08h expected", dirs[0].model.read_action(LIMIT_RULE), left));
+
+    // Hit counters against the model, direction by direction. The next rule's go on
+    // counting in the traffic and are checked once it has settled.
+    read_hits(LIMIT_RULE, hits1);
+    for (int d = 0; d < 2; d++) begin
+      verdicts[d] = hits1[d] - hits0[d];
+      if (verdicts[d] != dirs[d].model.hits[LIMIT_RULE] - model0[d])
+        tb_fail($sformatf("jam limit: direction %s rule %0d hit %0d times, the model %0d", dirs[d].name,
+                          LIMIT_RULE, verdicts[d], dirs[d].model.hits[LIMIT_RULE] - model0[d]));
+    end
+    if (armed[11]) begin
+      expected = armed[23:16];
+      if (verdicts[0] + verdicts[1] != expected)
+        tb_fail($sformatf("jam limit: %0d verdicts of rule %0d armed with %0d", verdicts[0] + verdicts[1],
+                          LIMIT_RULE, expected));
+      if (dirs[0].model.counts.passed_clean[LIMIT_RULE] == clean0 ||
+          dirs[0].model.counts.passed_on[LIMIT_RULE] - passed0 == dirs[0].model.counts.passed_clean[LIMIT_RULE] - clean0)
+        tb_fail("jam limit: the spent rule did not pass headers both to the next rule and through");
+    end else if (verdicts[0] + verdicts[1] == 0)
+      tb_fail($sformatf("jam limit: rule %0d without its limit gave no verdict", LIMIT_RULE));
+
+    // One mark when an arming of 1 or more runs out, and the model agrees
+    if (rule_line_at.size() != verdicts[0] + verdicts[1])
+      tb_fail($sformatf("jam limit: trig_out[%0d] pulsed %0d times for %0d verdicts", LIMIT_RULE,
+                        rule_line_at.size(), verdicts[0] + verdicts[1]));
+    expected = (jam_rules == 4 && armed[11] && armed[23:16] != 0) ? 1 : 0;
+    if (dirs[0].model.counts.marks[LIMIT_RULE] - marks0 != expected)
+      tb_fail($sformatf("jam limit: the model gives %0d marks for ACTION %08h, %0d expected",
+                        dirs[0].model.counts.marks[LIMIT_RULE] - marks0, armed, expected));
+    void'(mark_check($sformatf("jam limit, ACTION %08h", armed), dirs[0].model.counts.marks[LIMIT_RULE] - marks0));
+    mark_window(0);
+
+    // Corrupted CRC words at the pins, one a verdict
+    if (dirs[0].crc_inverted + dirs[1].crc_inverted - crc0 != verdicts[0] + verdicts[1])
+      tb_fail($sformatf("jam limit: %0d CRC words inverted for %0d verdicts",
+                        dirs[0].crc_inverted + dirs[1].crc_inverted - crc0, verdicts[0] + verdicts[1]));
+    tb_note($sformatf("jam limit: ACTION %08h gave %0d verdicts in A and %0d in B; of the headers it would have won, %0d hit rule %0d and %0d passed",
+                      armed, verdicts[0], verdicts[1],
+                      dirs[0].model.counts.passed_on[LIMIT_RULE] - passed0 - (dirs[0].model.counts.passed_clean[LIMIT_RULE] - clean0),
+                      LIMIT_NEXT, dirs[0].model.counts.passed_clean[LIMIT_RULE] - clean0));
+  endtask
+
+  task automatic jam_limit();
+    rule_t limited = make_rule(0, 32'h21, 32'hFF, ACT_CORRUPT, 0, 1, 1);
+    rule_t next = make_rule(0, 32'h01, 32'h0F, ACT_INVALIDATE, 0, 1, 1);
+    bit [31:0] armed;
+    longint verdicts[2];
+    longint total[2] = '{0, 0};
+    longint trig0;
+    run_limit_ns += 500000.0;
+
+    // One set of counts for both directions, a short delay alike in both
+    dirs[1].model.counts = dirs[0].model.counts;
+    for (int d = 0; d < 2; d++) dirs[d].quiet = 1;
+    fork
+      set_delay(0, 6);
+      set_delay(1, 6);
+    join
+    clear_rules();
+    write_rule(2, make_rule(0, 32'h30, 32'hFF, ACT_DISCARD, 0, 1, 1));
+    next.mask[1] = 32'h1;
+    write_rule(LIMIT_NEXT, next);
+    limited.enable = 0;
+    write_rule(LIMIT_RULE, limited);
+
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].dense_short = 0;
+      dirs[d].min_frames = 0;
+      dirs[d].burst_max = 0;
+      dirs[d].pay_min = 0;
+      dirs[d].pay_max = 8;
+      dirs[d].p_short = 100;
+      dirs[d].short_space = 0;
+      dirs[d].gap_min = 0;
+      dirs[d].gap_max = 8;
+      dirs[d].p_rrdy = 200;
+      dirs[d].rrdy_max = 2;
+      dirs[d].p_hit = 900;
+      dirs[d].spaced_rule = LIMIT_RULE;
+      dirs[d].spaced_hold = 1;
+      start_traffic(d);
+    end
+    #500;
+    trig0 = trig_count[LIMIT_RULE];
+    trig_counting = 1;
+
+    // Armed, spent, armed again by a write of the same word
+    limited.enable = 1;
+    limited.limit = 1;
+    limited.jam_count = LIMIT_K;
+    armed = rule_action_word(limited);
+    repeat (2) begin
+      jam_limit_round(armed, 1500.0, verdicts);
+      for (int d = 0; d < 2; d++) total[d] += verdicts[d];
+    end
+    if (total[0] == 0 || total[1] == 0)
+      tb_fail($sformatf("jam limit: verdicts in one direction only (A %0d, B %0d)", total[0], total[1]));
+
+    // Counts of 1 and 2, and an arming of 0 that gives nothing
+    for (int k = 0; k < 3; k++) begin
+      limited.jam_count = (k == 2) ? 0 : k + 1;
+      jam_limit_round(rule_action_word(limited), 1000.0, verdicts);
+      for (int d = 0; d < 2; d++) total[d] += verdicts[d];
+    end
+    jam_limit_stop(limited, verdicts);
+    for (int d = 0; d < 2; d++) total[d] += verdicts[d];
+
+    // LIMIT at 0 with a count: every header hits and the count stays
+    limited.limit = 0;
+    limited.jam_count = 5;
+    jam_limit_round(rule_action_word(limited), 800.0, verdicts);
+    for (int d = 0; d < 2; d++) total[d] += verdicts[d];
+
+    for (int d = 0; d < 2; d++) dirs[d].spaced_rule = -1;
+    settle();
+    trig_counting = 0;
+    if (trig_count[LIMIT_RULE] - trig0 != total[0] + total[1])
+      tb_fail($sformatf("jam limit: trig_out[%0d] high for %0d cycles, %0d verdicts", LIMIT_RULE,
+                        trig_count[LIMIT_RULE] - trig0, total[0] + total[1]));
+    check_stats(0);
+    check_stats(1);
+
+    jam_limit_cut(limited);
+    jam_limit_late(limited);
+    jam_mark_sweeps(limited);
+  endtask
+
+  // A stop by a count of 0 with LIMIT set, written between verdicts, leaves no mark
+  task automatic jam_limit_stop(rule_t limited, output longint verdicts[2]);
+    longint hits0[2], hits1[2], hits2[2], marks0;
+    bit [31:0] stop;
+    limited.jam_count = 40;
+    read_hits(LIMIT_RULE, hits0);
+    marks0 = dirs[0].model.counts.marks[LIMIT_RULE];
+    mark_window(1);
+    arm_action(LIMIT_RULE, rule_action_word(limited));
+    #100;
+    hold_limited(0);
+    #300;
+    hold_limited(1);
+    read_hits(LIMIT_RULE, hits1);
+    limited.jam_count = 0;
+    stop = rule_action_word(limited);
+    arm_action(LIMIT_RULE, stop);
+    #100;
+    hold_limited(0);
+    #600;
+    hold_limited(1);
+    reg_expect(R_RULE_BASE + 16'(32 * LIMIT_RULE + 16), stop);
+    read_hits(LIMIT_RULE, hits2);
+    for (int d = 0; d < 2; d++) verdicts[d] = hits2[d] - hits0[d];
+    if (hits1[0] + hits1[1] == hits0[0] + hits0[1] || hits2[0] + hits2[1] != hits1[0] + hits1[1])
+      tb_fail($sformatf("jam limit stop: %0d verdicts before the stop, %0d after", hits1[0] + hits1[1] - hits0[0] - hits0[1],
+                        hits2[0] + hits2[1] - hits1[0] - hits1[1]));
+    if (dirs[0].model.counts.marks[LIMIT_RULE] != marks0)
+      tb_fail("jam limit stop: the model gives a mark");
+    void'(mark_check("jam limit stop", 0));
+    mark_window(0);
+    tb_note($sformatf("jam limit stop: %0d verdicts before the stop, none after", verdicts[0] + verdicts[1]));
+  endtask
+
+  int cut_dir = -1;
+
+  task automatic cut_watch(int d, longint uses0);
+    while (cut_dir < 0) begin
+      @(negedge rx_clk[d]);
+      #0.05;
+      if (cut_dir < 0 && dirs[d].model.uses != uses0 &&
+          dirs[d].last_pair_end - dirs[d].delay - 2 >= dirs[d].model.last_used_blk) begin
+        cut_dir = d;
+        rx_hold[d] = 1;
+        dirs[d].model.release_upto(dirs[d].last_pair_end - dirs[d].delay - 2);
+        dirs[d].event_link_down();
+        dirs[d].event_flush(0, 0, $realtime + 600.0);
+        dirs[d].abort_stream();
+        dirs[d].quiet = 1;
+        dirs[d].cw_window = 1;
+      end
+    end
+  endtask
+
+  // Flushed after the verdict. The rule is armed with 1, and the direction that
+  // takes it drops valid in the pair that lets the header's last block leave the
+  // buffer. The link goes down, and the flush drops the rest of the frame at a
+  // place the model knows.
+  task automatic jam_limit_cut(rule_t limited);
+    longint hits0[2], hits1[2], marks0, uses0[2];
+    int cut = -1;
+    real give_up;
+    limited.limit = 1;
+    limited.jam_count = 1;
+    read_hits(LIMIT_RULE, hits0);
+    marks0 = dirs[0].model.counts.marks[LIMIT_RULE];
+    for (int d = 0; d < 2; d++) uses0[d] = dirs[d].model.uses;
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].spaced_rule = LIMIT_RULE;
+      dirs[d].spaced_hold = 1;
+      start_traffic(d);
+    end
+    #500;
+    mark_window(1);
+    arm_action(LIMIT_RULE, rule_action_word(limited));
+    #100;
+
+    // One watcher per direction, each forked with its own constant. A loop copy
+    // declared in the fork is shared by both processes in the simulator once it
+    // indexes the clock edge, so both would watch direction B.
+    cut_dir = -1;
+    fork
+      cut_watch(0, uses0[0]);
+      cut_watch(1, uses0[1]);
+    join_none
+    hold_limited(0);
+    give_up = $realtime + 3000.0;
+    while (cut_dir < 0 && $realtime < give_up) #5;
+    if (cut_dir < 0) begin
+      cut_dir = 2;
+      tb_fail("jam limit cut: the armed rule gave no verdict");
+    end
+    cut = cut_dir;
+    #20;
+    hold_limited(1);
+    #1200;
+    if (cut < 2) begin
+      rx_hold[cut] = 0;
+      #300;
+      dirs[cut].cw_window = 0;
+      dirs[cut].quiet = 0;
+    end
+    limited.jam_count = 0;
+    reg_expect(R_RULE_BASE + 16'(32 * LIMIT_RULE + 16), rule_action_word(limited));
+    read_hits(LIMIT_RULE, hits1);
+    if (hits1[0] + hits1[1] - hits0[0] - hits0[1] != 1)
+      tb_fail($sformatf("jam limit cut: %0d verdicts counted for a count of 1", hits1[0] + hits1[1] - hits0[0] - hits0[1]));
+    else if (cut < 2 && hits1[cut] == hits0[cut])
+      tb_fail($sformatf("jam limit cut: direction %s was flushed, the verdict counted in the other", dirs[cut].name));
+    if (dirs[0].model.read_action(LIMIT_RULE) != rule_action_word(limited) ||
+        dirs[0].model.counts.marks[LIMIT_RULE] - marks0 != 1)
+      tb_fail($sformatf("jam limit cut: the model leaves ACTION %08h and gives %0d marks", dirs[0].model.read_action(LIMIT_RULE),
+                        dirs[0].model.counts.marks[LIMIT_RULE] - marks0));
+    void'(mark_check("jam limit cut", dirs[0].model.counts.marks[LIMIT_RULE] - marks0));
+    mark_window(0);
+    if (cut < 2) tb_note($sformatf("jam limit cut: direction %s flushed behind the verdict", dirs[cut].name));
+  endtask
+
+  // Late verdicts. At D = 0 direction A drops valid inside each header made to
+  // hit the limited rule, so the header can leave the buffer after its SOF has
+  // left the line. The rule is armed with 1 for direction A, and the hold comes
+  // back as soon as the model has used the count, so that frame is the only one
+  // with a gap. Armings go on until one has its verdict counted late.
+  task automatic jam_limit_late(rule_t limited);
+    longint hits0[2], hits1[2], marks0, late0, late1, uses0;
+    real give_up;
+    int late_armings = 0;
+    int round_count = 0;
+    for (int d = 0; d < 2; d++) dirs[d].quiet = 1;
+    fork
+      set_delay(0, 0);
+      set_delay(1, 0);
+    join
+    write_rule(2, '0);
+    write_rule(LIMIT_NEXT, '0);
+    limited.dir_b = 0;
+    limited.limit = 1;
+    limited.jam_count = 0;
+    arm_action(LIMIT_RULE, rule_action_word(limited));
+    dirs[0].late_on_hit = 1;
+    dirs[0].late_gap_min = 4;
+    dirs[0].late_gap_max = 20;
+    dirs[0].uf_unknown = 1;
+    for (int d = 0; d < 2; d++) start_traffic(d);
+    #500;
+    for (int round = 0; round < 16 && late_armings == 0; round++) begin
+      round_count = round + 1;
+      read_hits(LIMIT_RULE, hits0);
+      read_counter(0, CNT_LATE, late0);
+      marks0 = dirs[0].model.counts.marks[LIMIT_RULE];
+      mark_window(1);
+      limited.jam_count = 1;
+      arm_action(LIMIT_RULE, rule_action_word(limited));
+      #100;
+      uses0 = dirs[0].model.uses;
+      hold_limited(0);
+      give_up = $realtime + 2000.0;
+      while (dirs[0].model.uses == uses0 && $realtime < give_up) #1;
+      hold_limited(1);
+      #300;
+      limited.jam_count = 0;
+      reg_expect(R_RULE_BASE + 16'(32 * LIMIT_RULE + 16), rule_action_word(limited));
+      read_hits(LIMIT_RULE, hits1);
+      read_counter(0, CNT_LATE, late1);
+      if (hits1[0] - hits0[0] != 1 || hits1[1] != hits0[1])
+        tb_fail($sformatf("jam limit late: %0d verdicts in A and %0d in B for a count of 1 in A", hits1[0] - hits0[0],
+                          hits1[1] - hits0[1]));
+      if (dirs[0].model.counts.marks[LIMIT_RULE] - marks0 != 1)
+        tb_fail($sformatf("jam limit late: the model gives %0d marks", dirs[0].model.counts.marks[LIMIT_RULE] - marks0));
+      void'(mark_check("jam limit late", dirs[0].model.counts.marks[LIMIT_RULE] - marks0));
+      mark_window(0);
+      if (late1 - late0 > 1)
+        tb_fail($sformatf("jam limit late: %0d late verdicts for one frame with a gap", late1 - late0));
+      if (late1 != late0) late_armings++;
+    end
+    if (late_armings == 0) tb_fail("jam limit late: no arming had its verdict late");
+    else tb_note($sformatf("jam limit late: the last count went to a late verdict in arming %0d", round_count));
+    dirs[0].late_on_hit = 0;
+    settle();
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  // ACTION, GATE_CTRL and TRIG_SW writes swept over the last verdict of armings
+  // of 1. With action 7 on the limited rule and no other rule enabled the stream
+  // does not depend on where a write lands, so the counters are cleared after.
+  localparam int SWEEP_STEPS = 40;
+  localparam real SWEEP_STEP_NS = 3.0;
+  localparam real SWEEP_RELEASE_NS = 200.0;
+
+  task automatic jam_mark_sweeps(rule_t limited);
+    string kinds[3] = '{"ACTION", "GATE_CTRL", "TRIG_SW"};
+    bit [31:0] armed, disarmed, left;
+    longint hits0[2], hits1[2], verdicts, marks, cw_mark[2];
+    longint issue, lag_lo[3], lag_hi[3];
+    longint land_lo = 1 << 30, land_hi = -(1 << 30);
+    int outcome[4];
+    int merged;
+    string what;
+    write_rule(2, '0);
+    write_rule(LIMIT_NEXT, '0);
+    limited.action = 7;
+    limited.dir_b = 1;
+    limited.limit = 1;
+    limited.jam_count = 1;
+    armed = rule_action_word(limited);
+    limited.enable = 0;
+    limited.jam_count = 3;
+    disarmed = rule_action_word(limited);
+    limited.jam_count = 0;
+    arm_action(LIMIT_RULE, rule_action_word(limited));
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].spaced_rule = LIMIT_RULE;
+      dirs[d].spaced_hold = 1;
+      start_traffic(d);
+    end
+    #500;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      outcome = '{default: 0};
+      merged = 0;
+      lag_lo[kind] = 1 << 30;
+      lag_hi[kind] = -(1 << 30);
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        real t0;
+        what = $sformatf("%s sweep, step %0d", kinds[kind], step);
+        read_hits(LIMIT_RULE, hits0);
+        mark_window(1);
+        arm_action(LIMIT_RULE, armed);
+        #100;
+        t0 = $realtime;
+        fork
+          begin
+            wait_until(t0 + SWEEP_RELEASE_NS);
+            hold_limited(0);
+          end
+          begin
+            wait_until(t0 + SWEEP_RELEASE_NS - 40.0 + SWEEP_STEP_NS * step);
+            case (kind)
+              0: begin
+                arm_action(LIMIT_RULE, disarmed);
+                issue = port_req_cycle;
+              end
+              1: begin
+                reg_wr(R_GATE_CTRL, 32'h20);
+                issue = port_req_cycle;
+                #100;
+                reg_wr(R_GATE_CTRL, 32'h0);
+              end
+              default: begin
+                reg_wr(R_TRIG_SW, 32'h30);
+                issue = port_req_cycle;
+              end
+            endcase
+          end
+        join
+        #400;
+        hold_limited(1);
+        if (kind == 2 && witness_at.size() > 0) begin
+          if (witness_at[0] - issue < land_lo) land_lo = witness_at[0] - issue;
+          if (witness_at[0] - issue > land_hi) land_hi = witness_at[0] - issue;
+        end
+        reg_rd(R_RULE_BASE + 16'(32 * LIMIT_RULE + 16), left);
+        read_hits(LIMIT_RULE, hits1);
+        mark_window(0);
+        verdicts = hits1[0] + hits1[1] - hits0[0] - hits0[1];
+        marks = mark_line_at.size() - witness_at.size();
+        if (rule_line_at.size() != verdicts)
+          tb_fail($sformatf("%s: trig_out[%0d] pulsed %0d times for %0d verdicts", what, mark_rule,
+                            rule_line_at.size(), verdicts));
+        if (rule_line_at.size() > 0) begin
+          if (rule_line_at[0] - issue < lag_lo[kind]) lag_lo[kind] = rule_line_at[0] - issue;
+          if (rule_line_at[0] - issue > lag_hi[kind]) lag_hi[kind] = rule_line_at[0] - issue;
+        end
+        if (kind == 0) begin
+          // Disabled with a count of 3: no verdict, the old rule judged (count as
+          // written), the new count lowered, or the mark before the write
+          bit [31:0] lowered = disarmed;
+          lowered[23:16] = 2;
+          // A header in its first compare cycle at the write can meet the old
+          // enable and the new count, after the mark too
+          if (verdicts == 0 && marks == 0 && left == disarmed) outcome[0]++;
+          else if (verdicts == 1 && marks == 0 && left == disarmed) outcome[1]++;
+          else if (verdicts == 1 && marks == 0 && left == lowered) outcome[2]++;
+          else if (verdicts == 1 && marks == 1 && left == disarmed) outcome[3]++;
+          else if (verdicts == 2 && marks == 1 && left == lowered) outcome[3]++;
+          else
+            tb_fail($sformatf("%s: %0d verdicts, %0d marks and ACTION %08h after the write of %08h", what, verdicts,
+                              marks, left, disarmed));
+          if (verdicts == 2 && marks == 1) begin
+            if (mark_line_at[0] != rule_line_at[0])
+              tb_fail($sformatf("%s: trig_out[%0d] high in cycle %0d, the arming's last count was taken in %0d", what,
+                                4 + mark_rule, mark_line_at[0], rule_line_at[0]));
+          end else if (marks <= 1)
+            void'(mark_check(what, marks));
+        end else begin
+          limited.enable = 1;
+          limited.jam_count = 0;
+          if (verdicts != 1 || left != rule_action_word(limited))
+            tb_fail($sformatf("%s: %0d verdicts and ACTION %08h for an arming of 1", what, verdicts, left));
+          merged += mark_check(what, 1);
+        end
+      end
+      if (kind == 0)
+        tb_note($sformatf("spent mark, ACTION sweep: %0d armings without a verdict, %0d judged on the old rule, %0d lowered from the new count, %0d marked",
+                          outcome[0], outcome[1], outcome[2], outcome[3]));
+      else
+        tb_note($sformatf("spent mark, %s sweep: %0d armings, first verdict %0d to %0d cycles after the request%s",
+                          kinds[kind], SWEEP_STEPS, lag_lo[kind], lag_hi[kind],
+                          (kind == 2) ? $sformatf(", TRIG_SW pulse %0d to %0d cycles after it, %0d merged with the mark",
+                                                  land_lo, land_hi, merged) : ""));
+    end
+
+    // Counters from a clean start
+    limited.enable = 0;
+    limited.jam_count = 0;
+    arm_action(LIMIT_RULE, rule_action_word(limited));
+    for (int d = 0; d < 2; d++) dirs[d].spaced_rule = -1;
+    settle();
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].cw_window = 1;
+      cw_mark[d] = dirs[d].cw_sent + dirs[d].cw_unc;
+    end
+    reg_wr(R_STATS_CTRL, 1);
+    for (int d = 0; d < 2; d++) begin
+      longint during = dirs[d].cw_sent + dirs[d].cw_unc - cw_mark[d];
+      dirs[d].clear_counts();
+      dirs[d].cw_unc = during;
+    end
+    #100;
+    for (int d = 0; d < 2; d++) dirs[d].cw_window = 0;
+    #500;
     check_stats(0);
     check_stats(1);
   endtask

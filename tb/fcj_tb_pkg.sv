@@ -111,6 +111,7 @@ package fcj_tb_pkg;
     int late_gap_max = 1;
     int late_every = 1;
     int late_made = 0;
+    bit late_on_hit = 0;
     int crc_gap_frames = 0;
     int crc_gap_made = 0;
     int crc_gap_max = 4;
@@ -125,6 +126,12 @@ package fcj_tb_pkg;
     bit no_eofa = 0;
     int short_space = 0;
     int since_short = 1 << 20;
+    int spaced_rule = -1;
+    bit spaced_hold = 0;
+    real pair_ns = 1000.0 / 425.0;
+    real slot_ns = 40.0;
+    real slot_guard_ns = 10.0;
+    longint last_slot = -1;
     gen_word_t wq[$];
     bit tail_odd = 0;
     longint frames_made = 0;
@@ -269,6 +276,41 @@ package fcj_tb_pkg;
           for (int i = 0; i < 6; i++) h[i] = $urandom;
         end
       end
+      if (spaced_rule >= 0) h = space_header(h);
+      return h;
+    endfunction
+
+    // The two directions' compare order of headers that can hit the spaced rule
+    // must be known, so each direction sends one such header per slot of its own,
+    // direction A in even and B in odd slots, and none near a slot's edge. The
+    // header's last word is due after the words already queued, 4 words a pair.
+    // Elsewhere a masked bit is turned so that the header misses the rule.
+    function bit [5:0][31:0] space_header(bit [5:0][31:0] h);
+      rule_t r = model.rules[spaced_rule];
+      longint words = 0;
+      longint slot;
+      real due;
+      bit hits = 1;
+      foreach (wq[i]) words += wq[i].cerr ? 2 : 1;
+      due = $realtime + real'((words + 7) / 4) * pair_ns;
+      slot = longint'($floor(due / slot_ns));
+      if (!spaced_hold && slot % 2 == longint'(dir) && slot != last_slot &&
+          due - real'(slot) * slot_ns > slot_guard_ns && real'(slot + 1) * slot_ns - due > slot_guard_ns) begin
+        for (int i = 0; i < 6; i++) h[i] = (h[i] & ~r.mask[i]) | (r.value[i] & r.mask[i]);
+        last_slot = slot;
+        return h;
+      end
+      for (int i = 0; i < 6; i++) if (((h[i] ^ r.value[i]) & r.mask[i]) != 0) hits = 0;
+      if (hits)
+        for (int i = 0; i < 6; i++)
+          if (r.mask[i] != 0) begin
+            for (int b = 31; b >= 0; b--)
+              if (r.mask[i][b]) begin
+                h[i][b] = !h[i][b];
+                break;
+              end
+            break;
+          end
       return h;
     endfunction
 
@@ -297,6 +339,8 @@ package fcj_tb_pkg;
       bit gapped;
       int gap_word;
       int gap;
+      int sof_at;
+      longint slot_before = last_slot;
       unc = late_frames > late_made && (frames_made % late_every) == 0;
       gapped = 0;
       if (!unc && crc_gap_made < crc_gap_frames) gapped = chance(300);
@@ -309,10 +353,12 @@ package fcj_tb_pkg;
         gap_word = urange(1, 4);
         gap = urange(late_gap_min, late_gap_max);
         late_made++;
-      end
+      end else if (late_on_hit)
+        push_fill(2);
       frames_made++;
       push_word(pick_sof(), 0, unc);
       wq[$].crc_gap = gapped;
+      sof_at = wq.size() - 1;
       if (!unc && !gapped && !min_frames && since_short >= short_space && chance(p_short)) begin
         since_short = 0;
         repeat (urange(0, 5)) push_word({1'b0, 32'($urandom)});
@@ -321,6 +367,14 @@ package fcj_tb_pkg;
       end
       since_short++;
       h = make_header();
+      // With late_on_hit only the headers made to hit the spaced rule get a gap
+      if (late_on_hit && !unc && !gapped && last_slot != slot_before) begin
+        unc = 1;
+        wq[sof_at].uncertain = 1;
+        gap_word = urange(1, 4);
+        gap = urange(late_gap_min, late_gap_max);
+        late_made++;
+      end
       // R_RDYs that an insert rule will put into the next gaps' fill blocks
       if (keep_deletable) begin
         int v = model.verdict(h);
