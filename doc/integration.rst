@@ -421,3 +421,49 @@ and every clock runs at up to 100 MHz. There are sixteen chains from
 invert (the scan flop has an inverting output), which the pattern generator
 must know. Shift is timed at the chip with the netlist, the SPEF and
 ``fcj_lane_shift.sdc``, since no Liberty is written for it.
+
+The chains hold every flop of the block except the 34 flops of the 17 reset
+synchronizers (``stage_q1`` and ``stage_q2`` of each instance below). These
+flops are cleared asynchronously, and the scan swap replaces plain flops only,
+so they stay as they are and are on none of the sixteen chains.
+
+.. list-table:: Reset synchronizers, on no scan chain
+   :header-rows: 1
+
+   * - Instances
+     - Clock
+     - Synchronizers
+   * - ``u_rst_core``
+     - ``core_clk``
+     - 1
+   * - ``u_dir_*.u_rx_eb.u_core_reset``
+     - ``core_clk``
+     - 2
+   * - ``u_dir_*.u_rx_eb.u_rx_reset``
+     - ``rxa_clk``, ``rxb_clk``
+     - 2
+   * - ``u_dir_*.u_tx_fifo.u_write_reset``
+     - ``core_clk``
+     - 2
+   * - ``u_dir_*.u_tx_fifo.u_read_reset`` and ``u_tx_reset``
+     - ``tx_clk``
+     - 4
+   * - ``u_rate.g_port[*].u_rst_core``
+     - ``core_clk``
+     - 2
+   * - ``u_rate.g_port[*].u_rst_rx``
+     - ``rxa_clk``, ``rxb_clk``
+     - 2
+   * - ``u_reg_port.u_rst_core``
+     - ``core_clk``
+     - 1
+   * - ``u_reg_port.u_rst_cfg``
+     - ``cfg_clk``
+     - 1
+
+In test mode each synchronizer passes its reset port straight through, so scan
+neither loads nor observes these flops. The stuck-at faults of the reset
+release paths (the two flops, their clear and the multiplexer input that takes
+the second flop in function) are therefore not covered by scan and need a test
+of their own, for example a reset test at the tester that applies and releases
+each reset port in function mode and checks what that reset clears.

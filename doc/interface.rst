@@ -253,7 +253,9 @@ access takes about 8 cfg cycles (two synchronizations and the core's read
 pipeline).
 
 Addresses are 32-bit word addresses. Unmapped addresses read as 0, and writes
-to them and to read-only registers are acknowledged and ignored.
+to them and to read-only registers are acknowledged and ignored. Bits outside
+the listed fields read as 0, and writes to them are ignored. DELAY takes bits
+9:0 of the write, so ``0x405`` sets 5, and 769 to 1023 read back as 768.
 
 Register map
 ------------
@@ -313,7 +315,7 @@ Global registers
      - STATUS
      - RO
      -
-     - 0 link A up, 1 link B up, 2 to 5 gates open (A, B, matcher, statistics), 6 A flushing, 7 B flushing
+     - 0 link A up, 1 link B up, 2 to 5 gates open by the idle control (A, B, matcher, statistics), 6 A flushing, 7 B flushing. Test mode opens every gate without setting bits 2 to 5
    * - ``0x0004``
      - TRIG_SW
      - WO
@@ -372,7 +374,7 @@ Direction A is at ``0x1000`` and direction B at ``0x2000``.
      - DELAY
      - RW
      - 0
-     - 9:0 delay D in blocks, 0 to 768 (larger values read back as 768); a write flushes the direction
+     - 9:0 delay D in blocks, 0 to 768; a write flushes the direction
    * - ``0x002``
      - DIR_STATUS
      - RO
@@ -411,7 +413,7 @@ word at ``0x4000 + 2*i`` and its high word (bits 47:32 in bits 15:0) at
 ``0x4001 + 2*i``. Direction B's are at ``0x4040 + 2*i`` and ``0x4041 + 2*i``.
 The hit counter of rule ``r`` is at ``0x4080 + r`` for direction A and
 ``0x40A0 + r`` for direction B. A write of 1 to bit 0 of STATS_CTRL
-(``0x40FF``) clears every counter. Reading a low word latches its counter's
+(``0x40FF``, WO, reads 0) clears every counter. Reading a low word latches its counter's
 high word in one holding register, and reading any high word returns that
 holding register.
 
@@ -438,7 +440,7 @@ Timing of accesses
    * - Access while a gate is forced shut
      - as above: the access opens the gate; the force applies again after it
    * - RATE_CTRL written during a gate
-     - both gates restart at once; the cut results are dropped and the held results stay
+     - both gates restart at once; the cut results are dropped, and so is the result of a gate that ended within 9 core cycles before the write, while the held results stay
    * - A reset of either side of the register port during an access
      - the access is abandoned; a write may or may not have been done; ``reg_ack`` keeps its value up to the first ``cfg_clk`` edge of the reset, since the logic behind the synchronizer resets synchronously, then is low until both sides are out of reset, and a request still held then is served as a new access
    * - Request raised in the first cfg cycle after the resets end
@@ -473,6 +475,8 @@ Timing of accesses
      - ``trig_out[i]`` and the mark pulse once; the count falls to 0 at the first edge at which the gate passes the clock again (under the automatic rules once the force is lifted, or for an access to the matcher), and the rule is spent meanwhile; an access that reopens the gate reads a count of 0, and its write loads after the lowering
    * - Matcher's gate forced shut while a header is in its compare cycles
      - the header waits; its verdict, pulse and mark come in the cycle after the next edge that the gate passes, and its hit counter counts only if the statistics gate is open then
+   * - Header that reaches the matcher while its gate is forced shut
+     - the header is lost, its frame is passed and counted as a late verdict, and a limited rule keeps its count
    * - ACTION write of ``LIMIT`` 1 and a count of 0 (a stop) in the last verdict's second compare cycle or in the cycle of its registered hit
      - the frame is jammed, the rule is spent and no mark is given
    * - Re-arm in the last verdict's second compare cycle, the other direction's header one cycle behind

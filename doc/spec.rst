@@ -134,10 +134,10 @@ The ordered sets that the lane recognizes are given by bytes 1, 2 and 3
      - ``95 4A 4A``
      -
    * - SOF
-     - ``B5 x x``
+     - ``B5``, any bytes 2 and 3
      - any SOF delimiter (SOFi3 is ``B5 56 56``, SOFn3 ``B5 36 36``)
    * - EOF
-     - ``95 x x`` or ``8A x x`` with x one of ``75``, ``D5``, ``F5``
+     - ``95`` or ``8A``, then bytes 2 and 3 equal and one of ``75``, ``D5``, ``F5``
      - EOFt ``95 75 75``, EOFn ``95 D5 D5``, EOFa ``95 F5 F5``, EOFni ``8A D5 D5``
    * - Error
      - ``FE FE FE``
@@ -276,7 +276,8 @@ corrupt-CRC action (below), and it waits only while no other block is in the
 line, so every SOF and every block of a frame without that action passes in
 exactly 12 cycles. When an SOF leaves the line and its verdict has not arrived
 (the receive valid dropped inside the header, or within the D + 2 blocks after it, which hold the header's last block in the delay buffer), the frame is passed and counted
-as a late verdict. A verdict that arrives for a frame that has already passed
+as a late verdict. This includes a frame whose header turns out to be missing.
+A verdict that arrives for a frame that has already passed
 is dropped. An SOF reaches the end of the line 12 cycles after it left the
 delay buffer, and with back-to-back blocks the header's last block leaves 3
 cycles after the SOF's block, so a verdict has 2 cycles to spare.
@@ -575,8 +576,9 @@ that the clock compensation keeps.
 
 The transmit reset alone clears the pin registers, the scrambler, the cadence
 counter and the abort state. The FIFO pointers and the underflow handshake
-are cleared by the transmit and core resets together. The first pair after a
-transmit reset carries the codeword marker.
+are cleared by the transmit and core resets together. Blocks that reach a
+write side while the transmit reset holds it are dropped and not counted as
+overflow. The first pair after a transmit reset carries the codeword marker.
 
 All blocks, from the FIFO or the read side's own, are scrambled by one
 continuous scrambler on ``tx_clk``, ``s[i] = d[i] ^ s[i-39] ^ s[i-58]``, over
@@ -779,7 +781,10 @@ within 1,024 core cycles after a gate ends, the status reports the clock
 missing until the next valid result.
 
 A write to RATE_CTRL restarts both gates. The result of a gate cut short by
-that write is dropped.
+that write is dropped, and so is the result of a gate that ended within 9
+core cycles before the write. That result reaches the core side 6 to 9 cycles
+after the gate's end, by the phase of the receive clock, and a write that
+lands by then drops it.
 
 Statistics
 ----------
@@ -820,7 +825,7 @@ counters are 32 bits and are read directly.
      - parity errors (words)
      - delay buffer
    * - 8
-     - buffer overflow (blocks dropped at the transmit FIFO)
+     - buffer overflow (blocks that find the transmit FIFO full)
      - transmit FIFO, write side
    * - 9
      - buffer underflow (the FIFO found empty after a pair from it)
@@ -877,7 +882,9 @@ its own load condition, so every register holds the same value in every cycle
 as without the gate. The enables come from registers or a few gates of
 registered signals, because a local gate sees the clock about one tree level
 before the flops it drives. Its test input is ``test_mode``, as the regional
-gates' is, so every flop shifts and captures in test. The transmit FIFO's
+gates' is, so every flop shifts and captures in test, except the two flops of
+each reset synchronizer, which are cleared asynchronously and are on no scan
+chain (integration notes, Test). The transmit FIFO's
 entry gates open on ``half_valid_q`` and the write pointer, since every write
 completes a pending half pair, and not on the write itself, which is six or
 seven gates deep.
