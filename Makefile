@@ -136,10 +136,6 @@ ci:
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) equiv
 	$(MAKE) early EARLY_DEF=$(B)/7_scan_stitch.def
-	$(MAKE) eco1-source
-	signoff run signoff/fcj_lane_eco1.toml --only lock,design,bench -j 6 --out $(B)/signoff_ci_eco1
-	$(MAKE) eco2-source
-	signoff run signoff/fcj_lane_eco2.toml --only lock,design,bench -j 6 --out $(B)/signoff_ci_eco2
 
 # A script of one's own on a stage's database: make run SCRIPT=my.tcl STAGE=6_global_place
 run:
@@ -271,12 +267,11 @@ view-check-selftest: $(VIEWS_WORK)/liberty_against_routed_ss.rst
 	@echo "view-check-selftest: refused the Liberty of another corner, as it must"
 
 # The abstract and the Liberty are committed in views/, and sign-off compares them with the ones just
-# built ([[rebuilt]]). Release 1.1's Liberty stands in views/release_1_1, release 1.2's in
-# views/release_1_2 and release 1.3's in views/, and all three share one abstract. After a change of
-# the layout: make update-views, eco1-update-views or eco2-update-views, and commit the copies.
+# built ([[rebuilt]]). After a change of the layout: make update-views, and commit the copies. The
+# views of earlier releases stand in views/release_1_1 to views/release_1_3.
 COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
-VIEWS_DIR ?= views/release_1_1
+VIEWS_DIR ?= views
 update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
 	@mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF)/$(DESIGN_TOP).lef views/
@@ -307,20 +302,8 @@ signoff-database: handoff gds
 	done; \
 	exit $$status
 
-# Release 1.1's database, release 1.2's ECO on it and release 1.3's on that, each signed off with its
-# own configuration. Every database is built first; then two sign-offs run side by side, which is
-# what the machine's memory allows, release 1.3's once release 1.1's is done. Each sign-off's output
-# is kept in its build folder and shown when it ends.
-signoff:
-	@$(MAKE) --no-print-directory handoff gds eco1-handoff eco1-gds eco2-handoff eco2-gds || exit 1
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-database > $(B)/signoff.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff > $(ECO_B)/signoff.log 2>&1 & second=$$!; \
-	wait $$first || status=1; cat $(B)/signoff.log; \
-	$(MAKE) --no-print-directory eco2-signoff > $(ECO2_B)/signoff.log 2>&1 & third=$$!; \
-	wait $$second || status=1; cat $(ECO_B)/signoff.log; \
-	wait $$third || status=1; cat $(ECO2_B)/signoff.log; \
-	exit $$status
+# The database from RTL to GDS, signed off, with the project's own checks
+signoff: signoff-database
 
 clean:
 	rm -rf $(B)
@@ -328,5 +311,3 @@ clean:
 FORCE:
 
 include scripts/sweep.mk
-include eco/eco1.mk
-include eco/eco2.mk

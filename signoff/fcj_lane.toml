@@ -242,21 +242,21 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 30.5
 
-# Hand-off views: the committed abstract and release 1.1's Liberty equal the ones that make handoff just wrote
+# Hand-off views: the committed abstract and Liberty equal the ones that make handoff just wrote
 [[rebuilt]]
 committed = "views/fcj_lane.lef"
 built = "build/fcj_lane/handoff/fcj_lane.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/fcj_lane_ss.lib"
+committed = "views/fcj_lane_ss.lib"
 built = "build/fcj_lane/handoff/fcj_lane_ss.lib"
 
 [[rebuilt]]
-committed = "views/release_1_1/fcj_lane_tt.lib"
+committed = "views/fcj_lane_tt.lib"
 built = "build/fcj_lane/handoff/fcj_lane_tt.lib"
 
 [[rebuilt]]
-committed = "views/release_1_1/fcj_lane_ff.lib"
+committed = "views/fcj_lane_ff.lib"
 built = "build/fcj_lane/handoff/fcj_lane_ff.lib"
 
 # Faults: high-severity review findings brought back in the RTL
@@ -299,3 +299,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/comp_thresholds_low.patch"
 fails = "bench"
+
+# Finding 28 of the design review (the jam limit's review): a verdict judged in the cycle of an
+# ACTION write lowers the written count, so a stop wraps the count to 255.
+[[fault]]
+patch = "tests/faults/write_cycle_lowers.patch"
+command = "make unit UNIT_BENCHES=tb_fcj_jam_match UNIT_DIR=build/unit_fault"
+says = "unit: 1 of 1 benches failed"
+
+# Finding 35 of the design review (the spent mark's review): a line 4+i pulse that is not the last
+# verdict's mark. The mark is given for every verdict of a limited rule.
+[[fault]]
+patch = "tests/faults/mark_every_verdict.patch"
+command = "make lane-random-start LANE_DIR=build/lane_fault LANE_RUN=+test=jam LANE_SEEDS=1"
+says = "lane-random-start: 1 of 1 seeds failed"
