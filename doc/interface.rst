@@ -432,7 +432,7 @@ Timing of accesses
    * - STATS_CTRL clear in a cycle with an event
      - the clear wins and the event is lost
    * - Rule word written while a header is compared
-     - that header sees the old or the new word; software clears the rule's enable before changing it
+     - that header sees the old or the new word, and every field of its verdict comes from one ACTION word, the new one for an ACTION write in the header's first compare cycle or earlier and the old one for a write in its second compare cycle or later; software that changes more than one word of a rule clears the rule's enable first
    * - DELAY written in traffic
      - the direction flushes at the write; a frame on the line is closed with EOFa, and the buffer refills at the new delay
    * - Access to a gated region
@@ -474,7 +474,7 @@ Timing of accesses
    * - Matcher's gate forced shut at the edge that ends the cycle of a last verdict's registered hit
      - ``trig_out[i]`` and the mark pulse once; the count falls to 0 at the first edge at which the gate passes the clock again (under the automatic rules once the force is lifted, or for an access to the matcher), and the rule is spent meanwhile; an access that reopens the gate reads a count of 0, and its write loads after the lowering
    * - Matcher's gate forced shut while a header is in its compare cycles
-     - the header waits; its verdict, pulse and mark come in the cycle after the next edge that the gate passes, and its hit counter counts only if the statistics gate is open then
+     - the header waits; its verdict, pulse and mark come in the cycle after the next edge that the gate passes, and its hit counter counts only if the statistics gate is open then; the verdict applies to the header's own frame only and is dropped if that frame has passed or been flushed by then, however many later frames have taken its tag
    * - Header that reaches the matcher while its gate is forced shut
      - the header is lost, its frame is passed and counted as a late verdict, and a limited rule keeps its count
    * - ACTION write of ``LIMIT`` 1 and a count of 0 (a stop) in the last verdict's second compare cycle or in the cycle of its registered hit

@@ -258,6 +258,9 @@ enable, a direction mask and a trigger qualifier. A rule hits when it is
 enabled, its direction bit is set, every header bit under a mask bit of 1
 equals the value bit, and, with the qualifier enabled, the selected
 ``trig_in`` bit is 1 when the header is compared. The lowest-numbered hit wins.
+Every field of a verdict comes from one ACTION word. An ACTION write in the
+header's first compare cycle or earlier is seen in all of them, and one in its
+second compare cycle or later in none.
 The matcher takes one header per cycle from either direction, alternating when
 both wait, compares it over two pipeline cycles and returns the verdict (hit,
 rule number, action, N and the tag) over two cycles of registers. The verdict
@@ -278,7 +281,7 @@ exactly 12 cycles. When an SOF leaves the line and its verdict has not arrived
 (the receive valid dropped inside the header, or within the D + 2 blocks after it, which hold the header's last block in the delay buffer), the frame is passed and counted
 as a late verdict. This includes a frame whose header turns out to be missing.
 A verdict that arrives for a frame that has already passed
-is dropped. An SOF reaches the end of the line 12 cycles after it left the
+is dropped, even where a later frame has taken its tag meanwhile (below). An SOF reaches the end of the line 12 cycles after it left the
 delay buffer, and with back-to-back blocks the header's last block leaves 3
 cycles after the SOF's block, so a verdict has 2 cycles to spare.
 
@@ -304,8 +307,21 @@ that can be in use at once in one direction:
   the SOF that takes the same tag again leaves the buffer at least 11 cycles
   after the header's last block, later than the verdict.
 
-So at most 12 frames per direction are in flight, and a tag never comes round
-to a frame whose entry is still needed, whatever the mix of frames.
+So while the matcher's gate runs, at most 12 frames per direction are in
+flight, and a tag never comes round to a frame whose entry is still needed,
+whatever the mix of frames.
+
+A matcher's gate that GATE_CTRL forces shut holds the headers and verdicts in
+the matcher for as long as it stays shut, while the frames behind them go on
+taking tags. So the rewrite stage watches which tags of its direction the
+matcher holds, in its holding, select, compare and verdict registers. A frame
+that takes one of those tags marks it, and the verdict of that tag that comes
+next, which belongs to a frame that has passed as late or been flushed, is
+dropped. The mark is cleared once the matcher no longer holds the tag, and the
+new frame waits for its own verdict as usual.
+For example, with back-to-back one-block frames a header held for 300 cycles
+sees its tag given to 25 later frames. Its verdict, pulse and hit count still
+come once the gate opens, and none of those frames is changed by it.
 
 .. list-table:: Actions
    :header-rows: 1

@@ -42,6 +42,7 @@ module fcj_dir (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]       vrd_action,
   input  logic [3:0]       vrd_count,
+  input  logic [15:0]      held_tags,
   output logic [12:0][9:0] stat_inc,
   output logic             in_frame,
   output logic             side_in_reset,
@@ -245,6 +246,7 @@ module fcj_dir (
     .vrd_hit         (vrd_hit),
     .vrd_action      (vrd_action),
     .vrd_count       (vrd_count),
+    .held_tags       (held_tags),
     .out_valid       (rewritten_valid),
     .out_block       (rewritten_block),
     .out_continues   (rewritten_continues),

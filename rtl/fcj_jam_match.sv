@@ -46,7 +46,10 @@ module fcj_jam_match #(
   output logic         hit_valid,
   output logic         hit_dir,
   output logic [3:0]   hit_rule,
-  output logic [JAM_RULES-1:0] hit_last
+  output logic [JAM_RULES-1:0] hit_last,
+
+  output logic [15:0]  held_a_tags,
+  output logic [15:0]  held_b_tags
 );
 
   // Rule registers, held in g_rule
@@ -95,6 +98,7 @@ module fcj_jam_match #(
 
   // Compare
   logic [JAM_RULES-1:0][5:0]       word_match;
+  logic                            written_ready;
   logic [JAM_RULES-1:0]            rule_ready;
   logic [JAM_RULES-1:0][5:0]       word_match_q;
   logic                            cmp_valid_q;
@@ -379,10 +383,20 @@ module fcj_jam_match #(
     sel_data_q <= take_b ? hold_b_data_q : hold_a_data_q;
   end
 
-  // First compare cycle, one match bit per rule and header word
+  // First compare cycle, one match bit per rule and header word. An ACTION
+  // write in this cycle is seen by the second compare cycle, which reads the
+  // action, N and jam count, so the header takes the written enable,
+  // direction bit and qualifier too. They come from the bus register without
+  // the reset gate of load_data, since a reset also clears cmp_valid_q.
+  assign written_ready = wdata_q[8] && (sel_dir_q ? wdata_q[10] : wdata_q[9]) && (!wdata_q[15] || trig_in_q[wdata_q[14:12]]);
+
   always_comb begin
     for (int r = 0; r < JAM_RULES; r++) begin
-      rule_ready[r] = rule_enable[r] && (sel_dir_q ? rule_dir_b[r] : rule_dir_a[r]) && (!rule_trig_enable[r] || trig_in_q[rule_trig_select[r]]);
+      if (write_q && action_select[r]) begin
+        rule_ready[r] = written_ready;
+      end else begin
+        rule_ready[r] = rule_enable[r] && (sel_dir_q ? rule_dir_b[r] : rule_dir_a[r]) && (!rule_trig_enable[r] || trig_in_q[rule_trig_select[r]]);
+      end
       for (int w = 0; w < 6; w++) begin
         word_match[r][w] = &(~rule_mask[r][w] | ~(sel_data_q[32*w +: 32] ^ rule_value[r][w]));
       end
@@ -483,6 +497,18 @@ module fcj_jam_match #(
   always_ff @(posedge core_clk) begin
     hit_dir <= cmp_dir_q;
     hit_rule <= first_verdict[10:7];
+  end
+
+  // Tags held from the holding to the verdict registers, by direction. The
+  // rewrite stage reads them in every cycle, also while the gate is shut, to
+  // drop a verdict whose tag a later frame has taken meanwhile.
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      held_a_tags[t] = (hold_a_valid_q && (hold_a_tag_q == 4'(t))) || (sel_valid_q && !sel_dir_q && (sel_tag_q == 4'(t)))
+                       || (cmp_valid_q && !cmp_dir_q && (cmp_tag_q == 4'(t))) || (vrd_a_valid && (vrd_a_tag == 4'(t)));
+      held_b_tags[t] = (hold_b_valid_q && (hold_b_tag_q == 4'(t))) || (sel_valid_q && sel_dir_q && (sel_tag_q == 4'(t)))
+                       || (cmp_valid_q && cmp_dir_q && (cmp_tag_q == 4'(t))) || (vrd_b_valid && (vrd_b_tag == 4'(t)));
+    end
   end
 
 endmodule

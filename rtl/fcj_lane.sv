@@ -120,6 +120,8 @@ module fcj_lane #(
   logic              hit_dir;
   logic [3:0]        hit_rule;
   logic [JAM_RULES-1:0] hit_last;
+  logic [15:0]       held_a_tags;
+  logic [15:0]       held_b_tags;
 
   // Statistics and trigger
   logic [12:0][9:0]  stat_inc_a;
@@ -152,6 +154,9 @@ module fcj_lane #(
   assign vrd_a_live = vrd_a_valid && region_live[2];
   assign vrd_b_live = vrd_b_valid && region_live[2];
   assign hit_live = hit_valid && region_live[2];
+
+  // The matcher's held tags go to the directions unmasked, since what a shut
+  // gate holds is what they describe
 
   // Spent marks on lines 4 to 7, which only the four-rule build leaves free
   if (JAM_RULES == 4) begin : g_mark
@@ -194,6 +199,7 @@ module fcj_lane #(
     .vrd_rule           (vrd_a_rule),
     .vrd_action         (vrd_a_action),
     .vrd_count          (vrd_a_count),
+    .held_tags          (held_a_tags),
     .stat_inc           (stat_inc_a),
     /* verilator lint_off PINCONNECTEMPTY */
     .in_frame           (),
@@ -236,6 +242,7 @@ module fcj_lane #(
     .vrd_rule           (vrd_b_rule),
     .vrd_action         (vrd_b_action),
     .vrd_count          (vrd_b_count),
+    .held_tags          (held_b_tags),
     .stat_inc           (stat_inc_b),
     /* verilator lint_off PINCONNECTEMPTY */
     .in_frame           (),
@@ -277,7 +284,9 @@ module fcj_lane #(
     .hit_valid    (hit_valid),
     .hit_dir      (hit_dir),
     .hit_rule     (hit_rule),
-    .hit_last     (hit_last)
+    .hit_last     (hit_last),
+    .held_a_tags  (held_a_tags),
+    .held_b_tags  (held_b_tags)
   );
 
   fcj_stats #(

@@ -25,6 +25,10 @@ module fcj_rewrite (
   input  logic         vrd_hit,
   input  logic [2:0]   vrd_action,
   input  logic [3:0]   vrd_count,
+  // Tags held in the matcher, of which 12 to 15 are never given
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  held_tags,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         out_valid,
   output logic [65:0]  out_block,
   output logic         out_continues,
@@ -130,6 +134,7 @@ module fcj_rewrite (
   logic         vrd_hit_q;
   logic [2:0]   vrd_action_q;
   logic [3:0]   vrd_count_q;
+  logic [TAGS-1:0] stale_q;
   logic         table_clk;
 
   // Verdict line
@@ -406,7 +411,7 @@ module fcj_rewrite (
     table_count = 4'd0;
     for (int i = 0; i < TAGS; i++) begin
       exit_status = exit_status | (status_q[i] & {2{exit_tag_q[i]}});
-      exit_verdict = exit_verdict || (exit_tag_q[i] && (vrd_tag_q == i[3:0]));
+      exit_verdict = exit_verdict || (exit_tag_q[i] && (vrd_tag_q == i[3:0]) && !stale_q[i]);
       table_hit = table_hit || (exit_tag_q[i] && hit_q[i]);
       table_action = table_action | (action_q[i] & {3{exit_tag_q[i]}});
       table_count = table_count | (count_q[i] & {4{exit_tag_q[i]}});
@@ -497,6 +502,20 @@ module fcj_rewrite (
     act_insert_q <= insert_count0 | insert_count1;
   end
 
+  // A frame that takes a tag still held in the matcher has the verdict of an
+  // earlier frame ahead of its own, which only a gate forced shut holds back
+  // that long. The tag is marked, so that verdict is dropped, and the mark
+  // clears once the matcher has passed the tag on.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (!rst_n) begin
+        stale_q[i] <= 1'b0;
+      end else begin
+        stale_q[i] <= held_tags[i] && (stale_q[i] || ((start0 || start1) && !clear && (next_tag_q == i[3:0])));
+      end
+    end
+  end
+
   // Verdict table. A flush expires every tag, so verdicts still on their way
   // are dropped. An SOF in word 1 is applied last, since the empty frame of
   // an SOF in word 0 before it stops on that same tag.
@@ -508,7 +527,7 @@ module fcj_rewrite (
         if (exit_valid && exit_sof && late && exit_tag_q[i]) begin
           status_q[i] <= EXPIRED;
         end
-        if (vrd_valid_q && (vrd_tag_q == i[3:0]) && (status_q[i] != EXPIRED)) begin
+        if (vrd_valid_q && (vrd_tag_q == i[3:0]) && (status_q[i] != EXPIRED) && !stale_q[i]) begin
           status_q[i] <= READY;
         end
         if (start0 && (next_tag_q == i[3:0])) begin

@@ -37,6 +37,8 @@ module tb_fcj_jam_match #(
   logic         hit_dir;
   logic [3:0]   hit_rule;
   logic [JAM_RULES-1:0] hit_last;
+  logic [15:0] held_a_tags;
+  logic [15:0] held_b_tags;
 
   // The regional gate of the lane, stood in for by stopping the matcher's clock.
   // clock_run changes only while core_clk is low, and live tells whether the

@@ -85,6 +85,7 @@ module tb_fcj_rewrite;
   logic         hit_valid;
   logic         hit_dir;
   logic [3:0]   hit_rule;
+  logic [15:0]  held_tags [2];
 
   // Direction A and B, wired to the matcher as in the lane
   fcj_rewrite dut_a (
@@ -100,6 +101,7 @@ module tb_fcj_rewrite;
     .hdr_data        (hdr_data[0]),
     .vrd_valid       (vrd_valid[0]),
     .vrd_tag         (vrd_tag[0]),
+    .held_tags       (held_tags[0]),
     .vrd_hit         (vrd_hit[0]),
     .vrd_action      (vrd_action[0]),
     .vrd_count       (vrd_count[0]),
@@ -130,6 +132,7 @@ module tb_fcj_rewrite;
     .hdr_data        (hdr_data[1]),
     .vrd_valid       (vrd_valid[1]),
     .vrd_tag         (vrd_tag[1]),
+    .held_tags       (held_tags[1]),
     .vrd_hit         (vrd_hit[1]),
     .vrd_action      (vrd_action[1]),
     .vrd_count       (vrd_count[1]),
@@ -170,12 +173,14 @@ module tb_fcj_rewrite;
     .vrd_a_rule   (vrd_rule[0]),
     .vrd_a_action (vrd_action[0]),
     .vrd_a_count  (vrd_count[0]),
+    .held_a_tags  (held_tags[0]),
     .vrd_b_valid  (vrd_valid[1]),
     .vrd_b_tag    (vrd_tag[1]),
     .vrd_b_hit    (vrd_hit[1]),
     .vrd_b_rule   (vrd_rule[1]),
     .vrd_b_action (vrd_action[1]),
     .vrd_b_count  (vrd_count[1]),
+    .held_b_tags  (held_tags[1]),
     .hit_valid    (hit_valid),
     .hit_dir      (hit_dir),
     .hit_rule     (hit_rule)
