@@ -315,7 +315,7 @@ Global registers
      - STATUS
      - RO
      -
-     - 0 link A up, 1 link B up, 2 to 5 gates open by the idle control (A, B, matcher, statistics), 6 A flushing, 7 B flushing. Test mode opens every gate without setting bits 2 to 5
+     - 0 link A up, 1 link B up, 2 to 5 gates open by the idle control (A, B, matcher, statistics), 6 A flushing, 7 B flushing. Test mode opens every gate without setting bits 2 to 5. A flush sets bit 6 or 7 for its 6 core cycles, and a receive reset from the third core edge after its port falls to the fifth core edge after the port rises (each one edge later when a synchronizer flop resolves late), and for 6 core cycles at least
    * - ``0x0004``
      - TRIG_SW
      - WO

@@ -548,8 +548,11 @@ synchronizer.
 The read side runs on ``tx_clk`` and sends one pair per cycle while
 ``tx*_ready`` is high. When ready is low the port holds its pair and the read
 side stands still. Once the FIFO has run empty, reading starts again when it
-holds 2 entries, or when a single entry has waited 3 cycles, which happens
-only once the write side has stopped. In normal operation the clock
+holds 2 entries, and goes on while it holds any. A single entry that has
+waited 3 cycles is read too, because the write side has paused, but it is read
+alone. The read side then waits again as after running empty, so when the
+write side resumes straight after the pause, its next frame is read only with
+2 entries in hand and does not run dry. In normal operation the clock
 compensation keeps the write side's level between about 13 and 21 blocks.
 
 When there is no pair to read, the read side sends its own fill pair of IDLE
@@ -619,8 +622,9 @@ happens. The counts around link loss and resets are these:
   a second underflow, since its closing pair may reach the read side after
   the FIFO has run empty.
 * A flush with the link up (a receive reset that does not take the link
-  down, a DELAY write, DIR_CTRL.flush) counts none, because the clock
-  compensation keeps the FIFO filled.
+  down, a DELAY write, DIR_CTRL.flush) counts none. The flush closes a cut
+  frame at once, and the clock compensation then keeps the FIFO filled with
+  inserted fill, also for as long as a receive reset lasts.
 * A transmit reset with the links down and the gates shut counts none. No
   count is waiting in the handshake, and the FIFO stays empty after the reset.
 * A transmit reset in traffic counts none. It clears the read side's record
@@ -747,8 +751,20 @@ read, the blocks already read drain into the delay buffer, and a clear in the
 last cycle resets the descrambler, delay buffer, line and rewrite state. Every
 block read from the elastic buffer is either passed on or counted as flushed.
 The frame tags keep counting across a flush, and every verdict still
-outstanding is dropped. A flush takes a few core cycles, and the direction accepts no block from its
-elastic buffer until it is complete.
+outstanding is dropped. The direction accepts no block from its elastic
+buffer until the flush is complete.
+
+A receive reset flushes the direction as it begins. The flush starts at the
+third core edge after the reset port falls, once the reset has passed a
+synchronizer, and its clear comes 6 cycles later while the reset still lasts.
+So a frame cut by the reset is closed at once, and the clock compensation
+fills the transmit FIFO behind it. The buffer's drop and the direction's
+flushing state (STATUS bit 6 or 7) then hold for as long as the reset lasts
+and end at the fifth core edge after the port rises, or with the flush's 6
+cycles if those end later. The start and the end can each come one edge
+later when a synchronizer flop resolves late. Unless the reset takes the link
+down, no pair received after it is dropped, because the first one reaches
+the core side later than that.
 
 Rate monitor
 ------------
@@ -1188,9 +1204,10 @@ mode a reset synchronizer passes its port straight through.
      - 20 ns
      - the receive pin registers and buffer write side of that direction and
        its rate monitor receive side; carried to the core side of that
-       buffer and of that rate monitor. The direction flushes as soon as the
-       core side of its buffer is in reset, without waiting for the link to
-       go down. The core side of the buffer stays in reset until the
+       buffer and of that rate monitor. The direction starts a flush when
+       the core side of its buffer enters reset, without waiting for the
+       link to go down, and stays flushing until the reset ends (see
+       Link-down flush). The core side of the buffer stays in reset until the
        receive side is out of its own, so a receive clock stopped during the
        reset leaves no stale pair to be read.
    * - ``tx_rst_n``

@@ -2,7 +2,8 @@
 // holds the stream units, the direction registers and the flush sequence. On
 // a flush the elastic buffer stops and drops its content, the blocks already
 // read drain into the delay buffer, and then the delay buffer, the verdict
-// line and the rewrite state are cleared in one cycle.
+// line and the rewrite state are cleared in one cycle. A receive reset starts
+// a flush as it begins, and the drop lasts for as long as the reset.
 module fcj_dir (
   input  logic             core_clk,
   input  logic             core_rst_n,
@@ -66,6 +67,8 @@ module fcj_dir (
   logic         link_up_q;
   logic         link_lost;
   logic         eb_in_reset;
+  logic         eb_reset_core;
+  logic         reset_start;
   logic         fifo_in_reset;
   logic         flush_request;
   logic [2:0]   flush_count_q;
@@ -146,14 +149,26 @@ module fcj_dir (
 
   // Flush sequence. The count covers the blocks read from the elastic buffer
   // just before the drop, which reach the delay buffer before the clear.
-  assign link_lost = link_up_q && !link_up;
-  assign flush_request = link_lost || eb_in_reset || write_flush || write_delay;
+  // The buffer's core side enters reset asynchronously, so its reset is
+  // synchronized before it starts a count. The count then runs while the
+  // reset lasts, and the drop holds until the reset ends.
+  fcj_sync u_eb_reset_sync (
+    .clk (core_clk),
+    .d   (eb_in_reset),
+    .q   (eb_reset_core)
+  );
 
+  assign link_lost = link_up_q && !link_up;
+  assign reset_start = eb_reset_core && !flushing;
+  assign flush_request = link_lost || reset_start || write_flush || write_delay;
+
+  // The core reset is carried to the buffer's core side. The direction comes
+  // out of it flushing until that side is out too, without a clear.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       link_up_q <= 1'b0;
       flush_count_q <= 3'd0;
-      flushing <= 1'b0;
+      flushing <= 1'b1;
       pipe_clear <= 1'b0;
       close_delay_q <= 2'd0;
       idle_ready <= 1'b0;
@@ -164,7 +179,7 @@ module fcj_dir (
       end else if (flush_count_q != 3'd0) begin
         flush_count_q <= flush_count_q - 3'd1;
       end
-      flushing <= flush_request || (flush_count_q > 3'd1);
+      flushing <= flush_request || (flush_count_q > 3'd1) || eb_reset_core;
       pipe_clear <= (flush_count_q == 3'd2) && !flush_request;
       close_delay_q <= {close_delay_q[0], pipe_clear};
       idle_ready <= !link_up && !link_up_q && !flush_request && !flushing && (close_delay_q == 2'd0) && !fifo_closing && fifo_drained;

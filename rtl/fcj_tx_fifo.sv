@@ -245,8 +245,10 @@ module fcj_tx_fifo (
     .q   (write_gray_tx)
   );
 
-  // Read side choice. A single entry that has waited 3 cycles is read too,
-  // because the write side has stopped and the FIFO must drain.
+  // Read side choice. A single entry that has waited 3 cycles is read too, so
+  // that the FIFO drains once the write side has stopped. It is read alone and
+  // the wait starts again, because a write side that resumes at once would
+  // otherwise be followed with no entry in hand, and its next frame run dry.
   assign fill = from_gray(write_gray_tx) - read_ptr_q;
   // The pointer synchronizers hold no reset, so reading waits for the reset
   assign can_read = read_rst_n && (fill != '0) && (running_q || (fill >= PTR_WIDTH'(2)) || (lone_q == 2'd3));
@@ -268,7 +270,7 @@ module fcj_tx_fifo (
       read_ptr_q <= read_ptr_next;
       read_gray_q <= to_gray(read_ptr_next);
       running_q <= (fill >= PTR_WIDTH'(2)) || (running_q && (fill != '0));
-      if (running_q || (fill == '0)) begin
+      if (running_q || (fill == '0) || (tx_ready && can_read)) begin
         lone_q <= 2'd0;
       end else if (lone_q != 2'd3) begin
         lone_q <= lone_q + 2'd1;
