@@ -147,7 +147,8 @@ The ordered sets that the lane recognizes are given by bytes 1, 2 and 3
      - passed unchanged
 
 A fill word is an IDLE or ARB(ff). A fill block is a block whose two words are
-both fill words. A frame runs from its SOF word to its EOF word. The 24-byte
+both fill words. A frame runs from its SOF word to its EOF word, or to the
+word before the next SOF if that comes first. The 24-byte
 frame header is the six data words that follow the SOF, header word 0 first.
 The CRC word is the last data word before the EOF.
 
@@ -250,7 +251,9 @@ header and is passed, and so does a frame with an ordered set among its six
 header words. Such frames are shorter than the smallest Fibre Channel frame
 (SOF, a 24-byte header, CRC and EOF), and they still take a tag. A block with
 an SOF in each word gives its tag to the SOF in word 1, because the frame
-opened in word 0 has no words and is passed.
+opened in word 0 has no words and is passed. The lane sends that SOF as
+received, with no EOF after it, and the SOF in word 1 ends its frame whether or
+not the frame of word 1 is discarded.
 
 The matcher holds ``JAM_RULES`` rules (a parameter from 4 to 16). A rule is a
 value and a mask over the six header words, an action with a count N, an
@@ -531,11 +534,16 @@ holds only their AND and the select across the block.
 A block counts as fill after the discard and the R_RDY deletions, so a block
 whose R_RDY was deleted can take an insertion. The frame state that the
 compensation and the transmit flags follow is that of the stream as sent, so
-a discarded frame counts as outside a frame.
+a discarded frame counts as outside a frame. Every SOF received, discarded or
+not, ends a frame that is still open in this state, as for the empty frame of
+a block with an SOF in each word. A frame with no EOF before the next SOF
+likewise ends at that SOF, and the lane adds no EOF to it. Fill between frames
+is then deleted and inserted as usual.
 
-The stage also marks each block with two flags for the transmit side: the
-block continues a frame (a frame was open before it), and the block leaves a
-frame open.
+The stage also marks each block with three flags for the transmit side: the
+block continues a frame (a frame was open before it), the block leaves a
+frame open, and for each word, whether an SOF of the block comes at or before
+it.
 
 Transmit side
 -------------
@@ -559,10 +567,13 @@ When there is no pair to read, the read side sends its own fill pair of IDLE
 blocks. It tracks whether the last block it sent left a frame open. If a frame
 is open and the next block to send does not continue it (the FIFO is empty, or
 the next block is marked as not continuing), it first sends a pair of an
-abort block (EOFa, IDLE) and an IDLE block. The blocks that continue an aborted
-frame are then read and sent as IDLE blocks in their slots, up to the first
-block that does not continue it. So an open frame on the line is always closed
-by an EOF directly after its last data block.
+abort block (EOFa, IDLE) and an IDLE block. In the blocks that continue an
+aborted frame, the words ahead of the block's first SOF are then read and
+sent as IDLE in their slots, up to the first block that does not continue the
+frame. An SOF ends the aborted frame, so it and the words after it are sent as
+received. For example, an (EOF, SOF) block after an abort goes out as
+(IDLE, SOF), and the frame that it opens follows intact. So a frame that the
+lane aborts is always closed by an EOF directly after its last data block.
 
 The write side applies the same rule inside a pair. A block that does not
 continue a frame left open by the first half of its pair starts the next pair,
@@ -578,8 +589,9 @@ empty cycle the write side checks its count of entries, and once the count is
 below 6 (a level of 11 blocks or less with the half), the half is completed
 with an (EOFa, IDLE) block at once. Otherwise the read side would run empty and
 abort the frame first, and the block in the half pair would be sent as IDLE
-after the EOFa. The blocks that continue that frame are written as IDLE blocks,
-up to the first block that does not continue it.
+after the EOFa. The words that continue that frame are written as IDLE in the
+same way as the read side sends them, ahead of the first SOF and up to the
+first block that does not continue the frame.
 
 The count of 6 comes from the crossing lags. The closing pair reaches the read
 side at most three ``tx_clk`` cycles (7.1 ns) after it is written, and the

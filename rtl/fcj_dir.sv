@@ -93,6 +93,7 @@ module fcj_dir (
   logic [65:0]  rewritten_block;
   logic         rewritten_continues;
   logic         rewritten_leaves_open;
+  logic [1:0]   rewritten_from_sof;
   logic [5:0]   fifo_level;
 
   logic [1:0]   frames;
@@ -266,6 +267,7 @@ module fcj_dir (
     .out_block       (rewritten_block),
     .out_continues   (rewritten_continues),
     .out_leaves_open (rewritten_leaves_open),
+    .out_from_sof    (rewritten_from_sof),
     .in_frame        (in_frame),
     .jammed          (jammed),
     .fill_inserted   (fill_inserted),
@@ -294,6 +296,7 @@ module fcj_dir (
     .in_block        (rewritten_block),
     .in_continues    (rewritten_continues),
     .in_leaves_open  (rewritten_leaves_open),
+    .in_from_sof     (rewritten_from_sof),
     .close           (fifo_close),
     .closing         (fifo_closing),
     .level           (fifo_level),

@@ -33,6 +33,8 @@ module fcj_rewrite (
   output logic [65:0]  out_block,
   output logic         out_continues,
   output logic         out_leaves_open,
+  // Words from the block's first SOF on, bit 0 for word 0
+  output logic [1:0]   out_from_sof,
   output logic         in_frame,
   output logic [1:0]   jammed,
   output logic         fill_inserted,
@@ -190,6 +192,7 @@ module fcj_rewrite (
   logic [1:0]   act_fill_q;
   logic [1:0]   act_sof_q;
   logic [1:0]   act_eof_q;
+  logic [1:0]   act_start_q;
   logic [3:0]   act_delete0_q;
   logic [3:0]   act_delete1_q;
   logic [4:0]   act_insert_q;
@@ -211,6 +214,7 @@ module fcj_rewrite (
   logic [65:0]  rdy_words_q;
   logic         rdy_continues_q;
   logic         rdy_leaves_open_q;
+  logic [1:0]   rdy_from_sof_q;
   logic         rdy_fill_outside_q;
 
   // Clock compensation
@@ -227,6 +231,7 @@ module fcj_rewrite (
   logic [65:0]  comp_words_q;
   logic         comp_continues_q;
   logic         comp_leaves_open_q;
+  logic [1:0]   comp_from_sof_q;
 
   logic [3:0]   line_count;
 
@@ -497,6 +502,7 @@ module fcj_rewrite (
     act_fill_q <= line_fill_q[LINE] | {discard1, discard0};
     act_sof_q <= line_sof_q[LINE] & ~{discard1, discard0};
     act_eof_q <= line_eof_q[LINE] & ~{discard1, discard0};
+    act_start_q <= line_sof_q[LINE];
     act_delete0_q <= (inside0 && line_eof_q[LINE][0] && (action0 == DELETE_RRDY)) ? count0 : 4'd0;
     act_delete1_q <= (inside1 && line_eof_q[LINE][1] && (action1 == DELETE_RRDY)) ? count1 : 4'd0;
     act_insert_q <= insert_count0 | insert_count1;
@@ -595,9 +601,11 @@ module fcj_rewrite (
     end
   end
 
-  // Frame state of the stream sent on, which the transmit side follows
-  assign open0 = act_sof_q[0] || (in_frame && !act_eof_q[0]);
-  assign open1 = act_sof_q[1] || (open0 && !act_eof_q[1]);
+  // Frame state of the stream sent on, which the transmit side follows. Any
+  // SOF received, discarded or not, ends a frame left open without an EOF
+  // (the SOF in word 0 of a block with two, or a frame with no EOF).
+  assign open0 = act_sof_q[0] || (in_frame && !act_eof_q[0] && !act_start_q[0]);
+  assign open1 = act_sof_q[1] || (open0 && !act_eof_q[1] && !act_start_q[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -623,6 +631,7 @@ module fcj_rewrite (
     rdy_words_q <= {result1, result0};
     rdy_continues_q <= in_frame;
     rdy_leaves_open_q <= open1;
+    rdy_from_sof_q <= {act_start_q[1] || act_start_q[0], act_start_q[0]};
     rdy_fill_outside_q <= fill_block && !insert_rrdy && !in_frame;
   end
 
@@ -682,6 +691,7 @@ module fcj_rewrite (
     comp_words_q <= insert_fill ? last_fill_q : rdy_words_q;
     comp_continues_q <= rdy_continues_q && !insert_fill;
     comp_leaves_open_q <= rdy_leaves_open_q && !insert_fill;
+    comp_from_sof_q <= rdy_from_sof_q & {2{!insert_fill}};
   end
 
   // Encoding back to an unscrambled block
@@ -696,6 +706,7 @@ module fcj_rewrite (
   always_ff @(posedge clk) begin
     out_continues <= comp_continues_q;
     out_leaves_open <= comp_leaves_open_q;
+    out_from_sof <= comp_from_sof_q;
     case ({comp_words_q[65], comp_words_q[32]})
       2'b00: out_block <= {comp_words_q[64:33], comp_words_q[31:0], 2'b10};
       2'b01: out_block <= {comp_words_q[64:33], comp_words_q[31:8], 8'h78, 2'b01};

@@ -11,6 +11,7 @@ module fcj_tx_fifo (
   input  logic [65:0]  in_block,
   input  logic         in_continues,
   input  logic         in_leaves_open,
+  input  logic [1:0]   in_from_sof,
   input  logic         close,
   output logic         closing,
   output logic [5:0]   level,
@@ -57,14 +58,25 @@ module fcj_tx_fifo (
     return bits[185:58];
   endfunction
 
+  // Word 0 made IDLE in a block whose word 1 is an ordered set, which leaves
+  // a 0x1E block. Word 1 sits higher in a 0xFF block, told by type bit 0.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [65:0] idle_word0(logic [65:0] block);
+    return {8'h00, block[2] ? block[65:42] : block[57:34], 24'hB5B595, 8'h1E, 2'b01};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic          write_rst_n;
   logic          read_rst_n;
   logic          tx_rst_n;
   logic          carried_arst_n;
 
-  logic [134:0]  memory [ENTRIES];
+  // Entry: block 0 and its continue flag, block 1 and its two flags, then the
+  // SOF flags of block 0 and of block 1
+  logic [138:0]  memory [ENTRIES];
 
   logic [67:0]   half_q;
+  logic [1:0]    half_from_sof_q;
   logic          half_clk;
   logic          half_valid_q;
   logic          close_pending_q;
@@ -81,7 +93,7 @@ module fcj_tx_fifo (
   logic          pair_with_input;
   logic          pair_with_closer;
   logic          write_entry;
-  logic [134:0]  write_data;
+  logic [138:0]  write_data;
   logic [67:0]   closer;
   logic          to_half;
   logic          room;
@@ -94,11 +106,13 @@ module fcj_tx_fifo (
   logic          running_q;
   logic [1:0]    lone_q;
   logic          can_read;
-  logic [134:0]  entry;
+  logic [138:0]  entry;
   logic          abort;
   logic          take;
   logic          discard0;
   logic          discard1;
+  logic          restart0;
+  logic          restart1;
   logic [131:0]  plain_q;
   logic          frame_open_q;
   logic          discarding_q;
@@ -147,20 +161,32 @@ module fcj_tx_fifo (
   // the first half of its pair starts the next pair, and an abort block closes
   // the frame in its place, so the transmit side only meets breaks at pairs.
   assign entries = write_ptr_q - read_ptr_core_q;
-  assign incoming = (aborted_q && in_continues) ? IDLE_ENTRY : {in_leaves_open, in_continues, in_block};
+  always_comb begin
+    if (!aborted_q || !in_continues) begin
+      incoming = {in_leaves_open, in_continues, in_block};
+    end else if (in_from_sof[0]) begin
+      incoming = {in_leaves_open, 1'b0, in_block};
+    end else if (in_from_sof[1]) begin
+      incoming = {in_leaves_open, 1'b0, idle_word0(in_block)};
+    end else begin
+      incoming = IDLE_ENTRY;
+    end
+  end
+
   assign break_pair = half_valid_q && half_q[67] && !incoming[66];
 
   // Inside a frame the blocks come at most one cycle apart. A half that leaves
   // a frame open and has waited an empty cycle is closed with an abort block
   // in the first further empty cycle with fewer than 6 entries ahead. The read
   // side takes at most 5 entries before the closing pair crosses to it, so it
-  // never runs empty first. The rest of that frame is then written as IDLE
-  // blocks.
+  // never runs empty first. The rest of that frame is then written as IDLE,
+  // up to the first block that does not continue it or up to the next SOF,
+  // which ends the frame and is written as received with the words after it.
   assign pair_with_input = in_valid && half_valid_q && !break_pair;
   assign pair_with_closer = half_valid_q && ((in_valid && break_pair) || (!in_valid && (close_pending_q || (waited_q && few_q))));
   assign closer = half_q[67] ? ABORT_ENTRY : IDLE_ENTRY;
   assign write_entry = pair_with_input || pair_with_closer;
-  assign write_data = pair_with_input ? {incoming, half_q[66:0]} : {closer, half_q[66:0]};
+  assign write_data = pair_with_input ? {in_from_sof, half_from_sof_q, incoming, half_q[66:0]} : {2'b00, half_from_sof_q, closer, half_q[66:0]};
   assign to_half = in_valid && (!half_valid_q || break_pair);
   assign room = write_entry ? (entries < PTR_WIDTH'(ENTRIES - 1)) : (entries < PTR_WIDTH'(ENTRIES));
   assign write_ptr_next = write_ptr_q + PTR_WIDTH'(write_entry);
@@ -185,7 +211,7 @@ module fcj_tx_fifo (
       close_pending_q <= (close_pending_q || close) && half_valid_q && !write_entry;
       waited_q <= half_valid_q && half_q[67] && !in_valid && !write_entry;
       few_q <= (write_ptr_q - from_gray(read_gray_core)) < PTR_WIDTH'(6);
-      aborted_q <= (pair_with_closer && half_q[67] && !in_valid) || (aborted_q && (!in_valid || in_continues));
+      aborted_q <= (pair_with_closer && half_q[67] && !in_valid) || (aborted_q && (!in_valid || (in_continues && !in_from_sof[1])));
       write_ptr_q <= write_ptr_next;
       write_gray_q <= to_gray(write_ptr_next);
       read_ptr_core_q <= from_gray(read_gray_core);
@@ -208,12 +234,13 @@ module fcj_tx_fifo (
   always_ff @(posedge half_clk) begin
     if (to_half) begin
       half_q <= incoming;
+      half_from_sof_q <= in_from_sof;
     end
   end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic         entry_clk;
-    logic [134:0] data_q;
+    logic [138:0] data_q;
 
     fcj_clock_gate u_cg_entry (
       .clk         (core_clk),
@@ -255,8 +282,12 @@ module fcj_tx_fifo (
   assign entry = memory[read_ptr_q[ADDR_WIDTH-1:0]];
   assign abort = frame_open_q && (!can_read || !entry[66]);
   assign take = can_read && !abort;
-  assign discard0 = discarding_q && entry[66];
-  assign discard1 = discard0 && entry[133];
+  // After an abort the blocks that continue the frame go out as IDLE. An SOF
+  // ends that frame, so from the first SOF of a block on its words are sent.
+  assign discard0 = discarding_q && entry[66] && !entry[136];
+  assign restart0 = discarding_q && entry[66] && !entry[135] && entry[136];
+  assign discard1 = discard0 && entry[133] && !entry[138];
+  assign restart1 = discard0 && entry[133] && !entry[137] && entry[138];
   assign underflow_event = tx_ready && from_fifo_q && !can_read;
   assign read_ptr_next = read_ptr_q + PTR_WIDTH'(tx_ready && take);
 
@@ -289,8 +320,8 @@ module fcj_tx_fifo (
       if (abort) begin
         plain_q <= {IDLE_BLOCK, ABORT_BLOCK};
       end else if (take) begin
-        plain_q[65:0] <= discard0 ? IDLE_BLOCK : entry[65:0];
-        plain_q[131:66] <= discard1 ? IDLE_BLOCK : entry[132:67];
+        plain_q[65:0] <= discard0 ? IDLE_BLOCK : (restart0 ? idle_word0(entry[65:0]) : entry[65:0]);
+        plain_q[131:66] <= discard1 ? IDLE_BLOCK : (restart1 ? idle_word0(entry[132:67]) : entry[132:67]);
       end else begin
         plain_q <= {IDLE_BLOCK, IDLE_BLOCK};
       end

@@ -78,7 +78,7 @@ module fcj_load_dir #(
   input logic         core_clk,
   input logic         rx_clk,
   input logic         tx_clk,
-  input logic [134:0] tx_memory [16],
+  input logic [138:0] tx_memory [16],
   input logic [67:0]  tx_half,
   input logic [131:0] tx_plain,
   input logic [131:0] tx_pins,
@@ -106,7 +106,7 @@ module fcj_load_dir #(
   input logic [57:0]  history
 );
 
-  logic [15:0][134:0] tx_memory_packed;
+  logic [15:0][138:0] tx_memory_packed;
   logic [7:0][132:0]  rx_memory_packed;
   logic [11:0][65:0]  line_packed;
   logic [11:0][6:0]   verdict_packed;
@@ -122,7 +122,7 @@ module fcj_load_dir #(
     assign verdict_packed[i] = {verdict_count[i], verdict_action[i]};
   end
 
-  fcj_load_count #(.NAME({D, ".u_tx_fifo.memory"}), .WORDS(16), .WIDTH(135)) u_tx_memory (core_clk, tx_memory_packed);
+  fcj_load_count #(.NAME({D, ".u_tx_fifo.memory"}), .WORDS(16), .WIDTH(139)) u_tx_memory (core_clk, tx_memory_packed);
   fcj_load_count #(.NAME({D, ".u_tx_fifo.half_q"}), .WIDTH(68)) u_tx_half (core_clk, tx_half);
   fcj_load_count #(.NAME({D, ".u_tx_fifo.plain_q"}), .WIDTH(132)) u_tx_plain (tx_clk, tx_plain);
   fcj_load_count #(.NAME({D, ".u_tx_fifo.tx_data"}), .WIDTH(132)) u_tx_pins (tx_clk, tx_pins);

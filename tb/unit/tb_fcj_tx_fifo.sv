@@ -39,6 +39,7 @@ module tb_fcj_tx_fifo;
     .in_block        (in_block),
     .in_continues    (in_continues),
     .in_leaves_open  (in_leaves_open),
+    .in_from_sof     (2'b00),
     .close           (close),
     .closing         (closing),
     .level           (level),
