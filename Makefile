@@ -19,7 +19,7 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/fcj_lane_clocks.sdc constraints
 export SDC_FILE = $(SDC_FUNC)
 export SHIFT_SDC_FILE = $(SDC_SHIFT)
 
-.PHONY: all ci run synth floorplan place cts route eco gds handoff update-views view-check view-doc view-check-selftest signoff signoff-database ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
+.PHONY: all ci run synth floorplan place cts spares route eco gds handoff update-views view-check view-doc spare-doc view-check-selftest signoff signoff-database ci-flow check-floorplan check-floorplan-selftest equiv early clean FORCE
 all: place
 
 # Stamps hold a hash of a stage's inputs, file contents and settings alike, and change only when
@@ -81,21 +81,25 @@ $(eval $(call layout_stage,6_global_place,$(B)/5_power_grid.odb,flow/global_plac
 $(eval $(call layout_stage,7_scan_stitch,$(B)/6_global_place.odb,flow/scan_stitch.tcl,SCAN_STITCH))
 $(eval $(call layout_stage,8_detail_place,$(B)/7_scan_stitch.odb,flow/detail_place.tcl,DETAIL_PLACE))
 
-# Clock tree, routing and ECO, timed at the slow and fast corners
+# Clock tree, spare cells, routing and ECO, timed at the slow and fast corners
 BACKEND_FILES = flow/corners.tcl
 BACKEND_SETTINGS = $(LAYOUT_SETTINGS) LIB_FAST CLOCK_WIRE_LAYER CLOCK_TRUNK_LAYERS CTS_GATE_MASTER CTS_REGIONAL_GATES SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 CTS_SETTINGS = $(BACKEND_SETTINGS) MACRO_NAME PORT_BUFFER_CELL CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_BUFFERS CTS_MAX_SKEW CTS_LOCAL_GATE_CELL \
                CTS_CLUSTER_SIZE CTS_DELAY_CELL CTS_BALANCE_TOLERANCE CTS_TOOL_ARGS
+SPARES_SETTINGS = $(BACKEND_SETTINGS) SPARE_REGIONS SPARE_GROUPS_PER_REGION SPARE_GROUP_CELLS SPARE_GROUP_FLOPS SPARE_FLOP_CELL \
+                  SPARE_TIE_CELL SCAN_CHAIN_CLOCKS
 ROUTE_SETTINGS = $(BACKEND_SETTINGS) ROUTE_THREADS ROUTE_LAYER_ADJUSTMENTS VIA_IN_PIN_MIN_LAYER VIA_IN_PIN_MAX_LAYER FILL_CELLS RCX_RULES
 ECO_SETTINGS = $(ROUTE_SETTINGS)
 
 $(eval $(call layout_stage,9_cts,$(B)/8_detail_place.odb,flow/cts.tcl,CTS,$(BACKEND_FILES)))
-$(eval $(call layout_stage,10_route,$(B)/9_cts.odb,flow/route.tcl,ROUTE,$(BACKEND_FILES)))
+$(eval $(call layout_stage,9_spares,$(B)/9_cts.odb,flow/spares.tcl,SPARES,$(BACKEND_FILES) flow/eco_spares.tcl flow/eco_lib.tcl))
+$(eval $(call layout_stage,10_route,$(B)/9_spares.odb,flow/route.tcl,ROUTE,$(BACKEND_FILES)))
 $(eval $(call layout_stage,11_eco,$(B)/10_route.odb,flow/eco.tcl,ECO,$(BACKEND_FILES)))
 
 floorplan: $(B)/5_power_grid.odb
 place: $(B)/8_detail_place.odb
 cts: $(B)/9_cts.odb
+spares: $(B)/9_spares.odb
 route: $(B)/10_route.odb
 eco: $(B)/11_eco.odb
 
@@ -255,6 +259,10 @@ view-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/liberty_against_route
 view-doc: view-check
 	python3 scripts/view_doc.py --views $(VIEWS_WORK) --run $(RUN) --latency doc/latency.rst --ports doc/port_timing.rst
 
+# The integration notes' table of spare groups, from the spare stage's report: make spare-doc RUN=NAME
+spare-doc: $(B)/9_spares.odb
+	python3 scripts/spare_table.py --spares $(B)/reports/eco_spares.tsv --run $(RUN) > doc/spares.rst
+
 # The TT Liberty against the SS routing must fail.
 view-check-selftest: $(VIEWS_WORK)/liberty_against_routed_ss.rst
 	@if python3 flow/views_table.py --liberty $(HANDOFF)/$(DESIGN_TOP)_tt.lib --routed $(VIEWS_WORK)/routed_ss.tsv \
@@ -289,7 +297,8 @@ PROJECT_CHECKS = xcheck scan-sim clock-report cell-mix idle-power unit
 SIGNOFF_CONFIG ?= signoff/fcj_lane.toml
 FLOORPLAN_DEF ?= $(B)/8_detail_place.def
 CELL_MIX_FLOORPLAN ?= $(B)/2_floorplan.def
-SCAN_STITCH_LOG ?= $(B)/logs/7_scan_stitch.log
+# The spare stage logs the chain lengths again, with its spare flops stitched in.
+SCAN_STITCH_LOG ?= $(B)/logs/9_spares.log
 TB_DIR ?= tb
 signoff-database: handoff gds
 	@status=0; \

@@ -1,4 +1,4 @@
-# Procs of the functional ECO on the routed database
+# Procs of the spare stage and of the ECO stages on a placed or routed database
 
 proc eco_inst {inst} {
     if {[string match "_*_p_odb__dbInst" $inst]} {

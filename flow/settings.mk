@@ -94,6 +94,20 @@ export CTS_BALANCE_TOLERANCE = 6
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
+# Spare cells, placed after the clock tree: groups of gates and scan flops over each region, inputs
+# tied low, outputs open. A region is a name and its instance patterns joined by commas. Gate and tie
+# cells are named without their flavour and take the one that most of the region's cells use. The
+# spare flop is the scan flop that DONT_USE_CELLS keeps from the other stages; a group's flops and a
+# tie cell of their own stand beside the driver of a leaf of the region's tree that no local gate
+# drives. 46 groups of 16 cells make 736 spares, about 1% of the placed cells.
+export SPARE_REGIONS = dir_a:u_dir_a.* dir_b:u_dir_b.* match:u_match.* stats:u_stats.* \
+                       shared:u_regs.*,u_reg_port.*,u_rate.*,u_idle.*,u_trig.*
+export SPARE_GROUPS_PER_REGION = dir_a:15 dir_b:15 match:6 stats:6 shared:4
+export SPARE_GROUP_CELLS = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AND2x2:1 OR2x2:1 XOR2x2:1 BUFx2:1
+export SPARE_GROUP_FLOPS = 2
+export SPARE_FLOP_CELL = SDFHx1_ASAP7_75t_L
+export SPARE_TIE_CELL = TIELOx1
+
 # Routing
 export ROUTE_THREADS = 8
 export ROUTE_LAYER_ADJUSTMENTS = M1 0.25 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -117,20 +131,6 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_D
 export GDS_ALLOW_EMPTY = fakeram7_*
 export PICTURE_TOOL = openroad
 export PICTURE_WIDTH = 2000
-
-# Spare cells of the functional ECO: groups of gates and scan flops over each region, inputs tied
-# low, outputs open. A region is a name and its instance patterns joined by commas. Gate and tie
-# cells are named without their flavour and take the one that most of the region's cells use. The
-# spare flop is the scan flop that DONT_USE_CELLS keeps from the other stages; a group's flops and a
-# tie cell of their own stand beside the driver of a leaf of the region's tree that no local gate
-# drives. 46 groups of 16 cells make 736 spares, about 1% of the placed cells.
-export SPARE_REGIONS = dir_a:u_dir_a.* dir_b:u_dir_b.* match:u_match.* stats:u_stats.* \
-                       shared:u_regs.*,u_reg_port.*,u_rate.*,u_idle.*,u_trig.*
-export SPARE_GROUPS_PER_REGION = dir_a:15 dir_b:15 match:6 stats:6 shared:4
-export SPARE_GROUP_CELLS = INVx2:2 NAND2x1:2 NOR2x1:2 AOI22x1:1 OAI22x1:1 AND2x2:1 OR2x2:1 XOR2x2:1 BUFx2:1
-export SPARE_GROUP_FLOPS = 2
-export SPARE_FLOP_CELL = SDFHx1_ASAP7_75t_L
-export SPARE_TIE_CELL = TIELOx1
 
 # Hand-off and sign-off
 export SIGNOFF_CORES = 4
