@@ -92,12 +92,12 @@
       "+test=latency",
       "+test=delays +seed=7",
       "+test=jam",
-      "+test=linkloss +seed=11",
+      "+test=linkloss,lone_sof,eof_sof_abort +seed=11",
       "+test=late +seed=2",
       "+test=rate",
-      "+test=resets +seed=53",
-      "+test=idle",
-      "+test=regs",
+      "+test=resets,rx_reset_link_up +seed=53",
+      "+test=idle,held_verdict +seed=1",
+      "+test=regs,action_swap +seed=1",
       "+test=fifo"
     ],
     "timescale": "1ns/1ps"

@@ -22,17 +22,32 @@ In every run the bench also checks that:
 * every transmitted block is a valid code, unless the bench sent a code error;
 * ``tx*_cw`` is high in exactly one pair of every 40 taken;
 * every frame on the line ends in an EOF directly after its last data word,
-  and a cut frame ends in EOFa;
+  and a cut frame ends in EOFa. A frame that the received stream leaves
+  without its EOF (a lone SOF, or an ordered set in place of the EOF) goes
+  out as received, and the next SOF ends it;
 * the late-verdict counter stays at 0 in traffic within the specification.
+
+Where the lane closes a frame with EOFa because receive valid dropped inside
+it, the bench drops the rest of that frame up to and including its EOF, which
+the lane sends as IDLE, and expects an SOF in the same block, and the frame it
+opens, as received.
 
 The statistics that the bench can count exactly (frames, jammed frames, R_RDY
 inserted and deleted, code errors, codewords) are read back and compared. So
 is the underflow counter, as the specification counts it: one underflow for
 each link loss, one or two when the link is lost inside a frame, and none for
 a flush with the link up or for a transmit reset. Only the capacity run, whose
-clocks are outside the specification, and the late run, which drops receive
-valid inside frames, leave it open. Flushed blocks are exact wherever the
+clocks are outside the specification, and the late and eof_sof_abort tests,
+which drop receive valid inside frames, leave it open. The lone_sof test accepts
+one underflow for each receive gap behind a frame without its EOF, which the
+lane holds open until the next SOF. Flushed blocks are exact wherever the
 bench knows where the flush falls in the stream.
+
+In the action_swap test the rule word changes while headers are compared, so
+each frame may leave unchanged or discarded whole. The scoreboard takes a
+frame that does not come at all as discarded and counts it. In every run, a
+CRC word sent inverted or an EOF sent as EOFni where the model's verdict asks
+for neither is reported as such.
 
 The fifo run also follows the clock compensation block by block. The model
 logs every block it rewrites, fill included, and the bench matches the blocks
@@ -51,20 +66,42 @@ exactly. ``+seed=N`` restarts the stream from seed N at time 0, and without it
 the stream follows ``+verilator+seed``, which the sign-off sets to 1. The
 sign-off takes at most twelve runs, so a stream that once found a fault
 replaces its test's default stream in the bench list rather than adding a
-run, as in ``+test=delays +seed=7``.
+run, as in ``+test=delays +seed=7``. For the same reason each test added after
+release 1.3 runs behind an older test in one run, at a seed where it fails on
+release 1.3's RTL.
+
+A run of several tests, such as ``+test=resets,rx_reset_link_up +seed=53``,
+gives each test the stream that it has when run alone at that seed. When a
+test ends, the bench ends every process that the test left running, stops the
+stimulus and asserts every reset port for 200 ns with the clocks running.
+Then it stops the clocks and the register port with every clock low, builds
+the direction objects, models and scoreboards again, and sets its counters,
+test variables and watchdog limit to their values at time 0. The stream
+restarts from ``+seed``, the clocks restart with their phases of time 0, and
+the next test begins with its own power-on reset, as it does alone. A run of
+several tests without ``+seed`` draws one seed from the ``+verilator+seed``
+stream and restarts each test from it. Note that flops without a reset and the
+SRAMs keep what the test before left in them, where a test run alone finds
+them at their power-up values.
 
 ``make bench-sweep`` builds the bench once with the sign-off's options and
-runs every test of the bench list with ``+seed=1`` to 50 (``SWEEP_SEEDS``),
-eight at a time. It writes one line per run to build/sweep/results.txt and a
-summary per test to build/sweep/summary.txt, and fails if any run fails. It
+runs the tests of every entry of the bench list, those of a run of several
+together, with ``+seed=1`` to 50 (``SWEEP_SEEDS``), eight at a time. It writes
+one line per run to build/sweep/results.txt and a summary per entry to
+build/sweep/summary.txt, and fails if any run fails. It
 takes about two minutes on 8 cores. Neither CI nor the sign-off runs it, and
 its results are kept with the run records.
 
 Runs
 ----
 
-Each run is one plusarg of the bench. Each has its own watchdog and ends in
-``BENCH PASS`` or ``BENCH FAIL``.
+Each run is one entry of the bench list in design.json. It names one test, or
+several separated by commas that run in turn in one simulation, and the seed
+they share. The bench prints a line naming each test as it starts and, in a
+run of several, one with its result as it ends. Each test has its own watchdog
+limit, counted from its start, so a run of several has the sum of their
+limits. A run ends in ``BENCH PASS`` only when every test in it passed, and in
+``BENCH FAIL`` otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -90,36 +127,96 @@ Each run is one plusarg of the bench. Each has its own watchdog and ends in
        D = 0, 1 and 768; a flush in dense traffic; then runs of 1 to 20 one-
        and two-block frames back to back, each before a minimum frame that
        hits a rule and must be jammed with no late verdict (finding 22)
-   * - ``+test=linkloss +seed=11``
-     - link loss and return mid-frame at D = 0 and 768, by a stopped receive
-       clock and by valid dropped with the clock running; one link down while
-       the other carries traffic. The stream returns a link at D = 768 with a
-       first block that a cleared descrambler turns into valid words
+   * - ``+test=linkloss,lone_sof,eof_sof_abort +seed=11``
+     - three tests in turn
+
+       * ``linkloss``: link loss and return mid-frame at D = 0 and 768, by a
+         stopped receive clock and by valid dropped with the clock running;
+         one link down while the other carries traffic. The stream returns a
+         link at D = 768 with a first block that a cleared descrambler turns
+         into valid words
+       * ``lone_sof``: rule 0 discards frames whose header byte 0 is 2.
+         Direction A at D = 0 carries frames that no rule matches, 3 fill
+         blocks apart, around a block [SOF, SOF] whose word-1 frame is
+         discarded and a receive gap of 22 pairs after it, three times. The
+         word-0 SOF must go out alone, with no EOF, no frame aborted and the
+         underflow counter unchanged. Then frames whose EOF word is no EOF (95
+         75 D5 and 8A F5 D5), once followed directly by frames and twice by a
+         receive gap. Every frame behind them must arrive intact, and only the
+         frame without its EOF may be closed by EOFa. Last, every frame is
+         discarded, 4 to 9 fill blocks apart, with ``rxa_clk`` 100 ppm fast and
+         ``tx_clk`` 100 ppm slow. Low ready edges bring the level to the delete
+         threshold, and in the 24 us after one more [SOF, SOF] block at least 2
+         fill blocks must be deleted, the write-side level must stay at 21 or
+         below and the overflow counter at 0
+       * ``eof_sof_abort``: D = 0, eight trials alternating between the
+         directions: 60 fill blocks, a frame of 40 payload words with its SOF
+         in word 0 and receive valid low for 12 to 19 pairs 10 blocks into it,
+         which the lane closes with EOFa, and a frame of 10 payload words whose
+         SOF is word 1 of the first frame's EOF block. That block must go out
+         as [IDLE, SOF], and the second frame intact
    * - ``+test=late +seed=2``
      - receive valid dropped inside a header, so that a verdict is late; and
        for 1 to 25 pairs between the CRC block and the EOF block of
-       corrupt-CRC frames, up to the longest gap that keeps the link up. No
-       CRC word may go out plain (finding 21)
+       corrupt-CRC frames, up to the longest gap that keeps the link up, with
+       only the stream's own fill before the next frame. No CRC word may go
+       out plain (finding 21). Then 120 receive pauses of 10 to 24 pairs per
+       direction that hold a corrupt-CRC block at the end of the line, each
+       followed after 0 to 3 fill words by a frame that no rule matches. Only
+       the paused frames may be closed by EOFa, and every other EOFa at the
+       pins fails the run
    * - ``+test=rate``
      - rate monitor at -100, 0 and +100 ppm; a receive clock stopped inside and
        between gates; a receive reset inside a gate
-   * - ``+test=resets +seed=53``
-     - the power-on reset at minimum lengths from a random start state; each
-       reset alone in mid-traffic at its minimum length, and an access in the
-       first cycle after each reset ends; a receive reset of 300 ns and one of
-       20 ns with the clock running and the link down for 400 ns, after which
-       the first pair must go out and be counted (finding 19); receive and
-       transmit resets behind shut gates, which at this stream catch a
-       receive reset bringing the link up (design review, finding 23); then
-       all resets together, starting in each cycle of a transfer between
-       clocks
-   * - ``+test=idle``
-     - traffic, then both links down with ``tx_clk``, ``core_clk`` and
-       ``cfg_clk`` running; brackets the idle window for the power estimate
-   * - ``+test=regs``
-     - register map, every counter 0 after reset, a rule's ACTION written
-       ahead of its masks and values, gated regions, forced gates, counter
-       latching and clear, DELAY written in traffic, rules written in traffic
+   * - ``+test=resets,rx_reset_link_up +seed=53``
+     - two tests in turn
+
+       * ``resets``: the power-on reset at minimum lengths from a random start
+         state; each reset alone in mid-traffic at its minimum length, and an
+         access in the first cycle after each reset ends; a receive reset of
+         300 ns and one of 20 ns with the clock running and the link down for
+         400 ns, after which the first pair must go out and be counted (finding
+         19); receive and transmit resets behind shut gates, which at this
+         stream catch a receive reset bringing the link up (design review,
+         finding 23); then all resets together, starting in each cycle of a
+         transfer between clocks
+       * ``rx_reset_link_up``: frames of 300 to 528 payload words, 2 or 3 fill
+         blocks apart, at D = 0 to 2 and nominal clocks in both directions.
+         Eight receive resets of 20 to 40 ns, alternately in A and B, each
+         while a frame passes the whole lane, after which the PHY sends fill.
+         The link stays up, so neither direction's underflow counter may move.
+         The cut frame must be closed by one EOFa, and no other frame of either
+         direction aborted
+   * - ``+test=idle,held_verdict +seed=1``
+     - two tests in turn
+
+       * ``idle``: traffic, then both links down with ``tx_clk``, ``core_clk``
+         and ``cfg_clk`` running; brackets the idle window for the power
+         estimate
+       * ``held_verdict``: direction A carries one-block frames and frames of
+         up to 4 payload words, 1 or 2 fill blocks apart, that no rule matches.
+         In 80 trials a frame that rule 0 invalidates is sent, and GATE_CTRL
+         forces the matcher shut at a time swept across that frame's compare,
+         then opens it 300 to 600 ns later. No frame that no rule matches may
+         leave changed. The trial frame leaves with EOFni exactly when its
+         pulse on ``trig_out[0]`` comes before the gate shuts, and the hit
+         counter rises once for each pulse, a verdict held until the gate opens
+         included
+   * - ``+test=regs,action_swap +seed=1``
+     - two tests in turn
+
+       * ``regs``: register map, every counter 0 after reset, a rule's ACTION
+         written ahead of its masks and values, gated regions, forced gates,
+         counter latching and clear, DELAY written in traffic, rules written in
+         traffic
+       * ``action_swap``: rule 0 matches every header, and its ACTION is
+         written 40 times, with 30 to 150 ns between the accesses, alternately
+         as a discard in both directions (``0x00000701``) and as a corrupt CRC
+         in neither (``0x00000103``), while both directions carry frames of 0
+         to 6 payload words 1 or 2 fill blocks apart. Every frame must leave
+         discarded whole or unchanged, none with its CRC word inverted, and
+         rule 0's hit counter, the jammed counter and ``trig_out[0]`` must each
+         count exactly the frames discarded
    * - ``+test=fifo``
      - longest frames with an insert rule of N = 15 and two deletable fill
        blocks in each gap, receive and transmit clocks 200 ppm apart both
@@ -329,6 +426,15 @@ design, and are open.
   register access to be done in the cycle after its request at the matcher's
   bus registers, which the specification does not state.
 * No bench writes ones to ACTION's unused bits 3 and 31:24.
+* The action_swap test does not know which rule word each header saw, so it
+  checks each frame only against both outcomes, and the counters against the
+  frames found discarded.
+* The held_verdict test places a trial frame to within half a receive pair,
+  and its GATE_CTRL requests fall on ``cfg_clk`` edges, so the offsets it
+  reaches between the request and the trial header lie about 1.2 ns apart. A
+  held verdict comes at three or four of them (17.2 to 20.7 ns at seeds 1 to
+  3), and the frame that a wrongly applied verdict hits depends on where the
+  tags stand when the gate opens.
 
 * The top-level bench sees a corrupt-CRC block wait for its EOF and leave
   inverted only for gaps of 5 to about 9 pairs. From about 10 pairs the
@@ -336,6 +442,13 @@ design, and are open.
   its CRC block, so the late run checks only that the CRC word never goes
   out plain. The rewrite stage's unit testbench covers gaps of 0 to 70 empty
   cycles.
+* The late run's pauses behind a waiting corrupt-CRC block catch a read side
+  that restarts on a single entry while the write side still delivers only
+  now and then. With that fault 4 to 11 of the 120 pauses per direction
+  aborted the next frame at seeds 1 to 3.
+* In the rx_reset_link_up test the PHY sends fill from each receive reset on,
+  so the rest of a cut frame never arrives after the reset, and no run sends
+  one.
 * With ``tx_clk`` stopped across a core reset, the underflow count of a cut
   handshake can arrive after the reset. The integration notes require
   ``tx_clk`` to run during resets, and no run stops it.
@@ -357,10 +470,21 @@ design, and are open.
   of the transmit and receive clocks, and a dip that lasts a few core cycles
   can go unseen. At seed 1 the reads show 14 to 16 blocks with the receive
   clocks slow and 17 to 19 with them fast.
+* A test that runs behind another runs at times offset by its start. A wait
+  that gives up after a fixed time compares differences of these times in
+  floating point, which round differently at the offset, so it can end one
+  poll earlier or later than in the test run alone, and the test then goes on
+  from a shifted stream. On the current RTL every test of the four runs of
+  several prints the same notes as it does alone. On release 1.3's RTL the
+  eof_sof_abort test behind linkloss departs from its run alone at the
+  time-out of its second trial, and fails in both.
 * The sign-off takes at most twelve runs. The all-resets steps therefore run
-  inside the resets run, and four tests run a stream that once failed in
-  place of their default stream. The sweep runs 50 other streams of every
-  test, outside the sign-off.
+  inside the resets test, four tests run a stream that once failed in place
+  of their default stream, and five tests run behind another test in its run,
+  at that run's seed. The idle and regs tests run at ``+seed=1`` with the
+  tests behind them, so the sign-off does not run them on the stream of
+  ``+verilator+seed``. The sweep runs every run of the bench list at 50
+  seeds, outside the sign-off.
 * No run of the lane bench takes a 48-bit counter past 32 bits, so at the top
   level the high word is only read as 0. The statistics unit bench covers the
   latch. It counts every counter from zero through 2^32 and 2^33 with reads

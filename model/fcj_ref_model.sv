@@ -273,6 +273,8 @@ package fcj_ref_pkg;
     bit crc_gap;
     int pos;
     bit blk_cont;
+    bit loose;
+    bit ends_open;
     real t_rx;
     longint blk;
     int epoch;
@@ -288,6 +290,10 @@ package fcj_ref_pkg;
     bit closed;
     bit uncertain;
     bit crc_gap;
+    bit abortable;
+    bit ended_by_sof;
+    bit ends_open;
+    int words;
     bit [2:0] action;
     bit [3:0] count;
     bit used_count;
@@ -339,6 +345,7 @@ package fcj_ref_pkg;
     int last_data_pos = 0;
     bit mark_uncertain = 0;
     bit mark_crc_gap = 0;
+    bit mark_abortable = 0;
 
     // delay buffer
     model_block_t arrived[$];
@@ -351,6 +358,8 @@ package fcj_ref_pkg;
     int p2_fid = 0;
     bit p2_vis = 0;
     bit cur_cont = 0;
+    bit cur_loose = 0;
+    bit cur_ends_open = 0;
     model_block_t last_blk;
     bit force_mode = 0;
     bit soft_mode = 0;
@@ -484,7 +493,13 @@ package fcj_ref_pkg;
       end
       for (int k = 0; k < 2; k++) begin
         kind_e kd = word_kind(b.w[k]);
+        bit ends_open = 0;
         if (kd == K_SOF) cnt[CNT_FRAMES]++;
+        // An SOF ends a frame that is still open; the lane adds no EOF for it
+        if (kd == K_SOF && open_fid >= 0) begin
+          end_open_frame(idx);
+          ends_open = 1;
+        end
         if (open_fid < 0) begin
           if (kd == K_SOF) begin
             frame_t f;
@@ -494,6 +509,8 @@ package fcj_ref_pkg;
             f.crc_pos = -1;
             f.uncertain = mark_uncertain;
             f.crc_gap = mark_crc_gap;
+            f.abortable = mark_abortable;
+            f.ends_open = ends_open;
             open_fid = next_fid++;
             frames[open_fid] = f;
             b.fid[k] = open_fid;
@@ -504,6 +521,8 @@ package fcj_ref_pkg;
         end else begin
           frame_t f = frames[open_fid];
           b.fid[k] = open_fid;
+          f.words++;
+          frames[open_fid] = f;
           if (kd == K_DATA) begin
             last_data_blk = idx;
             last_data_pos = k;
@@ -535,6 +554,25 @@ package fcj_ref_pkg;
       arrived.push_back(b);
       arrived_since_flush++;
       process();
+    endfunction
+
+    // A frame that the next SOF ends has no CRC word, and one without its sixth
+    // header word sends no header
+    function void end_open_frame(longint idx);
+      frame_t f = frames[open_fid];
+      if (!f.decided) begin
+        f.decided = 1;
+        f.has_header = 0;
+        f.rule = -1;
+        f.decide_blk = idx;
+      end
+      f.closed = 1;
+      f.ended_by_sof = 1;
+      f.eof_blk = idx;
+      f.crc_blk = -1;
+      f.crc_pos = -1;
+      frames[open_fid] = f;
+      open_fid = -1;
     endfunction
 
     // Delay buffer: blocks up to idx have left it
@@ -603,6 +641,8 @@ package fcj_ref_pkg;
       it.crc_gap = crc_gap;
       it.pos = pos;
       it.blk_cont = cur_cont;
+      it.loose = cur_loose;
+      it.ends_open = cur_ends_open;
       it.t_rx = b.t_rx;
       it.blk = b.idx;
       it.epoch = epoch;
@@ -618,20 +658,41 @@ package fcj_ref_pkg;
       bit is_crc[2];
       bit abortable[2];
       bit crc_gap[2];
+      bit cont[2];
+      bit loose[2];
+      bit ends_open[2];
+      bit block_cont = p2_vis;
       w = b.w;
+      loose = '{0, 0};
+      ends_open = '{0, 0};
       alt = b.w;
       has_alt = '{0, 0};
       is_crc = '{0, 0};
       abortable = '{0, 0};
       crc_gap = '{0, 0};
-      cur_cont = p2_vis;
+      // Words up to an SOF continue the frame open before the block
+      cont[0] = p2_vis && word_kind(b.w[0]) != K_SOF;
+      cont[1] = cont[0] && word_kind(b.w[1]) != K_SOF;
       if (pend_del > 0 && pend_ins > 0) ambiguous++;
       for (int k = 0; k < 2; k++) begin
         kind_e kd = word_kind(b.w[k]);
         int fid = b.fid[k];
+        if (kd == K_SOF && p2_fid >= 0 && p2_fid != fid) begin
+          if (frames.exists(p2_fid)) frame_end_counts(frames[p2_fid]);
+          frames.delete(p2_fid);
+          p2_fid = -1;
+          p2_vis = 0;
+        end
         if (fid >= 0) begin
           frame_t f = frames[fid];
           bit live = f.decided && f.rule >= 0 && !f.uncertain;
+          // For the line checks: a lone SOF, an SOF that ends an open frame, and
+          // an ordered set inside a frame, which leaves it without its EOF
+          if (kd == K_SOF) begin
+            loose[k] = f.ended_by_sof && f.words == 0;
+            ends_open[k] = f.ends_open;
+          end else if (kd != K_DATA && kd != K_EOF)
+            loose[k] = 1;
           if (kd == K_SOF) begin
             p2_fid = fid;
             p2_vis = !(live && f.action == ACT_DISCARD);
@@ -645,12 +706,16 @@ package fcj_ref_pkg;
               else hits[f.rule]++;
             end
           end
-          abortable[k] = f.uncertain;
+          abortable[k] = f.uncertain || f.abortable;
           crc_gap[k] = f.crc_gap;
           if (live && f.action == ACT_DISCARD)
             w[k] = OS_IDLE;
           else if (live && f.action == ACT_INVALIDATE && kd == K_EOF)
             w[k] = OS_EOFNI;
+          else if (f.uncertain && f.decided && f.rule >= 0 && f.action == ACT_INVALIDATE && kd == K_EOF) begin
+            alt[k] = OS_EOFNI;
+            has_alt[k] = 1;
+          end
           else if (f.decided && f.rule >= 0 && f.action == ACT_CORRUPT && f.closed &&
                    f.crc_blk == b.idx && f.crc_pos == k) begin
             is_crc[k] = 1;
@@ -663,14 +728,7 @@ package fcj_ref_pkg;
           if (kd == K_EOF) begin
             p2_fid = -1;
             p2_vis = 0;
-            if (f.uncertain) begin
-              if (f.has_header) unc[CNT_LATE]++;
-              if (f.rule >= 0) begin
-                unc[CNT_JAMMED]++;
-                uncertain_hits++;
-                hits_unc[f.rule]++;
-              end
-            end
+            frame_end_counts(f);
             frames.delete(fid);
             if (live && f.action == ACT_DELETE && f.count != 0) begin
               pend_del += f.count;
@@ -699,9 +757,27 @@ package fcj_ref_pkg;
       end
       if (!keep_blocks)
         for (int k = 0; k < 2; k++)
-          if (!is_fill(w[k]))
+          if (!is_fill(w[k])) begin
+            cur_cont = cont[k];
+            cur_loose = loose[k];
+            cur_ends_open = ends_open[k];
             emit(w[k], alt[k], has_alt[k], is_crc[k], b, b.fid[k], abortable[k], k, crc_gap[k]);
+          end
+      cur_cont = block_cont;
+      cur_loose = 0;
+      cur_ends_open = 0;
       last_blk = b;
+    endfunction
+
+    // A frame whose verdict came too late to be known is counted at its end
+    function void frame_end_counts(frame_t f);
+      if (!f.uncertain) return;
+      if (f.has_header) unc[CNT_LATE]++;
+      if (f.rule >= 0) begin
+        unc[CNT_JAMMED]++;
+        uncertain_hits++;
+        hits_unc[f.rule]++;
+      end
     endfunction
 
     function void process();

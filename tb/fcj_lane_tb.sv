@@ -91,7 +91,6 @@ module fcj_lane_tb;
   int jam_rules = 4;
   rule_t hw_rule[MAX_RULES] = '{default: '0};
   bit run_done = 0;
-  bit started = 0;
   real run_limit_ns = 200000.0;
 
   // Clock generators; edges follow absolute times so no drift builds up
@@ -257,7 +256,7 @@ module fcj_lane_tb;
   event port_go;
   event port_done;
 
-  initial begin : register_port
+  task automatic run_register_port();
     int n;
     forever begin
       @(port_go);
@@ -290,7 +289,7 @@ module fcj_lane_tb;
       if (reg_ack !== 1'b0) tb_fail($sformatf("register %04h: acknowledge stays high", port_addr));
       ->port_done;
     end
-  end
+  endtask
 
   semaphore port_lock = new(1);
 
@@ -651,9 +650,16 @@ module fcj_lane_tb;
 
   // Results
 
-  task automatic finish_run();
-    if (run_done) return;
-    run_done = 1;
+  string tests[$];
+  string test_now;
+  bit test_running = 0;
+  event test_go;
+  bit test_closed = 0;
+  real test_start = 0.0;
+
+  task automatic close_test();
+    if (test_closed) return;
+    test_closed = 1;
     for (int d = 0; d < 2; d++)
       if (dirs[d] != null) begin
         if (dirs[d].model.ambiguous > 0)
@@ -662,6 +668,15 @@ module fcj_lane_tb;
                           dirs[d].name, dirs[d].words_matched, dirs[d].frames_tx, dirs[d].aborts_tx,
                           dirs[d].words_skipped, dirs[d].tx_pairs));
       end
+    if (tests.size() < 2) return;
+    if (fail_count == test_fail_base) tb_note($sformatf("test %s passed", test_name));
+    else tb_note($sformatf("test %s failed, %0d checks failed", test_name, fail_count - test_fail_base));
+  endtask
+
+  task automatic finish_run();
+    if (run_done) return;
+    run_done = 1;
+    close_test();
     if (fail_count == 0) $display("BENCH PASS");
     else begin
       $display("%0d checks failed", fail_count);
@@ -670,9 +685,10 @@ module fcj_lane_tb;
     $finish;
   endtask
 
+  // Each test's limit counts from its own start, so a list run has their sum
   initial begin : watchdog
     #1;
-    while ($realtime < run_limit_ns) #1000;
+    while ($realtime < test_start + run_limit_ns) #1000;
     tb_fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
     finish_run();
   end
@@ -1776,7 +1792,7 @@ module fcj_lane_tb;
 
   task automatic test_late();
     longint late_c[2], jam_c[2];
-    run_limit_ns = 60000.0;
+    run_limit_ns = 120000.0;
     rx_period[0] = rx_nominal / 1.0001;
     rx_period[1] = rx_nominal / 0.9999;
     initial_reset(0);
@@ -1823,6 +1839,69 @@ module fcj_lane_tb;
       if (late_c[d] < dirs[d].crc_plain || late_c[d] > dirs[d].crc_plain + dirs[d].aborts_allowed)
         tb_fail($sformatf("direction %s: late %0d, but %0d frames came out unjammed and %0d aborted",
                           dirs[d].name, late_c[d], dirs[d].crc_plain, dirs[d].aborts_allowed));
+      check_stats(d);
+    end
+    late_crc_pause();
+  endtask
+
+  // Receive pauses of 10 to 24 pairs that hold a corrupt-CRC block at the line's
+  // end, each followed by 0 to 3 fill words and a frame that no rule matches. The
+  // frame with the pause has an even payload and its CRC word last in block 1 of
+  // a pair. Its EOF block is completed with fill, and the pause follows the next
+  // pair, which holds that block and one fill block.
+  task automatic late_pause_queue(int d);
+    bit second;
+    longint place;
+    int sof_at, pay;
+    for (int gap = 10; gap <= 24; gap++)
+      for (int words = 0; words < 4; words++)
+        repeat (2) begin
+          dirs[d].push_fill_blocks(120);
+          pay = 2 * urange(10, 29);
+          place = dirs[d].next_word_place(second);
+          if ((place + 3 + pay / 2) % 2 == 0) dirs[d].push_fill_blocks(1);
+          sof_at = dirs[d].wq.size();
+          dirs[d].push_set_frame(header_byte0(8'h01), pay);
+          dirs[d].wq[sof_at].crc_gap = 1;
+          dirs[d].crc_gap_made++;
+          dirs[d].push_fill(2);
+          dirs[d].push_word(OS_IDLE, 1, 0, gap);
+          dirs[d].push_fill(words);
+          dirs[d].push_set_frame(header_byte0(8'h00), urange(8, 40));
+        end
+    dirs[d].push_fill_blocks(60);
+  endtask
+
+  task automatic late_crc_pause();
+    longint aborts0[2], allowed0[2], made0[2], done0[2], allowed, unexpected;
+    for (int d = 0; d < 2; d++) dirs[d].quiet = 1;
+    fork
+      wait_quiet(0, 40);
+      wait_quiet(1, 40);
+    join
+    write_rule(0, make_rule(0, 32'h0000_0001, 32'h0000_00FF, ACT_CORRUPT, 0, 1, 1));
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].traffic = 0;
+      aborts0[d] = dirs[d].aborts_tx;
+      allowed0[d] = dirs[d].aborts_allowed + dirs[d].crc_gap_lost + dirs[d].crc_gap_aborts;
+      made0[d] = dirs[d].crc_gap_made;
+      done0[d] = dirs[d].crc_gap_inverted + dirs[d].crc_gap_lost;
+      late_pause_queue(d);
+    end
+    while (dirs[0].queued_traffic() || dirs[1].queued_traffic()) #100;
+    settle();
+    for (int d = 0; d < 2; d++) begin
+      allowed = dirs[d].aborts_allowed + dirs[d].crc_gap_lost + dirs[d].crc_gap_aborts - allowed0[d];
+      unexpected = dirs[d].aborts_tx - aborts0[d] - allowed;
+      tb_note($sformatf("direction %s: %0d receive pauses behind a corrupt-CRC block, %0d of those frames closed by EOFa, %0d other frames aborted",
+                        dirs[d].name, dirs[d].crc_gap_made - made0[d], allowed, unexpected));
+      if (unexpected > 0)
+        tb_fail($sformatf("tx%s: %0d frames aborted by the lane after receive pauses behind a waiting corrupt-CRC block",
+                          dirs[d].name, unexpected));
+      if (dirs[d].crc_gap_inverted + dirs[d].crc_gap_lost - done0[d] != dirs[d].crc_gap_made - made0[d])
+        tb_fail($sformatf("direction %s: %0d CRC words inverted or aborted in %0d frames with a receive pause at the EOF",
+                          dirs[d].name, dirs[d].crc_gap_inverted + dirs[d].crc_gap_lost - done0[d],
+                          dirs[d].crc_gap_made - made0[d]));
       check_stats(d);
     end
   endtask
@@ -2814,140 +2893,942 @@ module fcj_lane_tb;
     end
   endtask
 
-  initial begin : main
-    int seed;
-    real p;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    if ($value$plusargs("period_ns=%f", p) && p > 0.0) core_period = p;
+  // Explicit streams: a link that starts with fill, and frames that the test queues
+
+  task automatic start_fill(int d);
+    dirs[d].traffic = 0;
+    dirs[d].quiet = 1;
+    dirs[d].junk_allow += 2;
+    dirs[d].model.unc[CNT_CODE_ERR]++;
+    rx_hold[d] = 0;
+  endtask
+
+  // Header word 0 with the given byte 0
+  function automatic bit [31:0] header_byte0(bit [7:0] byte0);
+    return {24'($urandom), byte0};
+  endfunction
+
+  // Wait until direction d has sent what it queued and the lane has passed it
+  task automatic wait_queue_sent(int d, real limit_ns);
+    real t0 = $realtime;
+    while ((dirs[d].queued_traffic() || dirs[d].quiet_blocks < dirs[d].delay + 20) && $realtime - t0 < limit_ns)
+      #20;
+    // the blocks that continue an aborted frame go out as fill, so nothing
+    // at the pins clears them
+    #300;
+    dirs[d].drop_aborted();
+    t0 = $realtime;
+    while ($realtime - t0 < 3000.0) begin
+      #20;
+      dirs[d].purge_old(0);
+      if (dirs[d].model.out_q.size() == 0) return;
+    end
+    dirs[d].purge_old(1);
+    if (dirs[d].model.out_q.size() > 0)
+      tb_fail($sformatf("tx%s: %0d expected words never sent, first %s (block %0d received at %0.3f ns)",
+                        dirs[d].name, dirs[d].model.out_q.size(), word_str(dirs[d].model.out_q[0].w),
+                        dirs[d].model.out_q[0].blk, dirs[d].model.out_q[0].t_rx));
+    dirs[d].model.out_q.delete();
+  endtask
+
+  // Receive resets of 20 to 40 ns in mid-frame with the link up
+
+  task automatic rx_reset_in_frame(int d, real width);
+    longint uf0[2], uf1[2], aborts0[2];
+    real t0;
+    for (int k = 0; k < 2; k++) begin
+      read_counter(k, CNT_UNDERFLOW, uf0[k]);
+      aborts0[k] = dirs[k].aborts_tx;
+    end
+
+    // A frame passing in both halves of the lane, well inside it
+    t0 = $realtime;
+    do begin
+      @(negedge rx_clk[d]);
+      #0.05;
+    end while (!(dirs[d].sending_frame && dirs[d].line_open && dirs[d].line_data > 20 && dirs[d].line_data < 200 &&
+                 dirs[d].queued_traffic()) && $realtime - t0 < 20000.0);
+    if ($realtime - t0 >= 20000.0) begin
+      tb_fail($sformatf("direction %s: no frame to cut with a receive reset", dirs[d].name));
+      return;
+    end
+
+    // The PHY drops the rest of the frame and sends fill until traffic starts again
+    tb_note($sformatf("rx%s reset for %0.1f ns with the link up, %0d words into the frame at the pins",
+                      dirs[d].name, width, dirs[d].line_data));
+    dirs[d].abort_stream();
+    dirs[d].quiet = 1;
+    dirs[d].mark_all_truncatable();
+    apply_resets(0.0, (d == 0) ? width : 0.0, (d == 1) ? width : 0.0, 0.0, 0.0);
+    #300;
+    dirs[d].quiet = 0;
+    #700;
+
+    for (int k = 0; k < 2; k++) begin
+      read_counter(k, CNT_UNDERFLOW, uf1[k]);
+      if (uf1[k] != uf0[k])
+        tb_fail($sformatf("rx%s reset of %0.1f ns with the link up: direction %s underflow counter rose by %0d",
+                          dirs[d].name, width, dirs[k].name, uf1[k] - uf0[k]));
+    end
+    if (dirs[d].aborts_tx - aborts0[d] != 1)
+      tb_fail($sformatf("rx%s reset of %0.1f ns: %0d frames closed by EOFa in direction %s, only the cut one expected",
+                        dirs[d].name, width, dirs[d].aborts_tx - aborts0[d], dirs[d].name));
+    if (dirs[1 - d].aborts_tx != aborts0[1 - d])
+      tb_fail($sformatf("rx%s reset of %0.1f ns: %0d frames aborted in direction %s", dirs[d].name, width,
+                        dirs[1 - d].aborts_tx - aborts0[1 - d], dirs[1 - d].name));
+  endtask
+
+  task automatic test_rx_reset_link_up();
+    real widths[8] = '{30.0, 20.0, 26.0, 40.0, 24.0, 34.0, 22.0, 37.0};
+    run_limit_ns = 60000.0;
+    initial_reset(0);
+    read_jam_rules();
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].pay_min = 300;
+      dirs[d].pay_max = 528;
+      dirs[d].p_short = 0;
+      dirs[d].no_eofa = 1;
+      dirs[d].gap_blocks = urange(2, 3);
+    end
+    set_delay(0, urange(0, 2));
+    set_delay(1, urange(0, 2));
+    tb_note($sformatf("D = %0d in A, %0d in B; %0d and %0d fill blocks between frames", dirs[0].delay,
+                      dirs[1].delay, dirs[0].gap_blocks, dirs[1].gap_blocks));
+    for (int d = 0; d < 2; d++) start_traffic(d);
+    #2000;
+    for (int i = 0; i < 8; i++) rx_reset_in_frame(i % 2, widths[i]);
+    settle();
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  // Lone SOF: a block [SOF, SOF] whose word-1 frame is discarded, and frames whose
+  // EOF word is not an EOF. Rule 0 discards frames with header byte 0 of 2.
+
+  task automatic queue_plain_frames(int d, int count, int fill_blocks);
+    repeat (count) begin
+      dirs[d].push_set_frame(header_byte0(8'h00), urange(6, 11));
+      dirs[d].push_fill_blocks(fill_blocks);
+    end
+  endtask
+
+  // Frames sent, aborts and underflows of direction d over one stretch
+  longint stretch_frames0, stretch_aborts0, stretch_uf0;
+
+  task automatic stretch_start(int d);
+    stretch_frames0 = dirs[d].frames_tx;
+    stretch_aborts0 = dirs[d].aborts_tx;
+    read_counter(d, CNT_UNDERFLOW, stretch_uf0);
+  endtask
+
+  task automatic stretch_end(int d, string what, longint frames, int aborts_max, int uf_max);
+    longint uf;
+    read_counter(d, CNT_UNDERFLOW, uf);
+    if (dirs[d].frames_tx - stretch_frames0 != frames)
+      tb_fail($sformatf("tx%s, %s: %0d frames sent, %0d expected", dirs[d].name, what,
+                        dirs[d].frames_tx - stretch_frames0, frames));
+    if (dirs[d].aborts_tx - stretch_aborts0 > aborts_max)
+      tb_fail($sformatf("tx%s, %s: %0d frames aborted by the lane", dirs[d].name, what,
+                        dirs[d].aborts_tx - stretch_aborts0));
+    if (uf - stretch_uf0 > uf_max)
+      tb_fail($sformatf("direction %s, %s: underflow counter rose by %0d", dirs[d].name, what, uf - stretch_uf0));
+  endtask
+
+  // Frames 3 fill blocks apart, the [SOF, SOF] block, 3 fill blocks, valid low
+  // for 22 pairs, 2 fill blocks, then frames again
+  task automatic lone_sof_gap(int d);
+    string what = "SOF,SOF block and a 22-pair receive gap";
+    stretch_start(d);
+    queue_plain_frames(d, 3, 3);
+    dirs[d].push_word(dirs[d].pick_sof());
+    dirs[d].push_set_frame(header_byte0(8'h02), 4);
+    dirs[d].push_fill_blocks(3, 22);
+    dirs[d].push_fill_blocks(2);
+    queue_plain_frames(d, 4, 3);
+    wait_queue_sent(d, 5000.0);
+    // the lone SOF counts as a frame at the pins, the discarded one does not
+    stretch_end(d, what, 8, 0, 0);
+  endtask
+
+  // A frame whose EOF word is no EOF, then further frames, once after a receive
+  // gap. The gap leaves that frame open as the lane sees it, so the FIFO may run
+  // empty and close it with EOFa.
+  task automatic bad_eof(int d, word_t eof, int gap);
+    string what = $sformatf("frame ended by %s and a %0d-pair receive gap", word_str(eof), gap);
+    stretch_start(d);
+    queue_plain_frames(d, 2, 3);
+    dirs[d].push_set_frame(header_byte0(8'h00), urange(6, 11), eof, 1);
+    dirs[d].push_fill_blocks(3, gap);
+    dirs[d].push_fill_blocks(2);
+    queue_plain_frames(d, 4, 3);
+    if (gap > 0) dirs[d].uf_hi++;
+    wait_queue_sent(d, 5000.0);
+    stretch_end(d, what, 7, (gap > 0) ? 1 : 0, (gap > 0) ? 1 : 0);
+  endtask
+
+  // Every frame discarded, 4 to 9 fill blocks apart, the receive side 200 ppm
+  // fast against tx_clk, and one [SOF, SOF] block. Fill must go on being deleted
+  // after it.
+  bit feed_on = 0;
+
+  task automatic feed_discarded(int d);
+    while (feed_on) begin
+      if (dirs[d].wq.size() < 100) begin
+        dirs[d].push_set_frame(header_byte0(8'h02), urange(6, 40));
+        dirs[d].push_fill_blocks(urange(4, 9));
+      end
+      #20;
+    end
+  endtask
+
+  task automatic read_level(int d, output int level);
+    bit [31:0] v;
+    reg_rd(R_DIR_BASE[d] + 16'h2, v);
+    level = v[13:8];
+  endtask
+
+  task automatic lone_sof_fast(int d);
+    longint del0, del1, del2, ovf, at;
+    int level, level_max;
+    bit second;
+    real t0;
+    rx_period[d] = rx_nominal / 1.0001;
+    tx_period = rx_nominal / 0.9999;
+    feed_on = 1;
+    fork
+      feed_discarded(d);
+    join_none
+
+    // Up to the delete threshold, two low ready edges at a time
+    for (int i = 0; i < 8; i++) begin
+      #2500;
+      read_level(d, level);
+      if (level >= 19) break;
+      ready_low_left[d] = 2;
+    end
+    #3000;
+    read_counter(d, CNT_FILL_DEL, del0);
+    #12000;
+    read_counter(d, CNT_FILL_DEL, del1);
+    tb_note($sformatf("direction %s: %0d fill blocks deleted in 12 us ahead of the SOF,SOF block", dirs[d].name,
+                      del1 - del0));
+
+    // The [SOF, SOF] block, as the next frame of the feed
+    while (dirs[d].wq.size() >= 100) #20;
+    at = dirs[d].next_word_place(second);
+    dirs[d].push_word(dirs[d].pick_sof());
+    dirs[d].push_set_frame(header_byte0(8'h02), 4);
+    dirs[d].push_fill_blocks(urange(4, 9));
+    while (dirs[d].blk_idx < at + 20) #20;
+    t0 = $realtime;
+    level_max = 0;
+    while ($realtime - t0 < 24000.0) begin
+      read_level(d, level);
+      if (level > level_max) level_max = level;
+      #500;
+    end
+    read_counter(d, CNT_FILL_DEL, del2);
+    read_counter(d, CNT_OVERFLOW, ovf);
+    tb_note($sformatf("direction %s: %0d fill blocks deleted in 24 us after the SOF,SOF block, level up to %0d",
+                      dirs[d].name, del2 - del1, level_max));
+    if (del2 - del1 < 2)
+      tb_fail($sformatf("direction %s: %0d fill blocks deleted in 24 us after the SOF,SOF block with the receive side 200 ppm fast, 2 or more expected",
+                        dirs[d].name, del2 - del1));
+    if (level_max > 21)
+      tb_fail($sformatf("direction %s: write-side level up to %0d after the SOF,SOF block, above 21", dirs[d].name,
+                        level_max));
+    if (ovf != 0) tb_fail($sformatf("direction %s: overflow counter %0d", dirs[d].name, ovf));
+    feed_on = 0;
+    rx_period[d] = rx_nominal;
+    tx_period = rx_nominal;
+  endtask
+
+  task automatic test_lone_sof();
+    run_limit_ns = 150000.0;
+    initial_reset(0);
+    read_jam_rules();
+    write_rule(0, make_rule(0, 32'h0000_0002, 32'h0000_00FF, ACT_DISCARD, 0, 1, 1));
+    dirs[1].pay_max = 40;
+    start_traffic(1);
+    start_fill(0);
+    #1000;
+    repeat (3) lone_sof_gap(0);
+    bad_eof(0, make_os(8'h95, 8'h75, 8'hD5), 0);
+    bad_eof(0, make_os(8'h95, 8'h75, 8'hD5), 22);
+    bad_eof(0, make_os(8'h8A, 8'hF5, 8'hD5), 18);
+    lone_sof_fast(0);
+    settle();
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  // A frame that starts in word 1 of the EOF block of a frame that the lane
+  // aborted: 60 fill blocks, a frame with 40 payload words and its SOF in word 0,
+  // valid low for 12 to 19 pairs 10 blocks into it, and a frame of 10 payload
+  // words from word 1 of the first frame's EOF block
+
+  int eof_sof_aborted = 0;
+
+  task automatic eof_sof_trial(int d);
+    int gap = urange(12, 19);
+    longint aborts0 = dirs[d].aborts_tx;
+    longint frames0 = dirs[d].frames_tx;
+    dirs[d].push_fill_blocks(60);
+    dirs[d].push_set_frame(header_byte0($urandom), 40, OS_EOFN, 1, 20, gap);
+    dirs[d].push_set_frame(header_byte0($urandom), 10);
+    dirs[d].push_fill_blocks(60);
+    wait_queue_sent(d, 5000.0);
+    tb_note($sformatf("direction %s: %0d-pair gap, %0d aborted", dirs[d].name, gap, dirs[d].aborts_tx - aborts0));
+    if (dirs[d].aborts_tx != aborts0) eof_sof_aborted++;
+    if (dirs[d].frames_tx - frames0 != 2)
+      tb_fail($sformatf("tx%s: %0d of 2 frames sent, the frame starting in the EOF block of a frame closed by EOFa is lost",
+                        dirs[d].name, dirs[d].frames_tx - frames0));
+    if (dirs[d].aborts_tx - aborts0 > 1)
+      tb_fail($sformatf("tx%s: %0d frames aborted, only the one with the receive gap may be", dirs[d].name,
+                        dirs[d].aborts_tx - aborts0));
+  endtask
+
+  task automatic test_eof_sof_abort();
+    run_limit_ns = 60000.0;
+    initial_reset(0);
+    read_jam_rules();
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].uf_unknown = 1;
+      start_fill(d);
+    end
+    #1000;
+    for (int i = 0; i < 8; i++) eof_sof_trial(i % 2);
+    if (eof_sof_aborted == 0) tb_fail("no trial had its first frame closed by EOFa");
+    settle();
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  // Frames fed straight into a direction's generator queue: 1 or 2 whole fill
+  // blocks, then a frame that starts in word 0
+
+  bit feeding[2] = '{0, 0};
+  int feed_pay_max = 6;
+  int feed_one_block = 0;
+  bit feed_avoid = 0;
+  bit [7:0] feed_avoid_byte = 0;
+  bit feed_count = 0;
+  longint feed_headers = 0;
+
+  function automatic void feed_frame(int d, int gap, bit one_block, int pay, bit [7:0] byte0, bit trial);
+    bit [31:0] h;
+    if (dirs[d].tail_odd) dirs[d].push_fill(1);
+    dirs[d].push_fill(2 * gap);
+    dirs[d].frames_made++;
+    dirs[d].push_word(dirs[d].pick_sof(), 0, trial);
+    if (!one_block) begin
+      for (int i = 0; i < 6; i++) begin
+        h = $urandom;
+        if (i == 0) h[7:0] = byte0;
+        dirs[d].push_word({1'b0, h});
+      end
+      repeat (pay) dirs[d].push_word({1'b0, 32'($urandom)});
+      dirs[d].push_word({1'b0, 32'($urandom)});
+      if (feed_count) feed_headers++;
+    end
+    dirs[d].push_word(chance(500) ? OS_EOFT : OS_EOFN);
+  endfunction
+
+  function automatic bit [7:0] feed_byte0();
+    bit [7:0] b;
+    do b = 8'($urandom);
+    while (feed_avoid && b == feed_avoid_byte);
+    return b;
+  endfunction
+
+  function automatic void feed_unit(int d);
+    feed_frame(d, urange(1, 2), chance(feed_one_block), urange(0, feed_pay_max), feed_byte0(), 0);
+  endfunction
+
+  // One frame of direction A placed so that the pair with its last header word
+  // reaches the pins at trial_target, to within half a pair
+
+  bit trial_pending = 0;
+  real trial_target = 0.0;
+  longint trial_blk = -1;
+  real trial_pin = 0.0;
+
+  // Pin time of queue word j, just after the falling edge at fall has driven its pair
+  function automatic real word_pin_time(real fall, int j);
+    return fall + (real'(j / 4) + 1.5) * rx_period[0];
+  endfunction
+
+  function automatic void place_trial(real fall);
+    real half = 0.5 * rx_period[0];
+    int words, gap, pay, unit;
+    bit one;
+    forever begin
+      words = dirs[0].wq.size() + (dirs[0].tail_odd ? 1 : 0);
+      gap = urange(1, 2);
+      one = chance(feed_one_block);
+      pay = urange(0, feed_pay_max);
+      unit = 2 * gap + (one ? 2 : 9 + pay);
+      if (word_pin_time(fall, words + 8) >= trial_target - half) begin
+        feed_frame(0, 1, 0, urange(0, feed_pay_max), feed_avoid_byte, 1);
+        trial_blk = dirs[0].blk_idx + (words + 8) / 2;
+        trial_pending = 0;
+        return;
+      end
+      if (words >= 24) return;
+      if (word_pin_time(fall, words + unit + (unit % 2) + 8) <= trial_target + half)
+        feed_frame(0, gap, one, pay, feed_byte0(), 0);
+      else
+        dirs[0].push_fill(2);
+    end
+  endfunction
+
+  task automatic feed(int d);
+    real fall;
+    forever begin
+      @(negedge rx_clk[d]);
+      fall = $realtime;
+      #0.1;
+      if (d == 0 && trial_blk >= 0 && trial_pin == 0.0 && dirs[0].blk_idx > trial_blk)
+        trial_pin = fall + 0.5 * rx_period[0];
+      if (!feeding[d]) continue;
+      if (d == 0 && trial_pending) place_trial(fall);
+      else while (dirs[d].wq.size() < 24) feed_unit(d);
+    end
+  endtask
+
+  // Each feeder is forked with its own constant, as for the cut watchers
+  task automatic feed_start(int d);
+    start_traffic(d);
+    dirs[d].traffic = 0;
+  endtask
+
+  // Rule word swapped under traffic. Rule 0 matches every header, and its ACTION
+  // alternates between a discard in both directions and a corrupt CRC in neither,
+  // so that every frame leaves either discarded whole or unchanged.
+
+  localparam bit [31:0] SWAP_DISCARD = 32'h0000_0701;
+  localparam bit [31:0] SWAP_NONE = 32'h0000_0103;
+  localparam int SWAP_WRITES = 40;
+
+  task automatic test_action_swap();
+    longint hits[2], jammed[2], trig0;
+    bit [31:0] word, v;
+    run_limit_ns = 60000.0;
+    initial_reset(0);
+    read_jam_rules();
+    write_rule(0, rule_from_action('0, SWAP_NONE));
+    feed_pay_max = 6;
+    feed_one_block = 0;
+    feed_avoid = 0;
+    for (int d = 0; d < 2; d++) begin
+      dirs[d].either_discard = 1;
+      feed_start(d);
+    end
+    fork
+      feed(0);
+      feed(1);
+    join_none
+    #400;
+    feeding = '{1, 1};
+    #1000;
+    trig0 = trig_count[0];
+    trig_counting = 1;
+
+    for (int i = 0; i < SWAP_WRITES; i++) begin
+      word = (i % 2) ? SWAP_NONE : SWAP_DISCARD;
+      reg_wr(R_RULE_BASE + 16'h10, word);
+      hw_rule[0] = rule_from_action(hw_rule[0], word);
+      #(urange(30, 150));
+    end
+
+    // The last word names no direction, as the model's does, so the frames
+    // after it pass and place every discarded one before them
+    #1500;
+    feeding = '{0, 0};
+    settle();
+    trig_counting = 0;
+
+    for (int d = 0; d < 2; d++) begin
+      reg_rd(R_HITS_BASE[d], v);
+      hits[d] = v;
+      read_counter(d, CNT_JAMMED, jammed[d]);
+      tb_note($sformatf("action swap: direction %s, %0d frames sent, %0d discarded, rule 0 hit %0d times, %0d jammed",
+                        dirs[d].name, dirs[d].frames_tx, dirs[d].either_dropped, hits[d], jammed[d]));
+      if (dirs[d].crc_unasked > 0)
+        tb_fail($sformatf("action swap: %0d frames of direction %s left with their CRC word inverted, though neither rule word asks for a CRC corruption in that direction (%08h discards, %08h names no direction)",
+                          dirs[d].crc_unasked, dirs[d].name, SWAP_DISCARD, SWAP_NONE));
+      if (hits[d] != dirs[d].either_dropped || jammed[d] != dirs[d].either_dropped)
+        tb_fail($sformatf("action swap: direction %s rule 0 hit %0d times and %0d frames were jammed, but %0d were discarded, and every hit of either word is a discard",
+                          dirs[d].name, hits[d], jammed[d], dirs[d].either_dropped));
+      if (dirs[d].either_dropped == 0 || dirs[d].frames_tx == 0)
+        tb_fail($sformatf("action swap: direction %s had %0d frames discarded and %0d sent, not both words at work",
+                          dirs[d].name, dirs[d].either_dropped, dirs[d].frames_tx));
+      dirs[d].model.cnt[CNT_JAMMED] += dirs[d].either_dropped;
+      dirs[d].model.hits[0] += dirs[d].either_dropped;
+    end
+    if (trig_count[0] - trig0 != hits[0] + hits[1])
+      tb_fail($sformatf("action swap: trig_out[0] high for %0d cycles, %0d verdicts", trig_count[0] - trig0,
+                        hits[0] + hits[1]));
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  // Held verdict. Direction A carries dense short frames that no rule matches, and
+  // rule 0 invalidates the frames of each trial. The matcher's gate is forced shut
+  // at a time swept around the trial frame's compare, then opened again. A
+  // verdict held by the shut gate comes after it opens, when the trial frame has
+  // passed as late, and must go to no other frame.
+
+  localparam int HELD_TRIALS = 80;
+  localparam int HELD_COARSE = 16;
+  localparam real HELD_LEAD_NS = 120.0;
+
+  int held_kind[HELD_TRIALS];
+  real held_offset[HELD_TRIALS];
+  longint held_hits = 0;
+
+  // Kind 0: no verdict, 1: verdict before the gate shut, 2: verdict after it opened
+  task automatic held_trial(int n, real offset);
+    string kinds[3] = '{"no verdict", "a verdict before the gate shut", "a verdict held until the gate opened"};
+    real t_request;
+    longint alt0, open_cycle, invalidated;
+    bit [31:0] v;
+    int pulses;
+    alt0 = dirs[0].alt_used;
+    mark_window(1);
+    feed_count = 1;
+
+    // The request goes out at the cfg falling edge t_request
+    @(negedge cfg_clk);
+    t_request = $realtime + HELD_LEAD_NS;
+    trial_target = t_request + offset;
+    trial_blk = -1;
+    trial_pin = 0.0;
+    trial_pending = 1;
+    wait_until(t_request - 15.0);
+    reg_wr(R_GATE_CTRL, 32'h20);
+    wait_until(t_request + real'(urange(300, 600)));
+    reg_wr(R_GATE_CTRL, 32'h0);
+    open_cycle = port_req_cycle;
+    #300;
+    feed_count = 0;
+    reg_rd(R_HITS_BASE[0], v);
+    mark_window(0);
+
+    held_offset[n] = trial_pin - t_request;
+    pulses = rule_line_at.size();
+    if (pulses == 0) held_kind[n] = 0;
+    else held_kind[n] = (rule_line_at[0] < open_cycle) ? 1 : 2;
+    invalidated = dirs[0].alt_used - alt0;
+    if (v - held_hits != pulses)
+      tb_fail($sformatf("held verdict, trial %0d: rule 0's hit counter rose by %0d for %0d pulses on trig_out[0], with the statistics gate open",
+                        n, v - held_hits, pulses));
+    if (held_kind[n] == 1 && invalidated != 1)
+      tb_fail($sformatf("held verdict, trial %0d: the trial frame had %s and left unchanged", n, kinds[held_kind[n]]));
+    if (held_kind[n] != 1 && invalidated != 0)
+      tb_fail($sformatf("held verdict, trial %0d: the trial frame had %s and left with EOFni", n, kinds[held_kind[n]]));
+    held_hits = v;
+  endtask
+
+  // After the coarse steps, offsets are drawn across the held trials seen so far
+  // and a step beyond them, or else between the last verdict before the shut
+  // and the first frame without one
+  function automatic real held_next_offset(int n);
+    real low = -1.0e9, high = 1.0e9, held_low = 1.0e9, held_high = -1.0e9;
+    for (int i = 0; i < n; i++) begin
+      if (held_kind[i] == 1 && held_offset[i] > low) low = held_offset[i];
+      if (held_kind[i] == 2 && held_offset[i] < held_low) held_low = held_offset[i];
+      if (held_kind[i] == 2 && held_offset[i] > held_high) held_high = held_offset[i];
+    end
+    for (int i = 0; i < n; i++)
+      if (held_kind[i] == 0 && held_offset[i] > low && held_offset[i] < high) high = held_offset[i];
+    if (held_high >= held_low) begin
+      low = held_low - 1.2;
+      high = held_high + 1.2;
+    end
+    if (low < -1.0e8 || high > 1.0e8) return -70.0 + 0.16 * real'($urandom % 1001);
+    return low + (high - low) * real'($urandom % 1001) / 1000.0;
+  endfunction
+
+  task automatic test_held_verdict();
+    real held_low = 1.0e9, held_high = -1.0e9;
+    int count[3] = '{0, 0, 0};
+    longint jammed;
+    run_limit_ns = 200000.0;
+    initial_reset(0);
+    read_jam_rules();
+    write_rule(0, make_rule(0, 32'h01, 32'hFF, ACT_INVALIDATE, 0, 1, 0));
+    feed_pay_max = 4;
+    feed_one_block = 700;
+    feed_avoid = 1;
+    feed_avoid_byte = 8'h01;
+    feed_start(0);
+    fork
+      feed(0);
+    join_none
+    #400;
+    feeding[0] = 1;
+    #1000;
+
+    for (int n = 0; n < HELD_TRIALS; n++) begin
+      held_trial(n, (n < HELD_COARSE) ? -70.0 + 8.0 * n : held_next_offset(n));
+      count[held_kind[n]]++;
+      if (held_kind[n] == 2 && held_offset[n] < held_low) held_low = held_offset[n];
+      if (held_kind[n] == 2 && held_offset[n] > held_high) held_high = held_offset[n];
+    end
+    feeding[0] = 0;
+    settle();
+
+    tb_note($sformatf("held verdict: %0d trials without a verdict, %0d with a verdict before the gate shut, %0d held until it opened (trial header's last pair %0.1f to %0.1f ns after the GATE_CTRL request)",
+                      count[0], count[1], count[2], held_low, held_high));
+    if (count[2] == 0) tb_fail("held verdict: no trial had its verdict held by the shut gate");
+    if (dirs[0].eofni_unasked > 0)
+      tb_fail($sformatf("held verdict: %0d frames that no rule matches left with their EOF made EOFni, so a held verdict went to a frame other than its own",
+                        dirs[0].eofni_unasked));
+    read_counter(0, CNT_JAMMED, jammed);
+    if (jammed != count[1])
+      tb_fail($sformatf("held verdict: %0d frames counted jammed, %0d trial frames had their verdict in time", jammed,
+                        count[1]));
+
+    // Headers lost or held at the shut gate leave their frames late
+    dirs[0].model.unc[CNT_LATE] += feed_headers;
+    check_stats(0);
+    check_stats(1);
+  endtask
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs",
+      "fifo", "rx_reset_link_up", "lone_sof", "eof_sof_abort", "action_swap", "held_verdict": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // The bench's own state as at time 0
+  task automatic fresh_bench();
+    // clocks and stimulus
     rx_period = '{rx_nominal, rx_nominal};
+    tx_period = rx_nominal;
+    cfg_period = 20.0;
+    rx_run = '{1, 1};
+    rx_hold = '{1, 1};
+    rx_gap_at = '{0.0, 0.0};
+    rx_valid = '{0, 0};
+    rx_cw = '{0, 0};
+    trig_in = 0;
+
+    // transmit side
+    tx_cap_newest = '{0, 0};
+    tx_launch = 0.0;
+    tx_checks = 0;
+    tx_in_reset = 0;
+    tx_reset_edges = 0;
+    tx_checks_from = 0.0;
+    ready_rate = '{0, 0};
+    ready_since = '{0, 0};
+    ready_low_left = '{0, 0};
+    ready_low_edges = '{0, 0};
+    ready_low_at = '{-1000, -1000};
+    ready_last_start = '{-1000, -1000};
+    tx_edges = 0;
+    level_low = '{99, 99};
+    level_high = '{0, 0};
+
+    // triggers and rule lines
+    trig_count = '{default: 0};
+    trig_counting = 0;
+    mark_watch = 0;
+    mark_rule = 0;
+    witness_line = 5;
+    core_cycles = 0;
+    rule_line_at.delete();
+    mark_line_at.delete();
+    witness_at.delete();
+
+    // register port and rules
+    port_lock = new(1);
+    jam_rules = 4;
+    hw_rule = '{default: '0};
+
+    // test globals
+    cut_dir = -1;
+    resetting = 0;
+    stretch_frames0 = 0;
+    stretch_aborts0 = 0;
+    stretch_uf0 = 0;
+    feed_on = 0;
+    eof_sof_aborted = 0;
+    feeding = '{0, 0};
+    feed_pay_max = 6;
+    feed_one_block = 0;
+    feed_avoid = 0;
+    feed_avoid_byte = 0;
+    feed_count = 0;
+    feed_headers = 0;
+    trial_pending = 0;
+    trial_target = 0.0;
+    trial_blk = -1;
+    trial_pin = 0.0;
+    held_hits = 0;
+    run_limit_ns = 200000.0;
+    test_closed = 0;
+
     dirs[0] = new(0);
     dirs[1] = new(1);
-    tb_note($sformatf("test %s, core period %0.3f ns", test_name, core_period));
-    fork
-      run_core_clock();
-      run_tx_clock();
-      run_cfg_clock();
-      run_rx_clock(0);
-      run_rx_clock(1);
-    join_none
-    // The reset ports fall just after time 0, ahead of every clock edge, so each
-    // reset synchronizer is asserted at power-up. A port low from time 0 gives
-    // the simulator no edge.
-    #0.1;
+  endtask
+
+  // Between two tests: stimulus off, every reset port asserted with the clocks
+  // running, then the clocks and the register port stopped with every line low
+  task automatic stop_test();
+    rx_hold = '{1, 1};
+    rx_run = '{1, 1};
+    ready_rate = '{0, 0};
+    ready_low_left = '{0, 0};
+    tx_checks = 0;
+    trig_counting = 0;
+    mark_watch = 0;
     core_rst_n = 0;
     tx_rst_n = 0;
     cfg_rst_n = 0;
     rx_rst_n = '{0, 0};
-    started = 1;
-  end
+    #200;
+  endtask
 
-  initial begin
-    wait (started);
-    case (test_name)
-      "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs",
-      "fifo": ;
-      default: begin
-        tb_fail($sformatf("unknown test %s", test_name));
+  task automatic clear_lines();
+    core_clk = 0;
+    tx_clk = 0;
+    cfg_clk = 0;
+    rx_clk = '{0, 0};
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    #10;
+  endtask
+
+  // +test takes one name or several separated by commas, run in turn in one
+  // simulation. Each test starts from the bench's time-0 state with the stream
+  // restarted from +seed, so it sees what it sees when run alone. A list run
+  // without +seed draws its seed once from +verilator+seed.
+  initial begin : main
+    int seed;
+    bit seeded;
+    string list;
+    real p;
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    seeded = $value$plusargs("seed=%d", seed);
+    if (!seeded && tests.size() > 1) begin
+      seed = int'($urandom);
+      seeded = 1;
+    end
+    if ($value$plusargs("period_ns=%f", p) && p > 0.0) core_period = p;
+    foreach (tests[i])
+      if (!known_test(tests[i])) begin
+        test_name = tests[i];
+        tb_fail($sformatf("unknown test %s", tests[i]));
         finish_run();
       end
-    endcase
+
+    for (int i = 0; i < tests.size() && !run_done; i++) begin
+      test_name = tests[i];
+      test_start = $realtime;
+      test_fail_base = fail_count;
+      if (seeded) void'($urandom(seed));
+      fresh_bench();
+      tb_note($sformatf("test %s, core period %0.3f ns", test_name, core_period));
+      fork
+        run_core_clock();
+        run_tx_clock();
+        run_cfg_clock();
+        run_rx_clock(0);
+        run_rx_clock(1);
+        run_register_port();
+      join_none
+
+      // The reset ports fall just after the start, ahead of every clock edge, so
+      // each reset synchronizer is asserted at power-up. A port low from time 0
+      // gives the simulator no edge.
+      #0.1;
+      core_rst_n = 0;
+      tx_rst_n = 0;
+      cfg_rst_n = 0;
+      rx_rst_n = '{0, 0};
+
+      test_now = test_name;
+      test_running = 1;
+      ->test_go;
+      wait (!test_running);
+      close_test();
+
+      if (i < tests.size() - 1) begin
+        stop_test();
+        disable fork;
+        clear_lines();
+      end
+    end
+    finish_run();
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "workload") begin
+  // One process for each test, which runs it when main names it. Processes that
+  // the test leaves behind end with it.
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "workload") begin
       test_workload();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "capacity") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "capacity") begin
       test_capacity();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "latency") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "latency") begin
       test_latency();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "delays") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "delays") begin
       test_delays();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "jam") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "jam") begin
       test_jam();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "linkloss") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "linkloss") begin
       test_linkloss();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "late") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "late") begin
       test_late();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "rate") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "rate") begin
       test_rate();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "resets") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "resets") begin
       test_resets();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-
-  initial begin
-    wait (started);
-    if (test_name == "idle") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "idle") begin
       test_idle();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "regs") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "regs") begin
       test_regs();
-      finish_run();
+      disable fork;
+      test_running = 0;
     end
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "fifo") begin
+  initial forever begin
+    @(test_go);
+    if (test_now == "fifo") begin
       test_fifo();
-      finish_run();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "rx_reset_link_up") begin
+      test_rx_reset_link_up();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "lone_sof") begin
+      test_lone_sof();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "eof_sof_abort") begin
+      test_eof_sof_abort();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "action_swap") begin
+      test_action_swap();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "held_verdict") begin
+      test_held_verdict();
+      disable fork;
+      test_running = 0;
     end
   end
 

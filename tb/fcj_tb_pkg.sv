@@ -7,11 +7,13 @@ package fcj_tb_pkg;
   import fcj_ref_pkg::*;
 
   int fail_count;
+  int test_fail_base = 0;
 
+  // Each test of a run shows its own first 40 failures
   function automatic void tb_fail(string msg);
     fail_count++;
-    if (fail_count <= 40) $display("[%0.3f ns] FAIL %s", $realtime, msg);
-    if (fail_count == 40) $display("[%0.3f ns] later failures are counted, not shown", $realtime);
+    if (fail_count - test_fail_base <= 40) $display("[%0.3f ns] FAIL %s", $realtime, msg);
+    if (fail_count - test_fail_base == 40) $display("[%0.3f ns] later failures are counted, not shown", $realtime);
   endfunction
 
   function automatic void tb_note(string msg);
@@ -34,6 +36,7 @@ package fcj_tb_pkg;
     block_t raw;
     bit uncertain;
     bit crc_gap;
+    bit abortable;
     int gap_after;
   } gen_word_t;
 
@@ -44,6 +47,7 @@ package fcj_tb_pkg;
     block_t raw;
     bit uncertain;
     bit crc_gap;
+    bit abortable;
     int gap_after;
   } gen_block_t;
 
@@ -163,6 +167,9 @@ package fcj_tb_pkg;
     real tol_until = 0.0;
     bit tol_sof = 0;
     bit line_open = 0;
+    bit line_loose = 0;
+    bit item_loose = 0;
+    bit item_ends_open = 0;
     int line_data = 0;
     longint words_matched = 0;
     longint words_skipped = 0;
@@ -178,6 +185,19 @@ package fcj_tb_pkg;
     longint crc_gap_lost = 0;
     int last_crc_gap = 0;
     int mismatches = 0;
+
+    // Frames that may also leave discarded whole, for a rule word that changes
+    // while their headers are compared
+    bit either_discard = 0;
+    longint either_dropped = 0;
+    int either_streak = 0;
+    int either_sof_frame = -1;
+    int either_sof_epoch = 0;
+    word_t either_sof_word;
+
+    // Words the lane changed where the model keeps them
+    longint crc_unasked = 0;
+    longint eofni_unasked = 0;
 
     bit lat_on = 0;
     real lat_max = 0.0;
@@ -405,9 +425,6 @@ package fcj_tb_pkg;
         push_fill(2);
         gap = crc_gap_pairs();
         push_word(OS_IDLE, 1, 0, gap);
-        // A long gap runs the FIFO empty, and only fill lets the compensation bring
-        // it back up before the next frame, which would otherwise run it empty too
-        if (gap > 4) push_fill(160);
         crc_gap_made++;
         return;
       end
@@ -420,6 +437,30 @@ package fcj_tb_pkg;
     function int crc_gap_pairs();
       if (crc_gap_max > 4 && chance(500)) return urange(5, crc_gap_max);
       return chance(700) ? 3 : urange(1, 4);
+    endfunction
+
+    // A frame with header word 0 as given and pay payload words. With gap_at of 0
+    // or more the receive valid drops for gap pairs after the pair that holds
+    // that word of the frame (the SOF is word 0).
+    function void push_set_frame(bit [31:0] word0, int pay, word_t eof = OS_EOFN, bit abortable = 0,
+                                 int gap_at = -1, int gap = 0);
+      int n = 0;
+      frames_made++;
+      push_word(pick_sof(), 0, 0, (gap_at == 0) ? gap : 0);
+      wq[$].abortable = abortable;
+      repeat (pay + 7) begin
+        n++;
+        push_word({1'b0, (n == 1) ? word0 : 32'($urandom)}, 0, 0, (n == gap_at) ? gap : 0);
+      end
+      push_word(eof);
+    endfunction
+
+    // Whole fill blocks from a block boundary
+    function void push_fill_blocks(int blocks, int gap = 0);
+      if (tail_odd) push_fill(1);
+      if (blocks == 0) return;
+      push_fill(2 * blocks - 1);
+      push_word(OS_IDLE, 1, 0, gap);
     endfunction
 
     // Frames shorter than a header, back to back: one block (SOF, EOF) or two
@@ -549,6 +590,7 @@ package fcj_tb_pkg;
       b.fill[1] = g1.fill;
       b.uncertain = g0.uncertain || g1.uncertain;
       b.crc_gap = g0.crc_gap || g1.crc_gap;
+      b.abortable = g0.abortable || g1.abortable;
       b.gap_after = (g0.gap_after > g1.gap_after) ? g0.gap_after : g1.gap_after;
       return b;
     endfunction
@@ -616,9 +658,11 @@ package fcj_tb_pkg;
         data[66*j +: 66] = line;
         model.mark_uncertain = gb.uncertain;
         model.mark_crc_gap = gb.crc_gap;
+        model.mark_abortable = gb.abortable;
         model.push_block(gb.w[0], gb.w[1], gb.cerr, t_sample, blk_idx);
         model.mark_uncertain = 0;
         model.mark_crc_gap = 0;
+        model.mark_abortable = 0;
         if (gb.gap_after > gap_pending) gap_pending = gb.gap_after;
         if (!gb.cerr && is_fill(gb.w[0]) && is_fill(gb.w[1])) quiet_blocks++;
         else quiet_blocks = 0;
@@ -710,6 +754,8 @@ package fcj_tb_pkg;
 
     function bit match(word_t w, bit was_open, real t_launch, longint rx_newest);
       exp_item_t it;
+      item_loose = 0;
+      item_ends_open = 0;
       purge_old(0);
       drop_aborted();
       if (skip_mode) return skip_match(w, t_launch, rx_newest);
@@ -738,7 +784,10 @@ package fcj_tb_pkg;
         if (w == it.w || (it.has_alt && w == it.alt)) begin
           void'(model.out_q.pop_front());
           account(it, w, t_launch, rx_newest);
+          item_loose = it.loose;
+          item_ends_open = it.ends_open;
           last_abortable = it.abortable;
+          if (either_discard) note_either(it, w);
           // 1 inside a frame with a gap before its EOF, 2 once its CRC word is sent
           if (!it.crc_gap || word_kind(it.w) == K_EOF) last_crc_gap = 0;
           else last_crc_gap = it.is_crc ? 2 : 1;
@@ -777,6 +826,8 @@ package fcj_tb_pkg;
           return 0;
         end
         if (junk_ok(w)) return 1;
+        if (either_discard && either_drop(it, w)) continue;
+        if (unasked_change(it, w)) return 0;
         mismatches++;
         tb_fail($sformatf("tx%s: word %s where %s was expected (block %0d, received at %0.3f ns)",
                           name, word_str(w), word_str(it.w), it.blk, it.t_rx));
@@ -787,6 +838,76 @@ package fcj_tb_pkg;
           end
         return 0;
       end
+    endfunction
+
+    function void note_either(exp_item_t it, word_t w);
+      either_streak = 0;
+      if (word_kind(w) == K_SOF) begin
+        either_sof_frame = it.frame;
+        either_sof_epoch = it.epoch;
+        either_sof_word = w;
+      end else
+        either_sof_frame = -1;
+    endfunction
+
+    function void drop_frame(int fid, int ep);
+      while (model.out_q.size() > 0 && model.out_q[0].frame == fid && model.out_q[0].epoch == ep) begin
+        void'(model.out_q.pop_front());
+        words_skipped++;
+      end
+      either_dropped++;
+      either_streak++;
+    endfunction
+
+    // A frame that does not come was discarded whole. If only its SOF has been
+    // matched, that SOF was a later frame's, since SOF words repeat, so it goes
+    // to the first later frame that starts with the same word.
+    function bit either_drop(exp_item_t it, word_t w);
+      bit sof_only;
+      exp_item_t next;
+      if (it.frame < 0 || either_streak > 256) return 0;
+      sof_only = either_sof_frame == it.frame && either_sof_epoch == it.epoch;
+      if (!sof_only) begin
+        if (word_kind(it.w) != K_SOF || word_kind(w) == K_DATA || word_kind(w) == K_EOF) return 0;
+        drop_frame(it.frame, it.epoch);
+        return 1;
+      end
+      drop_frame(it.frame, it.epoch);
+      either_sof_frame = -1;
+      while (model.out_q.size() > 0 && model.out_q[0].frame >= 0 && either_streak <= 256) begin
+        next = model.out_q[0];
+        if (next.w == either_sof_word) begin
+          void'(model.out_q.pop_front());
+          either_sof_frame = next.frame;
+          either_sof_epoch = next.epoch;
+          return 1;
+        end
+        drop_frame(next.frame, next.epoch);
+      end
+      return 0;
+    endfunction
+
+    // An inverted CRC word or an EOFni that the model does not give, named
+    function bit unasked_change(exp_item_t it, word_t w);
+      bit crc_place = model.out_q.size() > 1 && model.out_q[1].frame == it.frame && it.frame >= 0 &&
+                      model.out_q[1].epoch == it.epoch && word_kind(model.out_q[1].w) == K_EOF;
+      if (crc_place && !it.is_crc && word_kind(it.w) == K_DATA && w == {1'b0, ~it.w[31:0]}) begin
+        crc_unasked++;
+        mismatches++;
+        tb_fail($sformatf("tx%s: frame leaves with its CRC word inverted, %08h received and %08h sent (block %0d), though no verdict asks for a CRC corruption",
+                          name, it.w[31:0], w[31:0], it.blk));
+        void'(model.out_q.pop_front());
+        return 1;
+      end
+      if (w == OS_EOFNI && word_kind(it.w) == K_EOF && it.w != OS_EOFNI && !(it.has_alt && it.alt == OS_EOFNI)) begin
+        eofni_unasked++;
+        mismatches++;
+        tb_fail($sformatf("tx%s: frame leaves with its EOF made EOFni, %s received (block %0d), though no verdict asks for an invalidation",
+                          name, word_str(it.w), it.blk));
+        void'(model.out_q.pop_front());
+        return 1;
+      end
+      return 0;
     endfunction
 
     // After a gap in the stream, find where it goes on: ordered sets repeat, so
@@ -841,12 +962,19 @@ package fcj_tb_pkg;
       kind_e kd = word_kind(w);
       bit tol = ($realtime < tol_until) || tol_sof;
       bit was_open = line_open;
+      item_loose = 0;
+      item_ends_open = 0;
       // junk from the block after a flush leaves the line's frame state alone
       if (!is_fill(w) && match(w, was_open, t_launch, rx_newest)) return;
+      // A frame that the received stream leaves without its EOF goes out so, and
+      // the next SOF ends it
+      if (kd != K_SOF && item_loose) line_loose = 1;
       case (kd)
         K_SOF: begin
-          if (line_open && !tol) tb_fail($sformatf("tx%s: SOF inside an open frame", name));
+          if (line_open && !tol && !line_loose && !item_ends_open)
+            tb_fail($sformatf("tx%s: SOF inside an open frame", name));
           line_open = 1;
+          line_loose = item_loose;
           line_data = 0;
           tol_sof = 0;
           frames_tx++;
@@ -859,12 +987,13 @@ package fcj_tb_pkg;
           if (!line_open && !tol) tb_fail($sformatf("tx%s: %s outside a frame", name, word_str(w)));
           if (w == OS_EOFA) aborts_tx++;
           line_open = 0;
+          line_loose = 0;
         end
         default: begin
-          if (line_open && !tol)
+          if (line_open && !tol && !line_loose)
             tb_fail($sformatf("tx%s: frame not closed by an EOF after its last data word (%s follows)",
                               name, word_str(w)));
-          line_open = 0;
+          if (!line_loose) line_open = 0;
         end
       endcase
     endfunction
