@@ -592,3 +592,81 @@ verdicts, ``JAM_RULES`` of 5 to 16, and the spare count of the ECO.
        nets that the mapped patch touched before the last layouts (the
        final one touches 115).
      - the frozen check's figures
+
+Defects of release 1.3
+----------------------
+
+A report on release 1.3 gave six defects of the stream path and the matcher,
+each with input that the interface and the specification allow, and found
+the reset synchronizers' flops on no scan chain. The rows continue the
+numbering above. Each defect has a lane bench test that fails on release
+1.3's RTL and passes on the repaired RTL, and the repairs were laid out
+together in one new layout from RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 45
+     - A receive reset of 24 ns or more with the link up counted an
+       underflow: the flush waited for the reset to end, the rewrite stage
+       held the cut frame open meanwhile, and no fill went into the FIFO.
+     - minor
+     - Fixed in the RTL and the specification: the flush starts as the
+       buffer's core side enters reset, and the drop and STATUS bit 6 or 7
+       last until the reset ends.
+     - ``+test=rx_reset_link_up``
+   * - 46
+     - After an SOF,SOF block whose word-1 frame was discarded, or a frame
+       whose EOF word is not an EOF, the stream counted as inside a frame
+       until a later EOF: no fill was deleted or inserted, and after an abort
+       the next intact frame was lost.
+     - serious
+     - Fixed in the RTL and the specification: every received SOF ends a
+       frame left open; the lone SOF is sent as received, with no EOF added.
+     - ``+test=lone_sof``
+   * - 47
+     - An ACTION write between a header's two compare cycles mixed the old
+       word's enable and direction with the new word's action, so a frame
+       could leave with its CRC inverted under neither word.
+     - minor
+     - Fixed in the RTL, the specification and the interface: every field
+       of a verdict comes from one ACTION word.
+     - ``+test=action_swap``
+   * - 48
+     - A frame that starts in the EOF block of a frame the lane aborted was
+       lost, since the block counted as continuing the aborted frame.
+     - serious
+     - Fixed in the RTL and the specification: only the words ahead of the
+       block's SOF are sent as IDLE, so the block leaves as [IDLE, SOF].
+     - ``+test=eof_sof_abort``
+   * - 49
+     - A verdict held in the matcher while GATE_CTRL forced its gate shut
+       landed on a later frame that had taken the same tag.
+     - minor
+     - Fixed in the RTL, the specification and the interface: the rewrite
+       stage drops the next verdict of a tag that the matcher held when a
+       new frame took it.
+     - ``+test=held_verdict``
+   * - 50
+     - After a receive pause that held a corrupt-CRC block at the line's end,
+       the read side restarted on a single entry and then ran the next frame
+       dry, which it aborted.
+     - serious
+     - Fixed in the RTL and the specification: a single entry read after its
+       wait is read alone, and the wait starts again.
+     - ``+test=late``, without the fill that hid the case, and its
+       corrupt-CRC pause phase
+   * - 51
+     - The 34 flops of the 17 reset synchronizers are on no scan chain, and
+       the scan check traces scan cells only, so it could not see them.
+     - eased
+     - Listed as a miss, not repaired: the integration notes (Test), the
+       specification and the README name the flops, and the stuck-at faults
+       of the reset release paths are left to a test of their own.
+     - none; a known miss

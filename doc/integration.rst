@@ -6,6 +6,29 @@ ASAP7. Four lanes sit side by side on the exerciser ASIC, one for each in-line
 port pair. This note gives what the chip needs to place, feed, clock and time
 the block, and which views it gets.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 repairs six defects of the stream path and the matcher that
+release 1.3 had (specification and interface, as they now stand): a receive
+reset with the link up counts no underflow, every SOF received ends a frame
+left open, a frame that starts in the EOF block of an aborted frame is sent,
+every field of a verdict comes from one ACTION word, a verdict held behind a
+forced-shut matcher gate never lands on a later frame, and the transmit FIFO
+no longer runs a frame dry after a restart on a single entry. STATUS bits 6
+and 7 now stay set while a receive buffer's core side is held in reset.
+
+The block is laid out again from RTL, so every view is new, the abstract
+included. The outline, the pin edges, layers and order are release 1.3's, but
+the 270 pins of direction B's band (``rxb_*`` on the east edge and ``txb_*``
+on the west) stand 0.192 um higher, since direction A's region grew with the
+repairs. The 736 spare cells are placed again, in the same groups, and none is
+in use (Spare cells). Against release 1.3's Liberty, the mean latency at SS of
+``core_clk`` is 0.8 ps earlier, of ``rxa_clk`` 17.6 ps earlier, of
+``rxb_clk`` unchanged and of ``tx_clk`` 20.8 ps earlier, and ``cfg_clk`` moves
+by 0.2 ps. The tables of clock latency and of port timing come from run
+r13's database.
+
 Changes in release 1.3
 ----------------------
 
@@ -13,8 +36,8 @@ Release 1.3 adds the spent mark of the jam limit on ``trig_out`` lines 4 to 7
 (the interface's Trigger bus), as a metal-only ECO on release 1.2's routed
 database. No cell was added, removed, moved or resized, and the fill stays,
 so the base layers, the outline, the pins and the clock tree are release
-1.2's and the abstract is unchanged. The change uses 71 of the 736 spare
-cells (Spare cells), and the capture block on the trigger bus sees the mark
+1.2's and the abstract is unchanged. The change used 71 of release 1.2's 736 spare
+cells, and the capture block on the trigger bus sees the mark
 in the same cycle as the last verdict's pulse on line ``i``. Software that
 watches the marks leaves TRIG_SW bits 7:4 at 0 while a limited rule is armed.
 
@@ -22,8 +45,7 @@ The three Liberty files are rebuilt from the ECO's layout. Against release
 1.2's, the earliest and latest latency of ``rxb_clk`` move 0.3 ps later at SS
 (0.2 ps at TT, 0.1 ps at FF), the earliest of ``core_clk`` 0.2 ps later at SS
 and 0.1 ps at TT, and every other figure by less than 0.1 ps, since new wires
-run beside some clock nets. The tables of clock latency and of port timing
-come from run r11's database.
+run beside some clock nets.
 
 Changes in release 1.2
 ----------------------
@@ -40,8 +62,7 @@ each clock pin moves a little. Against release 1.1's Liberty, run r10's moves
 every clock pin's earliest and latest latency (``min_clock_tree_path`` and
 ``max_clock_tree_path``) by at most 0.5 ps at SS, TT and FF, except the
 earliest of ``core_clk``, which is 2.6 ps earlier at SS and 1.4 ps earlier at
-TT. The tables of clock latency and of port timing against the Liberty come
-from run r10's database. Power at the workload is in the run record of r10.
+TT. Power at the workload is in the run record of r10.
 
 Changes in release 1.1
 ----------------------
@@ -109,13 +130,14 @@ and 0 C.
      - the block's own constraints of both modes, written out as sign-off
        reads them
 
-The abstract and release 1.3's three Liberty files are also committed in
-views/, with release 1.2's Liberty in views/release_1_2 and release 1.1's in
-views/release_1_1. Their first line says that ``make handoff`` wrote them,
-and each release's sign-off checks that its own equal the ones just built.
-After a change of the layout, ``make update-views``, ``eco1-update-views`` or
-``eco2-update-views`` copies the new ones there to be committed. GDS, netlists, SPEF
-and constraints are built and never committed.
+The abstract and the three Liberty files of release 1.4 are also committed
+in views/. Their first line says that ``make handoff`` wrote them, and the
+sign-off checks that they equal the ones just built. After a change of the
+layout, ``make update-views`` copies the new ones there to be committed.
+Release 1.3's abstract, which releases 1.1 and 1.2 share, and its Liberty
+stand in views/release_1_3, and the Liberty of releases 1.2 and 1.1 in
+views/release_1_2 and views/release_1_1. GDS, netlists, SPEF and constraints
+are built and never committed.
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same
 parasitics and the corners differ in their libraries alone. The constraints
@@ -234,7 +256,7 @@ and the uncertainty is what the clock's jitter may take of it.
 The Liberty gives each clock pin its latency to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
 the block's 5% derates they come to the figures below, from the clock pin, on
-run r11's database, release 1.3's (``make eco2-view-doc RUN=r11``). The mean is that of early and late arrival over the
+run r13's database, release 1.4's (``make view-doc RUN=r13``). The mean is that of early and late arrival over the
 clock's flops, from which the trigger bus and register port budgets count.
 
 .. include:: latency.rst
@@ -337,8 +359,8 @@ routed timing of the same ports, from a timing session on the final layout
 with the SS SPEF and the same constraints as the Liberty (the mission
 constraints without port drivers). Every figure counts from the clock edge at
 its pin, for an ideal edge at each pin and the port's 4 fF load. The table
-comes from ``make view-check`` on run r11's database (the metal-only ECO's
-of release 1.3, written out by ``make eco2-view-doc RUN=r11``). For each group it
+comes from ``make view-check`` on run r13's database (release 1.4's, written
+out by ``make view-doc RUN=r13``). For each group it
 gives the port whose routed figure is worst, and the widest residual over all
 ports of the group.
 
@@ -351,13 +373,12 @@ and 10 ps of hold on each), since the chip adds its own. Its clock-to-output
 arcs and clock tree paths carry no derate, since the chip's timing derates
 them as cell delays, while the checks already hold the block's derates. With
 the uncertainty added and the 5% derates applied, the Liberty meets the routed
-timing within 0.7 ps on run r11's database (0.7 ps on run r10's). The rest is the interpolation of
+timing within 0.8 ps on run r13's database. The rest is the interpolation of
 the output tables at the port's own capacitance and the 4 fF load (on run
 r8's database, 11.4 fF at ``txa_data[51]``, whose residual was the widest).
-The same check passes at TT (within 0.5 ps) and FF (0.4 ps) on run r11's
+The same check passes at TT (within 0.5 ps) and FF (0.4 ps) on run r13's
 database, and the TT Liberty set against the SS timing failed it there, with
-1,251 figures more than 1.0 ps off (``make view-check-selftest``, run on run
-r8's database and again on run r11's).
+1,246 figures more than 1.0 ps off (``make view-check-selftest``).
 
 Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
 which the views leave out, so that the chip counts its own drivers alone. On

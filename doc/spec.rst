@@ -1045,109 +1045,25 @@ the loads that are left. The idle ratio's denominator falls by the saving,
 but the idle run's power falls too, by the gates on the ungated branch, so we
 expect the idle ratio to stay near 12%.
 
-ECO of release 1.2
-------------------
+Spare cells
+-----------
 
-Release 1.2 adds the jam limit to a block that is frozen for tape-out, so it
-comes as a functional ECO on release 1.1's routed database. Release 1.1's RTL,
-flow scripts and settings stay as they are, and make still rebuilds that
-database exactly. The RTL change and its tests are a patch in eco/, which make
-applies to a copy of the sources in the ECO's build folder.
-
-The ECO synthesizes the patched copy with the release's own synthesis script.
-Both netlists are cut at their registers, clock gates and macros, and a miter
-of the two cuts is swept with SAT, so every endpoint whose logic is not proved
-equal counts as changed. For the jam limit that is 32 endpoints: the verdict
-and hit registers, nine read-data bits and the four rules' mask and action
-gate enables, whose every copy in the tree takes the new enable. The changed
-endpoints' fan-in cones (638 gates) and the 40 new registers go into the
-routed database under their own names, and the 261 gates of the old cones
-that then drive nothing are swept. Each new gate is
-placed at the mean of the cells it connects to and legalized in free sites,
-with every start cell held in place. Each new register takes the clock leaf
-of its gate's tree nearest to it, among the leaves that clock a register of
-the same gate, and goes into the chain of that clock in front of the nearest
-flop on the same leaf, so the scan path sees one clock. Then the changed nets
-are routed, timing is read on the extracted layout, and setup is repaired at
-the ECO's own endpoints and hold everywhere, with every start cell held in
-place and size. The nets that the repair changed are routed again.
-
-Spare cells go in with the ECO, so that a later fix can be metal-only. Each
-region gets groups of 16 cells: two inverters, two NAND2, two NOR2, an AOI22,
-an OAI22, an AND2, an OR2, an XOR2, a buffer and a tie cell that holds their
-inputs low, at the group's place, and two scan flops with a tie cell of their
-own for their data inputs. Direction A and B get 15 groups each, the matcher
-and the statistics 6 each and the shared units 4, spread over each region's
-area on a grid. That makes 736 cells, about 1% of the placed cells.
-A group's flops stand beside the driver of a leaf of the region's tree that no
-local gate drives, so they clock in every cycle of the region's clock: the
-nearest such leaf to the group's place among those that the fewest groups'
-flops took. Each spare flop sits in the chain of that clock in front of a flop
-of its leaf, so its scan path sees one clock, and takes its scan enable from
-the net of the scan enable tree whose driver is nearest, so that no net of
-that tree gains a long branch. The integration notes give the place of every
-group's gates and flops.
-
-The ECO has its own sign-off configuration with the same limits and every
-entry of release 1.1's. Its frozen start is release 1.1's final database, and
-placement, pins, pin order, outline and clock tree are kept. Its own targets
-are goals set from the patch and the spare plan before the layout run: no
-cell moved, at most 2,400 cells added (678 in the patch, 690 spares in the
-plan of run r9 and up to 1,000 repair buffers; the 46 tie cells that the flops
-took in run r10 leave room for 986), at most 300 removed (261 swept) and at most 5,000 nets
-rerouted.
-
-ECO of release 1.3
-------------------
-
-Release 1.3 adds the spent mark to release 1.2's database, whose base layers
-are taken as fixed for tape-out, so it is made in metal only, with release
-1.2's spare cells. Release 1.1's and release 1.2's RTL, patches, flow scripts
-and settings stay as they are, so that make still rebuilds both databases
-exactly. The mark's RTL, test and model changes are a second patch in eco/,
-applied after the first to a copy in the ECO's build folder.
-
-The ECO synthesizes the patched copy with the release's own synthesis script
-and finds the changed endpoints against release 1.2's synthesized netlist, as
-release 1.2 did. Each changed endpoint's new function, taken over the
-registers and ports of release 1.2's routed netlist, is built from nets that
-the routed database already has where they carry the needed function (found
-by simulation of the routed netlist and proved by SAT), and what is left is
-mapped onto the spare gates' functions (inverter, NAND2, NOR2, AOI22, OAI22,
-AND2, OR2, XOR2, buffer). Each new gate takes a free spare of that function,
-chosen by query near the cells that its pins join; its tie is taken off and
-its pins are connected in its place. No cell is added, removed, moved or
-resized, and the fill stays. The changed nets are routed in a scratch copy of
-the database in which every other net's wires are held as special wires (a
-clock net's wider rule spacing as a wider wire), since the router otherwise
-moves and patches the wires of neighbours to make way, which took 3,882 nets
-of release 1.2 along in the first layouts. Where the router can't close a
-violation between held wires, the held nets with a pin within 0.5 um of it
-(then 1 and 2 um) give way and are routed again. The changed nets' wires are
-then spliced into the database, and the layout is extracted and timed;
-timing, transition and hold are met by the choice of spares and by spare
-buffers. A gate that the change leaves driving nothing stays as it is.
-
-Three rules keep the timing of release 1.2 and make the mark's own paths
-short. A net whose driver has less than 100 ps of setup slack in release
-1.2's layout takes no new pin, since a long branch on the weak driver of a
-verdict path of the matcher cost 85 ps. Each run of like steps becomes a
-balanced tree of NAND2 and NOR2, built from the earliest inputs up, so that
-the latest input (the ACTION write's address decode, about 900 ps after the
-clock at SS) meets the fewest gates, and the trees' gates take the spares
-nearest the trigger bus's registers, the root first. An input whose driver
-is more than 10 um from its gate comes through a spare buffer (a buffer, an
-XOR2 with one input on the tie, or two inverters) beside that driver. An AOI22
-or OAI22 with two inputs left on the tie serves as a NAND2. The mark needs no register: the live hit's
-qualifier (the matcher's gate enable of the last edge, as the trigger bus and
-the statistics already take it) and the flag of an ACTION write in the second
-compare cycle are release 1.2's own registers.
-
-The ECO has its own sign-off configuration with the same limits and every
-entry of release 1.2's. Its frozen start is release 1.2's final database, and
-base layers, placement, pins, pin order, outline and clock tree are kept. Its
-own targets are goals set from the patch's mapped size before the layout run:
-no cell added, removed, moved or resized, and a bound on the nets rerouted.
+Spare cells go into the layout after the clock tree and before routing, so
+that a later fix can be made in metal alone. Each region gets groups of 16
+cells: two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an AND2, an
+OR2, an XOR2, a buffer and a tie cell that holds their inputs low, at the
+group's place, and two scan flops with a tie cell of their own for their data
+inputs. Direction A and B get 15 groups each, the matcher and the statistics
+6 each and the shared units 4, spread over each region's area on a grid. That
+makes 736 cells, about 1% of the placed cells. A group's flops stand beside
+the driver of a leaf of the region's tree that no local gate drives, so they
+clock in every cycle of the region's clock: the nearest such leaf to the
+group's place among those that the fewest groups' flops took. Each spare flop
+sits in the chain of that clock in front of a flop of its leaf, so its scan
+path sees one clock, and takes its scan enable from the net of the scan
+enable tree whose driver is nearest, so that no net of that tree gains a long
+branch. The integration notes give the place of every group's gates and
+flops.
 
 Clocks and modes
 ----------------
@@ -1371,7 +1287,7 @@ to 4 rules:
 So ``JAM_RULES`` is 4, the lowest value in the range, and the planned size is
 about 64,000 placed cells, against the requirements' estimate of about 50,000.
 Each direction is about 20,000 cells against the table's 13,000, and the
-matcher costs twice the table's figure per rule. The clock tree, timing repair and the ECO add a few
+matcher costs twice the table's figure per rule. The clock tree, timing repair, the routing ECO and the spare cells add a few
 percent on top (67,460 cells at run r5).
 
 Clock plan
