@@ -620,7 +620,7 @@ together in one new layout from RTL.
      - Fixed in the RTL and the specification: the flush starts as the
        buffer's core side enters reset, and the drop and STATUS bit 6 or 7
        last until the reset ends.
-     - ``+test=rx_reset_link_up``
+     - the rx_reset_link_up test, in the resets run
    * - 46
      - After an SOF,SOF block whose word-1 frame was discarded, or a frame
        whose EOF word is not an EOF, the stream counted as inside a frame
@@ -629,7 +629,7 @@ together in one new layout from RTL.
      - serious
      - Fixed in the RTL and the specification: every received SOF ends a
        frame left open; the lone SOF is sent as received, with no EOF added.
-     - ``+test=lone_sof``
+     - the lone_sof test, in the linkloss run
    * - 47
      - An ACTION write between a header's two compare cycles mixed the old
        word's enable and direction with the new word's action, so a frame
@@ -637,14 +637,14 @@ together in one new layout from RTL.
      - minor
      - Fixed in the RTL, the specification and the interface: every field
        of a verdict comes from one ACTION word.
-     - ``+test=action_swap``
+     - the action_swap test, in the regs run
    * - 48
      - A frame that starts in the EOF block of a frame the lane aborted was
        lost, since the block counted as continuing the aborted frame.
      - serious
      - Fixed in the RTL and the specification: only the words ahead of the
        block's SOF are sent as IDLE, so the block leaves as [IDLE, SOF].
-     - ``+test=eof_sof_abort``
+     - the eof_sof_abort test, in the linkloss run
    * - 49
      - A verdict held in the matcher while GATE_CTRL forced its gate shut
        landed on a later frame that had taken the same tag.
@@ -652,7 +652,7 @@ together in one new layout from RTL.
      - Fixed in the RTL, the specification and the interface: the rewrite
        stage drops the next verdict of a tag that the matcher held when a
        new frame took it.
-     - ``+test=held_verdict``
+     - the held_verdict test, in the idle run
    * - 50
      - After a receive pause that held a corrupt-CRC block at the line's end,
        the read side restarted on a single entry and then ran the next frame
@@ -660,7 +660,7 @@ together in one new layout from RTL.
      - serious
      - Fixed in the RTL and the specification: a single entry read after its
        wait is read alone, and the wait starts again.
-     - ``+test=late``, without the fill that hid the case, and its
+     - the late run, without the fill that hid the case, and its
        corrupt-CRC pause phase
    * - 51
      - The 34 flops of the 17 reset synchronizers are on no scan chain, and

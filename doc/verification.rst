@@ -504,7 +504,10 @@ design, and are open.
   fixed seeds only, and each seed also moves the bench's own stream. Start
   states and streams are not swept as the lane bench's streams are.
 * ``test_mode`` and scan are not exercised by the bench; the scan shift
-  simulation on the netlist covers the chains.
+  simulation on the netlist covers the chains. The 34 flops of the 17 reset
+  synchronizers are on no chain, and the scan check traces scan cells only,
+  so it does not count them; they are a known miss of scan (integration
+  notes, Test).
 * Mutants that survive the draw on the RTL with the local clock gates (27 of
   30 and 17 of 20 caught, where release 1.0's draw caught 26 and 19). The
   draw runs the lane bench alone, since an extra bench must have the lane as
