@@ -7,11 +7,23 @@ file delete $reports/11_slack.txt $reports/11_eco.txt
 extracted_timing $::env(STAGE_OUT)_before.spef
 slack_table $reports/11_slack.txt "Routed and extracted, before the ECO (ps)"
 
+# Case analysis holds test_mode and scan_en constant in both modes, and this session then checks no
+# slew, load or fanout on their nets, while sign-off does. The electrical checks and repair lift the
+# constants, and read_constraints puts them back.
+proc lift_constants {} {
+    foreach mode [lsort -unique [lmap setup [dict values $::scene_modes] {lindex $setup 0}]] {
+        set_mode $mode
+        unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+}
+
 # What is left: setup or hold under its margin at either corner, or a slew, load or fanout limit missed
 proc left_to_repair {} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
+    lift_constants
     with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    read_constraints
     set limits [regexp -all {VIOLATED} $electrical]
     return [list $setup $hold $limits]
 }
@@ -39,7 +51,9 @@ if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) &
     remove_fillers
     global_route -start_incremental
 
+    lift_constants
     repair_design
+    read_constraints
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement
@@ -109,4 +123,6 @@ foreach scene $scenes {
     report_checks -corner $scene -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/11_paths_$scene.txt
     report_checks -corner $scene -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $reports/11_paths_$scene.txt
 }
+lift_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_electrical.txt
+read_constraints
