@@ -376,7 +376,7 @@ the uncertainty added and the 5% derates applied, the Liberty meets the routed
 timing within 0.8 ps on run r13's database. The rest is the interpolation of
 the output tables at the port's own capacitance and the 4 fF load (on run
 r8's database, 11.4 fF at ``txa_data[51]``, whose residual was the widest).
-The same check passes at TT (within 0.5 ps) and FF (0.4 ps) on run r13's
+The same check passes at TT (within 0.6 ps) and FF (0.4 ps) on run r13's
 database, and the TT Liberty set against the SS timing failed it there, with
 1,246 figures more than 1.0 ps off (``make view-check-selftest``).
 
