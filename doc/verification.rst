@@ -434,7 +434,12 @@ design, and are open.
   reaches between the request and the trial header lie about 1.2 ns apart. A
   held verdict comes at three or four of them (17.2 to 20.7 ns at seeds 1 to
   3), and the frame that a wrongly applied verdict hits depends on where the
-  tags stand when the gate opens.
+  tags stand when the gate opens. Its victim trials aim one frame at the held
+  tag, the last to take it before the gate opens, with its last header pair
+  drawn over the held offsets widened by one pair on each side. Its lookup
+  meets the held verdict's arrival to the cycle only in some of the 40 trials,
+  and only trials whose header waits in the holding or select register test
+  the select stage's held tag.
 
 * The top-level bench sees a corrupt-CRC block wait for its EOF and leave
   inverted only for gaps of 5 to about 9 pairs. From about 10 pairs the
@@ -508,8 +513,9 @@ design, and are open.
   synchronizers are on no chain, and the scan check traces scan cells only,
   so it does not count them; they are a known miss of scan (integration
   notes, Test).
-* Mutants that survive the draw on the RTL with the local clock gates (27 of
-  30 and 17 of 20 caught, where release 1.0's draw caught 26 and 19). The
+* Mutants that survive the draw on the current RTL (26 of 30 and 17 of 20
+  caught by the bench without the victim trials, which catch two more, where
+  release 1.0's draw caught 26 and 19). The
   draw runs the lane bench alone, since an extra bench must have the lane as
   its top and may not reach inside it. So a unit bench that forces flops
   cannot answer a survivor there. Each survivor below is out of reach of any
@@ -526,12 +532,6 @@ design, and are open.
   * The transmit FIFO's underflow hold register reloaded whenever no request
     is outstanding. The core side reads that register only while a request
     is outstanding, so no count changes, the exact counts included.
-  * The tag compare of the verdict bypass stuck at 1, so that any verdict in
-    the cycle of a lookup serves a frame still waiting for its own. Only a
-    late frame waits at its lookup, 12 cycles after its SOF left the buffer,
-    and every frame ahead of it finished its header before that SOF, so by
-    the specification their verdicts are all back at least 5 cycles before
-    that lookup.
   * The rate monitor's clock-stop counter of port B reset to 4 in place of 0.
     It then calls the receive clock stopped after 12 quiet core cycles from
     the end of a reset, in place of 16, and the clock must return within 12
@@ -551,6 +551,15 @@ design, and are open.
   fixes) marks its entry ready when a verdict arrives after a flush, but the
   next SOF that takes that tag sets it waiting first, and the specification
   bounds the verdict to arrive before that SOF.
+
+  The tag compare of the verdict bypass stuck at 1 and direction A's
+  select-stage term of the matcher's held tags stuck at 0 are caught by the
+  held_verdict test's victim trials. A verdict held behind a gate forced shut
+  arrives 1 to 3 cycles after the gate opens, so it can meet the lookup of a
+  late frame whose header was lost at the shut gate. With the first mutant
+  that frame takes the verdict. With the second a frame that takes the held
+  tag while the header waits in the holding or select register is not marked,
+  and the held verdict is applied to it at its lookup.
 
   The reset term of the matcher's ACTION load stuck at 1, which loads ACTION
   with the mask's data on every mask write through their shared clock gate,

@@ -3252,6 +3252,16 @@ module fcj_lane_tb;
   real trial_target = 0.0;
   longint trial_blk = -1;
   real trial_pin = 0.0;
+  longint trial_frame = 0;
+
+  // Frame that takes the trial frame's tag again, with its last header word
+  // placed against the request that opens the gate
+
+  bit victim_armed = 0;
+  bit victim_pending = 0;
+  real victim_target = 0.0;
+  longint victim_blk = -1;
+  real victim_pin = 0.0;
 
   // Pin time of queue word j, just after the falling edge at fall has driven its pair
   function automatic real word_pin_time(real fall, int j);
@@ -3271,12 +3281,46 @@ module fcj_lane_tb;
       if (word_pin_time(fall, words + 8) >= trial_target - half) begin
         feed_frame(0, 1, 0, urange(0, feed_pay_max), feed_avoid_byte, 1);
         trial_blk = dirs[0].blk_idx + (words + 8) / 2;
+        trial_frame = dirs[0].frames_made;
         trial_pending = 0;
+        victim_pending = victim_armed;
         return;
       end
       if (words >= 24) return;
       if (word_pin_time(fall, words + unit + (unit % 2) + 8) <= trial_target + half)
         feed_frame(0, gap, one, pay, feed_byte0(), 0);
+      else
+        dirs[0].push_fill(2);
+    end
+  endfunction
+
+  // Tags run from 0 to 11, so the victim is a multiple of 12 frames behind the
+  // trial frame. Ahead of it go plain frames while there is room for the one-block
+  // frames that make up the count, then those, then fill.
+  function automatic void place_victim(real fall);
+    real half = 0.5 * rx_period[0];
+    int words, gap, pay, unit, due;
+    bit one;
+    forever begin
+      words = dirs[0].wq.size() + (dirs[0].tail_odd ? 1 : 0);
+      due = 11 - int'((dirs[0].frames_made - trial_frame) % 12);
+      if (word_pin_time(fall, words + 8) >= victim_target - half) begin
+        if (due == 0) begin
+          feed_frame(0, 1, 0, urange(0, feed_pay_max), feed_byte0(), 0);
+          victim_blk = dirs[0].blk_idx + (words + 8) / 2;
+        end
+        victim_pending = 0;
+        return;
+      end
+      if (words >= 24) return;
+      gap = urange(1, 2);
+      one = chance(feed_one_block);
+      pay = urange(0, feed_pay_max);
+      unit = 2 * gap + (one ? 2 : 9 + pay);
+      if (word_pin_time(fall, words + unit + (unit % 2) + 4 * ((due + 11) % 12) + 8) <= victim_target + half)
+        feed_frame(0, gap, one, pay, feed_byte0(), 0);
+      else if (due > 0)
+        feed_frame(0, 1, 1, 0, feed_byte0(), 0);
       else
         dirs[0].push_fill(2);
     end
@@ -3290,8 +3334,11 @@ module fcj_lane_tb;
       #0.1;
       if (d == 0 && trial_blk >= 0 && trial_pin == 0.0 && dirs[0].blk_idx > trial_blk)
         trial_pin = fall + 0.5 * rx_period[0];
+      if (d == 0 && victim_blk >= 0 && victim_pin == 0.0 && dirs[0].blk_idx > victim_blk)
+        victim_pin = fall + 0.5 * rx_period[0];
       if (!feeding[d]) continue;
       if (d == 0 && trial_pending) place_trial(fall);
+      else if (d == 0 && victim_pending) place_victim(fall);
       else while (dirs[d].wq.size() < 24) feed_unit(d);
     end
   endtask
@@ -3377,20 +3424,24 @@ module fcj_lane_tb;
   // rule 0 invalidates the frames of each trial. The matcher's gate is forced shut
   // at a time swept around the trial frame's compare, then opened again. A
   // verdict held by the shut gate comes after it opens, when the trial frame has
-  // passed as late, and must go to no other frame.
+  // passed as late, and must go to no other frame. In the victim trials the last
+  // frame to take the trial's tag before the gate opens is placed against the
+  // opening request, so that its lookup falls around the held verdict's arrival.
 
   localparam int HELD_TRIALS = 80;
   localparam int HELD_COARSE = 16;
+  localparam int HELD_VICTIMS = 40;
   localparam real HELD_LEAD_NS = 120.0;
 
-  int held_kind[HELD_TRIALS];
-  real held_offset[HELD_TRIALS];
+  int held_kind[HELD_TRIALS + HELD_VICTIMS];
+  real held_offset[HELD_TRIALS + HELD_VICTIMS];
+  real victim_offset[HELD_TRIALS + HELD_VICTIMS];
   longint held_hits = 0;
 
   // Kind 0: no verdict, 1: verdict before the gate shut, 2: verdict after it opened
-  task automatic held_trial(int n, real offset);
+  task automatic held_trial(int n, real offset, bit victim = 0, real victim_lead = 0.0);
     string kinds[3] = '{"no verdict", "a verdict before the gate shut", "a verdict held until the gate opened"};
-    real t_request;
+    real t_request, t_open;
     longint alt0, open_cycle, invalidated;
     bit [31:0] v;
     int pulses;
@@ -3404,18 +3455,31 @@ module fcj_lane_tb;
     trial_target = t_request + offset;
     trial_blk = -1;
     trial_pin = 0.0;
+    victim_armed = victim;
+    if (victim) begin
+      t_open = t_request + 20.0 * real'(urange(12, 18));
+      victim_target = t_open + victim_lead;
+      victim_blk = -1;
+      victim_pin = 0.0;
+    end
     trial_pending = 1;
     wait_until(t_request - 15.0);
     reg_wr(R_GATE_CTRL, 32'h20);
-    wait_until(t_request + real'(urange(300, 600)));
+    if (victim) wait_until(t_open - 15.0);
+    else wait_until(t_request + real'(urange(300, 600)));
     reg_wr(R_GATE_CTRL, 32'h0);
     open_cycle = port_req_cycle;
+    victim_armed = 0;
     #300;
     feed_count = 0;
     reg_rd(R_HITS_BASE[0], v);
     mark_window(0);
 
     held_offset[n] = trial_pin - t_request;
+    if (victim) begin
+      if (victim_blk < 0) tb_fail($sformatf("held verdict, trial %0d: no room to place the frame that takes the trial's tag again", n));
+      victim_offset[n] = victim_pin - t_open;
+    end
     pulses = rule_line_at.size();
     if (pulses == 0) held_kind[n] = 0;
     else held_kind[n] = (rule_line_at[0] < open_cycle) ? 1 : 2;
@@ -3451,7 +3515,8 @@ module fcj_lane_tb;
   endfunction
 
   task automatic test_held_verdict();
-    real held_low = 1.0e9, held_high = -1.0e9;
+    real held_low = 1.0e9, held_high = -1.0e9, victim_low = 1.0e9, victim_high = -1.0e9;
+    int victim_held = 0;
     int count[3] = '{0, 0, 0};
     longint jammed;
     run_limit_ns = 200000.0;
@@ -3476,12 +3541,26 @@ module fcj_lane_tb;
       if (held_kind[n] == 2 && held_offset[n] < held_low) held_low = held_offset[n];
       if (held_kind[n] == 2 && held_offset[n] > held_high) held_high = held_offset[n];
     end
+
+    // Victim trials, with the trial header shut in and the victim's last header
+    // pair swept over the same offsets against the opening request
+    for (int n = HELD_TRIALS; n < HELD_TRIALS + HELD_VICTIMS; n++) begin
+      held_trial(n, held_low + (held_high - held_low) * real'($urandom % 1001) / 1000.0, 1,
+                 held_low - 1.2 + (held_high - held_low + 2.4) * real'($urandom % 1001) / 1000.0);
+      count[held_kind[n]]++;
+      victim_held += (held_kind[n] == 2);
+      if (victim_offset[n] < victim_low) victim_low = victim_offset[n];
+      if (victim_offset[n] > victim_high) victim_high = victim_offset[n];
+    end
     feeding[0] = 0;
     settle();
 
     tb_note($sformatf("held verdict: %0d trials without a verdict, %0d with a verdict before the gate shut, %0d held until it opened (trial header's last pair %0.1f to %0.1f ns after the GATE_CTRL request)",
                       count[0], count[1], count[2], held_low, held_high));
+    tb_note($sformatf("held verdict: %0d of %0d victim trials held their verdict, the victim's last header pair %0.1f to %0.1f ns after the request that opens the gate",
+                      victim_held, HELD_VICTIMS, victim_low, victim_high));
     if (count[2] == 0) tb_fail("held verdict: no trial had its verdict held by the shut gate");
+    if (victim_held == 0) tb_fail("held verdict: no victim trial had its verdict held by the shut gate");
     if (dirs[0].eofni_unasked > 0)
       tb_fail($sformatf("held verdict: %0d frames that no rule matches left with their EOF made EOFni, so a held verdict went to a frame other than its own",
                         dirs[0].eofni_unasked));
