@@ -9,7 +9,7 @@ import sys
 import tomllib
 
 RATIO_MAX = 15.0
-IDLE_VARS = {"power_run": "test=idle", "power_from": "idle_start_ns", "power_to": "idle_end_ns"}
+IDLE_VARS = {"power_run": None, "power_from": "idle_start_ns", "power_to": "idle_end_ns"}
 
 
 def fail(text):
@@ -30,7 +30,20 @@ def read_config(config):
     layout = files.get("def") or files.get("odb")
     if not layout:
         fail("%s names no def or odb under [files]" % config)
-    return layout
+    return layout, settings.get("design", "design.json")
+
+
+def idle_run(design):
+    """Name of the bench run that starts with the idle test, as the sign-off names runs."""
+    try:
+        entries = json.load(open(design))["bench"]["plusargs"]
+    except (OSError, ValueError, KeyError) as error:
+        fail("cannot read the bench runs of %s: %s" % (design, error))
+    for entry in entries:
+        words = [word.lstrip("+") for word in entry.split()]
+        if words and words[0].startswith("test=") and words[0][5:].split(",")[0] == "idle":
+            return ",".join(words)
+    fail("no run of the bench in %s starts with the idle test" % design)
 
 
 def power_run(config, out, defines, cores):
@@ -88,7 +101,8 @@ def main():
     if args.reports:
         workload_report, idle_report = args.reports
     else:
-        layout = read_config(args.config)
+        layout, design = read_config(args.config)
+        IDLE_VARS["power_run"] = idle_run(design)
         if not os.path.exists(layout):
             fail("no routed layout %s, which the power runs need" % layout)
         workload_report = power_run(args.config, os.path.join(args.out, "power_workload"), {}, args.cores)
