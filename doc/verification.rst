@@ -201,7 +201,11 @@ limits. A run ends in ``BENCH PASS`` only when every test in it passed, and in
          leave changed. The trial frame leaves with EOFni exactly when its
          pulse on ``trig_out[0]`` comes before the gate shuts, and the hit
          counter rises once for each pulse, a verdict held until the gate opens
-         included
+         included. Then victim trials place the last frame to take the
+         trial's tag against the request that opens the gate, 40 in direction
+         A and 30 in direction B. For the second set rule 0 is moved to
+         direction B and the offsets found in direction A are kept, and
+         direction B is checked in the same way
    * - ``+test=regs,action_swap +seed=1``
      - two tests in turn
 
@@ -437,7 +441,8 @@ design, and are open.
   tags stand when the gate opens. Its victim trials aim one frame at the held
   tag, the last to take it before the gate opens, with its last header pair
   drawn over the held offsets widened by one pair on each side. Its lookup
-  meets the held verdict's arrival to the cycle only in some of the 40 trials,
+  meets the held verdict's arrival to the cycle only in some of its trials
+  (40 in direction A, 30 in direction B),
   and only trials whose header waits in the holding or select register test
   the select stage's held tag.
 
@@ -554,9 +559,10 @@ design, and are open.
 
   The tag compare of the verdict bypass stuck at 1 and direction A's
   select-stage term of the matcher's held tags stuck at 0 are caught by the
-  held_verdict test's victim trials. A verdict held behind a gate forced shut
-  arrives 1 to 3 cycles after the gate opens, so it can meet the lookup of a
-  late frame whose header was lost at the shut gate. With the first mutant
+  held_verdict test's victim trials, which run in both directions, so the
+  first is caught in the rewrite stage of either. A verdict held behind a
+  gate forced shut arrives 1 to 3 cycles after the gate opens, so it can
+  meet the lookup of a late frame whose header was lost at the shut gate. With the first mutant
   that frame takes the verdict. With the second a frame that takes the held
   tag while the header waits in the holding or select register is not marked,
   and the held verdict is applied to it at its lookup.

@@ -3213,7 +3213,7 @@ module fcj_lane_tb;
   bit feed_avoid = 0;
   bit [7:0] feed_avoid_byte = 0;
   bit feed_count = 0;
-  longint feed_headers = 0;
+  longint feed_headers[2] = '{0, 0};
 
   function automatic void feed_frame(int d, int gap, bit one_block, int pay, bit [7:0] byte0, bit trial);
     bit [31:0] h;
@@ -3229,7 +3229,7 @@ module fcj_lane_tb;
       end
       repeat (pay) dirs[d].push_word({1'b0, 32'($urandom)});
       dirs[d].push_word({1'b0, 32'($urandom)});
-      if (feed_count) feed_headers++;
+      if (feed_count) feed_headers[d]++;
     end
     dirs[d].push_word(chance(500) ? OS_EOFT : OS_EOFN);
   endfunction
@@ -3245,9 +3245,10 @@ module fcj_lane_tb;
     feed_frame(d, urange(1, 2), chance(feed_one_block), urange(0, feed_pay_max), feed_byte0(), 0);
   endfunction
 
-  // One frame of direction A placed so that the pair with its last header word
-  // reaches the pins at trial_target, to within half a pair
+  // One frame of direction held_dir placed so that the pair with its last header
+  // word reaches the pins at trial_target, to within half a pair
 
+  int held_dir = 0;
   bit trial_pending = 0;
   real trial_target = 0.0;
   longint trial_blk = -1;
@@ -3265,32 +3266,32 @@ module fcj_lane_tb;
 
   // Pin time of queue word j, just after the falling edge at fall has driven its pair
   function automatic real word_pin_time(real fall, int j);
-    return fall + (real'(j / 4) + 1.5) * rx_period[0];
+    return fall + (real'(j / 4) + 1.5) * rx_period[held_dir];
   endfunction
 
   function automatic void place_trial(real fall);
-    real half = 0.5 * rx_period[0];
+    real half = 0.5 * rx_period[held_dir];
     int words, gap, pay, unit;
     bit one;
     forever begin
-      words = dirs[0].wq.size() + (dirs[0].tail_odd ? 1 : 0);
+      words = dirs[held_dir].wq.size() + (dirs[held_dir].tail_odd ? 1 : 0);
       gap = urange(1, 2);
       one = chance(feed_one_block);
       pay = urange(0, feed_pay_max);
       unit = 2 * gap + (one ? 2 : 9 + pay);
       if (word_pin_time(fall, words + 8) >= trial_target - half) begin
-        feed_frame(0, 1, 0, urange(0, feed_pay_max), feed_avoid_byte, 1);
-        trial_blk = dirs[0].blk_idx + (words + 8) / 2;
-        trial_frame = dirs[0].frames_made;
+        feed_frame(held_dir, 1, 0, urange(0, feed_pay_max), feed_avoid_byte, 1);
+        trial_blk = dirs[held_dir].blk_idx + (words + 8) / 2;
+        trial_frame = dirs[held_dir].frames_made;
         trial_pending = 0;
         victim_pending = victim_armed;
         return;
       end
       if (words >= 24) return;
       if (word_pin_time(fall, words + unit + (unit % 2) + 8) <= trial_target + half)
-        feed_frame(0, gap, one, pay, feed_byte0(), 0);
+        feed_frame(held_dir, gap, one, pay, feed_byte0(), 0);
       else
-        dirs[0].push_fill(2);
+        dirs[held_dir].push_fill(2);
     end
   endfunction
 
@@ -3298,16 +3299,16 @@ module fcj_lane_tb;
   // trial frame. Ahead of it go plain frames while there is room for the one-block
   // frames that make up the count, then those, then fill.
   function automatic void place_victim(real fall);
-    real half = 0.5 * rx_period[0];
+    real half = 0.5 * rx_period[held_dir];
     int words, gap, pay, unit, due;
     bit one;
     forever begin
-      words = dirs[0].wq.size() + (dirs[0].tail_odd ? 1 : 0);
-      due = 11 - int'((dirs[0].frames_made - trial_frame) % 12);
+      words = dirs[held_dir].wq.size() + (dirs[held_dir].tail_odd ? 1 : 0);
+      due = 11 - int'((dirs[held_dir].frames_made - trial_frame) % 12);
       if (word_pin_time(fall, words + 8) >= victim_target - half) begin
         if (due == 0) begin
-          feed_frame(0, 1, 0, urange(0, feed_pay_max), feed_byte0(), 0);
-          victim_blk = dirs[0].blk_idx + (words + 8) / 2;
+          feed_frame(held_dir, 1, 0, urange(0, feed_pay_max), feed_byte0(), 0);
+          victim_blk = dirs[held_dir].blk_idx + (words + 8) / 2;
         end
         victim_pending = 0;
         return;
@@ -3318,11 +3319,11 @@ module fcj_lane_tb;
       pay = urange(0, feed_pay_max);
       unit = 2 * gap + (one ? 2 : 9 + pay);
       if (word_pin_time(fall, words + unit + (unit % 2) + 4 * ((due + 11) % 12) + 8) <= victim_target + half)
-        feed_frame(0, gap, one, pay, feed_byte0(), 0);
+        feed_frame(held_dir, gap, one, pay, feed_byte0(), 0);
       else if (due > 0)
-        feed_frame(0, 1, 1, 0, feed_byte0(), 0);
+        feed_frame(held_dir, 1, 1, 0, feed_byte0(), 0);
       else
-        dirs[0].push_fill(2);
+        dirs[held_dir].push_fill(2);
     end
   endfunction
 
@@ -3332,13 +3333,13 @@ module fcj_lane_tb;
       @(negedge rx_clk[d]);
       fall = $realtime;
       #0.1;
-      if (d == 0 && trial_blk >= 0 && trial_pin == 0.0 && dirs[0].blk_idx > trial_blk)
-        trial_pin = fall + 0.5 * rx_period[0];
-      if (d == 0 && victim_blk >= 0 && victim_pin == 0.0 && dirs[0].blk_idx > victim_blk)
-        victim_pin = fall + 0.5 * rx_period[0];
+      if (d == held_dir && trial_blk >= 0 && trial_pin == 0.0 && dirs[d].blk_idx > trial_blk)
+        trial_pin = fall + 0.5 * rx_period[d];
+      if (d == held_dir && victim_blk >= 0 && victim_pin == 0.0 && dirs[d].blk_idx > victim_blk)
+        victim_pin = fall + 0.5 * rx_period[d];
       if (!feeding[d]) continue;
-      if (d == 0 && trial_pending) place_trial(fall);
-      else if (d == 0 && victim_pending) place_victim(fall);
+      if (d == held_dir && trial_pending) place_trial(fall);
+      else if (d == held_dir && victim_pending) place_victim(fall);
       else while (dirs[d].wq.size() < 24) feed_unit(d);
     end
   endtask
@@ -3427,15 +3428,19 @@ module fcj_lane_tb;
   // passed as late, and must go to no other frame. In the victim trials the last
   // frame to take the trial's tag before the gate opens is placed against the
   // opening request, so that its lookup falls around the held verdict's arrival.
+  // The victim trials then run again in direction B, whose rewrite stage is its
+  // own, with rule 0 moved there. They keep the offsets found in direction A,
+  // since both receive clocks run at the nominal rate in this test.
 
   localparam int HELD_TRIALS = 80;
   localparam int HELD_COARSE = 16;
-  localparam int HELD_VICTIMS = 40;
+  localparam int HELD_VICTIMS[2] = '{40, 30};
+  localparam int HELD_ALL = HELD_TRIALS + HELD_VICTIMS[0] + HELD_VICTIMS[1];
   localparam real HELD_LEAD_NS = 120.0;
 
-  int held_kind[HELD_TRIALS + HELD_VICTIMS];
-  real held_offset[HELD_TRIALS + HELD_VICTIMS];
-  real victim_offset[HELD_TRIALS + HELD_VICTIMS];
+  int held_kind[HELD_ALL];
+  real held_offset[HELD_ALL];
+  real victim_offset[HELD_ALL];
   longint held_hits = 0;
 
   // Kind 0: no verdict, 1: verdict before the gate shut, 2: verdict after it opened
@@ -3445,7 +3450,7 @@ module fcj_lane_tb;
     longint alt0, open_cycle, invalidated;
     bit [31:0] v;
     int pulses;
-    alt0 = dirs[0].alt_used;
+    alt0 = dirs[held_dir].alt_used;
     mark_window(1);
     feed_count = 1;
 
@@ -3472,7 +3477,7 @@ module fcj_lane_tb;
     victim_armed = 0;
     #300;
     feed_count = 0;
-    reg_rd(R_HITS_BASE[0], v);
+    reg_rd(R_HITS_BASE[held_dir], v);
     mark_window(0);
 
     held_offset[n] = trial_pin - t_request;
@@ -3483,14 +3488,16 @@ module fcj_lane_tb;
     pulses = rule_line_at.size();
     if (pulses == 0) held_kind[n] = 0;
     else held_kind[n] = (rule_line_at[0] < open_cycle) ? 1 : 2;
-    invalidated = dirs[0].alt_used - alt0;
+    invalidated = dirs[held_dir].alt_used - alt0;
     if (v - held_hits != pulses)
-      tb_fail($sformatf("held verdict, trial %0d: rule 0's hit counter rose by %0d for %0d pulses on trig_out[0], with the statistics gate open",
-                        n, v - held_hits, pulses));
+      tb_fail($sformatf("held verdict, trial %0d: direction %s rule 0's hit counter rose by %0d for %0d pulses on trig_out[0], with the statistics gate open",
+                        n, dirs[held_dir].name, v - held_hits, pulses));
     if (held_kind[n] == 1 && invalidated != 1)
-      tb_fail($sformatf("held verdict, trial %0d: the trial frame had %s and left unchanged", n, kinds[held_kind[n]]));
+      tb_fail($sformatf("held verdict, trial %0d: the trial frame of direction %s had %s and left unchanged", n,
+                        dirs[held_dir].name, kinds[held_kind[n]]));
     if (held_kind[n] != 1 && invalidated != 0)
-      tb_fail($sformatf("held verdict, trial %0d: the trial frame had %s and left with EOFni", n, kinds[held_kind[n]]));
+      tb_fail($sformatf("held verdict, trial %0d: the trial frame of direction %s had %s and left with EOFni", n,
+                        dirs[held_dir].name, kinds[held_kind[n]]));
     held_hits = v;
   endtask
 
@@ -3515,11 +3522,14 @@ module fcj_lane_tb;
   endfunction
 
   task automatic test_held_verdict();
-    real held_low = 1.0e9, held_high = -1.0e9, victim_low = 1.0e9, victim_high = -1.0e9;
-    int victim_held = 0;
-    int count[3] = '{0, 0, 0};
+    real held_low = 1.0e9, held_high = -1.0e9;
+    real victim_low[2] = '{1.0e9, 1.0e9}, victim_high[2] = '{-1.0e9, -1.0e9};
+    int victim_held[2] = '{0, 0};
+    int count[2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+    int n = 0;
     longint jammed;
-    run_limit_ns = 200000.0;
+    bit [31:0] v;
+    run_limit_ns = 260000.0;
     initial_reset(0);
     read_jam_rules();
     write_rule(0, make_rule(0, 32'h01, 32'hFF, ACT_INVALIDATE, 0, 1, 0));
@@ -3528,6 +3538,7 @@ module fcj_lane_tb;
     feed_avoid = 1;
     feed_avoid_byte = 8'h01;
     feed_start(0);
+    feed_start(1);
     fork
       feed(0);
     join_none
@@ -3535,42 +3546,63 @@ module fcj_lane_tb;
     feeding[0] = 1;
     #1000;
 
-    for (int n = 0; n < HELD_TRIALS; n++) begin
+    for (; n < HELD_TRIALS; n++) begin
       held_trial(n, (n < HELD_COARSE) ? -70.0 + 8.0 * n : held_next_offset(n));
-      count[held_kind[n]]++;
+      count[0][held_kind[n]]++;
       if (held_kind[n] == 2 && held_offset[n] < held_low) held_low = held_offset[n];
       if (held_kind[n] == 2 && held_offset[n] > held_high) held_high = held_offset[n];
     end
 
     // Victim trials, with the trial header shut in and the victim's last header
     // pair swept over the same offsets against the opening request
-    for (int n = HELD_TRIALS; n < HELD_TRIALS + HELD_VICTIMS; n++) begin
-      held_trial(n, held_low + (held_high - held_low) * real'($urandom % 1001) / 1000.0, 1,
-                 held_low - 1.2 + (held_high - held_low + 2.4) * real'($urandom % 1001) / 1000.0);
-      count[held_kind[n]]++;
-      victim_held += (held_kind[n] == 2);
-      if (victim_offset[n] < victim_low) victim_low = victim_offset[n];
-      if (victim_offset[n] > victim_high) victim_high = victim_offset[n];
+    for (int d = 0; d < 2; d++) begin
+      if (d == 1) begin
+        feeding[0] = 0;
+        #1000;
+        write_rule(0, make_rule(0, 32'h01, 32'hFF, ACT_INVALIDATE, 0, 0, 1));
+        held_dir = 1;
+        reg_rd(R_HITS_BASE[1], v);
+        held_hits = v;
+
+        // Direction B's feeder starts only now, because a feeder wakes on every
+        // receive edge and costs run time even while it has nothing to send
+        fork
+          feed(1);
+        join_none
+        feeding[1] = 1;
+        #1000;
+      end
+      for (int k = 0; k < HELD_VICTIMS[d]; k++, n++) begin
+        held_trial(n, held_low + (held_high - held_low) * real'($urandom % 1001) / 1000.0, 1,
+                   held_low - 1.2 + (held_high - held_low + 2.4) * real'($urandom % 1001) / 1000.0);
+        count[d][held_kind[n]]++;
+        victim_held[d] += (held_kind[n] == 2);
+        if (victim_offset[n] < victim_low[d]) victim_low[d] = victim_offset[n];
+        if (victim_offset[n] > victim_high[d]) victim_high[d] = victim_offset[n];
+      end
     end
-    feeding[0] = 0;
+    feeding[1] = 0;
     settle();
 
-    tb_note($sformatf("held verdict: %0d trials without a verdict, %0d with a verdict before the gate shut, %0d held until it opened (trial header's last pair %0.1f to %0.1f ns after the GATE_CTRL request)",
-                      count[0], count[1], count[2], held_low, held_high));
-    tb_note($sformatf("held verdict: %0d of %0d victim trials held their verdict, the victim's last header pair %0.1f to %0.1f ns after the request that opens the gate",
-                      victim_held, HELD_VICTIMS, victim_low, victim_high));
-    if (count[2] == 0) tb_fail("held verdict: no trial had its verdict held by the shut gate");
-    if (victim_held == 0) tb_fail("held verdict: no victim trial had its verdict held by the shut gate");
-    if (dirs[0].eofni_unasked > 0)
-      tb_fail($sformatf("held verdict: %0d frames that no rule matches left with their EOF made EOFni, so a held verdict went to a frame other than its own",
-                        dirs[0].eofni_unasked));
-    read_counter(0, CNT_JAMMED, jammed);
-    if (jammed != count[1])
-      tb_fail($sformatf("held verdict: %0d frames counted jammed, %0d trial frames had their verdict in time", jammed,
-                        count[1]));
+    tb_note($sformatf("held verdict: direction A, %0d trials without a verdict, %0d with a verdict before the gate shut, %0d held until it opened (trial header's last pair %0.1f to %0.1f ns after the GATE_CTRL request)",
+                      count[0][0], count[0][1], count[0][2], held_low, held_high));
+    if (count[0][2] == 0) tb_fail("held verdict: no trial had its verdict held by the shut gate");
+    for (int d = 0; d < 2; d++) begin
+      tb_note($sformatf("held verdict: %0d of %0d victim trials of direction %s held their verdict, the victim's last header pair %0.1f to %0.1f ns after the request that opens the gate",
+                        victim_held[d], HELD_VICTIMS[d], dirs[d].name, victim_low[d], victim_high[d]));
+      if (victim_held[d] == 0)
+        tb_fail($sformatf("held verdict: no victim trial of direction %s had its verdict held by the shut gate", dirs[d].name));
+      if (dirs[d].eofni_unasked > 0)
+        tb_fail($sformatf("held verdict: %0d frames of direction %s that no rule matches left with their EOF made EOFni, so a held verdict went to a frame other than its own",
+                          dirs[d].eofni_unasked, dirs[d].name));
+      read_counter(d, CNT_JAMMED, jammed);
+      if (jammed != count[d][1])
+        tb_fail($sformatf("held verdict: %0d frames of direction %s counted jammed, %0d trial frames had their verdict in time",
+                          jammed, dirs[d].name, count[d][1]));
 
-    // Headers lost or held at the shut gate leave their frames late
-    dirs[0].model.unc[CNT_LATE] += feed_headers;
+      // Headers lost or held at the shut gate leave their frames late
+      dirs[d].model.unc[CNT_LATE] += feed_headers[d];
+    end
     check_stats(0);
     check_stats(1);
   endtask
@@ -3643,7 +3675,8 @@ module fcj_lane_tb;
     feed_avoid = 0;
     feed_avoid_byte = 0;
     feed_count = 0;
-    feed_headers = 0;
+    feed_headers = '{0, 0};
+    held_dir = 0;
     trial_pending = 0;
     trial_target = 0.0;
     trial_blk = -1;
