@@ -134,6 +134,16 @@ run.
      - 0 beyond stock
      - 74,227
      - 12,287
+   * - r13 (release 1.4)
+     - the six repairs laid out from RTL with the spare stage, built from a
+       clean checkout and signed off with the record written
+     - +21.2
+     - 0
+     - +4.5
+     - 0
+     - 0 beyond stock
+     - 75,559
+     - 12,448
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
@@ -148,7 +158,9 @@ as a functional ECO on release 1.1's database with its spare cells, release
 that failed on the way; r10, release 1.2 signed off, with the spare flops on
 free leaves and the whole record of the ECO; r11, the spent mark as a
 metal-only ECO on release 1.2's spare cells, with the layouts that failed on
-the way; r12, release 1.3 signed off from clean checkouts.
+the way; r12, release 1.3 signed off from clean checkouts; r13, release 1.4,
+the six repairs of release 1.3's defects in a new layout from RTL, with the
+attempts on the way.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench
