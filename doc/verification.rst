@@ -290,9 +290,8 @@ both passed.
 The jam limit
 -------------
 
-The jam limit of release 1.2 comes as an ECO, so its tests are part of the
-patch in eco/ and run on the patched copy of the sources that make builds in
-build/fcj_lane_eco1/src. The reference model keeps each rule's ``LIMIT`` and
+The jam limit's tests are in the lane bench, the model and the matcher's unit
+bench. The reference model keeps each rule's ``LIMIT`` and
 the count left, in one set for both directions, so a limited rule counts its
 verdicts in compare order over both. A spent rule passes its header on to the
 next rule, and ACTION reads back the count left.
@@ -322,21 +321,16 @@ Six wrong copies of the matcher were run against both benches, and each failed
 at least one: a count lowered with ``LIMIT`` at 0, no spent check for the
 header one cycle behind, a lowering that wins over a write, a verdict in the
 write's compare cycle that lowers the written count (the review's high
-finding, which the ECO's sign-off configuration also brings back as a fault),
+finding, which the sign-off configuration also brings back as a fault),
 a gate enable without the lowering, and fields that a core reset leaves. The
 lane bench caught two of them, and the unit bench all six.
 
-In runs r9 and r10 the ECO's sign-off ran the patched bench on the patched
-RTL, on its synthesized netlist and on the ECO's final netlist. Coverage was
-99.3% of lines and 97.7% of branches, and the mutant draw caught 27 of 30 and
-17 of 20, with the same six survivors as release 1.1's draw and none in the
-matcher; run r10's draw gave each mutant the same verdict as run r9's.
 
 The spent mark
 --------------
 
-The spent mark of release 1.3 comes as a second patch, so its tests run on
-the copy of both patches in build/fcj_lane_eco2/src. The model counts a mark
+The spent mark's tests are in the lane bench, the model and the matcher's
+unit bench. The model counts a mark
 for the verdict that takes a limited rule's count from 1 to 0 (four-rule build
 only), and gives it back with the count when a flush drops the header before
 it left the buffer.
@@ -379,7 +373,7 @@ Two wrong copies were run: a mark not qualified by the matcher's gate of the
 last edge fails the lane bench's GATE_CTRL sweep (``trig_out[4]`` high for
 the whole time the gate was shut), and a mark that ignores an ACTION write in
 the lowering cycle fails the unit bench at every seed. The sign-off
-configuration of release 1.3 brings back the review's high finding as a fault
+configuration brings back the review's high finding as a fault
 (a mark with every verdict of a limited rule), run on the lane bench.
 
 Assertions in the RTL
