@@ -320,8 +320,9 @@ taking tags. So the rewrite stage watches which tags of its direction the
 matcher holds, in its holding, select, compare and verdict registers. A frame
 that takes one of those tags marks it, and the verdict of that tag that comes
 next, which belongs to a frame that has passed as late or been flushed, is
-dropped. The mark is cleared once the matcher no longer holds the tag, and the
-new frame waits for its own verdict as usual.
+dropped. The mark is cleared by that verdict, or once the matcher no longer
+holds the tag, and the new frame waits for its own verdict as usual, also when
+its own header is already held behind the dropped verdict.
 For example, with back-to-back one-block frames a header held for 300 cycles
 sees its tag given to 25 later frames. Its verdict, pulse and hit count still
 come once the gate opens, and none of those frames is changed by it.

@@ -510,14 +510,16 @@ module fcj_rewrite (
 
   // A frame that takes a tag still held in the matcher has the verdict of an
   // earlier frame ahead of its own, which only a gate forced shut holds back
-  // that long. The tag is marked, so that verdict is dropped, and the mark
-  // clears once the matcher has passed the tag on.
+  // that long. The tag is marked, so that verdict is dropped. The mark clears
+  // with that verdict, since the frame's own header may already be held behind
+  // it, or once the matcher has passed the tag on.
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (!rst_n) begin
         stale_q[i] <= 1'b0;
       end else begin
-        stale_q[i] <= held_tags[i] && (stale_q[i] || ((start0 || start1) && !clear && (next_tag_q == i[3:0])));
+        stale_q[i] <= held_tags[i] && ((stale_q[i] && !(vrd_valid_q && (vrd_tag_q == i[3:0])))
+                                       || ((start0 || start1) && !clear && (next_tag_q == i[3:0])));
       end
     end
   end
