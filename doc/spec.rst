@@ -529,8 +529,8 @@ holds only their AND and the select across the block.
 * If the level is above 19 and the block is a fill block outside a frame, the
   block is deleted and counted.
 * If the level is below 15, the cycle has no block, and the stream is outside a
-  frame, a copy of the last fill block sent is inserted and counted. After a
-  reset or a flush that copy is IDLE, IDLE.
+  frame, a copy of the last fill block sent outside a frame is inserted and
+  counted. After a reset or a flush that copy is IDLE, IDLE.
 
 A block counts as fill after the discard and the R_RDY deletions, so a block
 whose R_RDY was deleted can take an insertion. The frame state that the
