@@ -670,3 +670,37 @@ together in one new layout from RTL.
        specification and the README name the flops, and the stuck-at faults
        of the reset release paths are left to a test of their own.
      - none; a known miss
+
+Defects of release 1.4
+----------------------
+
+A report on release 1.4 gave one defect of the held-verdict repair and one
+sign-off item. The rows continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 52
+     - A frame that took a held header's tag lost its own verdict when the
+       gate opened as its header arrived: its header entered the holding
+       register before the held verdict left the verdict register, so the
+       matcher held the tag without a break, the mark outlived the held
+       verdict and dropped the frame's own verdict too.
+     - minor
+     - Fixed in the RTL and the specification: the mark clears with the
+       verdict it drops, or once the matcher no longer holds the tag.
+     - the held_own_verdict test, in the regs run
+   * - 53
+     - The starting utilization is 55.0% against the plan's 53 +- 1.5%, and
+       the project's cell-mix check fails, while the README called the
+       design signed off.
+     - eased
+     - Listed: the cell mix stands in signoff/pending with its figure, and
+       the README says that the design is not signed off while it fails.
+     - the cell-mix check

@@ -206,8 +206,8 @@ limits. A run ends in ``BENCH PASS`` only when every test in it passed, and in
          A and 30 in direction B. For the second set rule 0 is moved to
          direction B and the offsets found in direction A are kept, and
          direction B is checked in the same way
-   * - ``+test=regs,action_swap +seed=1``
-     - two tests in turn
+   * - ``+test=regs,action_swap,held_own_verdict +seed=1``
+     - three tests in turn
 
        * ``regs``: register map, every counter 0 after reset, a rule's ACTION
          written ahead of its masks and values, gated regions, forced gates,
@@ -221,6 +221,18 @@ limits. A run ends in ``BENCH PASS`` only when every test in it passed, and in
          discarded whole or unchanged, none with its CRC word inverted, and
          rule 0's hit counter, the jammed counter and ``trig_out[0]`` must each
          count exactly the frames discarded
+       * ``held_own_verdict``: the held_verdict test's traffic and trials,
+         with rule 0 invalidating header byte 0 = 1 and rule 1 discarding
+         header byte 0 = 2, which no other frame carries. 40 trials find the
+         offsets at which the shut gate holds the trial header; then 40
+         victim trials in direction A and 30 in direction B (both rules moved
+         there) give the frame that takes the trial's tag again header byte
+         0 = 2 and place its last header pair against the request that opens
+         the gate, so that its own verdict comes 1 to 3 core cycles behind
+         the held one in some of them. A victim whose own verdict comes (its
+         pulse on ``trig_out[1]``) must leave discarded whole, and one without
+         it unchanged; rule 1's hit counter and the jammed counter must count
+         exactly the victims discarded
    * - ``+test=fifo``
      - longest frames with an insert rule of N = 15 and two deletable fill
        blocks in each gap, receive and transmit clocks 200 ppm apart both
@@ -439,6 +451,11 @@ design, and are open.
   (40 in direction A, 30 in direction B),
   and only trials whose header waits in the holding or select register test
   the select stage's held tag.
+* The held_own_verdict test's victims get their own verdict right behind the
+  held one, 1 to 3 core cycles after it, in 9 of its 40 trials in direction A
+  and 4 of 30 in direction B at seed 1; the other victims' headers met the
+  shut gate or were compared after the held verdict had passed. It runs at
+  nominal clocks only.
 
 * The top-level bench sees a corrupt-CRC block wait for its EOF and leave
   inverted only for gaps of 5 to about 9 pairs. From about 10 pairs the

@@ -231,6 +231,7 @@ module fcj_lane_tb;
   longint rule_line_at[$];
   longint mark_line_at[$];
   longint witness_at[$];
+  longint own_line_at[$];
 
   always @(negedge core_clk) begin
     core_cycles++;
@@ -240,6 +241,7 @@ module fcj_lane_tb;
       if (trig_out[mark_rule] === 1'b1) rule_line_at.push_back(core_cycles);
       if (trig_out[4 + mark_rule] === 1'b1) mark_line_at.push_back(core_cycles);
       if (trig_out[witness_line] === 1'b1) witness_at.push_back(core_cycles);
+      if (trig_out[1] === 1'b1) own_line_at.push_back(core_cycles);
     end
     if (tx_checks && !tx_in_reset && core_rst_n === 1'b1 && $isunknown(trig_out))
       tb_fail("trig_out unknown");
@@ -1167,6 +1169,7 @@ module fcj_lane_tb;
       rule_line_at.delete();
       mark_line_at.delete();
       witness_at.delete();
+      own_line_at.delete();
     end
     mark_watch = open;
   endtask
@@ -3212,6 +3215,10 @@ module fcj_lane_tb;
   int feed_one_block = 0;
   bit feed_avoid = 0;
   bit [7:0] feed_avoid_byte = 0;
+  // In the own-verdict trials the victim's header is one that rule 1 discards,
+  // and no other frame has it
+  localparam bit [7:0] OWN_BYTE = 8'h02;
+  bit own_trials = 0;
   bit feed_count = 0;
   longint feed_headers[2] = '{0, 0};
 
@@ -3237,7 +3244,7 @@ module fcj_lane_tb;
   function automatic bit [7:0] feed_byte0();
     bit [7:0] b;
     do b = 8'($urandom);
-    while (feed_avoid && b == feed_avoid_byte);
+    while (feed_avoid && (b == feed_avoid_byte || (own_trials && b == OWN_BYTE)));
     return b;
   endfunction
 
@@ -3307,7 +3314,7 @@ module fcj_lane_tb;
       due = 11 - int'((dirs[held_dir].frames_made - trial_frame) % 12);
       if (word_pin_time(fall, words + 8) >= victim_target - half) begin
         if (due == 0) begin
-          feed_frame(held_dir, 1, 0, urange(0, feed_pay_max), feed_byte0(), 0);
+          feed_frame(held_dir, 1, 0, urange(0, feed_pay_max), own_trials ? OWN_BYTE : feed_byte0(), 0);
           victim_blk = dirs[held_dir].blk_idx + (words + 8) / 2;
         end
         victim_pending = 0;
@@ -3442,15 +3449,20 @@ module fcj_lane_tb;
   real held_offset[HELD_ALL];
   real victim_offset[HELD_ALL];
   longint held_hits = 0;
+  // Own-verdict trials: whether the victim's own verdict came, and its lag
+  // behind the held verdict in core cycles
+  bit own_came[HELD_ALL];
+  longint own_lag[HELD_ALL];
 
   // Kind 0: no verdict, 1: verdict before the gate shut, 2: verdict after it opened
   task automatic held_trial(int n, real offset, bit victim = 0, real victim_lead = 0.0);
     string kinds[3] = '{"no verdict", "a verdict before the gate shut", "a verdict held until the gate opened"};
     real t_request, t_open;
-    longint alt0, open_cycle, invalidated;
+    longint alt0, open_cycle, invalidated, dropped0, dropped;
     bit [31:0] v;
     int pulses;
     alt0 = dirs[held_dir].alt_used;
+    dropped0 = dirs[held_dir].either_dropped;
     mark_window(1);
     feed_count = 1;
 
@@ -3499,6 +3511,24 @@ module fcj_lane_tb;
       tb_fail($sformatf("held verdict, trial %0d: the trial frame of direction %s had %s and left with EOFni", n,
                         dirs[held_dir].name, kinds[held_kind[n]]));
     held_hits = v;
+
+    // The victim's own verdict, shown by its pulse on trig_out[1], discards it,
+    // whatever came ahead of it; without that pulse it passes unchanged
+    if (own_trials && victim) begin
+      dropped = dirs[held_dir].either_dropped - dropped0;
+      own_came[n] = own_line_at.size() > 0;
+      own_lag[n] = (own_came[n] && pulses > 0) ? own_line_at[0] - rule_line_at[0] : 0;
+      if (own_line_at.size() > 1)
+        tb_fail($sformatf("held own verdict, trial %0d: %0d pulses on trig_out[1] for the one victim frame of direction %s",
+                          n, own_line_at.size(), dirs[held_dir].name));
+      if (own_came[n] && dropped != 1)
+        tb_fail($sformatf("held own verdict, trial %0d: the victim frame of direction %s had its own verdict (trig_out[1] at core cycle %0d, the trial frame's held verdict %s) and was not discarded",
+                          n, dirs[held_dir].name, own_line_at[0],
+                          (pulses > 0) ? $sformatf("at %0d", rule_line_at[0]) : "not seen"));
+      if (!own_came[n] && dropped != 0)
+        tb_fail($sformatf("held own verdict, trial %0d: %0d frames of direction %s left discarded whole, though the victim's verdict did not come",
+                          n, dropped, dirs[held_dir].name));
+    end
   endtask
 
   // After the coarse steps, offsets are drawn across the held trials seen so far
@@ -3607,10 +3637,121 @@ module fcj_lane_tb;
     check_stats(1);
   endtask
 
+  // Own verdict behind a held one. As in the victim trials of the held verdict
+  // test, the trial frame's header is held by the shut gate and the last frame
+  // to take its tag again, the victim, is placed against the request that opens
+  // the gate. Here the victim's header is one that rule 1 discards, in the same
+  // direction, so that in some trials the victim's header is held behind the
+  // trial frame's verdict. That verdict comes first and goes to no frame; the
+  // victim's own verdict, when it comes, discards the victim. The model keeps
+  // every victim and takes one that leaves discarded whole as one whose own
+  // verdict came. The trials run in both directions, whose rewrite stages are
+  // their own, with both rules moved to direction B for the second half.
+
+  localparam int OWN_SEARCH = 40;
+  localparam int OWN_VICTIMS[2] = '{40, 30};
+
+  task automatic own_rules(int d);
+    write_rule(0, make_rule(0, 32'h01, 32'hFF, ACT_INVALIDATE, 0, d == 0, d == 1));
+    write_rule(1, make_rule(0, 32'(OWN_BYTE), 32'hFF, ACT_DISCARD, 0, d == 0, d == 1));
+    for (int m = 0; m < 2; m++) dirs[m].model.rules[1].enable = 0;
+  endtask
+
+  task automatic test_held_own_verdict();
+    real held_low = 1.0e9, held_high = -1.0e9;
+    int came[2] = '{0, 0}, behind[2] = '{0, 0}, discarded[2] = '{0, 0};
+    longint lag_lo[2] = '{1000, 1000}, lag_hi[2] = '{-1000, -1000};
+    int count[2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+    int n = 0;
+    longint jammed;
+    bit [31:0] v;
+    run_limit_ns = 200000.0;
+    initial_reset(0);
+    read_jam_rules();
+    own_trials = 1;
+    own_rules(0);
+    feed_pay_max = 4;
+    feed_one_block = 700;
+    feed_avoid = 1;
+    feed_avoid_byte = 8'h01;
+    dirs[0].either_discard = 1;
+    dirs[1].either_discard = 1;
+    feed_start(0);
+    feed_start(1);
+    fork
+      feed(0);
+    join_none
+    #400;
+    feeding[0] = 1;
+    #1000;
+
+    // The offsets at which the shut gate holds the trial header, found anew
+    for (; n < OWN_SEARCH; n++) begin
+      held_trial(n, (n < HELD_COARSE) ? -70.0 + 8.0 * n : held_next_offset(n));
+      count[0][held_kind[n]]++;
+      if (held_kind[n] == 2 && held_offset[n] < held_low) held_low = held_offset[n];
+      if (held_kind[n] == 2 && held_offset[n] > held_high) held_high = held_offset[n];
+    end
+    if (held_high < held_low) tb_fail("held own verdict: no trial had its verdict held by the shut gate");
+
+    for (int d = 0; d < 2; d++) begin
+      if (d == 1) begin
+        feeding[0] = 0;
+        #1000;
+        own_rules(1);
+        held_dir = 1;
+        reg_rd(R_HITS_BASE[1], v);
+        held_hits = v;
+        fork
+          feed(1);
+        join_none
+        feeding[1] = 1;
+        #1000;
+      end
+      for (int k = 0; k < OWN_VICTIMS[d]; k++, n++) begin
+        held_trial(n, held_low + (held_high - held_low) * real'($urandom % 1001) / 1000.0, 1,
+                   held_low - 1.2 + (held_high - held_low + 2.4) * real'($urandom % 1001) / 1000.0);
+        count[d][held_kind[n]]++;
+        if (own_came[n]) came[d]++;
+        if (own_came[n] && held_kind[n] == 2) begin
+          behind[d]++;
+          if (own_lag[n] < lag_lo[d]) lag_lo[d] = own_lag[n];
+          if (own_lag[n] > lag_hi[d]) lag_hi[d] = own_lag[n];
+        end
+      end
+    end
+    feeding[1] = 0;
+    settle();
+
+    for (int d = 0; d < 2; d++) begin
+      discarded[d] = int'(dirs[d].either_dropped);
+      tb_note($sformatf("held own verdict: direction %s, %0d victim trials, %0d victims had their own verdict, %0d of them after the trial frame's held verdict (%0d to %0d core cycles behind it), %0d victims discarded",
+                        dirs[d].name, OWN_VICTIMS[d], came[d], behind[d], lag_lo[d], lag_hi[d], discarded[d]));
+      if (behind[d] == 0)
+        tb_fail($sformatf("held own verdict: no victim of direction %s had its own verdict right behind a held one", dirs[d].name));
+      if (discarded[d] != came[d])
+        tb_fail($sformatf("held own verdict: %0d victims of direction %s had their own verdict, %0d frames left discarded whole",
+                          came[d], dirs[d].name, discarded[d]));
+      if (dirs[d].eofni_unasked > 0)
+        tb_fail($sformatf("held own verdict: %0d frames of direction %s that no rule matches left with their EOF made EOFni",
+                          dirs[d].eofni_unasked, dirs[d].name));
+      read_counter(d, CNT_JAMMED, jammed);
+      if (jammed != count[d][1] + discarded[d])
+        tb_fail($sformatf("held own verdict: %0d frames of direction %s counted jammed, %0d trial frames had their verdict in time and %0d victims were discarded",
+                          jammed, dirs[d].name, count[d][1], discarded[d]));
+      dirs[d].model.cnt[CNT_JAMMED] += discarded[d];
+      dirs[d].model.hits[1] += discarded[d];
+      dirs[d].model.unc[CNT_LATE] += feed_headers[d];
+    end
+    check_stats(0);
+    check_stats(1);
+  endtask
+
   function automatic bit known_test(string name);
     case (name)
       "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs",
-      "fifo", "rx_reset_link_up", "lone_sof", "eof_sof_abort", "action_swap", "held_verdict": return 1;
+      "fifo", "rx_reset_link_up", "lone_sof", "eof_sof_abort", "action_swap", "held_verdict",
+      "held_own_verdict": return 1;
       default: return 0;
     endcase
   endfunction
@@ -3682,6 +3823,7 @@ module fcj_lane_tb;
     trial_blk = -1;
     trial_pin = 0.0;
     held_hits = 0;
+    own_trials = 0;
     run_limit_ns = 200000.0;
     test_closed = 0;
 
@@ -3939,6 +4081,15 @@ module fcj_lane_tb;
     @(test_go);
     if (test_now == "held_verdict") begin
       test_held_verdict();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "held_own_verdict") begin
+      test_held_own_verdict();
       disable fork;
       test_running = 0;
     end
