@@ -276,7 +276,7 @@ view-check-selftest: $(VIEWS_WORK)/liberty_against_routed_ss.rst
 
 # The abstract and the Liberty are committed in views/, and sign-off compares them with the ones just
 # built ([[rebuilt]]). After a change of the layout: make update-views, and commit the copies. The
-# views of earlier releases stand in views/release_1_1 to views/release_1_3.
+# views of earlier releases stand in views/release_1_1 to views/release_1_4.
 COMMITTED_VIEWS = $(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib)
 
 VIEWS_DIR ?= views
