@@ -6,6 +6,25 @@ ASAP7. Four lanes sit side by side on the exerciser ASIC, one for each in-line
 port pair. This note gives what the chip needs to place, feed, clock and time
 the block, and which views it gets.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 repairs one defect of release 1.4's rewrite stage
+(specification, Verdicts and the matcher, as it now stands): a frame that
+takes the tag of a header held behind a forced-shut gate keeps its own
+verdict, also when its own header reaches the matcher before the held
+verdict has left it. No port, register or timing rule of the interface
+changes.
+
+The block is laid out again from RTL. The abstract is byte for byte release
+1.4's: the outline and every pin stand where they stood. The three Liberty
+files are new. Against release 1.4's, the mean latency at SS of
+``core_clk`` is 4.4 ps later, of ``rxa_clk`` 12.0 ps later, of ``rxb_clk``
+22.8 ps earlier, of ``tx_clk`` 14.3 ps later, and of ``cfg_clk`` 0.6 ps
+later. The 736 spare cells are placed again, in the same groups, and none is
+in use. The tables of clock latency, port timing and spare groups come from
+run r14's database.
+
 Changes in release 1.4
 ----------------------
 
@@ -26,8 +45,7 @@ repairs. The 736 spare cells are placed again, in the same groups, and none is
 in use (Spare cells). Against release 1.3's Liberty, the mean latency at SS of
 ``core_clk`` is 0.8 ps earlier, of ``rxa_clk`` 17.6 ps earlier, of
 ``rxb_clk`` unchanged and of ``tx_clk`` 20.8 ps earlier, and ``cfg_clk`` moves
-by 0.2 ps. The tables of clock latency and of port timing come from run
-r13's database.
+by 0.2 ps.
 
 Changes in release 1.3
 ----------------------
@@ -130,12 +148,13 @@ and 0 C.
      - the block's own constraints of both modes, written out as sign-off
        reads them
 
-The abstract and the three Liberty files of release 1.4 are also committed
+The abstract and the three Liberty files of release 1.5 are also committed
 in views/. Their first line says that ``make handoff`` wrote them, and the
 sign-off checks that they equal the ones just built. After a change of the
 layout, ``make update-views`` copies the new ones there to be committed.
-Release 1.3's abstract, which releases 1.1 and 1.2 share, and its Liberty
-stand in views/release_1_3, and the Liberty of releases 1.2 and 1.1 in
+Release 1.4's abstract, which is release 1.5's, and its Liberty stand in
+views/release_1_4, release 1.3's abstract, which releases 1.1 and 1.2 share,
+and its Liberty in views/release_1_3, and the Liberty of releases 1.2 and 1.1 in
 views/release_1_2 and views/release_1_1. GDS, netlists, SPEF and constraints
 are built and never committed.
 
@@ -256,7 +275,7 @@ and the uncertainty is what the clock's jitter may take of it.
 The Liberty gives each clock pin its latency to the registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derate. With
 the block's 5% derates they come to the figures below, from the clock pin, on
-run r13's database, release 1.4's (``make view-doc RUN=r13``). The mean is that of early and late arrival over the
+run r14's database, release 1.5's (``make view-doc RUN=r14``). The mean is that of early and late arrival over the
 clock's flops, from which the trigger bus and register port budgets count.
 
 .. include:: latency.rst
@@ -359,8 +378,8 @@ routed timing of the same ports, from a timing session on the final layout
 with the SS SPEF and the same constraints as the Liberty (the mission
 constraints without port drivers). Every figure counts from the clock edge at
 its pin, for an ideal edge at each pin and the port's 4 fF load. The table
-comes from ``make view-check`` on run r13's database (release 1.4's, written
-out by ``make view-doc RUN=r13``). For each group it
+comes from ``make view-check`` on run r14's database (release 1.5's, written
+out by ``make view-doc RUN=r14``). For each group it
 gives the port whose routed figure is worst, and the widest residual over all
 ports of the group.
 
@@ -373,12 +392,12 @@ and 10 ps of hold on each), since the chip adds its own. Its clock-to-output
 arcs and clock tree paths carry no derate, since the chip's timing derates
 them as cell delays, while the checks already hold the block's derates. With
 the uncertainty added and the 5% derates applied, the Liberty meets the routed
-timing within 0.8 ps on run r13's database. The rest is the interpolation of
+timing within the check's 1.0 ps on run r14's database. The rest is the interpolation of
 the output tables at the port's own capacitance and the 4 fF load (on run
 r8's database, 11.4 fF at ``txa_data[51]``, whose residual was the widest).
-The same check passes at TT (within 0.6 ps) and FF (0.4 ps) on run r13's
-database, and the TT Liberty set against the SS timing failed it there, with
-1,246 figures more than 1.0 ps off (``make view-check-selftest``).
+The same check passes at TT and FF on run r14's database, and the TT Liberty
+set against the SS timing failed it there, with 1,261 figures more than
+1.0 ps off (``make view-check-selftest``).
 
 Sign-off's own constraints add a ``BUFx2_ASAP7_75t_L`` driver at each input,
 which the views leave out, so that the chip counts its own drivers alone. On
