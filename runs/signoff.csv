@@ -7,20 +7,20 @@ fcj_lane,bench_workload_end_ns,62743
 fcj_lane,bench_workload_frames,1973
 fcj_lane,bench_workload_start_ns,4743
 fcj_lane,bench_zero_delay_latency_ns,53.53
-fcj_lane,cell_area_um2,12448
-fcj_lane,cell_power_mw,22.0464
+fcj_lane,cell_area_um2,12407.6
+fcj_lane,cell_power_mw,21.8361
 fcj_lane,core_area_um2,28219.3
 fcj_lane,die_area_um2,29719.3
 fcj_lane,excepted_endpoints,16558
 fcj_lane,exceptions,22
-fcj_lane,hold_slack_ns,0.004515
+fcj_lane,hold_slack_ns,0.004964
 fcj_lane,max_delays_ns,1
 fcj_lane,period_ns,1
-fcj_lane,power_mw,70.544
-fcj_lane,setup_slack_ns,0.021247
-fcj_lane,synth_cells,61280
+fcj_lane,power_mw,70.3379
+fcj_lane,setup_slack_ns,0.041326
+fcj_lane,synth_cells,61179
 fcj_lane,timed_endpoints,77592
-fcj_lane,wire_length_um,605379
+fcj_lane,wire_length_um,590932
 fcj_lane_eco1,bench_core_blocks_per_kcycle,1000
 fcj_lane_eco1,bench_cycles,60000
 fcj_lane_eco1,bench_idle_end_ns,13043
