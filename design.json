@@ -97,7 +97,7 @@
       "+test=rate",
       "+test=resets,rx_reset_link_up +seed=53",
       "+test=idle,held_verdict +seed=1",
-      "+test=regs,action_swap,held_own_verdict +seed=1",
+      "+test=regs,action_swap,held_own_verdict,read_wdata +seed=1",
       "+test=fifo"
     ],
     "timescale": "1ns/1ps"

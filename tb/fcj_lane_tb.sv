@@ -2642,6 +2642,84 @@ module fcj_lane_tb;
   endtask
 
 
+  // Reads with data on the write lines: a read leaves every read-write register
+  // as it was and pulses no trigger line, whatever reg_wdata carries. Each
+  // register is written, then read twice with the complement of the written
+  // value on reg_wdata, so a read that writes shows in the second read.
+  task automatic read_twice(bit [15:0] addr, bit [31:0] written, bit [31:0] expected, bit [31:0] mask, string name);
+    bit [31:0] v;
+    for (int k = 1; k <= 2; k++) begin
+      reg_access(0, addr, ~written, v);
+      if ((v & mask) != (expected & mask))
+        tb_fail($sformatf("%s (%04h): read %0d with write data %08h gave %08h, expected %08h (mask %08h)",
+                          name, addr, k, ~written, v, expected, mask));
+    end
+  endtask
+
+  task automatic test_read_wdata();
+    bit [31:0] v;
+    bit [31:0] scratch_pats[4] = '{32'hA5A5_5A5A, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0000};
+    bit [31:0] gate_pats[2] = '{32'h0000_005A, 32'h0000_0000};
+    bit [31:0] rate_pats[2] = '{32'h0000_0001, 32'h0000_0002};
+    int delay_pats[2] = '{341, 5};
+    run_limit_ns = 100000.0;
+    initial_reset(0);
+
+    // Global registers, links down
+    foreach (scratch_pats[i]) begin
+      reg_wr(R_SCRATCH, scratch_pats[i]);
+      read_twice(R_SCRATCH, scratch_pats[i], scratch_pats[i], 32'hFFFF_FFFF, "SCRATCH");
+    end
+    foreach (gate_pats[i]) begin
+      reg_wr(R_GATE_CTRL, gate_pats[i]);
+      read_twice(R_GATE_CTRL, gate_pats[i], gate_pats[i], 32'h0000_00FF, "GATE_CTRL");
+    end
+    foreach (rate_pats[i]) begin
+      reg_wr(R_RATE_CTRL, rate_pats[i]);
+      read_twice(R_RATE_CTRL, rate_pats[i], rate_pats[i], 32'h0000_0003, "RATE_CTRL");
+    end
+    reg_wr(R_RATE_CTRL, 0);
+    for (int i = 0; i < 8; i++) trig_count[i] = 0;
+    trig_counting = 1;
+    reg_access(0, R_TRIG_SW, 32'hFFFF_FFFF, v);
+    #50;
+    trig_counting = 0;
+    if (v != 0) tb_fail($sformatf("TRIG_SW read with write data FFFFFFFF gave %08h, not 0", v));
+    for (int i = 0; i < 8; i++)
+      if (trig_count[i] != 0)
+        tb_fail($sformatf("TRIG_SW read with write data FFFFFFFF: trig_out[%0d] high for %0d cycles", i, trig_count[i]));
+
+    // DELAY of each direction
+    for (int d = 0; d < 2; d++)
+      foreach (delay_pats[i]) begin
+        set_delay(d, delay_pats[i]);
+        read_twice(R_DIR_BASE[d] + 16'h1, delay_pats[i], delay_pats[i], 32'h0000_03FF,
+                   $sformatf("DELAY of direction %s", dirs[d].name));
+      end
+
+    // Values, masks and ACTION of the first and the last rule
+    read_jam_rules();
+    for (int r = 0; r < jam_rules; r += (jam_rules - 1)) begin
+      for (int i = 0; i < 6; i++) begin
+        bit [31:0] value = 32'h1234_5678 ^ (32'h0101_0101 * (i + 1)) ^ r;
+        bit [31:0] mask = 32'hC3A5_0F96 ^ (32'h0011_0011 * (i + 1)) ^ r;
+        reg_wr(R_RULE_BASE + 16'(32 * r + i), value);
+        reg_wr(R_RULE_BASE + 16'(32 * r + 8 + i), mask);
+        read_twice(R_RULE_BASE + 16'(32 * r + i), value, value, 32'hFFFF_FFFF, $sformatf("rule %0d VALUE%0d", r, i));
+        read_twice(R_RULE_BASE + 16'(32 * r + 8 + i), mask, mask, 32'hFFFF_FFFF, $sformatf("rule %0d MASK%0d", r, i));
+      end
+      reg_wr(R_RULE_BASE + 16'(32 * r + 16), 32'h0000_B6A5);
+      read_twice(R_RULE_BASE + 16'(32 * r + 16), 32'h0000_B6A5, 32'h0000_B6A5, 32'h0000_F7F7, $sformatf("rule %0d ACTION", r));
+      for (int i = 0; i < 6; i++) begin
+        reg_wr(R_RULE_BASE + 16'(32 * r + i), 0);
+        reg_wr(R_RULE_BASE + 16'(32 * r + 8 + i), 0);
+      end
+      reg_wr(R_RULE_BASE + 16'(32 * r + 16), 0);
+      if (jam_rules == 1) break;
+    end
+  endtask
+
+
   // Transmit FIFO: the interface's ready pattern at its worst place, and a one-pair
   // receive gap with the FIFO at its lowest level in traffic
 
@@ -3751,7 +3829,7 @@ module fcj_lane_tb;
     case (name)
       "workload", "capacity", "latency", "delays", "jam", "linkloss", "late", "rate", "resets", "idle", "regs",
       "fifo", "rx_reset_link_up", "lone_sof", "eof_sof_abort", "action_swap", "held_verdict",
-      "held_own_verdict": return 1;
+      "held_own_verdict", "read_wdata": return 1;
       default: return 0;
     endcase
   endfunction
@@ -4090,6 +4168,15 @@ module fcj_lane_tb;
     @(test_go);
     if (test_now == "held_own_verdict") begin
       test_held_own_verdict();
+      disable fork;
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_now == "read_wdata") begin
+      test_read_wdata();
       disable fork;
       test_running = 0;
     end
