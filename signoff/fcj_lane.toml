@@ -313,3 +313,9 @@ says = "unit: 1 of 1 benches failed"
 patch = "tests/faults/mark_every_verdict.patch"
 command = "make lane-random-start LANE_DIR=build/lane_fault LANE_RUN=+test=jam LANE_SEEDS=1"
 says = "lane-random-start: 1 of 1 seeds failed"
+
+# A read of SCRATCH that loads the register with the read's write data: its write decode with the
+# address term ORed in place of ANDed. Caught by the read_wdata test of the regs run.
+[[fault]]
+patch = "tests/faults/scratch_write_on_read.patch"
+fails = "bench"
