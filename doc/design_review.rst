@@ -704,3 +704,32 @@ sign-off item. The rows continue the numbering above.
      - Listed: the cell mix stands in signoff/pending with its figure, and
        the README says that the design is not signed off while it fails.
      - the cell-mix check
+
+Test gaps of release 1.5
+------------------------
+
+A report on release 1.5 gave a one-line fault that passed every test that CI
+runs. The RTL decodes the register correctly and is not changed; the row
+gives the test that catches the fault. The rows continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 54
+     - SCRATCH's write decode with its address term ORed in place of ANDed
+       (``global_access_q && bus_write || (bus_addr == 12'h001)``) loads
+       SCRATCH with the write data of a read of it, which the next read
+       returns at the ports. The bench's reads carried 0 on ``reg_wdata`` and no test read SCRATCH
+       twice without a write between, so no run failed.
+     - minor
+     - A test: read_wdata reads every read-write register twice with the
+       complement of its value on ``reg_wdata`` and a read of TRIG_SW with
+       every write data bit at 1. The fault is a fault entry of the
+       sign-off (tests/faults/scratch_write_on_read.patch).
+     - the read_wdata test, in the regs run; the sign-off's faults check

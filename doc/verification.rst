@@ -206,8 +206,8 @@ limits. A run ends in ``BENCH PASS`` only when every test in it passed, and in
          A and 30 in direction B. For the second set rule 0 is moved to
          direction B and the offsets found in direction A are kept, and
          direction B is checked in the same way
-   * - ``+test=regs,action_swap,held_own_verdict +seed=1``
-     - three tests in turn
+   * - ``+test=regs,action_swap,held_own_verdict,read_wdata +seed=1``
+     - four tests in turn
 
        * ``regs``: register map, every counter 0 after reset, a rule's ACTION
          written ahead of its masks and values, gated regions, forced gates,
@@ -233,6 +233,15 @@ limits. A run ends in ``BENCH PASS`` only when every test in it passed, and in
          pulse on ``trig_out[1]``) must leave discarded whole, and one without
          it unchanged; rule 1's hit counter and the jammed counter must count
          exactly the victims discarded
+       * ``read_wdata``: reads with data on the write lines, links down.
+         SCRATCH (four values), GATE_CTRL, RATE_CTRL, DELAY of each
+         direction (two values each), and the six values, six masks and
+         ACTION of the first and the last rule are each written and then
+         read twice with the complement of the written value on
+         ``reg_wdata``. Both reads must return the written value (within
+         the register's bits), so a read that writes the register shows in
+         the second. A read of TRIG_SW with every write data bit at 1 must
+         return 0 and pulse no ``trig_out`` line
    * - ``+test=fifo``
      - longest frames with an insert rule of N = 15 and two deletable fill
        blocks in each gap, receive and transmit clocks 200 ppm apart both
@@ -451,6 +460,14 @@ design, and are open.
   (40 in direction A, 30 in direction B),
   and only trials whose header waits in the holding or select register test
   the select stage's held tag.
+* Outside the read_wdata test the bench's reads carry 0 on ``reg_wdata``,
+  or, in the resets test's reads in the first cfg cycle after a reset, the
+  data of the access before. The read_wdata test reads the read-write
+  registers and TRIG_SW with other write data, but not DIR_CTRL or
+  STATS_CTRL: a read of DIR_CTRL that flushed its direction with the links
+  down, or a read of STATS_CTRL that cleared the counters while they hold 0,
+  would change nothing that the test reads. Only the first and the last rule
+  are read that way.
 * The held_own_verdict test's victims get their own verdict right behind the
   held one, 1 to 3 core cycles after it, in 9 of its 40 trials in direction A
   and 4 of 30 in direction B at seed 1; the other victims' headers met the
