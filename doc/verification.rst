@@ -547,9 +547,9 @@ design, and are open.
   so it does not count them; they are a known miss of scan (integration
   notes, Test).
 * Mutants that survive the draw on the current RTL (28 of 30 and 17 of 20
-  caught in run r14's sign-off, the same survivors as in run r13's, where
-  release 1.0's draw caught 26 and 19;
-  without the held_verdict test's victim trials the draw caught 26 of 30). The
+  caught in run r14's and run r15's sign-offs, the same survivors as in run
+  r13's, where release 1.0's draw caught 26 and 19; without the
+  held_verdict test's victim trials the draw caught 26 of 30). The
   draw runs the lane bench alone, since an extra bench must have the lane as
   its top and may not reach inside it. So a unit bench that forces flops
   cannot answer a survivor there. Each survivor below is out of reach of any

@@ -154,6 +154,17 @@ run.
      - 0 beyond stock
      - 75,118
      - 12,408
+   * - r15 (release 1.5's design, read_wdata test)
+     - GDS, full sign-off in the workspace from an empty build folder, with
+       the bench's read_wdata test and 13 fault entries; views and picture
+       byte for byte release 1.5's
+     - +41.3
+     - 0
+     - +5.0
+     - 0
+     - 0 beyond stock
+     - 75,118
+     - 12,408
 
 Records, one a run: r1, the first synthesis and placement, which set
 ``JAM_RULES``; r2, the deeper transmit FIFO and 4 rules; r3, the first routed
@@ -171,7 +182,9 @@ metal-only ECO on release 1.2's spare cells, with the layouts that failed on
 the way; r12, release 1.3 signed off from clean checkouts; r13, release 1.4,
 the six repairs of release 1.3's defects in a new layout from RTL, with the
 attempts on the way; r14, release 1.5, the repair of the held-verdict mark in
-a new layout from RTL, with the cell mix listed as open.
+a new layout from RTL, with the cell mix listed as open; r15, release 1.5's
+design signed off again with the bench's read_wdata test and the SCRATCH
+write-decode fault entry.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench
