@@ -728,8 +728,10 @@ gives the test that catches the fault. The rows continue the numbering above.
        returns at the ports. The bench's reads carried 0 on ``reg_wdata`` and no test read SCRATCH
        twice without a write between, so no run failed.
      - minor
-     - A test: read_wdata reads every read-write register twice with the
-       complement of its value on ``reg_wdata`` and a read of TRIG_SW with
-       every write data bit at 1. The fault is a fault entry of the
-       sign-off (tests/faults/scratch_write_on_read.patch).
+     - A test: read_wdata reads the global read-write registers (SCRATCH,
+       GATE_CTRL, RATE_CTRL), each direction's DELAY and the first and the
+       last rule's values, masks and ACTION twice with the complement of
+       the written value on ``reg_wdata``, and TRIG_SW with every write
+       data bit at 1. The fault is a fault entry of the sign-off
+       (tests/faults/scratch_write_on_read.patch).
      - the read_wdata test, in the regs run; the sign-off's faults check

@@ -239,8 +239,8 @@ Clocks
 ------
 
 All five clocks are asynchronous to each other, and every crossing inside the
-block is synchronized. The block was signed off at the periods and with the
-uncertainties below. The period is the shortest that the chip may deliver,
+block is synchronized. The sign-off checks the block at the periods and with
+the uncertainties below. The period is the shortest that the chip may deliver,
 and the uncertainty is what the clock's jitter may take of it.
 
 .. list-table::

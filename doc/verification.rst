@@ -462,12 +462,12 @@ design, and are open.
   the select stage's held tag.
 * Outside the read_wdata test the bench's reads carry 0 on ``reg_wdata``,
   or, in the resets test's reads in the first cfg cycle after a reset, the
-  data of the access before. The read_wdata test reads the read-write
-  registers and TRIG_SW with other write data, but not DIR_CTRL or
-  STATS_CTRL: a read of DIR_CTRL that flushed its direction with the links
-  down, or a read of STATS_CTRL that cleared the counters while they hold 0,
-  would change nothing that the test reads. Only the first and the last rule
-  are read that way.
+  data of the access before. The read_wdata test reads the global
+  read-write registers, each DELAY, the first and the last rule's registers
+  and TRIG_SW with other write data; it reads no other rule that way, and
+  neither DIR_CTRL nor STATS_CTRL: a read of DIR_CTRL that flushed its
+  direction with the links down, or a read of STATS_CTRL that cleared the
+  counters while they hold 0, would change nothing that the test reads.
 * The held_own_verdict test's victims get their own verdict right behind the
   held one, 1 to 3 core cycles after it, in 9 of its 40 trials in direction A
   and 4 of 30 in direction B at seed 1; the other victims' headers met the

@@ -136,7 +136,8 @@ run.
      - 12,287
    * - r13 (release 1.4)
      - the six repairs laid out from RTL with the spare stage, built from a
-       clean checkout and signed off with the record written
+       clean checkout; the sign-off command passed with the record written,
+       the cell-mix check failed
      - +21.2
      - 0
      - +4.5
@@ -146,7 +147,8 @@ run.
      - 12,448
    * - r14 (release 1.5)
      - the held-verdict mark's repair laid out from RTL, built from a clean
-       checkout and signed off with the record written
+       checkout; the sign-off command passed with the record written, the
+       cell-mix check failed
      - +41.3
      - 0
      - +5.0
@@ -155,9 +157,10 @@ run.
      - 75,118
      - 12,408
    * - r15 (release 1.5's design, read_wdata test)
-     - GDS, full sign-off in the workspace from an empty build folder, with
-       the bench's read_wdata test and 13 fault entries; views and picture
-       byte for byte release 1.5's
+     - GDS and the sign-off in the workspace from an empty build folder,
+       with the bench's read_wdata test and 13 fault entries; views and
+       picture byte for byte release 1.5's; the sign-off command passed,
+       the cell-mix check failed
      - +41.3
      - 0
      - +5.0
@@ -182,9 +185,9 @@ metal-only ECO on release 1.2's spare cells, with the layouts that failed on
 the way; r12, release 1.3 signed off from clean checkouts; r13, release 1.4,
 the six repairs of release 1.3's defects in a new layout from RTL, with the
 attempts on the way; r14, release 1.5, the repair of the held-verdict mark in
-a new layout from RTL, with the cell mix listed as open; r15, release 1.5's
-design signed off again with the bench's read_wdata test and the SCRATCH
-write-decode fault entry.
+a new layout from RTL, with the cell mix listed as open; r15, the sign-off
+run again on release 1.5's design with the bench's read_wdata test and the
+SCRATCH write-decode fault entry, the cell-mix check failing as in r14.
 
 The bench sweep, every bench test over 50 and 100 random streams before and
 after the fixes of review findings 15 to 22, has a record of its own (bench

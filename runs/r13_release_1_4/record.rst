@@ -1,5 +1,5 @@
-Run r13: release 1.4, six repairs laid out from RTL and signed off
-==================================================================
+Run r13: release 1.4, six repairs laid out from RTL and run through the sign-off
+================================================================================
 
 Run r13 built the repaired lane from RTL in a clean clone of commit d0f4f1d,
 with build/ a link to an empty folder, as one command::
@@ -10,7 +10,7 @@ Its database is byte for byte the development build's (``11_eco.def``
 compared with ``cmp``), and its sign-off passed every check but the fault
 entries, one of which no longer applied (Attempts). After the fixes of the
 bench, two own checks and that fault entry, which change no input of the
-layout, the development build's database was signed off again in the
+layout, the sign-off ran again on the development build's database in the
 workspace at commit e78f761, with the record written::
 
    signoff run signoff/fcj_lane.toml -j 12 --record --out build/fcj_lane/signoff
@@ -198,7 +198,7 @@ clone's sign-off at d0f4f1d gave the same physical figures.
 Own checks
 ----------
 
-The clean clone's own checks ran on the database that was signed off:
+The clean clone's own checks ran on the database that the sign-off ran on:
 
 .. list-table::
    :header-rows: 1
@@ -253,5 +253,6 @@ Not run or not judged
   miss).
 * The sign-off's antenna and levels checks are not applicable (the kit has
   no antenna rules; no macro is a hardened block).
-* No run under the release bars was made, so release 1.4 is signed off but
-  its record has not been compared by a release run.
+* No run under the release bars was made, so release 1.4's record has not
+  been compared by a release run. With the cell-mix check failing, release
+  1.4 is not signed off.

@@ -8,17 +8,18 @@ with build/ a link to an empty folder::
 
 The bench test, the views, signoff/pending and documents were committed after
 that (9ebf2ef to dce562a); they change no input of the layout. The clone was
-brought to dce562a and signed off with the record written, with the project's
-own checks after it::
+brought to dce562a and the sign-off ran there with the record written, with
+the project's own checks after it::
 
    make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=12
 
 Synthesis ran again there, since the design description's bench list had
 changed, and wrote the same netlist, so no stage of the layout ran again. The
 clone stands outside the project's folder, so its sign-off had no lock to
-compare (N/A). The same database was then signed off in the workspace, where
-the lock is compared, once at commit 77b041e and, with the clone's record
-committed, again at commit e37b1c3, where the record is compared too::
+compare (N/A). The sign-off then ran on the same database in the workspace,
+where the lock is compared, once at commit 77b041e and, with the clone's
+record committed, again at commit e37b1c3, where the record is compared
+too::
 
    signoff run signoff/fcj_lane.toml -j 6 --out build/fcj_lane/signoff_ws2
 
@@ -156,7 +157,7 @@ D = 0.
 Own checks
 ----------
 
-The clean clone's own checks ran on the database that was signed off:
+The clean clone's own checks ran on the database that the sign-off ran on:
 
 .. list-table::
    :header-rows: 1

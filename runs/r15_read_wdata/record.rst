@@ -1,11 +1,15 @@
-Run r15: release 1.5's design with the read_wdata test, signed off again
-=======================================================================
+Run r15: the sign-off of release 1.5's design with the read_wdata test
+======================================================================
 
-Run r15 signed off the repository at commit b6eec56 in the workspace, with
-build/ a link to an empty folder, so every stage ran from the committed
-files::
+Run r15 ran the sign-off on the repository at commit b6eec56 in the
+workspace, with build/ a link to an empty folder, so every stage ran from the
+committed files::
 
    make signoff THREADS=8 SIGNOFF_CORES=12
+
+The sign-off command gave SIGNOFF PASS (31 passed, the lock and the record
+compared); the project's cell-mix check fails as in run r14, so the design
+is not signed off, and the command exited with an error.
 
 Since release 1.5 (commit e37b1c3) only the bench, its run list, the
 sign-off's fault list and documents have changed; the RTL and every input of
